@@ -1,0 +1,245 @@
+Jerez-OGF interface
+===================
+
+You connect Jerez-OGF to four interfaces: the old grid from the grid-store DMA
+and the measurements from the radar DSP on the west edge, the updated grid to
+the grid writer and the tracker on the east edge, and the APB from the safety
+MCU on the south edge. This document gives everything that is seen at the
+ports and registers. The field formats and the arithmetic are in the
+specification (*Jerez-OGF specification*, sections *Data formats* to
+*Update unit*).
+
+Ports
+-----
+
+=================== ===== ======= ======== =======================================
+Port                Dir   Width   Clock    Function
+=================== ===== ======= ======== =======================================
+``clk``             in    1                 grid clock, 1.0 GHz
+``rst_n``           in    1       async    reset of the ``clk`` domain, low active
+``grid_in_tvalid``  in    1       ``clk``  old grid bin valid
+``grid_in_tdata``   in    128     ``clk``  old grid bin (grid word)
+``grid_in_tuser``   in    4       ``clk``  bit 0 start of frame, bits 3:1 sensor
+``meas_tvalid``     in    1       ``clk``  measurement bin valid
+``meas_tdata``      in    64      ``clk``  measurement bin (measurement word)
+``meas_tuser``      in    1       ``clk``  start of frame
+``grid_out_tvalid`` out   1       ``clk``  updated bin valid
+``grid_out_tdata``  out   128     ``clk``  updated bin (grid word)
+``grid_out_tuser``  out   4       ``clk``  bit 0 start of frame, bits 3:1 sensor
+``pclk``            in    1                 APB clock, 100 MHz, asynchronous
+``presetn``         in    1       async    reset of the ``pclk`` domain, low active
+``apb_psel``        in    1       ``pclk`` APB select
+``apb_penable``     in    1       ``pclk`` APB enable
+``apb_pwrite``      in    1       ``pclk`` APB write
+``apb_paddr``       in    12      ``pclk`` byte address, bits 1:0 ignored
+``apb_pwdata``      in    32      ``pclk`` write data
+``apb_prdata``      out   32      ``pclk`` read data
+``apb_pready``      out   1       ``pclk`` transfer done
+``apb_pslverr``     out   1       ``pclk`` transfer refused
+``test_mode``       in    1       static   0 in functional mode
+``scan_en``         in    1       static   scan shift enable
+``scan_in``         in    8       shift    chain inputs, 0 to 6 on ``clk``, 7 on
+                                           ``pclk``
+``scan_out``        out   8       shift    chain outputs
+=================== ===== ======= ======== =======================================
+
+Every input is registered in the first flip-flop after its pin, and every
+output comes straight from a flip-flop. When ``grid_out_tvalid`` is 0,
+``grid_out_tdata`` and ``grid_out_tuser`` are 0. ``apb_prdata`` is 0 except in
+the last cycle of a read, and ``apb_pslverr`` is 0 except in the last cycle of
+a refused transfer. In functional mode ``test_mode`` and ``scan_en`` are 0 and
+``scan_out`` is 0.
+
+Streams
+-------
+
+Both input streams are valid-only: the block can't stall them and has no
+ready signal. A frame is 65,536 bins, row by row and column by column within a
+row, with ``grid_in_tuser[0]`` set on the first bin only and the sensor index
+in ``grid_in_tuser[3:1]`` on every bin. Within a frame ``grid_in_tvalid``
+stays 1. A frame follows the previous one back to back (its first bin in the
+cycle after the last bin) or after at least 1,024 cycles with
+``grid_in_tvalid`` at 0.
+
+The measurement stream is the grid stream delayed by exactly 1,024 cycles:
+``meas_tvalid`` at cycle ``t`` equals ``grid_in_tvalid`` at ``t - 1024``, and
+``meas_tuser`` is set on each frame's first measurement bin.
+
+The updated bin ``(x, k)`` is presented on ``grid_out_*`` 19 cycles after its
+measurement was sampled, so the receiver samples it 20 cycles after the
+measurement and 1,044 cycles after the old bin. ``grid_out_tuser[0]`` is set
+on bin (0, 0) of each frame and ``grid_out_tuser[3:1]`` carries the frame's
+sensor index. Rows leave in order, each as 128 consecutive valid cycles.
+Back-to-back frames leave back to back.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+The block checks both streams against the rules above while it is ready. Each
+of the following is a protocol error:
+
+===== ================ ===========================================================
+Cause Name             Case
+===== ================ ===========================================================
+1     ``GAP``          ``grid_in_tvalid`` is 0 inside a frame
+2     ``START``        a start of frame arrives inside a frame
+3     ``STRAY``        a grid bin without start of frame arrives outside a frame
+4     ``EARLY``        a start of frame arrives 1 to 1,023 cycles after a frame
+5     ``MEAS_VALID``   ``meas_tvalid`` differs from ``grid_in_tvalid`` 1,024
+                       cycles earlier
+6     ``MEAS_START``   ``meas_tuser`` differs from ``grid_in_tuser[0]`` 1,024
+                       cycles earlier, on a valid bin
+===== ================ ===========================================================
+
+On an error the block sets ``STATUS.PROTOCOL_ERROR``, records the cause if it
+is the first since the bit was last cleared, and counts it in
+``ERROR_COUNT``. It abandons every frame in flight: if the offending input is
+sampled at edge ``t``, no output bin is valid from edge ``t + 2`` on until the
+first bin of the next accepted frame. The window is then cleared (128 cycles),
+and the block ignores both streams without further error until it samples a
+start of frame after the clear. That frame is accepted as normal, and its
+output starts 1,044 cycles after its first bin.
+
+Registers
+---------
+
+All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
+Except ``ID``, every register lives in the ``clk`` domain and is reached
+through a handshake across the clock boundary, so a transfer takes a few
+``pclk`` cycles with ``apb_pready`` at 0.
+
+======= ==================== ====== ============ ==========================================
+Offset  Name                 Access Reset        Fields
+======= ==================== ====== ============ ==========================================
+0x000   ``ID``               RO     0x4F474631   block identifier
+0x004   ``STATUS``           RO/W1C 0x00000002   0 ``PROTOCOL_ERROR`` (W1C), 1 ``CORE_RESET``
+                                                 (W1C), 2 ``FRAME_ACTIVE``, 3 ``READY``,
+                                                 10:8 ``ERROR_CAUSE``
+0x008   ``COMMIT``           WO     0            0: write 1 to commit the staged set
+0x010   ``EGO_X``            RW     0            15:0 ``ego_x``
+0x014   ``EGO_Y``            RW     0            15:0 ``ego_y``
+0x018   ``YAW``              RW     0            15:0 ``yaw``
+0x01C   ``LAYOUT``           RW     0            0 ``layout``
+0x020   ``GAINS``            RW     0x00802040   7:0 ``alpha``, 15:8 ``beta``, 23:16
+                                                 ``gamma``
+0x024   ``DET_MIN``          RW     0x00000080   8:0 ``det_min``
+0x030   ``TABLE_ADDR``       RW     0            7:0 table entry
+0x034   ``TABLE_DATA``       RW     none         31:0 entry at ``TABLE_ADDR``
+0x040   ``ERROR_COUNT``      RO     0            15:0 protocol errors
+0x044   ``SATURATION_COUNT`` RO     0            15:0 saturating moment additions
+0x048   ``CONFLICT_COUNT``   RO     0            15:0 bins with total conflict
+0x04C   ``INVALID_COUNT``    RO     0            15:0 invalid grid and measurement bins
+0x050   ``FRAME_COUNT``      RO     0            15:0 frames sent in full
+======= ==================== ====== ============ ==========================================
+
+The counters stop at 0xFFFF and are cleared only by ``rst_n``.
+``ERROR_CAUSE`` holds the cause of the first error since ``PROTOCOL_ERROR``
+was last cleared, and is 0 when the bit is 0. ``CORE_RESET`` is set by every
+reset of the ``clk`` domain, so software can see that it must load the
+configuration again. ``FRAME_ACTIVE`` is 1 from the cycle that samples a start
+of frame to the cycle that samples the frame's last grid bin. ``READY`` is 1
+when the window is cleared and the block waits for, or is in, a frame.
+
+An access to an offset that is not listed ends at once with ``apb_pslverr`` at
+1. A write to a read-only register has no effect and no error.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+``EGO_X`` to ``DET_MIN`` form the staged set. A write of 1 to ``COMMIT``
+copies the whole staged set into the committed set in one ``clk`` cycle. A
+start of frame latches the committed set for its frame. The lane uses it from
+the frame's first bin, and the update unit and ``grid_out_tuser`` load their
+own copy when the frame's first row reaches the update unit, so two frames in
+flight never share a set, and a set never straddles a start of frame.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``TABLE_DATA`` writes the entry at ``TABLE_ADDR``, and a read
+returns it. The lane reads the table in every cycle of a frame, so a table
+access is refused with ``apb_pslverr`` at 1, and without effect, when it
+reaches the ``clk`` domain while ``FRAME_ACTIVE`` is 1. An access and a start
+of frame in the same ``clk`` cycle: the start of frame wins and the access is
+refused. Between frames, and in the drain that follows the last frame of a
+burst, table accesses are served.
+
+Where requests meet
+-------------------
+
+============================================ ======================================
+Requests                                     Outcome
+============================================ ======================================
+Contributions to one bank word in            all are added, in stream order, each
+consecutive cycles                           in-flight result forwarded to the next
+Drain against the flush lane                 never collide: the flush lane always
+                                             uses the bank of the other column parity
+Self sum against later rows' contributions   columns 0 to 120 are flushed before
+                                             the next row reaches them, columns 121
+                                             to 127 are added at the drain
+Commit against a start of frame, same cycle  the frame takes the set committed
+                                             before that cycle
+Table access against a frame                 refused with ``apb_pslverr``, no effect
+Two APB transfers                            served in order; APB has one at a time
+Reset of one domain during a crossing        see *Resets*
+============================================ ======================================
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously into a two-flop synchronizer of its own domain.
+The synchronizer's output then passes two more flip-flops, and only that
+result resets the logic and opens the clock gates, so reset is asserted and
+released synchronously, two cycles after the pin falls and four after it
+rises. Both clocks must run while a reset is asserted.
+
+====================================== =============================== =========================
+Item                                   ``rst_n``                       ``presetn``
+====================================== =============================== =========================
+Minimum low time                       16 ``clk`` cycles               4 ``pclk`` cycles
+What it resets                         sequencer, window state, update configuration of the
+                                       unit, registers, counters,      APB handshake, APB
+                                       output valid                    outputs
+What it leaves                         table contents, bank contents   every ``clk`` register
+                                       (cleared after release)
+Ports while in reset                   both streams ignored,           ``apb_pready`` at 0,
+                                       ``grid_out_*`` at 0             transfers held
+Earliest start of frame after release  at the 160th ``clk`` edge       not affected
+Earliest APB transfer after release    any time (see below)            any time: held until
+                                                                       4 ``pclk`` edges pass
+====================================== =============================== =========================
+
+``rst_n`` alone aborts every frame in flight, returns the committed and staged
+sets and the counters to their reset values, sets ``CORE_RESET``, and leaves
+the ``pclk`` domain running. An APB transfer that starts while the ``clk``
+domain is in reset ends with ``apb_pslverr`` at 1 and no effect. One that is
+in flight when ``rst_n`` is asserted completes after the ``clk`` domain leaves
+reset, with its effect. After release the window is cleared; a start of frame
+sampled before the 160th ``clk`` edge is ignored with its frame.
+
+``presetn`` alone leaves frames running. A transfer in flight when
+``presetn`` is asserted is carried out whole or not at all, because the
+address and data held for the crossing are not reset and stay stable.
+
+Both together reset the whole block. A transfer between clocks that meets
+either reset never delivers a mixture of old and new data.
+
+Clock gates
+-----------
+
+The window and update unit, the lane, and the table each have a clock gate
+with a test enable. The table's gate opens for frame activity and for a
+table access. The others open from a start of frame until the last eight rows
+of the burst have been sent. Every gate is open while its domain is in reset,
+so that each synchronous reset reaches its flip-flops. The gates are not
+visible at the ports.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` at 1 select shift mode. Chains 0 to 6 shift on
+``clk`` and chain 7 on ``pclk``, so no chain crosses a domain. In
+``test_mode`` the reset synchronizers are bypassed and the clock gates are
+open while ``scan_en`` is 1. The four synchronizer flip-flops are the only
+flip-flops outside the chains.

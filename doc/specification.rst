@@ -1,0 +1,385 @@
+Jerez-OGF specification
+=======================
+
+Jerez-OGF is the dynamic occupancy grid filter of the radar SoC. In each
+20 Hz frame it takes one sensor's polar occupancy grid of 512 range rows by
+128 azimuth columns, predicts it forward by one frame and fuses that frame's
+measurements into it. The old grid enters on the west edge one bin per cycle
+in row order, the measurements follow exactly eight row times (1,024 cycles)
+later, and the updated grid leaves on the east edge. A frame takes 65,536
+cycles of `clk` at 1.0 GHz, well inside the 100 us that the braking path
+allows.
+
+The block is hardened flat as one level, ``jerez_ogf``, in ASAP7. This
+document is the design's plan: it fixes every field width and rounding rule,
+the pipeline, the memories, the clocking and the floorplan. What is seen at
+the ports and registers is specified in the interface document
+(*Jerez-OGF interface*), and the review of this plan is kept in
+*Jerez-OGF design review*.
+
+Data formats
+------------
+
+All fixed-point values are two's complement where signed. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity. ``clamp(x, lo, hi)``
+limits ``x`` to the closed range. A mass of 1.0 is 256.
+
+Grid word
+~~~~~~~~~
+
+The 128-bit word of ``grid_in_tdata`` and ``grid_out_tdata`` holds one bin.
+
+========= ======== ========== ==================================================
+Bits      Field    Format     Meaning
+========= ======== ========== ==================================================
+8:0       ``mo``   unsigned   occupied mass, 0 to 256
+17:9      ``mf``   unsigned   free mass, 0 to 256, with ``mo + mf <= 256``
+25:18     ``vr``   signed Q3.4 radial velocity over ground, rows per frame
+33:26     ``vt``   signed Q3.4 tangential velocity over ground, range-bin
+                              lengths per frame, positive toward higher columns
+39:34     ``u``    signed     sub-bin azimuth offset, 1/64 column, -32 to 31
+127:40    none                ignored on input, zero on output
+========= ======== ========== ==================================================
+
+An input bin with ``mo + mf > 256`` is invalid. It is taken as an empty bin
+(all five fields zero) and counted in ``INVALID_COUNT``. That keeps the mass
+bound of the window below.
+
+Measurement word
+~~~~~~~~~~~~~~~~
+
+The 64-bit word of ``meas_tdata`` holds the evidence of one bin.
+
+========= ======== ========== ==================================================
+Bits      Field    Format     Meaning
+========= ======== ========== ==================================================
+8:0       ``zo``   unsigned   occupied evidence, 0 to 256
+17:9      ``zf``   unsigned   free evidence, 0 to 256, with ``zo + zf <= 256``
+25:18     ``zv``   signed Q3.4 ego-compensated Doppler radial velocity, rows
+                              per frame
+31:26     ``zu``   signed     measured azimuth offset, 1/64 column
+63:32     none                ignored
+========= ======== ========== ==================================================
+
+A measurement with ``zo + zf > 256`` is invalid. It is taken as vacuous
+(``zo = zf = 0``) and counted in ``INVALID_COUNT``.
+
+Window word
+~~~~~~~~~~~
+
+Each word of the sixteen window banks holds the accumulated prediction of one
+bin. The mass fields carry enough integer headroom that they never overflow
+(see *Mass bound*), and only the three moments saturate.
+
+========= ======== =========== =================================================
+Bits      Field    Format      Meaning
+========= ======== =========== =================================================
+15:0      ``wo``   unsigned 16 occupied mass, sum of contributions
+31:16     ``wf``   unsigned 16 free mass
+42:32     ``wr``   signed 11   radial velocity moment, saturating
+53:43     ``wt``   signed 11   tangential velocity moment, saturating
+63:54     ``wu``   signed 10   sub-bin azimuth moment, saturating
+========= ======== =========== =================================================
+
+A moment is weighted by the occupied mass only: ``(mass * value) >>> 6``.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+The 256x32 table holds one entry per column for each of two antenna layouts.
+Entry ``128 * layout + j`` holds ``sin(theta_j)`` in bits 31:16 and
+``cos(theta_j)`` in bits 15:0, both signed Q1.14. Software loads the table
+through the register file. It is not reset.
+
+Frame configuration
+~~~~~~~~~~~~~~~~~~~
+
+A configuration set is written by the MCU, committed, and latched at a start
+of frame. Its fields (register layout in the interface document):
+
+============ =========== ========================================================
+Field        Format      Meaning
+============ =========== ========================================================
+``ego_x``    signed Q5.10 ego displacement along boresight in the frame, range-bin
+                         lengths (positive toward the sensor's view)
+``ego_y``    signed Q5.10 ego displacement across boresight, positive toward
+                         higher columns
+``yaw``      signed Q1.14 ego rotation in the frame, radians, positive toward
+                         higher columns
+``layout``   1 bit       antenna layout, selects the table half
+``alpha``    Q0.8        azimuth offset gain
+``beta``     Q0.8        tangential velocity gain
+``gamma``    Q0.8        radial velocity gain
+``det_min``  unsigned 9  smallest ``zo`` that counts as a detection
+============ =========== ========================================================
+
+Motion lane
+-----------
+
+For bin ``(i, j)`` with fields ``mo, mf, vr, vt, u`` and table entry
+``(s, c)`` of column ``j`` in the frame's layout, the lane computes a
+displacement in rows ``dr`` and in columns ``dc``, both in 1/1024 units::
+
+    er  = (ego_x * c + ego_y * s) >>> 14
+    et  = (ego_y * c - ego_x * s) >>> 14
+    dr  = clamp((vr << 6) - er, -7168, 7168)
+    dt  = (vt << 6) - et
+    th  = (dt * R(i)) >>> 12
+    dth = clamp(th - yaw, -32768, 32767)
+    dc  = clamp((c * dth) >>> 12, -6144, 6144)
+
+``R(i) = floor(2^17 / (2i + 1))`` is the reciprocal of the bin's mid range,
+``1/(i + 0.5)``, scaled by 2^16. The lane computes it once per row with a
+serial divider. ``th`` is the angle that the tangential motion subtends, in
+Q.14 radians, and ``dc`` converts the angle change to columns through
+``d(sin theta) = cos(theta) d(theta)`` and 64 columns per unit of sine.
+
+The range displacement is clipped at 7 rows either way, as the requirements
+ask. The column displacement is clipped at 6 columns either way, because the
+self-row window and the tail store are sized for it. At close range this clip
+limits the prediction of fast crossing motion; the design review records the
+case and its status.
+
+Splat
+-----
+
+The bilinear split is separable and takes the remainder at each step, so that
+mass is conserved exactly. ``W`` is the parameter ``SPLAT_WEIGHT_BITS`` (6 to
+10)::
+
+    ka = dr >>> 10              kc = dc >>> 10
+    fr = (dr & 1023) >> (10 - W)
+    fc = (dc & 1023) >> (10 - W)
+    near(v, f) = (v * (2^W - f) + 2^(W-1)) >>> W
+
+The four targets are rows ``a = i + ka`` and ``a + 1`` and columns
+``k = j + kc`` and ``k + 1``. For each field value ``v`` among ``mo``, ``mf``,
+``mr = (mo * vr) >>> 6`` and ``mt = (mo * vt) >>> 6``::
+
+    v_a  = near(v, fr)          v_b  = v - v_a
+    v_a0 = near(v_a, fc)        v_a1 = v_a - v_a0
+    v_b0 = near(v_b, fc)        v_b1 = v_b - v_b0
+
+Suffix ``a`` and ``b`` name rows ``a`` and ``a + 1``, suffix ``0`` and ``1``
+columns ``k`` and ``k + 1``. The azimuth moment is not split like the other
+fields. Each target gets the moment of its own occupied share about its own
+column centre::
+
+    q     = (dc & 1023) >> 4                        (1/64 column)
+    o0    = u + q                                   o1 = u + q - 64
+    wu_x0 = (mo_x0 * o0) >>> 6                      wu_x1 = (mo_x1 * o1) >>> 6
+
+for ``x`` in ``a, b``. A perfectly tracked target at offset 0 that moves half
+a column then gives +0.5 in column ``k`` and -0.5 in column ``k + 1``, which
+is what the measurement will show.
+
+A contribution whose five fields are all zero is suppressed, so a fraction of
+zero never touches the far row or column, and a displacement of exactly +7
+rows never touches the drained row. A target outside rows 0 to 511 or columns
+0 to 127 leaves the grid and is dropped. No bin of one frame reaches a row of
+another frame.
+
+Mass bound
+~~~~~~~~~~
+
+With ``dr`` in [-7, +7] rows and ``dc`` in [-6, +6] columns, and a zero share
+on the far row or column at the exact limits, a target bin receives from at
+most 15 source rows and 13 source columns, 195 bins. Every share is
+non-negative and no larger than its source mass, so ``wo`` and ``wf`` stay at
+or below ``195 * 256 = 49,920``, inside 16 bits. Mass is therefore never
+dropped inside the grid.
+
+The moments can exceed their fields when many fast bins converge. Each of
+``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits, and
+every addition that saturates a field counts once in ``SATURATION_COUNT``.
+
+Accumulation order
+~~~~~~~~~~~~~~~~~~
+
+Saturation makes the moment sums depend on order, so the order is part of the
+function. For window bin ``(x, k)``:
+
+1. Contributions from old rows ``x - 7`` to ``x - 1`` are added in stream
+   order (row, then column), each with saturation.
+2. The contributions of old row ``x`` itself are first summed in stream order,
+   with saturation, into the self sum. For columns 0 to 120 the self sum is
+   then added to the word, with saturation.
+3. Contributions from old rows ``x + 1`` to ``x + 7`` are added in stream
+   order.
+4. For columns 121 to 127 the self sum is added last, when the row is
+   drained.
+
+The mass fields give the same result in any order. The reference model
+follows this order exactly.
+
+Accumulation window
+-------------------
+
+A bin of old row ``i`` lands on rows ``i - 7`` to ``i + 7``. Row ``x`` is
+complete once old row ``x + 7`` has passed, and it is drained while old row
+``x + 8`` streams, when its measurements arrive. Sixteen rows are live at
+once: the drained row and fifteen that still accumulate.
+
+Row ``r`` uses window slot ``s = r mod 16``, pair ``p = s mod 8`` and half
+``h = s div 8``. Column ``k`` of that row lives in bank ``2p + (k mod 2)`` at
+address ``64h + (k div 2)``. The four contributions of one bin go to four
+different banks, so each bank does at most one read, add and write-back per
+cycle for the crossbar.
+
+Rows ``i - 8`` and ``i`` share pair ``i mod 8``. While old row ``i`` streams,
+that pair serves two jobs:
+
+- The drain reads row ``i - 8``, one column per cycle in column order, adds
+  the row's tail entries, and writes zero behind it for row ``i + 8``.
+- Every contribution of old row ``i`` to row ``i`` goes into the self-row
+  window, a sliding set of partial sums in flip-flops. The sum of column ``k``
+  is final once bin ``k + 6`` has passed, and it is added to the bank word
+  one cycle later, when the drain is in a bank of the other column parity, by
+  a read, add and write-back on the flush lane. Columns 121 to 127 become
+  final too late for that, so their sums go to a tail store of 8 pairs by 7
+  entries and are added when the row is drained.
+
+Each bank's read, add and write-back is a loop. Results still in flight are
+forwarded to a later read of the same word, so back-to-back contributions to
+one word give the sum in stream order.
+
+After ``rst_n`` is released and after a protocol error, the window writes zero
+to all 2,048 words through the banks' write ports, 128 cycles, before a start
+of frame is accepted. After the last frame of a burst, the sequencer keeps
+counting row times, and the window and update unit stay clocked, until the
+last eight rows have been drained and sent.
+
+Update unit
+-----------
+
+For drained bin ``(x, k)`` the update unit takes the window word
+``wo, wf, wr, wt, wu`` (tail entry added) and the measurement
+``zo, zf, zv, zu`` of the same bin.
+
+Evidence combination
+~~~~~~~~~~~~~~~~~~~~
+
+The predicted masses are clamped to a total of one inside the normalization
+of the Dempster-Shafer rule, so no stage is added for the clamp::
+
+    S  = wo + wf
+    sc = max(S, 256)
+    No = wo * (256 - zf) + (sc - S) * zo
+    Nf = wf * (256 - zo) + (sc - S) * zf
+    D  = 256 * sc - wo * zf - wf * zo
+    mo' = floor(256 * No / D)
+    mf' = floor(256 * Nf / D)
+
+With ``S <= 256`` this is the ordinary rule with ignorance ``1 - mo - mf``.
+With ``S > 256`` the prediction is scaled to a total of one and has no
+ignorance. ``No + Nf <= D``, so ``mo' + mf' <= 256``.
+
+Total conflict, ``D = 0``, arises only when a prediction wholly on one side
+meets a measurement wholly on the other, such as (1, 0) against (0, 1). The
+result is then the measurement, ``mo' = zo`` and ``mf' = zf``, and the bin is
+counted in ``CONFLICT_COUNT``.
+
+Velocity and azimuth
+~~~~~~~~~~~~~~~~~~~~
+
+The predicted values are the moments divided by the occupied mass::
+
+    pq(m, lo, hi) = 0                                   if wo = 0
+                  = clamp(sgn(m) * floor(|m| * 64 / wo), lo, hi)  otherwise
+    pr = pq(wr, -128, 127)     pt = pq(wt, -128, 127)     pu = pq(wu, -32, 31)
+
+A bin is a detection when ``zo >= det_min``. The outputs are::
+
+    not a detection:            vr' = pr    vt' = pt    u' = pu
+    detection, wo = 0:          vr' = zv    vt' = 0     u' = zu
+    detection, wo > 0:
+        e   = zu - pu
+        u'  = clamp(pu + ((alpha * e) >>> 8), -32, 31)
+        vt' = clamp(pt + ((beta * e * (2x + 1)) >>> 17), -128, 127)
+        vr' = clamp(pr + ((gamma * (zv - pr)) >>> 8), -128, 127)
+
+The tangential gain works on the azimuth residual scaled by the bin's range.
+The term neglects ``cos(theta)``, which the update unit has no table port
+for, so ``beta`` is set for the sensor's main field of view.
+
+The output word carries ``mo'``, ``mf'``, ``vr'``, ``vt'`` and ``u'`` in the
+grid word's fields, with bits 127:40 zero.
+
+Pipeline and latency
+--------------------
+
+The row latency of 1,049 cycles and the measurement latency of 20 cycles leave
+20 register stages from the grid-in pin to the grid-out pin. Because the drain
+of row ``x`` runs in step with old row ``x + 8``, the measurement of bin
+``(x, k)`` is delayed by exactly the depth ``A`` of the grid path before it
+meets the drained prediction.
+
+======================================= ======= ================================
+Segment                                 Stages  Contents
+======================================= ======= ================================
+A: grid-in pin to bank read             9       input register, table and lane
+                                                (3), weights and products (3),
+                                                crossbar (2)
+Measurement path                        9       input register and eight delay
+                                                stages
+U: bank read to grid-out pin            11      macro read and retime (2), tail
+                                                merge (1), combination with
+                                                normalization (5), alpha-beta
+                                                (2), output register (1)
+======================================= ======= ================================
+
+The split may move between A and U, but ``A + U`` never exceeds 20, and the
+measurement path always has exactly ``A`` stages including its input
+register. Long paths are fixed by splitting arithmetic, never by adding a
+stage.
+
+A measurement bin sampled at clock edge ``t`` leaves as output bin at edge
+``t + 19`` and is sampled by the receiver at ``t + 20``. Bin ``(x, k)`` of the
+old grid enters 1,024 cycles before its measurement, so its updated bin is
+sampled 1,044 cycles after it enters. A whole frame takes 65,535 + 1,024 + 20 =
+66,579 cycles from the edge that samples the first grid-in bin to the edge
+that samples the last grid-out bin.
+
+Units and stages
+----------------
+
+The registers of the path are numbered from the pins. ``P1`` is the input
+register, sampled at edge ``t``, and ``Pn`` is loaded at edge ``t + n - 1``.
+The bank macros' own input register is ``P10`` and the output register is
+``P20``.
+
+================ =========== ===================================================
+Unit             Stages      Job
+================ =========== ===================================================
+top              P1, P20     input and output registers, resets, clock gates
+row sequencer    from P1     row, column and frame counters, protocol checks,
+                             drain schedule, clear, frame configuration latch
+motion lane      P2 to P4    table read, ego projection, displacements
+splat            P5 to P7    moments, row and column split, azimuth moments
+window           P8 to P12   crossbar (P8, P9), banks (P10), retime (P11),
+                             tail merge (P12); self-row window, flush lane,
+                             tail store, drain and clear
+update unit      P2 to P19   measurement delay (P2 to P12), combination
+                             (P13 to P17), alpha-beta (P18, P19)
+register file    ``clk``     staged and committed sets, status, counters, table
+                             access
+APB bridge       ``pclk``    APB slave and the handshake to the register file
+================ =========== ===================================================
+
+The units meet at these boundaries. Signals named at ``P1`` are computed from
+the input register and the sequencer's state in the same cycle.
+
+- Sequencer to lane, at ``P1``: bin valid, row ``i``, column ``j``, the grid
+  word's low 40 bits, and the frame's ``ego_x``, ``ego_y``, ``yaw`` and
+  ``layout``. The table address for a bin is known at ``P1``, so the table
+  samples it at the edge that loads ``P2``.
+- Splat to window, at ``P7``: four contributions (rows ``a``, ``a``,
+  ``a + 1``, ``a + 1`` and columns ``k``, ``k + 1``, ``k``, ``k + 1``), each
+  with a valid bit, target row and column and a window word, plus the source
+  row and column of the bin.
+- Sequencer to window, at ``P1``: drain valid, drained row and column, clear
+  start; the window answers with clear busy.
+- Window to update unit, at ``P12``: drained valid, row, column and word.
+- Sequencer to update unit: the frame's set, which the update unit copies when
+  bin (0, 0) of the frame reaches ``P12``.
+- Abort: a protocol error or reset clears every valid bit in flight.
