@@ -383,3 +383,149 @@ the input register and the sequencer's state in the same cycle.
 - Sequencer to update unit: the frame's set, which the update unit copies when
   bin (0, 0) of the frame reaches ``P12``.
 - Abort: a protocol error or reset clears every valid bit in flight.
+
+Clocks, modes and resets
+------------------------
+
+======== ======= ====================== ================ ========================
+Clock    Port    Functional mode        Scan shift mode  Uncertainty setup / hold
+======== ======= ====================== ================ ========================
+``clk``  ``clk`` 1.000 ns               10 ns            30 ps / 8 ps
+``pclk`` ``pclk`` 10 ns, asynchronous   10 ns            300 ps / 8 ps
+======== ======= ====================== ================ ========================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, each domain shifts its own chains, and no chain crosses a
+domain. Timing is signed off at SS 0.63 V 100 C with 5% OCV for setup and
+hold, and at FF for hold.
+
+Each reset is asserted asynchronously into a two-flop synchronizer of its
+domain, whose output then passes two ordinary flip-flops. Only that result
+resets logic and opens clock gates, so the reset seen by the logic is
+synchronous at both edges. A reset that falls just before a clock edge
+therefore never reaches a flip-flop's D input or a gate enable inside its
+setup window. The four synchronizer flip-flops are the only flip-flops without
+scan, because ASAP7 has no scan flip-flop with an asynchronous reset, and
+they are bypassed in ``test_mode``. Every other flip-flop has a synchronous
+reset or none. The interface document gives each reset's minimum length and
+what a reset of one domain alone does.
+
+The ``pclk`` domain holds only the APB bridge. Every register lives in the
+``clk`` domain and is reached by a four-phase request and acknowledge
+handshake. The address, data and direction held for the crossing are stable
+from request to acknowledge and are not reset, so a reset of either domain in
+any cycle of a transfer never delivers a mixture.
+
+Memories and wrappers
+---------------------
+
+============== ===== ====================== ============== =====================================
+Memory         Count Macro                  Size           Use
+============== ===== ====================== ============== =====================================
+Window bank    16    ``fakeregfile_128x64`` 8.36 x 33.6 um 1R1W, pins on the left edge on M4,
+                                                           typical view only
+Table          1     ``fakeram7_256x32``    8.36 x 42.0 um single port, two layouts of 128 columns
+============== ===== ====================== ============== =====================================
+
+Each macro, clock gate and synchronizer sits behind a wrapper module
+(``ogf_bank_ram``, ``ogf_table_ram``, ``ogf_clock_gate``, ``ogf_sync`` and
+``ogf_reset_sync``). The project's own simulation models of both macros are in
+``sim/``, because the kit ships none for the register file with the right
+ports. A read of a word that is written at the same edge returns the old
+word. The bank's write mask is tied to all ones. The banks' timing view is
+typical only, so its figures are estimates and its cells take a 10% derate.
+
+Sizes and margins
+-----------------
+
+The macros take 16 x 280.9 + 351.1 = 4,845 um2. Before the first synthesis,
+the standard cells were estimated at about 9,000 um2, including about 9,000
+window flip-flops and about 6,600 hold buffers. The hold buffers follow from
+the banks' 144 input pins each (7 read address, read enable, 7 write address,
+write enable, 64 data and 64 mask bits, the mask tied off) and the 50 ps hold
+that the banks' view asks against a flip-flop's clock-to-output of about
+20 ps at FF, which is about three buffers a driven pin. At 52% starting
+utilization the core is then (9,000 + 4,845) / 0.52 = 26,600 um2, or about
+205 x 128 um at 1.6:1.
+
+A pair of banks with a 20 um channel is 2 x 8.36 + 20 = 36.7 um wide, so a
+row of four pairs is 146.9 um, which leaves about 58 um of the core's width
+for the lane and splat in the west and the update unit in the east. The
+channel holds both banks' read, add and write-back loops (about 2 x 180
+flip-flops of address, data and forwarding) and their hold buffers.
+
+The cell count is taken at the first synthesis and the hold buffers at the
+first placement. ``SPLAT_WEIGHT_BITS`` is then set, within 6 to 10, to the
+value that brings the design nearest 50,000 instances, and the outline is
+recomputed and frozen with the RTL. The floorplan document
+(*Jerez-OGF floorplan*) gives the counts and the outline from the named runs.
+
+Instances are counted in the placed database: every standard cell, including
+scan flip-flops, clock gates, buffers, hold buffers, tie cells and tap cells,
+and the 17 macros. Filler and decap cells are left out, because they are
+added only at routing.
+
+Floorplan
+---------
+
+::
+
+   north edge
+   +---------------------------------------------------------------+
+   | meas  | [P0a>|<P0b] [P1a>|<P1b] [P2a>|<P2b] [P3a>|<P3b] |      |
+   | regs  |                                                  |      |
+   |       |  spine: contribution and flush buses, measurement | grid |
+   | lane, |  delay line, drain and its pipeline              | out  |
+   | splat |                                                  | pins |
+   | grid  |                                                  | upd. |
+   | in    |                                                  | unit |
+   | table>| [P4a>|<P4b] [P5a>|<P5b] [P6a>|<P6b] [P7a>|<P7b] |      |
+   | APB   |                                                  |      |
+   +---------------------------------------------------------------+
+   south edge: apb_, clk, pclk, resets, test, scan
+
+- Pairs 0 to 3 stand flush against the north core edge and pairs 4 to 7
+  against the south edge. Within a pair the even-column bank is mirrored so
+  that its pins face east, and the two banks face each other across a channel
+  of about 20 um. Pairs stand back to back with no gap, so no row under 14 um
+  is left beside a macro.
+- The table stands at the south end of the west region, flush with the south
+  edge, mirrored so that its pins face east toward the lane. The APB bridge
+  sits beside it, close to the ``apb_`` pins.
+- The lane, splat and crossbar root sit in the west, next to ``grid_in_``. The
+  measurement input registers sit in the north-west corner, within reach of
+  both the base pins on the west edge and the ECO's pins on the western
+  quarter of the north edge.
+- The drain and the update unit sit in the east, against ``grid_out_``.
+- Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+  straps, vertical M7 straps densest over the macro rows, straps over each
+  bank's M4 supply pins, and the M8 and M9 mesh that carries the top's power.
+
+Clock, scan and power
+---------------------
+
+The clock tree is built from a root on the south edge. The banks' clock pins
+hang on the register tree, not on a separate macro tree, so that a bank and
+its loop registers are clocked together. Clock gates (ICG cells with a test
+enable) stop the window, lane and update unit between bursts of frames. The
+table has its own gate, opened by frame activity or by a pending table access.
+
+Every functional flip-flop is a scan flip-flop. The chains are stitched by
+location after the first global placement, seven on ``clk`` and one on
+``pclk``. No chain ends on a synchronizer's first stage. SLVT cells are
+limited to 35% of cells, and LVT is unrestricted.
+
+The banks draw 2.5 mW each and the table 0.8 mW, about 5 W/mm2 along the macro
+rows. Static IR drop must stay under 2% on each rail, analysed with discrete
+feed points at the pitch that the integration notes ask of the top.
+
+ECO readiness
+-------------
+
+The ECO moves the measurement pins to the western quarter of the north edge,
+raises the measurement input delay to 550 ps and the grid-out output delay to
+500 ps, and freezes everything else. The base is therefore placed, clocked and
+routed against 550 ps on ``meas_*`` and 500 ps on ``grid_out_*``, and signed
+off against its own budgets of 450 ps and 400 ps. The measurement input
+registers sit in the north-west corner, and every output comes straight from a
+flip-flop placed at the east edge, so the ECO needs no flip-flop to move.
