@@ -61,8 +61,10 @@ Bits      Field    Format     Meaning
 63:32     none                ignored
 ========= ======== ========== ==================================================
 
-A measurement with ``zo + zf > 256`` is invalid. It is taken as vacuous
-(``zo = zf = 0``) and counted in ``INVALID_COUNT``.
+A measurement with ``zo + zf > 256`` is invalid. Its evidence is taken as
+vacuous (``zo = zf = 0``, ``zv`` and ``zu`` kept) and it is counted in
+``INVALID_COUNT``. A bin whose grid word and measurement are both invalid
+counts twice.
 
 Window word
 ~~~~~~~~~~~
@@ -128,7 +130,8 @@ displacement in rows ``dr`` and in columns ``dc``, both in 1/1024 units::
     dth = clamp(th - yaw, -32768, 32767)
     dc  = clamp((c * dth) >>> 12, -6144, 6144)
 
-``R(i) = floor(2^17 / (2i + 1))`` is the reciprocal of the bin's mid range,
+No intermediate value is truncated before its clamp (``th`` reaches about
++-2.4e6, so it needs 23 bits). ``R(i) = floor(2^17 / (2i + 1))`` is the reciprocal of the bin's mid range,
 ``1/(i + 0.5)``, scaled by 2^16. The lane computes it once per row with a
 serial divider. ``th`` is the angle that the tangential motion subtends, in
 Q.14 radians, and ``dc`` converts the angle change to columns through
@@ -190,8 +193,12 @@ or below ``195 * 256 = 49,920``, inside 16 bits. Mass is therefore never
 dropped inside the grid.
 
 The moments can exceed their fields when many fast bins converge. Each of
-``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits, and
-every addition that saturates a field counts once in ``SATURATION_COUNT``.
+``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits. An
+addition saturates when its exact sum lies outside the field's range; reaching
+a limit exactly does not count. Every addition that saturates one or more
+fields counts once in ``SATURATION_COUNT``: additions into a self sum, into a
+bank word (crossbar and flush lane) and of a tail entry at the drain alike.
+The self sums carry the window word's field widths.
 
 Accumulation order
 ~~~~~~~~~~~~~~~~~~
@@ -277,7 +284,8 @@ ignorance. ``No + Nf <= D``, so ``mo' + mf' <= 256``.
 Total conflict, ``D = 0``, arises only when a prediction wholly on one side
 meets a measurement wholly on the other, such as (1, 0) against (0, 1). The
 result is then the measurement, ``mo' = zo`` and ``mf' = zf``, and the bin is
-counted in ``CONFLICT_COUNT``.
+counted in ``CONFLICT_COUNT``. Only the masses are replaced; velocity and
+azimuth follow the rules below as for any other bin.
 
 Velocity and azimuth
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,90 @@
+Jerez-OGF reference model
+=========================
+
+The reference model is a bit-exact Python description of one frame of
+Jerez-OGF. It takes the sine and cosine table, the frame's configuration set
+and the 512x128 grid and measurement words, and returns the 512x128 output
+words together with the frame's increments of ``SATURATION_COUNT``,
+``CONFLICT_COUNT`` and ``INVALID_COUNT``. It follows the arithmetic of the
+*Jerez-OGF specification*, sections *Data formats* to *Update unit*, and
+nothing of the pipeline timing. You need Python 3.11 and numpy.
+
+Organization
+------------
+
+``model/ogf_model.py`` is arranged by unit, and each unit works on whole
+512x128 arrays at once.
+
+======================= ==========================================================
+Function                Job
+======================= ==========================================================
+``motion_lane``         ``dr`` and ``dc`` of every bin from the table and the set
+``splat``               the four contributions of every bin, nothing dropped yet
+``accumulate``          drops off-grid and all-zero contributions, sums the masses,
+                        and sums the moments with saturation in the specified order
+``update``              evidence combination, total conflict and the alpha-beta
+                        update
+``process_frame``       the above for one frame, after invalid bins are replaced
+======================= ==========================================================
+
+``process_frame`` returns a ``FrameResult``. Besides the output words and
+the counts it holds the lane's displacements, every contribution and the
+window (``wo``, ``wf``, ``wr``, ``wt`` and ``wu`` before the update, with the
+mass that left the grid), so that you can compare the RTL's internal state
+when a case fails. ``SPLAT_WEIGHT_BITS`` is the ``weight_bits`` argument
+(default 8).
+
+The moment sums depend on order, so ``accumulate`` does not add them with one
+vector operation. It first forms each row's self sum by adding that row's
+contributions to itself in column order. It then sorts every other
+contribution by target and stream position, places the self sum of columns 0
+to 120 between the earlier and the later rows and that of columns 121 to 127
+last, and steps through the sorted addends: step n adds the n-th addend of
+every target at once and saturates it. An addition is counted once in the
+saturation count when it saturates any of the three moments, and the
+additions into a self sum count in the same way.
+
+Self-test
+---------
+
+Run the self-test from the top of the checkout. It takes under ten seconds::
+
+    python3 model/test_model.py
+
+It checks mass conservation inside the grid for weight widths 6, 8 and 10,
+mass that leaves the grid, one bin worked by hand through the lane and the
+splat, the evidence combination worked by hand (total conflict both ways and
+predicted masses above one included), invalid bins, and the accumulation
+order on a small saturating example. Last, it runs a whole random frame
+through a second, bin-by-bin description that streams the grid in order with
+plain integers, flushes each row's self sums at the end of the row and the
+tail columns' at the drain, and compares every output word and count. It prints each check with PASS or FAIL,
+ends with a line of passed and failed counts, and exits non-zero on a failure.
+
+To see that the self-test can fail, set ``OGF_MODEL_FAULT`` to break the model
+on purpose. ``near-floor`` drops the rounding of the splat weights,
+``self-last`` adds every self sum last, ``self-middle`` adds the tail columns'
+self sums between the rows, and ``pq-floor`` rounds the predicted velocities
+toward minus infinity::
+
+    OGF_MODEL_FAULT=near-floor python3 model/test_model.py
+
+The case generator refuses to run while the variable is set.
+
+Test cases
+----------
+
+``model/gen_cases.py`` writes the testbench's cases into ``tests/cases``, one
+folder per case. Regenerate them after every change to the model or to
+``SPLAT_WEIGHT_BITS``, and commit the files together with the change::
+
+    python3 model/gen_cases.py
+    python3 model/gen_cases.py --weight-bits 7
+    python3 model/gen_cases.py edges --out /tmp/ogf_cases
+
+The seeds are fixed, so a run on an unchanged model rewrites the same files.
+Each case's scene is checked by counting before it is written, for example
+that the ``converge`` frame saturates moments both ways and has total
+conflict both ways, and every file is read back and run through the model
+again. The file formats and the list of cases are given in
+*Jerez-OGF test cases*.

@@ -1,0 +1,640 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import dataclasses
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ogf_model as model  # noqa: E402
+
+ROWS, COLUMNS = model.ROWS, model.COLUMNS
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+VELOCITIES = np.arange(-128, 128)
+
+
+class SceneError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise SceneError(message)
+
+
+def require_all(figures, checks):
+    """Print the figures, then fail on the first check that does not hold."""
+    for name, value in figures.items():
+        print(f"  {name}: {value}")
+    for condition, message in checks:
+        require(condition, message)
+
+
+# Sine and cosine table
+
+def make_table():
+    column = np.arange(COLUMNS)
+    entries = []
+    # Layout 0 spans the whole sine range, layout 1 a 120 degree field of view
+    for span in (1.0, np.sin(np.radians(60))):
+        sine = span * (column - 63.5) / 64
+        s = np.round(sine * 16384).astype(np.int64)
+        c = np.round(np.sqrt(1 - sine ** 2) * 16384).astype(np.int64)
+        entries.append(((s & 0xFFFF) << 16) | (c & 0xFFFF))
+    return np.concatenate(entries)
+
+
+# File writing and reading
+
+def write_sparse(path, words, digits):
+    words = np.asarray(words, dtype=np.int64).reshape(-1)
+    lines = []
+    previous = -2
+    for address in np.flatnonzero(words):
+        if address != previous + 1:
+            lines.append(f"@{address:04x}")
+        lines.append(f"{int(words[address]):0{digits}x}")
+        previous = address
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + ("\n" if lines else ""))
+
+
+def read_sparse(path):
+    words = np.zeros(ROWS * COLUMNS, dtype=np.int64)
+    address = 0
+    with open(path) as file:
+        for token in file.read().split():
+            if token.startswith("@"):
+                address = int(token[1:], 16)
+            else:
+                words[address] = int(token, 16)
+                address += 1
+    return words.reshape(ROWS, COLUMNS)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def read_lines(path):
+    with open(path) as file:
+        return file.read().split()
+
+
+def write_frame(directory, name, config, grid, meas, result):
+    write_lines(os.path.join(directory, f"{name}.cfg"), config.to_lines())
+    write_sparse(os.path.join(directory, f"{name}.grid.hex"), grid, 10)
+    write_sparse(os.path.join(directory, f"{name}.meas.hex"), meas, 8)
+    write_sparse(os.path.join(directory, f"{name}.expect.hex"), result.output, 10)
+    require(max(result.counts) < 0x10000, f"{name}: a counter passes 0xFFFF")
+    write_lines(os.path.join(directory, f"{name}.counts"),
+                [f"{count:04x}" for count in result.counts])
+
+
+def read_back(directory, name, weight_bits):
+    """Run the model again from the written files and compare."""
+    table = np.array([int(line, 16) for line in
+                      read_lines(os.path.join(directory, "table.hex"))])
+    config = model.FrameConfig.from_lines(read_lines(os.path.join(directory, f"{name}.cfg")))
+    grid = read_sparse(os.path.join(directory, f"{name}.grid.hex"))
+    meas = read_sparse(os.path.join(directory, f"{name}.meas.hex"))
+    result = model.process_frame(table, config, grid, meas, weight_bits)
+    expected = read_sparse(os.path.join(directory, f"{name}.expect.hex"))
+    counts = [int(line, 16) for line in read_lines(os.path.join(directory, f"{name}.counts"))]
+    require(np.array_equal(result.output, expected), f"{name}: read-back output differs")
+    require(list(result.counts) == counts, f"{name}: read-back counts differ")
+
+
+# Scene helpers
+
+def valid_masses(rng, shape, total=256):
+    first = rng.integers(0, total + 1, shape)
+    second = rng.integers(0, total + 1, shape)
+    fold = first + second > total
+    return np.where(fold, total - first, first), np.where(fold, total - second, second)
+
+
+def lane_choices(table, config, row, column):
+    """Return dr for every vr and dc for every vt at bin (row, column)."""
+    return model.motion_lane(table, config, VELOCITIES, VELOCITIES, row, column)
+
+
+def fraction(value, weight_bits):
+    return (value & 1023) >> (10 - weight_bits)
+
+
+class Scene:
+    def __init__(self, rng, table, config):
+        self.rng = rng
+        self.table = table
+        self.config = config
+        self.grid = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+        self.meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+
+    def place(self, row, column, row_test, column_test, mo=None, mf=None, u=None):
+        """Put a bin whose velocities give a displacement that passes both tests."""
+        dr, dc = lane_choices(self.table, self.config, row, column)
+        row_options = np.flatnonzero(row_test(dr))
+        column_options = np.flatnonzero(column_test(dc))
+        if len(row_options) == 0 or len(column_options) == 0:
+            return False
+        vr = VELOCITIES[self.rng.choice(row_options)]
+        vt = VELOCITIES[self.rng.choice(column_options)]
+        if mo is None:
+            mo = int(self.rng.integers(1, 257))
+        if mf is None:
+            mf = int(self.rng.integers(0, 257 - mo))
+        if u is None:
+            u = int(self.rng.integers(-32, 32))
+        self.grid[row, column] = model.pack_grid(mo, mf, vr, vt, u)
+        return True
+
+    def measure_some(self, result, share, spread):
+        """Give random valid measurements to some predicted bins and some others."""
+        predicted = (result.window.wo + result.window.wf) > 0
+        chosen = (predicted & (self.rng.random(predicted.shape) < share)) | (
+            self.rng.random(predicted.shape) < spread)
+        zo, zf = valid_masses(self.rng, predicted.shape)
+        words = model.pack_meas(zo, zf, self.rng.integers(-128, 128, predicted.shape),
+                                self.rng.integers(-32, 32, predicted.shape))
+        self.meas = np.where(chosen & (self.meas == 0), words, self.meas)
+
+
+def traffic_scene(rng, table, config, objects, corridor, far_objects=0):
+    """Clusters of occupied bins with free space in front of them."""
+    scene = Scene(rng, table, config)
+    shape = (ROWS, COLUMNS)
+    mo = np.zeros(shape, dtype=np.int64)
+    mf = np.zeros(shape, dtype=np.int64)
+    vr = np.zeros(shape, dtype=np.int64)
+    vt = np.zeros(shape, dtype=np.int64)
+    u = np.zeros(shape, dtype=np.int64)
+    occupied = np.zeros(shape, dtype=bool)
+
+    # Place objects, some static and some moving
+    for number in range(objects + far_objects):
+        row = int(rng.integers(0, 508) if number < objects else rng.integers(496, 508))
+        column = int(rng.integers(2, 124))
+        rows = slice(row, min(row + int(rng.integers(2, 7)), ROWS))
+        columns = slice(column, min(column + int(rng.integers(2, 6)), COLUMNS))
+        moving = rng.random() < 0.4
+        block = mo[rows, columns].shape
+        mo[rows, columns] = rng.integers(140, 241, block)
+        mf[rows, columns] = rng.integers(0, 16, block)
+        vr[rows, columns] = int(rng.integers(-48, 49)) if moving else 0
+        vt[rows, columns] = int(rng.integers(-40, 41)) if moving else 0
+        u[rows, columns] = rng.integers(-24, 25, block)
+        occupied[rows, columns] = True
+
+        # Mark free space between the sensor and the object
+        start = max(0, row - int(rng.integers(corridor // 2, corridor)))
+        free = np.zeros(shape, dtype=bool)
+        free[start:row, columns] = True
+        free &= ~occupied
+        mf[free] = np.maximum(mf[free], rng.integers(110, 231, shape)[free])
+        mo[free] = np.minimum(rng.integers(0, 12, shape)[free], 256 - mf[free])
+    scene.grid = model.pack_grid(mo, mf, vr, vt, u)
+
+    # Measure where each bin is predicted to go
+    row = np.arange(ROWS)[:, None]
+    column = np.arange(COLUMNS)[None, :]
+    dr, dc = model.motion_lane(table, config, vr, vt, row, column)
+    target_row = row + np.round(dr / 1024).astype(np.int64)
+    target_column = column + np.round(dc / 1024).astype(np.int64)
+    inside = (target_row >= 0) & (target_row < ROWS) & (target_column >= 0) & (
+        target_column < COLUMNS)
+    zo = np.zeros(shape, dtype=np.int64)
+    zf = np.zeros(shape, dtype=np.int64)
+    zv = np.zeros(shape, dtype=np.int64)
+    zu = np.zeros(shape, dtype=np.int64)
+    seen = inside & (mo + mf > 0) & (rng.random(shape) < 0.85)
+    hit_rows, hit_columns = target_row[seen], target_column[seen]
+    strong = occupied[seen]
+    count = len(hit_rows)
+    zo[hit_rows, hit_columns] = np.where(strong, rng.integers(60, 231, count), 0)
+    zf[hit_rows, hit_columns] = np.where(strong, rng.integers(0, 20, count),
+                                         rng.integers(60, 201, count))
+    zv[hit_rows, hit_columns] = np.where(strong, np.clip(
+        vr[seen] + rng.integers(-6, 7, count), -128, 127), 0)
+    zu[hit_rows, hit_columns] = np.where(strong, np.clip(
+        ((dc[seen] & 1023) >> 4) - 32 + u[seen] // 2 + rng.integers(-6, 7, count), -32, 31), 0)
+
+    # Add clutter detections
+    clutter = rng.random(shape) < 0.003
+    zo[clutter] = rng.integers(130, 221, shape)[clutter]
+    zf[clutter] = 0
+    zv[clutter] = rng.integers(-60, 61, shape)[clutter]
+    zu[clutter] = rng.integers(-32, 32, shape)[clutter]
+    zf = np.minimum(zf, 256 - zo)
+    scene.meas = model.pack_meas(zo, zf, zv, zu)
+    return scene
+
+
+# Cases
+
+def case_workload(rng, table, weight_bits):
+    config = model.FrameConfig(ego_x=1536, ego_y=40, yaw=66, layout=0,
+                               alpha=0x40, beta=0x20, gamma=0x80, det_min=0x80, sensor=0)
+    scene = traffic_scene(rng, table, config, objects=110, corridor=90)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    fields = model.unpack_grid(scene.grid)
+    meas = model.unpack_meas(scene.meas)
+    with_mass = np.mean((fields["mo"] + fields["mf"]) > 0)
+    moving = np.count_nonzero((fields["vr"] != 0) | (fields["vt"] != 0))
+    figures = {
+        "bins with mass": f"{with_mass:.1%}",
+        "moving bins": moving,
+        "occupied measurements": int(np.count_nonzero(meas["zo"] >= config.det_min)),
+        "free measurements": int(np.count_nonzero((meas["zf"] > 0) & (meas["zo"] == 0))),
+        "azimuth offsets": int(np.count_nonzero(meas["zu"])),
+    }
+    require_all(figures, [(0.25 <= with_mass <= 0.35, "mass on about 30% of bins"),
+                          (moving > 300, "too few moving bins")])
+    return [("frame0", config, scene.grid, scene.meas, result)], figures
+
+
+def case_pair(rng, table, weight_bits):
+    configs = [
+        model.FrameConfig(ego_x=1200, ego_y=-60, yaw=-80, layout=0, alpha=0x30,
+                          beta=0x18, gamma=0x60, det_min=0x70, sensor=2),
+        model.FrameConfig(ego_x=-420, ego_y=700, yaw=150, layout=1, alpha=0x70,
+                          beta=0x40, gamma=0xA0, det_min=0xA0, sensor=5),
+    ]
+    frames = []
+    for number, config in enumerate(configs):
+        scene = traffic_scene(rng, table, config, objects=40, corridor=60, far_objects=6)
+        result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+        frames.append((f"frame{number}", config, scene.grid, scene.meas, result))
+
+    # Frame 1 with the set of frame 0, for a commit that races its start. The
+    # sensor index comes with the grid stream, not with the set.
+    _, _, grid, meas, own = frames[1]
+    raced_config = dataclasses.replace(configs[0], sensor=configs[1].sensor)
+    raced = model.process_frame(table, raced_config, grid, meas, weight_bits)
+    frames.append(("frame1a", raced_config, grid, meas, raced))
+
+    differ = own.output != raced.output
+    figures = {
+        "frame 1 bins that differ with frame 0's set": int(differ.sum()),
+        "in rows 0 to 7": int(differ[:8].sum()),
+        "in rows 504 to 511": int(differ[504:].sum()),
+    }
+    require_all(figures, [(differ[:8].any() and differ[504:].any(),
+                           "the two sets must give different rows at both ends")])
+    return frames, figures
+
+
+def case_edges(rng, table, weight_bits):
+    config = model.FrameConfig(ego_x=256, ego_y=-128, yaw=82, layout=0, sensor=3)
+    scene = Scene(rng, table, config)
+    full = 7 * 1024
+    half = 1 << (weight_bits - 1)
+
+    def any_value(value):
+        return np.ones(value.shape, dtype=bool)
+
+    def fractional(value):
+        return fraction(value, weight_bits) != 0
+
+    def whole(value):
+        return fraction(value, weight_bits) == 0
+
+    # Move exactly +7 and -7 rows with fractional columns, mass 3 at fc = 1/2 too
+    for row, distance in ((100, full), (300, -full)):
+        for column in range(10, 42):
+            scene.place(row, column, lambda dr: dr == distance, fractional)
+        for column in range(10, 18):
+            scene.place(row + 2, column, lambda dr: dr == distance,
+                        lambda dc: fraction(dc, weight_bits) == half, mo=3, mf=0)
+
+    # Move exactly +6 and -6 columns
+    for row, distance in ((30, 6 * 1024), (32, -6 * 1024)):
+        for column in range(40, 72):
+            scene.place(row, column, any_value, lambda dc: dc == distance)
+
+    # Zero fractions, and fractions below one weight step
+    def below_step(value):
+        return ((value & 1023) > 0) & ((value & 1023) < (1 << (10 - weight_bits)))
+
+    for row, row_test, column_test in ((150, whole, whole), (152, whole, fractional),
+                                       (154, fractional, whole),
+                                       (156, below_step, any_value),
+                                       (158, any_value, below_step)):
+        for column in range(10, 90, 3) if row < 156 else range(COLUMNS):
+            scene.place(row, column, row_test, column_test)
+
+    # Leave the grid across every edge and corner
+    def leaves_low(row):
+        return lambda dr: row + (dr >> 10) < 0
+
+    def leaves_high(row):
+        return lambda dr: row + (dr >> 10) + (fraction(dr, weight_bits) > 0) > ROWS - 1
+
+    def leaves_left(column):
+        return lambda dc: column + (dc >> 10) < 0
+
+    def leaves_right(column):
+        return lambda dc: column + (dc >> 10) + (fraction(dc, weight_bits) > 0) > COLUMNS - 1
+
+    for row in range(0, 7):
+        for column in range(30, 40):
+            scene.place(row, column, leaves_low(row), any_value)
+    for row in range(ROWS - 7, ROWS):
+        for column in range(60, 70):
+            scene.place(row, column, leaves_high(row), any_value)
+    for row in range(250, 257):
+        for column in range(0, 6):
+            scene.place(row, column, any_value, leaves_left(column))
+        for column in range(COLUMNS - 6, COLUMNS):
+            scene.place(row + 10, column, any_value, leaves_right(column))
+    for rows, row_test in ((range(0, 4), leaves_low), (range(ROWS - 4, ROWS), leaves_high)):
+        for row in rows:
+            for column in range(0, 4):
+                scene.place(row, column, row_test(row), leaves_left(column))
+            for column in range(COLUMNS - 4, COLUMNS):
+                scene.place(row, column, row_test(row), leaves_right(column))
+
+    # Land self-row shares in the last columns, the tail store's among them
+    def near_row(dr):
+        return (dr > -1024) & (dr < 1024)
+
+    for row in range(400, 406):
+        for column in range(105, 128):
+            scene.place(row, column, near_row, any_value)
+        for column in range(113, 121):
+            scene.place(row + 8, column, near_row,
+                        lambda dc, column=column: column + (dc >> 10) >= 121)
+
+    # Measure some predicted bins and a few others
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.4, spread=0.002)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    # Count what the scene exercises
+    dr, dc = result.dr, result.dc
+    placed = scene.grid != 0
+    fr = fraction(dr, weight_bits)
+    fc = fraction(dc, weight_bits)
+    kc = dc >> 10
+    column = np.arange(COLUMNS)[None, :]
+    figures = {}
+    for distance in (full, -full):
+        chosen = placed & (dr == distance) & (fc != 0)
+        for parity in (0, 1):
+            figures[f"dr {distance:+d}, fc > 0, source column parity {parity}"] = int(
+                (chosen & (column % 2 == parity)).sum())
+            figures[f"dr {distance:+d}, fc > 0, target column parity {parity}"] = int(
+                (chosen & ((column + kc) % 2 == parity)).sum())
+    figures["dc +6144"] = int((placed & (dc == 6144)).sum())
+    figures["dc -6144"] = int((placed & (dc == -6144)).sum())
+    figures["fr = 0, fc = 0"] = int((placed & (fr == 0) & (fc == 0)).sum())
+    figures["fr = 0, fc > 0"] = int((placed & (fr == 0) & (fc != 0)).sum())
+    figures["fr > 0, fc = 0"] = int((placed & (fr != 0) & (fc == 0)).sum())
+    if weight_bits < 10:
+        figures["row fraction below one step"] = int((placed & below_step(dr)).sum())
+        figures["column fraction below one step"] = int((placed & below_step(dc)).sum())
+
+    all_targets = result.contributions
+    leaving = (all_targets.values != 0).any(axis=1)
+    for name, mask in (("below row 0", all_targets.target_row < 0),
+                       ("above row 511", all_targets.target_row >= ROWS),
+                       ("left of column 0", all_targets.target_column < 0),
+                       ("right of column 127", all_targets.target_column >= COLUMNS)):
+        figures[f"contributions {name}"] = int((leaving & mask).sum())
+
+    kept = result.window.kept
+    self_row = kept.target_row == kept.source_row
+    tail_columns = set(kept.target_column[self_row & (kept.target_column >= 115)].tolist())
+    figures["self-row columns 115 to 127 reached"] = len(tail_columns)
+    figures["self-row contributions to columns 121 to 127"] = int(
+        (self_row & (kept.target_column >= 121)).sum())
+    checks = [(value > 0, f"no case of {name}") for name, value in figures.items()]
+    checks.append((len(tail_columns) == 13, "self-row columns 115 to 127 not all reached"))
+    checks.append((not (kept.target_row - kept.source_row > 7).any(), "share beyond +7 rows"))
+    require_all(figures, checks)
+    return [("frame0", config, scene.grid, scene.meas, result)], figures
+
+
+def converge_on(scene, target_row, target_column, u_sign):
+    """Aim every bin within reach at one target, fully occupied."""
+    config = scene.config
+    for row in range(max(0, target_row - 7), min(ROWS, target_row + 8)):
+        vr = (target_row - row) * 16
+        for column in range(max(0, target_column - 6), min(COLUMNS, target_column + 7)):
+            _, dc = lane_choices(scene.table, config, row, column)
+            miss = np.abs(dc - (target_column - column) * 1024)
+            best = int(np.argmin(miss))
+            if miss[best] >= 512:
+                continue
+            u = int(scene.rng.integers(16, 32)) * u_sign if u_sign else int(
+                scene.rng.integers(-32, 32))
+            scene.grid[row, column] = model.pack_grid(int(scene.rng.integers(200, 257)), 0,
+                                                      vr, VELOCITIES[best], u)
+
+
+def case_converge(rng, table, weight_bits):
+    config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x50,
+                               beta=0x28, gamma=0x70, det_min=0x60, sensor=4)
+    scene = Scene(rng, table, config)
+
+    # Converge on targets in ordinary columns and in tail columns
+    targets = [(40, 30, 1), (60, 90, -1), (80, 124, 1), (120, 121, 0), (200, 64, 0),
+               (330, 100, 1), (470, 8, -1), (505, 126, 0)]
+    for target_row, target_column, u_sign in targets:
+        converge_on(scene, target_row, target_column, u_sign)
+
+    # Put lone static bins for total conflict both ways
+    lone = [(250, 20 + 4 * n) for n in range(8)]
+    for number, (row, column) in enumerate(lone):
+        occupied = number % 2 == 0
+        scene.grid[row, column] = model.pack_grid(256 if occupied else 0,
+                                                  0 if occupied else 256, 0, 0, 5)
+        scene.meas[row, column] = model.pack_meas(0 if occupied else 256,
+                                                  256 if occupied else 0, 12, -9)
+
+    # Lay a free-space area for detections without predicted occupied mass
+    scene.grid[280:290, 40:60] = model.pack_grid(0, 220, 0, 0, 0)
+    detections = [(284, 44 + 2 * n) for n in range(6)] + [(380, 10 + 9 * n) for n in range(6)]
+    for row, column in detections:
+        scene.meas[row, column] = model.pack_meas(int(rng.integers(0x60, 257)), 0,
+                                                  int(rng.integers(-80, 81)),
+                                                  int(rng.integers(-32, 32)))
+
+    # Add invalid grid bins and invalid measurements
+    invalid_grid = [(300 + n, 10 + 5 * n, 130 + 20 * n, 140 + 15 * n) for n in range(12)]
+    invalid_grid.append((320, 90, 511, 511))
+    for row, column, mo, mf in invalid_grid:
+        scene.grid[row, column] = model.pack_grid(mo, mf, 50, -50, 20)
+    invalid_meas = [(310 + n, 70 + 3 * n, 140 + 10 * n, 130) for n in range(12)]
+    invalid_meas.append((330, 100, 511, 0))
+    for row, column, zo, zf in invalid_meas:
+        scene.meas[row, column] = model.pack_meas(zo, zf, 30, 15)
+
+    # Measure the targets, one of them against a wholly free measurement
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.3, spread=0.001)
+    scene.meas[200, 64] = model.pack_meas(0, 256, 0, 0)
+    scene.meas[40, 30] = model.pack_meas(180, 40, 60, 10)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    # Count what the scene exercises
+    window = result.window
+    meas = model.unpack_meas(scene.meas)
+    valid_meas = meas["zo"] + meas["zf"] <= 256
+    total = window.wo + window.wf
+    conflict_occupied = (window.wo == 256) & (window.wf == 0) & (meas["zf"] == 256)
+    conflict_free = (window.wo == 0) & (window.wf == 256) & (meas["zo"] == 256)
+    conflict_heavy = (total > 256) & (window.wf == 0) & (meas["zf"] == 256)
+    detection = (meas["zo"] >= config.det_min) & valid_meas
+
+    # Accumulate again with the self sum in the other place
+    moved = np.zeros((ROWS, COLUMNS), dtype=bool)
+    for other_place in ("self-last", "self-middle"):
+        model.FAULT = other_place
+        try:
+            reordered = model.accumulate(result.contributions)
+        finally:
+            model.FAULT = ""
+        moved |= (window.wr != reordered.wr) | (window.wt != reordered.wt) | (
+            window.wu != reordered.wu)
+    column = np.arange(COLUMNS)[None, :]
+    figures = {
+        "saturating additions": result.saturation_count,
+        "bins at a moment's upper limit": int(((window.wr == 1023) | (window.wt == 1023)
+                                               | (window.wu == 511)).sum()),
+        "bins at a moment's lower limit": int(((window.wr == -1024) | (window.wt == -1024)
+                                               | (window.wu == -512)).sum()),
+        "bins with S > 256": int((total > 256).sum()),
+        "bins with S > 256 and evidence": int(((total > 256) & (meas["zo"] + meas["zf"] > 0)
+                                               & valid_meas).sum()),
+        "total conflict (1, 0) against (0, 1)": int(conflict_occupied.sum()),
+        "total conflict (0, 1) against (1, 0)": int(conflict_free.sum()),
+        "total conflict with S > 256": int(conflict_heavy.sum()),
+        "invalid grid bins": result.invalid_grid,
+        "invalid measurements": result.invalid_meas,
+        "detections with wo = 0 and wf > 0": int((detection & (window.wo == 0)
+                                                 & (window.wf > 0)).sum()),
+        "detections with wo = 0 and wf = 0": int((detection & (total == 0)).sum()),
+        "bins that depend on the self-sum place, columns 0 to 120": int(
+            (moved & (column < 121)).sum()),
+        "bins that depend on the self-sum place, columns 121 to 127": int(
+            (moved & (column >= 121)).sum()),
+    }
+    checks = [(value > 0, f"no case of {name}") for name, value in figures.items()]
+    checks.append((result.conflict_count == (conflict_occupied | conflict_free
+                                             | conflict_heavy).sum(),
+                   "unexpected total conflicts"))
+    require_all(figures, checks)
+    return [("frame0", config, scene.grid, scene.meas, result)], figures
+
+
+def case_impulse(rng, table, weight_bits):
+    config = model.FrameConfig(ego_x=800, ego_y=-200, yaw=40, layout=1, sensor=6)
+    grid = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    places = [(0, 0), (0, 127), (511, 0), (511, 127), (1, 1), (7, 64), (8, 65),
+              (100, 31), (255, 96), (256, 97), (384, 5), (430, 120), (509, 63)]
+    for number, (row, column) in enumerate(places):
+        if number % 4 == 3:
+            zo, zf = 0, int(rng.integers(40, 257))
+        else:
+            zo = int(rng.integers(config.det_min, 257))
+            zf = int(rng.integers(0, 257 - zo))
+        meas[row, column] = model.pack_meas(zo, zf, int(rng.integers(-128, 128)),
+                                            int(rng.integers(-32, 32)))
+    result = model.process_frame(table, config, grid, meas, weight_bits)
+    figures = {"impulses": len(places),
+               "nonzero output bins": int(np.count_nonzero(result.output))}
+    require_all(figures, [(figures["nonzero output bins"] == len(places),
+                           "output is not the impulses")])
+    return [("frame0", config, grid, meas, result)], figures
+
+
+def case_random(rng, table, weight_bits):
+    config = model.FrameConfig(ego_x=int(rng.integers(-3000, 3000)),
+                               ego_y=int(rng.integers(-1500, 1500)),
+                               yaw=int(rng.integers(-400, 400)), layout=1,
+                               alpha=int(rng.integers(1, 256)), beta=int(rng.integers(1, 256)),
+                               gamma=int(rng.integers(1, 256)), det_min=0x60, sensor=7)
+    shape = (ROWS, COLUMNS)
+    mo, mf = valid_masses(rng, shape)
+    grid = model.pack_grid(mo, mf, rng.integers(-128, 128, shape),
+                           rng.integers(-128, 128, shape), rng.integers(-32, 32, shape))
+    zo, zf = valid_masses(rng, shape)
+    meas = model.pack_meas(zo, zf, rng.integers(-128, 128, shape), rng.integers(-32, 32, shape))
+    result = model.process_frame(table, config, grid, meas, weight_bits)
+
+    # Count contributions that meet the previous bin's on one word
+    kept = result.window.kept
+    stream = kept.source_row * COLUMNS + kept.source_column
+    target = kept.target_row * COLUMNS + kept.target_column
+    pairs = np.unique(np.column_stack([stream, target]), axis=0)
+    keys = set(map(tuple, pairs.tolist()))
+    back_to_back = sum((s - 1, t) in keys for s, t in keys)
+    figures = {"contributions": len(target),
+               "back-to-back contributions to one word": back_to_back,
+               "saturating additions": result.saturation_count}
+    require_all(figures, [(back_to_back > 1000, "too few back-to-back contributions")])
+    return [("frame0", config, grid, meas, result)], figures
+
+
+CASES = {
+    "workload": (case_workload, 101),
+    "pair": (case_pair, 202),
+    "edges": (case_edges, 303),
+    "converge": (case_converge, 404),
+    "impulse": (case_impulse, 505),
+    "random": (case_random, 606),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Jerez-OGF test cases.")
+    parser.add_argument("cases", nargs="*", metavar="case",
+                        help=f"cases to write: {', '.join(CASES)} (default: all)")
+    parser.add_argument("--out", default=os.path.normpath(CASES_DIR),
+                        help="folder that receives one folder per case")
+    parser.add_argument("--weight-bits", type=int, default=model.DEFAULT_WEIGHT_BITS,
+                        help="SPLAT_WEIGHT_BITS of the design (6 to 10)")
+    arguments = parser.parse_args()
+    if model.FAULT:
+        sys.exit("OGF_MODEL_FAULT is set, refusing to write cases")
+    unknown = set(arguments.cases) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
+    table = make_table()
+    failures = 0
+    for name in arguments.cases or list(CASES):
+        generate, seed = CASES[name]
+        print(f"{name}: generating", flush=True)
+        try:
+            frames, figures = generate(np.random.default_rng(seed), table, arguments.weight_bits)
+        except SceneError as error:
+            print(f"{name}: FAIL, {error}")
+            failures += 1
+            continue
+        directory = os.path.join(arguments.out, name)
+        shutil.rmtree(directory, ignore_errors=True)
+        os.makedirs(directory)
+        write_lines(os.path.join(directory, "table.hex"), [f"{int(e):08x}" for e in table])
+        for frame in frames:
+            write_frame(directory, *frame)
+        for frame in frames:
+            read_back(directory, frame[0], arguments.weight_bits)
+            counts = ", ".join(str(count) for count in frame[4].counts)
+            print(f"  {frame[0]}: counts (saturation, conflict, invalid) {counts}, read back")
+        size = sum(os.path.getsize(os.path.join(directory, file))
+                   for file in os.listdir(directory))
+        print(f"{name}: PASS, {size / 1024:.0f} KiB", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
