@@ -214,9 +214,13 @@ Earliest APB transfer after release    any time (see below)            any time:
 sets and the counters to their reset values, sets ``CORE_RESET``, and leaves
 the ``pclk`` domain running. An APB transfer that starts while the ``clk``
 domain is in reset ends with ``apb_pslverr`` at 1 and no effect. One that is
-in flight when ``rst_n`` is asserted completes after the ``clk`` domain leaves
-reset, with its effect. After release the window is cleared; a start of frame
-sampled before the 160th ``clk`` edge is ignored with its frame.
+in flight when ``rst_n`` is asserted always completes. Its write takes effect
+either before the reset, which then clears it, or after the release, and its
+read returns either the value from before the reset or the reset value, never
+a mixture. The register file serves no transfer for 31 ``clk`` cycles after
+the release, so a transfer already served is never served twice. After
+release the window is cleared; a start of frame sampled before the 160th
+``clk`` edge is ignored with its frame.
 
 ``presetn`` alone leaves frames running. A transfer in flight when
 ``presetn`` is asserted is carried out whole or not at all, because the
