@@ -98,7 +98,10 @@ sampled at edge ``t``, no output bin is valid from edge ``t + 2`` on until the
 first bin of the next accepted frame. The window is then cleared (128 cycles),
 and the block ignores both streams without further error until it samples a
 start of frame after the clear. That frame is accepted as normal, and its
-output starts 1,044 cycles after its first bin.
+output starts 1,044 cycles after its first bin. The block starts in the same
+way after ``rst_n`` is released: bins that arrive before the first accepted
+start of frame, with or without a start flag, are ignored without an error,
+because the DMA and the DSP may still be in the middle of a frame.
 
 Registers
 ---------
