@@ -1,0 +1,17 @@
+# Tool commands of the Jerez-OGF flow
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+# synthesis: gatesyn, with the project's script
+SYNTH = gatesyn tools/synth.tcl
+
+# layout stages: laypnr runs the flow's OpenROAD scripts
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# pictures: OpenROAD's own viewer, off screen
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# sign-off
+SIGNOFF = signoff
