@@ -1,0 +1,173 @@
+Jerez-OGF floorplan
+===================
+
+Jerez-OGF is laid out as one flat block with a core of 217.73 x 136.08 um,
+1.6 times as wide from west to east as it is tall, inside a die of
+222.05 x 140.40 um. Two rows of eight window banks run along the north and
+south edges, the sine and cosine table stands in the south-west corner, and
+the logic fills the west region, the spine between the macro rows, the bank
+channels and the east region. The figures in this section come from the runs
+named in brackets, whose records are in ``runs/``. The current layout is
+place-8.
+
+Core size
+---------
+
+The floorplan script sizes the core from the synthesized netlist, so the
+outline follows the RTL until it is frozen. It counts every flop at the size
+of its scan twin, adds the hold buffers that the macro inputs are expected to
+need, and adds the macros:
+
+============================================== =============== ============
+Item                                           Area (um2)      Run
+============================================== =============== ============
+Standard cells, flops as scan flops            10,581          place-8
+Macro hold buffers, 1,321 at BUFx2 size        96              place-2
+16 banks and the table                         4,845
+Total                                          15,522
+============================================== =============== ============
+
+At 52% starting utilization the core needs 15,522 / 0.52 = 29,850 um2, which
+at 1.6:1 is 136.6 um tall. The height is rounded to the nearest multiple of
+8 rows (2.16 um), so that both macro rows sit on M4 tracks: 504 rows, or
+136.08 um. The width is then 1.6 x 136.08 = 217.73 um (4,032 sites), and the
+starting utilization 52.4%. Placement adds repair buffers and taps, and the
+placed core is 54.5% full (place-8).
+
+The hold buffers were estimated at the first placement (place-2) by a trial
+hold repair at the FF corner, with 30 ps of extra hold uncertainty for the
+skew between a bank and its loop registers that the tree will leave. Only
+122 of the 2,346 macro inputs missed hold with ideal clocks, because most of
+them come through logic, so the estimate is 1,321 buffers and not the plan's
+6,600. The clock tree stage must confirm it.
+
+The design has 77,448 instances once placed (place-8), macros, taps, tie
+cells and repair buffers included, well over the 50,000 of the plan. The
+netlist has 64,896 cells, 14,228 of them registers (synth-4).
+
+Macro rows
+----------
+
+A pair of banks is 2 x 8.36 + 20 = 36.72 um wide, so four pairs make a row of
+146.88 um. Both rows start 38.97 um east of the core's west edge, which gives
+55% of the remaining width to the west region (lane, splat, table and APB
+bridge) and 31.9 um to the east region (update unit and output registers).
+
+=========== =============================================== ================
+Macro       Place                                           Orientation
+=========== =============================================== ================
+Pairs 0..3  flush with the north core edge, west to east
+Pairs 4..7  flush with the south core edge, west to east
+Bank 2p     west bank of pair p                             MY, pins east
+Bank 2p+1   east bank of pair p, 20 um east of bank 2p      R0, pins west
+Table       south-west corner, flush with south and west    MY, pins east
+=========== =============================================== ================
+
+The banks' pins lie on the west edge of the macro, on M4, so mirroring the
+even bank turns its pins east, and the two banks of a pair face each other
+across their channel. Pairs stand back to back with no gap, and the rows and
+the table stand flush with the core's edges, so no row under 14 um is left
+beside a macro, where taps could not be placed. Rows keep 1 um from every
+macro.
+
+The channel width was checked at placement. The two loops of a pair take 315
+to 367 um2 of the channel's 672 um2, 47 to 55% of it, and no channel has a
+congested gcell in a trial global route (place-8). The congestion sits in
+the spine, 31 of the core's 65 congested gcells, where the contribution
+buses, the drain and the self-row window cross (place-8). A lower placement
+density spread the spine but raised its congestion (place-5), so the
+placement density stays at 0.65.
+
+Port registers
+--------------
+
+Two placement regions keep the port registers where the ECO needs them. The
+34 measurement input registers (``meas_*_q``) stay in a 24 x 30 um region in
+the north-west corner, within reach of the measurement pins on the west edge
+and of the ECO's pins on the western quarter of the north edge. The 45
+grid-out registers (``u_update.out_*``) stay in a 12 x 60 um region along
+the east edge, centred on the grid-out pins. Other cells may enter both
+regions.
+
+Pins
+----
+
+Pins sit on M4 on the west and east edges and on M5 on the south edge, at a
+pitch of 0.384 um (eight M4 tracks), in bit order.
+
+================================================================= ===== ================================================
+Pins                                                              Edge  Place
+================================================================= ===== ================================================
+``grid_in_*``                                                     west  centred on the core's middle, 51 um long
+``meas_*``                                                        west  from 1 um below the core's top, 25 um long
+``grid_out_*``                                                    east  centred on the core's middle, 51 um long
+``pclk``, ``presetn``, ``scan_in[7]``, ``scan_out[7]``, ``apb_*`` south from 2 um east of the table, by the APB bridge
+``test_mode``, ``scan_en``, ``rst_n``, ``clk``                    south at the middle, under the clock tree's root
+``scan_in[i]``, ``scan_out[i]`` for i = 0 to 6                    south under the middle of the i-th seventh of the core
+================================================================= ===== ================================================
+
+Power grid
+----------
+
+=================== =========== ============ ============ ==========================
+Layer               Direction   Width (um)   Pitch (um)   Where
+=================== =========== ============ ============ ==========================
+M1, M2              horizontal  0.018        0.54         rails on every row
+M5                  vertical    0.12         5.4          core
+M6                  horizontal  0.288        5.4          core
+M7                  vertical    0.544        10.8         core
+M5                  vertical    0.12         1.08         over each macro
+M6                  horizontal  0.288        2.16         over each macro
+M7                  vertical    0.544        2.7          over each macro
+M8                  horizontal  1.6          21.6         core
+M9                  vertical    1.6          21.6         core, the block's supply pins
+=================== =========== ============ ============ ==========================
+
+The macro grid joins each macro's M4 supply pins to M5 and carries the densest
+M7 straps over the macro rows, which draw about 5 W/mm2. The vias from M6 to
+M7 are spaced at 78 nm and those from M8 to M9 at 114 nm, which the kit's rule
+deck needs. M8 and M9 are given a resistance for the grid analysis, since the
+platform leaves it out. No IR analysis has been run yet.
+
+Scan chains
+-----------
+
+After the floorplan every flop becomes its scan twin, but for the four flops
+of the two reset synchronizers, which need an asynchronous reset. ASAP7's scan
+flop has only a ``QN`` output, like the plain flop that it replaces, so the
+function keeps its polarity. After the first global placement the flops are
+stitched by location: the ``clk`` flops are cut into seven west-to-east
+stripes of equal count, and each chain runs up the western half of its stripe
+and back down the eastern half, so that it starts and ends at its pins on the
+south edge. The ``pclk`` flops form chain 7 the same way.
+
+================ ======= ======== ========
+Chain            Clock   Flops    Inverts
+================ ======= ======== ========
+0, 3             clk     2,019    yes
+1, 2, 4, 5, 6    clk     2,020    no
+7                pclk    86       no
+================ ======= ======== ========
+
+The table gives the chains of place-8. Every hop from ``QN`` to the next
+``SI`` inverts, so a chain of an odd number of flops delivers the complement
+of what was shifted in. Each ``scan_out`` is the last flop's ``QN`` gated by
+``test_mode``, so it stays 0 in functional mode. No chain ends on the first
+stage of a synchronizer. The order of every chain is written to
+``build/flow/scan_chains.tsv``.
+
+Building and checking
+---------------------
+
+You build the layout with ``make synth``, ``make floorplan``, ``make place``
+and the steps between (``scan_swap``, ``pdn``, ``place_first``,
+``scan_stitch``). Each step starts from the previous step's database in
+``build/flow/`` and writes its own database and DEF there. ``make images``
+draws the placed layout and its placement density.
+
+``make check_floorplan`` holds the placed DEF and the flow's settings to the
+floorplan and scan targets: outline and utilization, rows and cells clear of
+the macros, the side of every pin, the place and orientation of every macro,
+the port registers in their regions, the chains, and signal routing on M7 and
+below. It fails on any miss, as it did on a bank turned the wrong way
+(check-1). ``make early`` runs sign-off's early checks on the placed DEF.

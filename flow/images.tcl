@@ -1,0 +1,18 @@
+# Jerez-OGF layout pictures
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set stage $::env(IMAGE_STAGE)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $build/$stage.def
+
+# Show cells, macros and pins without the power grid.
+set plain {}
+foreach control {"Nets/Power" "Nets/Ground"} { lappend plain -display_option [list $control false] }
+save_image -resolution 0.1 {*}$plain $build/$stage.png
+
+# Show the placement density, to judge the channels.
+save_image -resolution 0.1 {*}$plain -display_option {"Heat Maps/Placement Density" true} $build/${stage}_density.png

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run that decided something has a record in this folder, named as in the
+table. Timing is at SS 0.63 V 100 C for setup and FF for hold, on wires
+estimated from the placement, with ideal clocks, 5% OCV and the setup
+uncertainty of the specification, with the layout's port budgets of 550 ps
+on ``meas_*`` and 500 ps on ``grid_out_*``. Hold is read before any hold
+repair. Overflow counts the congested gcells that a trial global route reports,
+with a quarter of each layer held back. No run has reached routing, so
+no DRC count exists yet. Area is that of the standard cells and macros.
+
+Synthesis
+---------
+
+=========== ========= =========== ================ ===========================
+Run         Cells     Registers   Area (um2)       Netlist used by
+=========== ========= =========== ================ ===========================
+synth-1     67,887    14,284      14,413.8         place-1
+synth-2     64,127    14,228      14,149.1         place-2 to place-5
+synth-3     65,225    14,228      14,320.1         place-6, place-7
+synth-4     64,896    14,228      14,291.1         place-8
+=========== ========= =========== ================ ===========================
+
+Cells include the 17 macros. Areas are those of the Liberty views, in which
+the macros take 4,747 um2.
+
+Placement
+---------
+
+======== ============= ========= =========== ========= ======== ===== =========== ==========
+Run      Stage reached WNS (ps)  TNS (ps)    Hold (ps) Overflow DRC   Area (um2)  Instances
+======== ============= ========= =========== ========= ======== ===== =========== ==========
+place-1  placement     -3,526.8  -190,645.4  -15.0     none     none  16,170      not taken
+place-2  placement     -762.9    -158,014.2  -18.0     none     none  15,973      not taken
+place-3  placement     -755.5    -139,750.0  -9.8      97       none  15,996      77,322
+place-4  placement     -760.3    -154,875.2  -10.7     129      none  15,985      77,305
+place-5  placement     -754.8    -155,482.9  -10.6     163      none  16,017      77,830
+place-6  placement     -350.5    -67,352.6   -11.2     50       none  16,165      78,266
+place-7  placement     -353.9    -86,410.2   -10.8     32       none  16,161      78,389
+place-8  placement     -406.0    -94,897.1   -8.4      65       none  16,135      77,448
+======== ============= ========= =========== ========= ======== ===== =========== ==========
+
+The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
+that only the layout's constraints had; its worst ``clk`` path missed by
+941.8 ps. place-8 is the current layout.
+
+Records
+-------
+
+- ``synth-1.rst``: first synthesis and its cell count.
+- ``place-1.rst``: first placement, and the test inputs in the layout's
+  constraints.
+- ``place-2.rst``: macro hold buffers at the first placement, which size the
+  core.
+- ``place-3.rst``: the core sized from place-2, and channel density and
+  congestion.
+- ``place-4.rst``: port registers held in place for the ECO, and a lower
+  placement density tried (place-5).
+- ``place-6.rst``: synthesis for speed, the outline rounded to 52%
+  (place-7), and the paths that the RTL must mend.
+- ``place-8.rst``: the test inputs in the layout's constraints, and the
+  checks that stop the placement stage.
+- ``check-1.rst``: the floorplan check on a bank turned the wrong way.
