@@ -22,7 +22,7 @@ module ogf_bank_loop (
   logic [63:0] read_data;
 
   logic        access_valid;
-  logic        access_drain;
+  logic        access_drained;
   logic [6:0]  access_address;
   logic [2:0]  access_source;
   logic        access_after_write;
@@ -33,14 +33,13 @@ module ogf_bank_loop (
   logic        merge_valid;
   logic        merge_drain;
   logic [6:0]  merge_address;
-  logic        merge_forward;
   logic [63:0] merge_base;
   logic [63:0] merge_addend;
-  logic [63:0] merge_augend;
   logic [63:0] merge_sum;
   logic        merge_saturated;
-  logic        merge_drained;
 
+  logic        write_zero;
+  logic [63:0] write_next;
   logic        write_valid;
   logic [6:0]  write_address;
   logic [63:0] write_data;
@@ -58,12 +57,12 @@ module ogf_bank_loop (
     end
   end
 
+  // The data and address registers of the loop load in every cycle without an enable, because every use
+  // of them is qualified by the valid bit of their stage.
   always_ff @(posedge clk) begin
-    if (request_valid) begin
-      read_drain <= request_drain;
-      read_address <= request_address;
-      read_source <= request_source;
-    end
+    read_drain <= request_drain;
+    read_address <= request_address;
+    read_source <= request_source;
   end
 
   ogf_bank_ram u_ram (
@@ -80,18 +79,22 @@ module ogf_bank_loop (
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       access_valid <= 1'b0;
+      access_drained <= 1'b0;
     end else begin
       access_valid <= read_valid;
+      access_drained <= read_valid && read_drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      access_drain <= read_drain;
-      access_address <= read_address;
-      access_source <= read_source;
-    end
+    access_address <= read_address;
+    access_source <= read_source;
   end
+
+  // hand the drained word straight from the macro to the drain
+  // A drain read never meets a result in flight. The last contributions to row x come from old row x + 7,
+  // and the three bins that precede the drain's first read land on columns 119 to 127 only.
+  assign drain_word = access_drained ? read_data : '0;
 
   // find results that the macro does not hold yet
   assign access_after_merge = merge_valid && merge_address == access_address;
@@ -109,6 +112,8 @@ module ogf_bank_loop (
   end
 
   // retime the read data, taking the newest result in flight (P11)
+  // A result of the add in this cycle is taken at the same edge as it is written, so the adder's input
+  // comes straight from a register.
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       merge_valid <= 1'b0;
@@ -118,33 +123,27 @@ module ogf_bank_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
-      merge_drain <= access_drain;
-      merge_address <= access_address;
-      merge_forward <= access_after_merge;
-      merge_addend <= access_addend;
-      if (access_after_write) begin
-        merge_base <= write_data;
-      end else if (access_after_retire) begin
-        merge_base <= retire_data;
-      end else begin
-        merge_base <= read_data;
-      end
+    merge_drain <= access_drained;
+    merge_address <= access_address;
+    merge_addend <= access_addend;
+    if (access_after_merge) begin
+      merge_base <= write_next;
+    end else if (access_after_write) begin
+      merge_base <= write_data;
+    end else if (access_after_retire) begin
+      merge_base <= retire_data;
+    end else begin
+      merge_base <= read_data;
     end
   end
 
-  // add, forwarding the result of the previous cycle
-  assign merge_augend = merge_forward ? write_data : merge_base;
-
+  // add
   ogf_window_add u_add (
-    .augend(merge_augend),
+    .augend(merge_base),
     .addend(merge_addend),
     .sum(merge_sum),
     .saturated(merge_saturated)
   );
-
-  assign merge_drained = merge_valid && merge_drain;
-  assign drain_word = merge_drained ? merge_augend : '0;
 
   // write back the sum, zero behind the drain, or zero for the clear
   always_ff @(posedge clk) begin
@@ -157,14 +156,12 @@ module ogf_bank_loop (
     end
   end
 
+  assign write_zero = clear_write || merge_drain;
+  assign write_next = write_zero ? '0 : merge_sum;
+
   always_ff @(posedge clk) begin
-    if (clear_write) begin
-      write_address <= clear_address;
-      write_data <= '0;
-    end else if (merge_valid) begin
-      write_address <= merge_address;
-      write_data <= merge_drain ? '0 : merge_sum;
-    end
+    write_address <= clear_write ? clear_address : merge_address;
+    write_data <= write_next;
   end
 
   // keep the word that the macro writes at this edge, since a read at the same edge sees the old word
@@ -177,10 +174,8 @@ module ogf_bank_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      retire_address <= write_address;
-      retire_data <= write_data;
-    end
+    retire_address <= write_address;
+    retire_data <= write_data;
   end
 
 endmodule

@@ -25,12 +25,13 @@ module ogf_window_drain (
   // stages P2 to P11 of the drain command
   localparam int DEPTH = 10;
   localparam int BANK_STAGE = 6;
-  localparam int TAIL_STAGE = 8;
+  localparam int TAIL_STAGE = 7;
 
   logic [DEPTH-1:0]      stage_valid;
   logic [DEPTH-1:0][8:0] stage_row;
   logic [DEPTH-1:0][6:0] stage_col;
 
+  logic [63:0] gathered_word;
   logic [63:0] drained_word;
   logic [63:0] merged_word;
   logic        merged_saturated;
@@ -57,7 +58,7 @@ module ogf_window_drain (
     end
   end
 
-  // hand the command to the crossbar at P8 and to the tail store at P10
+  // hand the command to the crossbar at P8 and to the tail store at P9
   assign bank_valid = stage_valid[BANK_STAGE];
   assign bank_row = stage_row[BANK_STAGE][3:0];
   assign bank_col = stage_col[BANK_STAGE];
@@ -65,12 +66,18 @@ module ogf_window_drain (
   assign tail_pair = stage_row[TAIL_STAGE][2:0];
   assign tail_col = stage_col[TAIL_STAGE];
 
-  // gather the drained word from the one bank that holds it
+  // gather the drained word from the one bank that holds it (P11)
+  // The gather runs from the macro outputs, so the long wire from the pairs to the drain stays out of the
+  // stage of the tail merge. Banks that do not drain give zero.
   always_comb begin
-    drained_word = '0;
+    gathered_word = '0;
     for (int b = 0; b < 16; b++) begin
-      drained_word = drained_word | bank_word[b];
+      gathered_word = gathered_word | bank_word[b];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drained_word <= gathered_word;
   end
 
   // add the tail entry (P12)

@@ -36,13 +36,19 @@ module ogf_window_self
   logic [6:0]        bin_col;
 
   logic [SLOTS-1:0]        slot_valid;
+  logic [SLOTS-1:0]        slot_valid_next;
+  logic [1:0]              pair_valid;
+  logic [1:0][3:0]         pair_slot;
+  logic [1:0][SLOTS-1:0]   read_select;
   logic [SLOTS-1:0][63:0]  slot_word;
   logic [1:0][63:0]        entry_augend;
   logic [1:0][63:0]        entry_sum;
   logic [1:0]              entry_saturated;
 
+  logic [6:0]        next_flush_col;
   logic [6:0]        flush_col;
   logic              flush_due;
+  logic              flush_filled;
   logic [3:0]        flush_slot;
 
   logic              row_end;
@@ -56,21 +62,33 @@ module ogf_window_self
       entry_valid <= '0;
       bin_valid <= 1'b0;
     end else begin
-      entry_valid[0] <= self_valid[0] || self_valid[2];
-      entry_valid[1] <= self_valid[1] || self_valid[3];
+      entry_valid <= pair_valid;
       bin_valid <= ct_bin_valid;
+    end
+  end
+
+  // select each entry's slot one stage ahead, with the slot's valid bit as it will stand at P8
+  for (genvar n = 0; n < 2; n++) begin : g_pair
+    assign pair_valid[n] = self_valid[n] || self_valid[n + 2];
+    assign pair_slot[n] = self_valid[n] ? ct_col[n][3:0] : ct_col[n + 2][3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      read_select <= '0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          read_select[n][s] <= pair_valid[n] && pair_slot[n] == 4'(s) && slot_valid_next[s];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
-      if (self_valid[n]) begin
-        entry_slot[n] <= ct_col[n][3:0];
-        entry_word[n] <= ct_word[n];
-      end else if (self_valid[n + 2]) begin
-        entry_slot[n] <= ct_col[n + 2][3:0];
-        entry_word[n] <= ct_word[n + 2];
-      end
+      entry_slot[n] <= pair_slot[n];
+      entry_word[n] <= self_valid[n] ? ct_word[n] : ct_word[n + 2];
     end
     if (ct_bin_valid) begin
       bin_row <= ct_src_row;
@@ -80,7 +98,12 @@ module ogf_window_self
 
   // add each entry into its slot in stream order (P9)
   for (genvar n = 0; n < 2; n++) begin : g_entry
-    assign entry_augend[n] = slot_valid[entry_slot[n]] ? slot_word[entry_slot[n]] : '0;
+    always_comb begin
+      entry_augend[n] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        entry_augend[n] = entry_augend[n] | (read_select[n][s] ? slot_word[s] : '0);
+      end
+    end
 
     ogf_window_add u_add (
       .augend(entry_augend[n]),
@@ -101,10 +124,25 @@ module ogf_window_self
   end
 
   // flush column j - 7 while bin j is at P8, in the bank beside the drain's
-  assign flush_col = bin_col - 7'd7;
-  assign flush_due = bin_valid && bin_col >= 7'd7;
+  // The column and the slot's valid bit are registered from P7 to keep the flush request short.
+  assign next_flush_col = ct_src_col - 7'd7;
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      flush_due <= 1'b0;
+      flush_filled <= 1'b0;
+    end else begin
+      flush_due <= ct_bin_valid && ct_src_col >= 7'd7;
+      flush_filled <= ct_bin_valid && ct_src_col >= 7'd7 && slot_valid_next[next_flush_col[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_col <= next_flush_col;
+  end
+
   assign flush_slot = flush_col[3:0];
-  assign flush_valid = flush_due && slot_valid[flush_slot];
+  assign flush_valid = flush_filled;
   assign flush_bank = {bin_row[2:0], flush_col[0]};
   assign flush_address = {bin_row[3], flush_col[6:1]};
   assign flush_word = slot_word[flush_slot];
@@ -138,24 +176,29 @@ module ogf_window_self
   assign tail_word = slot_word[SLOTS-1:TAIL_SLOT];
 
   // track which slots hold a sum
+  always_comb begin
+    slot_valid_next = slot_valid;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (flush_due && flush_slot == 4'(s)) begin
+        slot_valid_next[s] = 1'b0;
+      end
+      if (tail_write && s >= TAIL_SLOT) begin
+        slot_valid_next[s] = 1'b0;
+      end
+      if (entry_valid[0] && entry_slot[0] == 4'(s)) begin
+        slot_valid_next[s] = 1'b1;
+      end
+      if (entry_valid[1] && entry_slot[1] == 4'(s)) begin
+        slot_valid_next[s] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       slot_valid <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (flush_due && flush_slot == 4'(s)) begin
-          slot_valid[s] <= 1'b0;
-        end
-        if (tail_write && s >= TAIL_SLOT) begin
-          slot_valid[s] <= 1'b0;
-        end
-        if (entry_valid[0] && entry_slot[0] == 4'(s)) begin
-          slot_valid[s] <= 1'b1;
-        end
-        if (entry_valid[1] && entry_slot[1] == 4'(s)) begin
-          slot_valid[s] <= 1'b1;
-        end
-      end
+      slot_valid <= slot_valid_next;
     end
   end
 

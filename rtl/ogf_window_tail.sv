@@ -20,6 +20,7 @@ module ogf_window_tail
   logic [7:0][TAIL_ENTRIES-1:0][63:0] entry_word;
 
   logic [2:0]  read_index;
+  logic [7:0][TAIL_ENTRIES-1:0] read_select;
   logic [63:0] read_word;
 
   // store the tail of the row that has just streamed
@@ -41,23 +42,35 @@ module ogf_window_tail
     end
   end
 
-  // select the entry of the drained bin (P10)
+  // decode the entry of the drained bin one stage ahead (P10)
+  // The valid bit can be taken here, because a pair is written only after its last read.
   assign read_index = read_col[2:0] - 3'(TAIL_FIRST_COL);
 
-  always_comb begin
-    read_word = '0;
-    for (int e = 0; e < TAIL_ENTRIES; e++) begin
-      if (read_valid && read_col >= 7'(TAIL_FIRST_COL) && read_index == 3'(e) && entry_valid[read_pair][e]) begin
-        read_word = entry_word[read_pair][e];
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      read_select <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        for (int e = 0; e < TAIL_ENTRIES; e++) begin
+          read_select[p][e] <= read_valid && read_col >= 7'(TAIL_FIRST_COL) && read_pair == 3'(p) &&
+                               read_index == 3'(e) && entry_valid[p][e];
+        end
       end
     end
   end
 
-  // retime it beside the bank data (P11)
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      tail_word <= read_word;
+  // select it and retime it beside the bank data (P11)
+  always_comb begin
+    read_word = '0;
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < TAIL_ENTRIES; e++) begin
+        read_word = read_word | (read_select[p][e] ? entry_word[p][e] : '0);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_word <= read_word;
   end
 
 endmodule
