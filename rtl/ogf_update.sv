@@ -65,6 +65,12 @@ module ogf_update
   // bin fields carried to the dividers and the tracker
   logic [15:0]        wo_p13;
   logic [15:0]        wo_p14;
+  logic [17:0]        wo_triple_p13;
+  logic [18:0]        wo_quintuple_p13;
+  logic [18:0]        wo_septuple_p13;
+  logic [17:0]        wo_triple_p14;
+  logic [7:1][18:0]   wo_multiple_p13;
+  logic [7:1][18:0]   wo_multiple_p14;
   logic [8:0]         zo_p13;
   logic signed [7:0]  zv_p13;
   logic signed [5:0]  zu_p13;
@@ -228,41 +234,56 @@ module ogf_update
     detection_p15 <= detection_p14;
   end
 
+  // form the multiples of wo for the prediction dividers
+  always_ff @(posedge clk) begin
+    wo_triple_p13 <= 18'(wo) + {1'b0, wo, 1'b0};
+    wo_quintuple_p13 <= 19'(wo) + {1'b0, wo, 2'b0};
+    wo_septuple_p13 <= {wo, 3'b0} - 19'(wo);
+    wo_triple_p14 <= wo_triple_p13;
+  end
+
+  assign wo_multiple_p13 = {wo_septuple_p13, {wo_triple_p13, 1'b0}, wo_quintuple_p13, {1'b0, wo_p13, 2'b0},
+                            19'(wo_triple_p13), {2'b0, wo_p13, 1'b0}, 19'(wo_p13)};
+  assign wo_multiple_p14 = {76'd0, 19'(wo_triple_p14), {2'b0, wo_p14, 1'b0}, 19'(wo_p14)};
+
   // predict the velocities and the azimuth offset, P13 to P15
   ogf_update_predict #(
     .MOMENT_BITS   (WIN_WR_BITS),
     .QUOTIENT_BITS (7)
   ) u_predict_radial (
-    .clk        (clk),
-    .wo         (wo),
-    .wo_p13     (wo_p13),
-    .wo_p14     (wo_p14),
-    .moment     (wr),
-    .prediction (pr_p15)
+    .clk             (clk),
+    .wo              (wo),
+    .wo_multiple_p13 (wo_multiple_p13),
+    .wo_multiple_p14 (wo_multiple_p14),
+    .wo_p14          (wo_p14),
+    .moment          (wr),
+    .prediction      (pr_p15)
   );
 
   ogf_update_predict #(
     .MOMENT_BITS   (WIN_WT_BITS),
     .QUOTIENT_BITS (7)
   ) u_predict_tangential (
-    .clk        (clk),
-    .wo         (wo),
-    .wo_p13     (wo_p13),
-    .wo_p14     (wo_p14),
-    .moment     (wt),
-    .prediction (pt_p15)
+    .clk             (clk),
+    .wo              (wo),
+    .wo_multiple_p13 (wo_multiple_p13),
+    .wo_multiple_p14 (wo_multiple_p14),
+    .wo_p14          (wo_p14),
+    .moment          (wt),
+    .prediction      (pt_p15)
   );
 
   ogf_update_predict #(
     .MOMENT_BITS   (WIN_WU_BITS),
     .QUOTIENT_BITS (5)
   ) u_predict_azimuth (
-    .clk        (clk),
-    .wo         (wo),
-    .wo_p13     (wo_p13),
-    .wo_p14     (wo_p14),
-    .moment     (wu),
-    .prediction (pu_p15)
+    .clk             (clk),
+    .wo              (wo),
+    .wo_multiple_p13 (wo_multiple_p13),
+    .wo_multiple_p14 (wo_multiple_p14),
+    .wo_p14          (wo_p14),
+    .moment          (wu),
+    .prediction      (pu_p15)
   );
 
   // update velocity and azimuth, P16 to P19

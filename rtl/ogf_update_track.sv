@@ -38,16 +38,19 @@ module ogf_update_track (
   logic signed [16:0]        scaled_residual_p17;
 
   logic signed [15:0]        azimuth_product;
-  logic signed [24:0]        tangential_product;
+  logic signed [20:0]        tangential_high;
+  logic signed [20:0]        tangential_low;
   logic signed [16:0]        radial_product;
 
   logic signed [7:0]         base_r_p18;
   logic signed [7:0]         base_t_p18;
   logic signed [5:0]         base_u_p18;
   logic signed [5:0]         azimuth_step_p18;
-  logic signed [7:0]         tangential_step_p18;
+  logic signed [20:0]        tangential_high_p18;
+  logic signed [20:0]        tangential_low_p18;
   logic signed [7:0]         radial_step_p18;
 
+  logic signed [25:0]        tangential_total;
   logic signed [8:0]         tangential_sum;
 
   // choose the case
@@ -78,8 +81,11 @@ module ogf_update_track (
 
   // apply the gains
   assign azimuth_product = 16'($signed({1'b0, alpha})) * 16'(residual_p17);
-  assign tangential_product = 25'($signed({1'b0, beta})) * 25'(scaled_residual_p17);
   assign radial_product = 17'($signed({1'b0, gamma})) * 17'(velocity_residual_p17);
+
+  // Multiply by the two halves of beta here and add the halves with pt in the next stage, to keep the 8 x 17 product out of one stage.
+  assign tangential_high = 21'($signed({1'b0, beta[7:4]})) * 21'(scaled_residual_p17);
+  assign tangential_low = 21'($signed({1'b0, beta[3:0]})) * 21'(scaled_residual_p17);
 
   // Shift the products right. Only the low bits of the azimuth and radial steps are kept, see below.
   always_ff @(posedge clk) begin
@@ -87,12 +93,14 @@ module ogf_update_track (
     base_t_p18 <= base_t_p17;
     base_u_p18 <= base_u_p17;
     azimuth_step_p18 <= 6'(azimuth_product >>> 8);
-    tangential_step_p18 <= 8'(tangential_product >>> 17);
+    tangential_high_p18 <= tangential_high;
+    tangential_low_p18 <= tangential_low;
     radial_step_p18 <= 8'(radial_product >>> 8);
   end
 
-  // add the tangential step
-  assign tangential_sum = 9'(base_t_p18) + 9'(tangential_step_p18);
+  // add the tangential step, whose low 17 bits only carry into the sum
+  assign tangential_total = {9'(base_t_p18), 17'd0} + (26'(tangential_high_p18) <<< 4) + 26'(tangential_low_p18);
+  assign tangential_sum = 9'(tangential_total >>> 17);
 
   // Alpha and gamma are below one, so u' lies between pu and zu and vr' between pr and zv.
   // Their clamps never act and are left out, and the sums wrap to the field width.
