@@ -46,9 +46,10 @@ module ogf_front #(
   logic [17:0] recip_p2;
 
   logic signed [13:0] dr;
-  logic signed [13:0] dc;
+  logic signed [3:0]  dc_step;
   logic [9:0]         dc_fraction;
-  logic               dc_clipped;
+  logic               dc_over;
+  logic               dc_under;
 
   // Give the table port to the bin, else to the register file
   assign table_enable = bin_valid || tbl_en;
@@ -108,9 +109,10 @@ module ogf_front #(
     .vt          (word_p2[ogf_pkg::GRID_VT_LSB +: 8]),
     .table_data  (table_data),
     .dr          (dr),
-    .dc          (dc),
+    .dc_step     (dc_step),
     .dc_fraction (dc_fraction),
-    .dc_clipped  (dc_clipped)
+    .dc_over     (dc_over),
+    .dc_under    (dc_under)
   );
 
   ogf_splat #(
@@ -124,9 +126,10 @@ module ogf_front #(
     .bin_col      (col_p2),
     .bin_word     (word_p2),
     .dr           (dr),
-    .dc           (dc),
+    .dc_step      (dc_step),
     .dc_fraction  (dc_fraction),
-    .dc_clipped   (dc_clipped),
+    .dc_over      (dc_over),
+    .dc_under     (dc_under),
     .ct_valid     (ct_valid),
     .ct_row       (ct_row),
     .ct_col       (ct_col),

@@ -12,10 +12,11 @@ module ogf_splat #(
   input  logic [39:0]        bin_word,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [13:0] dr,
-  input  logic signed [13:0] dc,
   input  logic [9:0]         dc_fraction,
-  input  logic               dc_clipped,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic signed [3:0]  dc_step,
+  input  logic               dc_over,
+  input  logic               dc_under,
   output logic [3:0]         ct_valid,
   output logic [3:0][8:0]    ct_row,
   output logic [3:0][6:0]    ct_col,
@@ -43,17 +44,21 @@ module ogf_splat #(
     $error("SPLAT_WEIGHT_BITS must be 6 to 10");
   end
 
-  // Round v * (1 - f) to the nearest share. Form it as v - v * f, so that no
-  // subtraction runs ahead of the product.
-  function automatic value_t near_share(value_t value, logic [W-1:0] fraction);
+  // Split v into the rounded near share v * (1 - f) and the far remainder.
+  // Both come from the one product v * f, so that no subtraction follows the
+  // rounding: far = (v * f + 2^(W-1) - 1) >>> W equals v - near exactly.
+  function automatic logic [2*VALUE_BITS-1:0] split_share(value_t value, logic [W-1:0] fraction);
     logic signed [W:0] weight;
+    logic signed [PRODUCT_BITS-1:0] product;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [PRODUCT_BITS-1:0] scaled;
+    logic signed [PRODUCT_BITS-1:0] near_sum;
+    logic signed [PRODUCT_BITS-1:0] far_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     weight = {1'b0, fraction};
-    scaled = (PRODUCT_BITS'(value) <<< W) - PRODUCT_BITS'(value) * PRODUCT_BITS'(weight)
-             + PRODUCT_BITS'(2 ** (W - 1));
-    return scaled[W+VALUE_BITS-1:W];
+    product = PRODUCT_BITS'(value) * PRODUCT_BITS'(weight);
+    near_sum = (PRODUCT_BITS'(value) <<< W) - product + PRODUCT_BITS'(2 ** (W - 1));
+    far_sum = product + PRODUCT_BITS'(2 ** (W - 1) - 1);
+    return {far_sum[W+VALUE_BITS-1:W], near_sum[W+VALUE_BITS-1:W]};
   endfunction
 
   logic [8:0]         occupied;
@@ -83,7 +88,7 @@ module ogf_splat #(
 
   logic signed [3:0]  row_shift;
   logic [W-1:0]       row_fraction;
-  value_t             near_row [FIELDS];
+  logic [2*VALUE_BITS-1:0] row_split [FIELDS];
 
   logic               valid_p5;
   logic               invalid_p5;
@@ -93,9 +98,13 @@ module ogf_splat #(
   value_t             row_share_p5 [2][FIELDS];
   logic signed [5:0]  offset_p5;
 
-  logic signed [3:0]  col_shift;
+  logic               dc_clipped;
   logic [W-1:0]       col_fraction;
-  logic [5:0]         offset_step;
+  logic [2*VALUE_BITS-1:0] col_split [2][FIELDS];
+  logic signed [8:0]  col_shifted;
+  logic signed [8:0]  col_up;
+  logic signed [8:0]  col_down;
+  logic signed [7:0]  offset_shifted;
 
   logic               valid_p6;
   logic               invalid_p6;
@@ -103,12 +112,10 @@ module ogf_splat #(
   logic [6:0]         col_p6;
   logic signed [10:0] target_row_p6;
   logic signed [8:0]  target_col_p6;
-  value_t             row_share_p6 [2][FIELDS];
-  value_t             near_share_p6 [2][FIELDS];
+  value_t             share_p6 [4][FIELDS];
   logic signed [7:0]  near_offset_p6;
 
   logic signed [7:0]  far_offset;
-  value_t             share [4][FIELDS];
   logic signed [17:0] azimuth_product [4];
   logic signed [9:0]  azimuth [4];
   logic signed [10:0] target_row [4];
@@ -178,7 +185,7 @@ module ogf_splat #(
 
   always_comb begin
     for (int f = 0; f < FIELDS; f++) begin
-      near_row[f] = near_share(field_p4[f], row_fraction);
+      row_split[f] = split_share(field_p4[f], row_fraction);
     end
   end
 
@@ -196,20 +203,34 @@ module ogf_splat #(
     col_p5 <= col_p4;
     target_row_p5 <= 11'(row_p4) + 11'(row_shift);
     for (int f = 0; f < FIELDS; f++) begin
-      row_share_p5[0][f] <= near_row[f];
-      row_share_p5[1][f] <= field_p4[f] - near_row[f];
+      row_share_p5[0][f] <= row_split[f][VALUE_BITS-1:0];
+      row_share_p5[1][f] <= row_split[f][2*VALUE_BITS-1:VALUE_BITS];
     end
     offset_p5 <= offset_p4;
   end
 
   // Split each row share over columns k and k + 1. The split takes the
-  // fraction before the clip, so that the clip runs beside the multipliers; a
-  // clipped dc has a zero fraction and leaves the whole share in column k.
-  assign col_shift = dc[13:10];
+  // fraction before the clip, and the clipped results are selected after
+  // the multipliers. A clipped dc has a zero fraction and leaves the whole
+  // share in column k.
+  assign dc_clipped = dc_over || dc_under;
   assign col_fraction = dc_fraction[9 -: W];
-  assign offset_step = dc[9:4];
 
-  // Register the near-column shares
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        col_split[r][f] = split_share(row_share_p5[r][f], col_fraction);
+      end
+    end
+  end
+
+  // Form the target column and the offset for each outcome of the clip
+  assign col_shifted = 9'(col_p5) + 9'(dc_step);
+  assign col_up = 9'(col_p5) + 9'sd6;
+  assign col_down = 9'(col_p5) - 9'sd6;
+  assign offset_shifted = 8'(offset_p5) + 8'(dc_fraction[9:4]);
+
+  // Register the four shares of each field
   always_ff @(posedge clk) begin
     if (rst || kill)
       valid_p6 <= 1'b0;
@@ -222,27 +243,27 @@ module ogf_splat #(
     row_p6 <= row_p5;
     col_p6 <= col_p5;
     target_row_p6 <= target_row_p5;
-    target_col_p6 <= 9'(col_p5) + 9'(col_shift);
+    if (dc_over)
+      target_col_p6 <= col_up;
+    else if (dc_under)
+      target_col_p6 <= col_down;
+    else
+      target_col_p6 <= col_shifted;
     for (int r = 0; r < 2; r++) begin
       for (int f = 0; f < FIELDS; f++) begin
-        row_share_p6[r][f] <= row_share_p5[r][f];
-        if (dc_clipped)
-          near_share_p6[r][f] <= row_share_p5[r][f];
-        else
-          near_share_p6[r][f] <= near_share(row_share_p5[r][f], col_fraction);
+        if (dc_clipped) begin
+          share_p6[2*r][f] <= row_share_p5[r][f];
+          share_p6[2*r+1][f] <= '0;
+        end else begin
+          share_p6[2*r][f] <= col_split[r][f][VALUE_BITS-1:0];
+          share_p6[2*r+1][f] <= col_split[r][f][2*VALUE_BITS-1:VALUE_BITS];
+        end
       end
     end
-    near_offset_p6 <= 8'(offset_p5) + 8'(offset_step);
-  end
-
-  // Take the far column's share as the remainder
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      for (int f = 0; f < FIELDS; f++) begin
-        share[2*r][f] = near_share_p6[r][f];
-        share[2*r+1][f] = row_share_p6[r][f] - near_share_p6[r][f];
-      end
-    end
+    if (dc_clipped)
+      near_offset_p6 <= 8'(offset_p5);
+    else
+      near_offset_p6 <= offset_shifted;
   end
 
   // Weight each target's azimuth offset by its occupied share
@@ -251,24 +272,25 @@ module ogf_splat #(
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       if (t % 2 == 0)
-        azimuth_product[t] = 18'(share[t][OCCUPIED]) * 18'(near_offset_p6);
+        azimuth_product[t] = 18'(share_p6[t][OCCUPIED]) * 18'(near_offset_p6);
       else
-        azimuth_product[t] = 18'(share[t][OCCUPIED]) * 18'(far_offset);
+        azimuth_product[t] = 18'(share_p6[t][OCCUPIED]) * 18'(far_offset);
       azimuth[t] = azimuth_product[t][15:6];
     end
   end
 
-  // Drop empty contributions and those that leave the grid
+  // Drop empty contributions and those that leave the grid. The azimuth
+  // moment is zero wherever the occupied share is, so it is left out of the test.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       target_row[t] = target_row_p6 + 11'(t / 2);
       target_col[t] = target_col_p6 + 9'(t % 2);
-      nonzero[t] = share[t][OCCUPIED] != '0 || share[t][FREE] != '0 || share[t][RADIAL] != '0
-                   || share[t][TANGENTIAL] != '0 || azimuth[t] != '0;
+      nonzero[t] = share_p6[t][OCCUPIED] != '0 || share_p6[t][FREE] != '0
+                   || share_p6[t][RADIAL] != '0 || share_p6[t][TANGENTIAL] != '0;
       on_grid[t] = target_row[t] >= 0 && target_row[t] < 11'(ogf_pkg::ROWS)
                    && target_col[t] >= 0 && target_col[t] < 9'(ogf_pkg::COLS);
-      word[t] = {azimuth[t], share[t][TANGENTIAL], share[t][RADIAL],
-                 16'(share[t][FREE][8:0]), 16'(share[t][OCCUPIED][8:0])};
+      word[t] = {azimuth[t], share_p6[t][TANGENTIAL], share_p6[t][RADIAL],
+                 16'(share_p6[t][FREE][8:0]), 16'(share_p6[t][OCCUPIED][8:0])};
     end
   end
 
