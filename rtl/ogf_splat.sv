@@ -290,7 +290,7 @@ module ogf_splat #(
       on_grid[t] = target_row[t] >= 0 && target_row[t] < 11'(ogf_pkg::ROWS)
                    && target_col[t] >= 0 && target_col[t] < 9'(ogf_pkg::COLS);
       word[t] = {azimuth[t], share_p6[t][TANGENTIAL], share_p6[t][RADIAL],
-                 16'(share_p6[t][FREE][8:0]), 16'(share_p6[t][OCCUPIED][8:0])};
+                 7'd0, share_p6[t][FREE][8:0], 7'd0, share_p6[t][OCCUPIED][8:0]};
     end
   end
 
