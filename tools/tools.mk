@@ -13,5 +13,8 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # pictures: OpenROAD's own viewer, off screen
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# equivalence of a layout netlist and the RTL: eqcheck, by its own make file
+EQUIV = $(MAKE) --no-print-directory -f tools/eqcheck.mk
+
 # sign-off
 SIGNOFF = signoff
