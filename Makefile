@@ -8,9 +8,10 @@ export FLOW_BUILD
 
 RTL = $(wildcard $(RTL_DIR)/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-STAGE_COMMON = flow/libraries.tcl flow/settings.tcl $(CONSTRAINTS)
+STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan scan_swap pdn place_first scan_stitch place images check_floorplan early clean_flow
+.PHONY: synth floorplan scan_swap pdn place_first scan_stitch place images check_floorplan early equiv clean_flow \
+	ci ci_function ci_flow ci_equiv ci_early ci_check
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -49,11 +50,100 @@ $(FLOW_BUILD)/3_3_place.odb: flow/place.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(
 images: $(FLOW_BUILD)/3_3_place.odb
 	IMAGE_STAGE=3_3_place $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images.log 2>&1
 
-check_floorplan: $(FLOW_BUILD)/3_3_place.odb
-	$(PNR) scripts/check_floorplan.tcl
+# Check the floorplan and scan targets on a placed stage (CHECK_STAGE).
+CHECK_STAGE ?= 3_3_place
+check_floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(FLOW_BUILD)/$(CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl
 
 early: $(FLOW_BUILD)/3_3_place.odb
 	$(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/3_3_place.def
 
+# Prove the netlist of the placed design, scan chains stitched, equal to
+# the RTL.
+EQUIV_STAGE ?= 3_3_place
+equiv: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
+	$(EQUIV) EQUIV_STAGE=$(EQUIV_STAGE) RTL_DIR=$(RTL_DIR)
+
+# Continuous integration: the function, the flow through detailed
+# placement (past the first global placement and the scan stitch, and with
+# the placement stage's checks), equivalence, the early sign-off and the
+# floorplan check of the placement that this run built, in that order,
+# stopping at the first failure.
+CI_THREADS = 8
+CI_STAGE = 3_3_place
+CI_DIR = build/ci
+
+# Run one step in a make of its own, timed.
+define ci_step
+	@start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; \
+	if $(MAKE) --no-print-directory $(1) THREADS=$(CI_THREADS); then \
+	    seconds=$$(($$(date +%s) - start)); \
+	    printf 'ci:   %-13s %5d s\n' $(1) $$seconds >> $(CI_DIR)/times.txt; \
+	    echo "ci: $(1) passed in $$seconds s"; \
+	else \
+	    echo "ci: $(1) FAILED after $$(($$(date +%s) - start)) s"; exit 1; \
+	fi
+endef
+
+# Pass a sign-off run only on exit 0 and a last line of PASS, OPEN or PARTIAL.
+define signoff_verdict
+	@status=$$(cat $(CI_DIR)/$(1).status); verdict=$$(tail -n 1 $(CI_DIR)/$(1).log); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) ;; *) status=1;; esac; \
+	if [ "$$status" != 0 ]; then echo "ci: $(1) sign-off failed (exit $$(cat $(CI_DIR)/$(1).status)): $$verdict"; exit 1; fi
+endef
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
+	@echo "ci: started at $$(date +%T), $(CI_THREADS) threads"
+	$(call ci_step,ci_function)
+	$(call ci_step,ci_flow)
+	$(call ci_step,ci_equiv)
+	$(call ci_step,ci_early)
+	$(call ci_step,ci_check)
+	@echo "ci: step times"
+	@cat $(CI_DIR)/times.txt
+	@echo "ci: total $$(awk '{ total += $$3 } END { print total }' $(CI_DIR)/times.txt) s"
+	@echo "ci: PASS"
+
+# testbench, coverage and mutants on the RTL
+ci_function:
+	@mkdir -p $(CI_DIR)
+	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8; \
+	    echo $$? > $(CI_DIR)/function.status; } 2>&1 | tee $(CI_DIR)/function.log
+	$(call signoff_verdict,function)
+
+# flow through the first global placement, the scan stitch and detailed
+# placement
+ci_flow: $(FLOW_BUILD)/$(CI_STAGE).odb
+
+ci_equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(CI_STAGE)
+
+# constraints and taps on the placement
+ci_early: $(FLOW_BUILD)/$(CI_STAGE).odb
+	@mkdir -p $(CI_DIR)
+	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/$(CI_STAGE).def --out build/signoff/ci-early -j 8; \
+	    echo $$? > $(CI_DIR)/early.status; } 2>&1 | tee $(CI_DIR)/early.log
+	$(call signoff_verdict,early)
+
+ci_check: $(FLOW_BUILD)/$(CI_STAGE).odb
+	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=$(CI_STAGE)
+
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# Static IR drop of the placed design, fed at the top's points on M9. The
+# layout tool gives the figures and the viewer draws the drop maps from the
+# DEF. The viewer adds a set instance power to the computed one.
+IR_DESIGN ?= $(FLOW_BUILD)/3_3_place
+IR_DIR ?= $(FLOW_BUILD)/ir
+
+.PHONY: ir
+ir: flow/ir.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON)
+	mkdir -p $(IR_DIR)/map
+	rm -f $(IR_DIR)/map/*.png
+	-IR_DESIGN=$(IR_DESIGN).def IR_DIR=$(IR_DIR)/map IR_POWER_ADDS=1 $(IMAGE) flow/ir.tcl > $(IR_DIR)/map/ir.log 2>&1
+	@test -s $(IR_DIR)/map/VDD_drop.png -a -s $(IR_DIR)/map/VSS_drop.png || { tail -20 $(IR_DIR)/map/ir.log; exit 1; }
+	IR_DESIGN=$(IR_DESIGN).odb IR_DIR=$(IR_DIR) $(PNR) -log $(IR_DIR)/ir.log flow/ir.tcl > /dev/null; \
+	    status=$$?; cat $(IR_DIR)/ir_summary.txt; tail -1 $(IR_DIR)/ir.log; exit $$status

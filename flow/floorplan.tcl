@@ -7,7 +7,7 @@ read_lef $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 source flow/libraries.tcl
 read_verilog $build/1_synth.v
 link_design jerez_ogf
-read_sdc constraints/jerez_ogf_layout.sdc
+source flow/constraints.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

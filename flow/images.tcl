@@ -16,3 +16,11 @@ save_image -resolution 0.1 {*}$plain $build/$stage.png
 
 # Show the placement density, to judge the channels.
 save_image -resolution 0.1 {*}$plain -display_option {"Heat Maps/Placement Density" true} $build/${stage}_density.png
+
+# Route globally and show the routing congestion, to judge the channels and
+# the spine.
+set_cmd_units -time ps -capacitance fF
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
+save_image -resolution 0.1 {*}$plain -display_option {"Heat Maps/Routing Congestion" true} $build/${stage}_congestion.png

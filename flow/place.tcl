@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $build/3_2_scan_stitch.odb
 source flow/settings.tcl
-read_sdc constraints/jerez_ogf_layout.sdc
+source flow/constraints.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +18,11 @@ repair_design
 
 detailed_placement
 improve_placement
+
+# Size and buffer the few paths still over the period, then legalize again.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement
 
 # timing at the slow corner, hold at the fast corner, on estimated wires

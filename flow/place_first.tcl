@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $build/2_3_pdn.odb
 source flow/settings.tcl
-read_sdc constraints/jerez_ogf_layout.sdc
+source flow/constraints.tcl
 
 global_placement -density 0.65
 

@@ -45,6 +45,15 @@ The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
 that only the layout's constraints had; its worst ``clk`` path missed by
 941.8 ps. place-8 is the current layout.
 
+Equivalence
+-----------
+
+=========== ================== ================ ========== ===================
+Run         Netlist            Result           Wall time  Bad input
+=========== ================== ================ ========== ===================
+equiv-1     after scan stitch  equivalent       35 s       fails (no answer)
+=========== ================== ================ ========== ===================
+
 Records
 -------
 
@@ -62,3 +71,7 @@ Records
 - ``place-8.rst``: the test inputs in the layout's constraints, and the
   checks that stop the placement stage.
 - ``check-1.rst``: the floorplan check on a bank turned the wrong way.
+- ``ir-1.rst``: first static IR drop on place-8, fed at the top's points on
+  M9: 4.66% on VDD and 3.69% on VSS, over the 2% limit.
+- ``equiv-1.rst``: the netlist after the scan stitch proved equal to the RTL,
+  and the check failing on a netlist with one gate changed.

@@ -220,7 +220,7 @@ proc driver_of {net} {
 }
 
 proc through_buffers {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} { return "" }
         foreach port [$net getBTerms] {
             if {[$port getIoType] eq "INPUT"} { return [list port [$port getName]] }

@@ -1,0 +1,133 @@
+Jerez-OGF integration notes
+===========================
+
+Jerez-OGF is hardened flat in ASAP7 as one block, ``jerez_ogf``, and you
+place it in the radar SoC as a hard macro. It takes the old grid and the
+measurements on its west edge, sends the updated grid from its east edge,
+and is configured over APB from the south edge. These notes give what you
+need at the top: outline, pins, clocks, budgets, power and views.
+
+Outline and pins
+----------------
+
+The die is 222.05 x 140.40 um, with the core of 217.73 x 136.08 um inside
+it. Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, at a pitch of 0.384 um, in bit order. The block routes signals on M2
+to M7, and M8 and M9 carry only its supply.
+
+=============================================== ===== =====================================================
+Pins                                            Edge  Place
+=============================================== ===== =====================================================
+``grid_in_*``                                   west  centred on the core's middle, 51 um long
+``meas_*`` (base)                               west  from 1 um below the core's top, 25 um long
+``meas_*`` (ECO)                                north western quarter
+``grid_out_*``                                  east  centred on the core's middle, 51 um long
+``pclk``, ``presetn``, ``apb_*``,               south from 2 um east of the table, by the APB bridge
+``scan_in[7]``, ``scan_out[7]``
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``  south at the middle
+``scan_in[i]``, ``scan_out[i]``, i = 0 to 6     south under the middle of the i-th seventh of the core
+=============================================== ===== =====================================================
+
+The exact places are in *Jerez-OGF floorplan*, section *Pins*, and the port
+list and protocols in *Jerez-OGF interface*, sections *Ports* and *Streams*.
+Both revisions keep every other pin where it is.
+
+Clocks and resets
+-----------------
+
+You supply ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each
+other. In scan shift both run at 10 ns, ``test_mode`` and ``scan_en`` are 1,
+and chains 0 to 6 shift on ``clk`` and chain 7 on ``pclk``. In functional
+mode you tie or drive ``test_mode`` and ``scan_en`` to 0.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both
+active low. You may assert them at any time, and they are released inside
+the block through its own synchronizers. Hold ``rst_n`` low for at least 16
+``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both
+clocks running. The first start of frame is accepted at the 160th ``clk``
+edge after release. *Jerez-OGF interface*, section *Resets*, states what a
+reset of one domain alone does.
+
+Port budgets
+------------
+
+Every input is registered in the block's first flip-flop and every output
+comes straight from a flip-flop. The budgets below are the share of the
+period that you take outside the block, measured from the clock at the pin.
+The block assumes that each input is driven by a ``BUFx2_ASAP7_75t_R`` and
+that each output drives 8 fF.
+
+================ ========= ============= ============= ===========
+Ports            Clock     Direction     Base (ps)     ECO (ps)
+================ ========= ============= ============= ===========
+``grid_in_*``    ``clk``   input         400           400
+``meas_*``       ``clk``   input         450           550
+``grid_out_*``   ``clk``   output        400           500
+``apb_*``        ``pclk``  both          4,000         4,000
+================ ========= ============= ============= ===========
+
+The layout is built against the ECO figures and signed off against each
+revision's own. Setup uncertainty is 30 ps on ``clk`` and 300 ps on
+``pclk``, and hold uncertainty 8 ps on both.
+
+Power feed
+----------
+
+The block has one supply, VDD, and its ground, VSS, with 0.63 V at the slow
+corner. Its pins are the M9 straps of its grid: 1.6 um wide, running the
+full height of the core, ten per rail on a 21.6 um pitch, with VDD centred
+at x = 8.76 + 21.6k um and VSS at x = 6.16 + 21.6k um from the die's west
+edge.
+
+You must feed each rail at discrete points on a 50 um square lattice, with
+VSS half a pitch from VDD along both axes, each point on an M9 strap of its
+rail. The block's analysis puts VDD at x = 48.5 + 50i and y = 7.7 + 50j um
+and VSS at 23.5 + 50i and 32.7 + 50j um, each moved onto the nearest strap.
+If you shift the lattice, keep at least one row of each rail's points over
+each of the two macro rows, which lie along the north and south core edges.
+
+The specification limits static IR drop to 2% per rail, and the drops of the
+levels add. The block takes 1.5% (9.5 mV at 0.63 V) from its feed points down
+to its cells, and leaves 0.5% (3.2 mV) for your path from the bumps to the
+feed points. The first analysis (run record ir-1) gives 4.66% on VDD and
+3.69% on VSS with single via stacks at these points, so the block's grid
+must be reinforced, and this section will then give the new figure.
+
+The block draws about 66 mW at SS with the default activity of that run,
+41 mW of it in the macros:
+
+=============================== ===== ================ ===============
+Macro                           Count Power each (mW)  Total (mW)
+=============================== ===== ================ ===============
+``fakeregfile_128x64`` (banks)  16    2.5              40.0
+``fakeram7_256x32`` (table)     1     0.8              0.8
+=============================== ===== ================ ===============
+
+These figures are the specification's ratings. The macros' own Liberty
+views, which are typical only, give 5.5 and 2.8 mW, so treat the macro
+figures as estimates.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the block's own checkout. Only the
+netlists and constraints exist so far. The others follow from the routed
+database, which the flow does not reach yet.
+
+=========== ========================================================== ===========
+View        Source                                                     Built
+=========== ========================================================== ===========
+Netlist     synthesis (``make synth``) and the scan stitch              yes
+            (``make scan_stitch``), in ``build/flow/``
+SDC         ``constraints/``, one file for each mode (``func``,         yes
+            ``shift``)
+DEF         each layout stage, in ``build/flow/``                       placement
+GDS         the routed database, merged with the kit's cells            not yet
+LEF         abstract of the routed block                                not yet
+Liberty     timing model, one file for each corner (SS and FF)          not yet
+SPEF        extracted parasitics of the routed block, SS and FF         not yet
+=========== ========================================================== ===========
+
+Each corner's Liberty view will be written in a session of its own, from
+constraints without a driving cell, so that the fast view keeps the fast
+clock-to-output times.

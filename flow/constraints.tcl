@@ -1,0 +1,11 @@
+# Jerez-OGF layout constraints for every stage
+
+# Read the layout's constraints and stop on any object that matches nothing.
+# The reader only warns about those, and the command then constrains less
+# than it says or nothing at all.
+tee -variable sdc_messages {read_sdc constraints/jerez_ogf_layout.sdc}
+set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing).*$} $sdc_messages]
+if {[llength $unmatched]} {
+    error "constraints: [llength $unmatched] warnings of objects or commands that match nothing\n[join $unmatched \n]"
+}
+puts "constraints: every object of the constraints found"
