@@ -29,17 +29,17 @@ Grid word
 
 The 128-bit word of ``grid_in_tdata`` and ``grid_out_tdata`` holds one bin.
 
-========= ======== ========== ==================================================
-Bits      Field    Format     Meaning
-========= ======== ========== ==================================================
-8:0       ``mo``   unsigned   occupied mass, 0 to 256
-17:9      ``mf``   unsigned   free mass, 0 to 256, with ``mo + mf <= 256``
-25:18     ``vr``   signed Q3.4 radial velocity over ground, rows per frame
-33:26     ``vt``   signed Q3.4 tangential velocity over ground, range-bin
-                              lengths per frame, positive toward higher columns
-39:34     ``u``    signed     sub-bin azimuth offset, 1/64 column, -32 to 31
-127:40    none                ignored on input, zero on output
-========= ======== ========== ==================================================
+========= ======== ============ ==================================================
+Bits      Field    Format       Meaning
+========= ======== ============ ==================================================
+8:0       ``mo``   unsigned     occupied mass, 0 to 256
+17:9      ``mf``   unsigned     free mass, 0 to 256, with ``mo + mf <= 256``
+25:18     ``vr``   signed Q3.4  radial velocity over ground, rows per frame
+33:26     ``vt``   signed Q3.4  tangential velocity over ground, range-bin
+                                lengths per frame, positive toward higher columns
+39:34     ``u``    signed       sub-bin azimuth offset, 1/64 column, -32 to 31
+127:40    none                  ignored on input, zero on output
+========= ======== ============ ==================================================
 
 An input bin with ``mo + mf > 256`` is invalid. It is taken as an empty bin
 (all five fields zero) and counted in ``INVALID_COUNT``. That keeps the mass
@@ -50,16 +50,16 @@ Measurement word
 
 The 64-bit word of ``meas_tdata`` holds the evidence of one bin.
 
-========= ======== ========== ==================================================
-Bits      Field    Format     Meaning
-========= ======== ========== ==================================================
-8:0       ``zo``   unsigned   occupied evidence, 0 to 256
-17:9      ``zf``   unsigned   free evidence, 0 to 256, with ``zo + zf <= 256``
-25:18     ``zv``   signed Q3.4 ego-compensated Doppler radial velocity, rows
-                              per frame
-31:26     ``zu``   signed     measured azimuth offset, 1/64 column
-63:32     none                ignored
-========= ======== ========== ==================================================
+========= ======== ============ ==================================================
+Bits      Field    Format       Meaning
+========= ======== ============ ==================================================
+8:0       ``zo``   unsigned     occupied evidence, 0 to 256
+17:9      ``zf``   unsigned     free evidence, 0 to 256, with ``zo + zf <= 256``
+25:18     ``zv``   signed Q3.4  ego-compensated Doppler radial velocity, rows
+                                per frame
+31:26     ``zu``   signed       measured azimuth offset, 1/64 column
+63:32     none                  ignored
+========= ======== ============ ==================================================
 
 A measurement with ``zo + zf > 256`` is invalid. Its evidence is taken as
 vacuous (``zo = zf = 0``, ``zv`` and ``zu`` kept) and it is counted in
@@ -99,21 +99,21 @@ Frame configuration
 A configuration set is written by the MCU, committed, and latched at a start
 of frame. Its fields (register layout in the interface document):
 
-============ =========== ========================================================
-Field        Format      Meaning
-============ =========== ========================================================
-``ego_x``    signed Q5.10 ego displacement along boresight in the frame, range-bin
-                         lengths (positive toward the sensor's view)
-``ego_y``    signed Q5.10 ego displacement across boresight, positive toward
-                         higher columns
-``yaw``      signed Q1.14 ego rotation in the frame, radians, positive toward
-                         higher columns
-``layout``   1 bit       antenna layout, selects the table half
-``alpha``    Q0.8        azimuth offset gain
-``beta``     Q0.8        tangential velocity gain
-``gamma``    Q0.8        radial velocity gain
-``det_min``  unsigned 9  smallest ``zo`` that counts as a detection
-============ =========== ========================================================
+============ ============= ========================================================
+Field        Format        Meaning
+============ ============= ========================================================
+``ego_x``    signed Q5.10  ego displacement along boresight in the frame, range-bin
+                           lengths (positive toward the sensor's view)
+``ego_y``    signed Q5.10  ego displacement across boresight, positive toward
+                           higher columns
+``yaw``      signed Q1.14  ego rotation in the frame, radians, positive toward
+                           higher columns
+``layout``   1 bit         antenna layout, selects the table half
+``alpha``    Q0.8          azimuth offset gain
+``beta``     Q0.8          tangential velocity gain
+``gamma``    Q0.8          radial velocity gain
+``det_min``  unsigned 9    smallest ``zo`` that counts as a detection
+============ ============= ========================================================
 
 Motion lane
 -----------
@@ -359,16 +359,19 @@ The bank macros' own input register is ``P10`` and the output register is
 ================ =========== ===================================================
 Unit             Stages      Job
 ================ =========== ===================================================
-top              P1, P20     input and output registers, resets, clock gates
+top              P1          input registers, resets, clock gates
 row sequencer    from P1     row, column and frame counters, protocol checks,
                              drain schedule, clear, frame configuration latch
-motion lane      P2 to P4    table read, ego projection, displacements
-splat            P5 to P7    moments, row and column split, azimuth moments
-window           P8 to P12   crossbar (P8, P9), banks (P10), retime (P11),
-                             tail merge (P12); self-row window, flush lane,
-                             tail store, drain and clear
-update unit      P2 to P19   measurement delay (P2 to P12), combination
-                             (P13 to P17), alpha-beta (P18, P19)
+motion lane      P2 to P5    table read and ego products (P2, P3), range
+                             and tangential terms (P4), angle to columns (P5)
+splat            P4 to P7    moments (P3), row split (P5), column split (P6),
+                             azimuth moments and suppression (P7)
+window           P8 to P12   crossbar (P8, P9), banks (P10), drained word
+                             gathered (P11), tail merge (P12); self-row
+                             window, flush lane, tail store, drain and clear
+update unit      P2 to P20   measurement delay (P2 to P12), combination
+                             (P13 to P17), alpha-beta (P18, P19), output
+                             register (P20)
 register file    ``clk``     staged and committed sets, status, counters, table
                              access
 APB bridge       ``pclk``    APB slave and the handshake to the register file
@@ -395,12 +398,12 @@ the input register and the sequencer's state in the same cycle.
 Clocks, modes and resets
 ------------------------
 
-======== ======= ====================== ================ ========================
-Clock    Port    Functional mode        Scan shift mode  Uncertainty setup / hold
-======== ======= ====================== ================ ========================
-``clk``  ``clk`` 1.000 ns               10 ns            30 ps / 8 ps
-``pclk`` ``pclk`` 10 ns, asynchronous   10 ns            300 ps / 8 ps
-======== ======= ====================== ================ ========================
+======== ========= ======================= ================ ==========================
+Clock    Port      Functional mode         Scan shift mode  Uncertainty setup / hold
+======== ========= ======================= ================ ==========================
+``clk``  ``clk``   1.000 ns                10 ns            30 ps / 8 ps
+``pclk`` ``pclk``  10 ns, asynchronous     10 ns            300 ps / 8 ps
+======== ========= ======================= ================ ==========================
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1, each domain shifts its own chains, and no chain crosses a
