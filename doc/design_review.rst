@@ -100,12 +100,12 @@ held for the plan as first written.
      - The six-column azimuth clip mispredicts fast crossing motion at close range. A stationary object on boresight with the car moving six range bins across the beam in one frame moves 9.6 columns at row 40 and 19 columns at row 20, and the plan moves it 6.
      - high
      - None yet. Column motion grows as 1/range and is unbounded near range zero, so no bounded self-row window removes the clip for every row. The clip is stated in the specification as a limit of the prediction.
-     - Open. Listed in ``signoff/pending``. A directed bench case of a crossing object at close range is not yet written.
+     - Open, listed in ``tb/pending``. The model's column-clip probe (``model/probe_column_clip.py``) shows it: with six range bins of crossing motion the lane moves the object 6 columns where the geometry gives 31.6 at row 10, 17.9 at row 20 and 9.4 at row 40, and agrees within 0.03 columns from row 64 on.
    * - DR-14
      - The sub-bin azimuth moment was split like mass, so a target moving exactly half a column gets offset 0 in both target columns instead of +0.5 and -0.5, and the alpha-beta update corrects a velocity that was right.
      - medium
      - Each target gets the moment of its own occupied share about its own column centre.
-     - ``edges`` and ``workload`` against the model, which follows the new rule; model self-test of a single bin.
+     - ``edges`` and ``workload`` against the model, which follows the new rule; the model self-test's half-column case (+0.5 and -0.5 column, read back as +31 and -32 sixty-fourths).
    * - DR-15
      - The overflow rule dropped a whole contribution when any field overflowed, deleting occupied mass inside the grid when only a moment overflowed.
      - high

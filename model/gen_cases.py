@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import contextlib
 import dataclasses
 import os
 import shutil
@@ -46,6 +47,16 @@ def make_table():
         c = np.round(np.sqrt(1 - sine ** 2) * 16384).astype(np.int64)
         entries.append(((s & 0xFFFF) << 16) | (c & 0xFFFF))
     return np.concatenate(entries)
+
+
+def make_wide_table():
+    """Layout 1 spans 184.4 degrees, so the outer columns have small cosines of both signs."""
+    entries = make_table()
+    angle = np.radians((np.arange(COLUMNS) - 63.5) / 63.5 * 92.2)
+    s = np.round(np.sin(angle) * 16384).astype(np.int64)
+    c = np.round(np.cos(angle) * 16384).astype(np.int64)
+    entries[COLUMNS:] = ((s & 0xFFFF) << 16) | (c & 0xFFFF)
+    return entries
 
 
 # File writing and reading
@@ -108,6 +119,88 @@ def read_back(directory, name, weight_bits):
     counts = [int(line, 16) for line in read_lines(os.path.join(directory, f"{name}.counts"))]
     require(np.array_equal(result.output, expected), f"{name}: read-back output differs")
     require(list(result.counts) == counts, f"{name}: read-back counts differ")
+
+
+# Model variants, to show that a scene tells a fault apart
+
+@contextlib.contextmanager
+def patched(name, replacement):
+    original = getattr(model, name)
+    setattr(model, name, replacement)
+    try:
+        yield
+    finally:
+        setattr(model, name, original)
+
+
+def raw_angle(table, config, vt, row, column):
+    """Return th - yaw, the lane's angle before its clip."""
+    sine, cosine = model.table_entry(table, config.layout)
+    et = (config.ego_y * cosine[column] - config.ego_x * sine[column]) >> 14
+    return ((((vt << 6) - et) * model.reciprocal(row)) >> 12) - config.yaw
+
+
+def lane_with_thresholds(low, high):
+    """The lane with its angle clip decided at other thresholds, clip values kept."""
+    def lane(table, config, vr, vt, row, column):
+        sine, cosine = model.table_entry(table, config.layout)
+        er = (config.ego_x * cosine[column] + config.ego_y * sine[column]) >> 14
+        dr = model.clamp((vr << 6) - er, -model.ROW_LIMIT, model.ROW_LIMIT)
+        raw = raw_angle(table, config, vt, row, column)
+        angle = np.where(raw < low, -32768, np.where(raw > high, 32767, raw))
+        dc = model.clamp((cosine[column] * angle) >> 12, -model.COLUMN_LIMIT, model.COLUMN_LIMIT)
+        return dr, dc
+    return lane
+
+
+def wrapping_sums(target, order, values, field, sign):
+    """Ordered moment sums whose field wraps instead of saturating past one limit."""
+    low, high = model.MOMENT_LOW, model.MOMENT_HIGH
+    sums = np.zeros((model.BINS, 3), dtype=np.int64)
+    sort = np.lexsort((order, target))
+    target = target[sort]
+    values = values[sort]
+    for bins, addends in split_by_rank(target, values):
+        exact = sums[bins] + addends
+        limited = model.clamp(exact, low, high)
+        past = exact[:, field] > high[field] if sign > 0 else exact[:, field] < low[field]
+        span = high[field] - low[field] + 1
+        wrapped = (exact[:, field] - low[field]) % span + low[field]
+        limited[:, field] = np.where(past, wrapped, limited[:, field])
+        sums[bins] = limited
+    return sums, 0
+
+
+def split_by_rank(target, values):
+    """Yield the n-th addend of every target, n = 0, 1, ..., from sorted targets."""
+    if len(target) == 0:
+        return
+    first = np.ones(len(target), dtype=bool)
+    first[1:] = target[1:] != target[:-1]
+    index = np.arange(len(target))
+    rank = index - np.maximum.accumulate(np.where(first, index, 0))
+    for step in range(rank.max() + 1):
+        chosen = rank == step
+        yield target[chosen], values[chosen]
+
+
+def wrapped_output(table, config, grid, meas, weight_bits, field, sign):
+    """Process a frame with one moment wrapping in the bank additions, self sums kept."""
+    saturating = model.saturating_sums
+    calls = []
+
+    def sums(target, order, values):
+        calls.append(len(target))
+        if len(calls) == 1:
+            return saturating(target, order, values)
+        return wrapping_sums(target, order, values, field, sign)
+
+    with patched("saturating_sums", sums):
+        return model.process_frame(table, config, grid, meas, weight_bits).output
+
+
+def bank_of(row, column):
+    return 2 * (row % 8) + column % 2
 
 
 # Scene helpers
@@ -418,15 +511,95 @@ def case_edges(rng, table, weight_bits):
     checks.append((len(tail_columns) == 13, "self-row columns 115 to 127 not all reached"))
     checks.append((not (kept.target_row - kept.source_row > 7).any(), "share beyond +7 rows"))
     require_all(figures, checks)
-    return [("frame0", config, scene.grid, scene.meas, result)], figures
+    frames = [("frame0", config, scene.grid, scene.meas, result)]
+
+    # Frames 1 and 2 take layout 1, whose outer columns have small cosines,
+    # and a yaw that brings the angle near its lower and its upper clip
+    for number, (yaw, bound) in enumerate(((32000, -32768), (-32000, 32767)), start=1):
+        clip_config = model.FrameConfig(yaw=yaw, layout=1, alpha=0x38, beta=0x30, gamma=0x90,
+                                        det_min=0x70, sensor=3)
+        frame, clip_figures = clip_frame(rng, table, clip_config, bound, weight_bits)
+        frames.append((f"frame{number}",) + frame)
+        figures.update(clip_figures)
+    return frames, figures
 
 
-def converge_on(scene, target_row, target_column, u_sign):
-    """Aim every bin within reach at one target, fully occupied."""
+def clip_frame(rng, table, config, bound, weight_bits):
+    """Place bins whose angle before the clip lands within 12 of one bound."""
+    scene = Scene(rng, table, config)
+    columns = np.array([0, 1, 2, 3, 124, 125, 126, 127])
+    row = np.arange(ROWS)[:, None, None]
+    column = columns[None, :, None]
+    vt = VELOCITIES[None, None, :]
+    raw = raw_angle(table, config, vt, row, column)
+    _, cosine = model.table_entry(table, config.layout)
+    angle = model.clamp(raw, -32768, 32767)
+    dc = model.clamp((cosine[column] * angle) >> 12, -model.COLUMN_LIMIT, model.COLUMN_LIMIT)
+    inside = (column + (dc >> 10) >= 0) & (column + (dc >> 10) + 1 < COLUMNS)
+
+    # Take a few bins for every angle from 12 below to 12 above the bound, and
+    # for angles just inside the bound moved by one bit of its threshold
+    inward = 1 if bound < 0 else -1
+    offsets = list(range(-12, 13)) + [inward * ((1 << bit) - step) for bit in range(4, 15)
+                                      for step in (1, 2, 3)]
+    used = np.zeros((ROWS, COLUMNS), dtype=bool)
+    for offset in offsets:
+        rows, places, speeds = np.nonzero((raw == bound + offset) & inside)
+        taken = 0
+        for pick in rng.permutation(len(rows)):
+            i, j = rows[pick], columns[places[pick]]
+            if used[max(0, i - 2):i + 3, j].any() or taken == (6 if abs(offset) <= 12 else 2):
+                continue
+            used[i, j] = True
+            taken += 1
+            mo = int(rng.integers(160, 257))
+            scene.grid[i, j] = model.pack_grid(mo, int(rng.integers(0, 257 - mo)) // 4,
+                                               int(rng.integers(-3, 4)) * 16,
+                                               VELOCITIES[speeds[pick]], int(rng.integers(-32, 32)))
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.3, spread=0.0)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    # Move the clip's decision by one bit of its threshold at a time. A
+    # threshold 1 to 15 below the upper bound moves dc by less than one weight
+    # step, so those four bits can't show.
+    side = "lower" if bound < 0 else "upper"
+    placed = scene.grid != 0
+    fields = model.unpack_grid(scene.grid)
+    angles = raw_angle(table, config, fields["vt"], np.arange(ROWS)[:, None],
+                       np.arange(COLUMNS)[None, :])
+    figures = {f"{side} clip: bins at the bound {offset:+d}": int(
+        (placed & (angles == bound + offset)).sum()) for offset in (-12, -1, 0, 1, 12)}
+    checks = [(value > 0, f"no case of {name}") for name, value in figures.items()]
+    for bit in range(1, 15):
+        low, high = (-32768 + (1 << bit), 32767) if bound < 0 else (-32768, 32767 - (1 << bit))
+        with patched("motion_lane", lane_with_thresholds(low, high)):
+            output = model.process_frame(table, config, scene.grid, scene.meas, weight_bits).output
+        name = f"{side} clip decided at {low if bound < 0 else high}: bins that differ"
+        figures[name] = int((output != result.output).sum())
+        if bound < 0 or bit >= 5:
+            checks.append((figures[name] > 0, f"no case of {name}"))
+    print(f"  {side} clip frame")
+    require_all(figures, checks)
+    return (config, scene.grid, scene.meas, result), figures
+
+
+
+def converge_on(scene, target_row, target_column, u_sign, side=0):
+    """Aim every bin within reach at one target, fully occupied.
+
+    side -1 keeps only the sources before and left of the target, +1 only
+    those after and right of it, so that the radial and tangential moments
+    saturate one way only.
+    """
     config = scene.config
-    for row in range(max(0, target_row - 7), min(ROWS, target_row + 8)):
+    first = max(0, target_row - 7) if side <= 0 else target_row
+    last = min(ROWS, target_row + 8) if side >= 0 else target_row + 1
+    left = max(0, target_column - 6) if side <= 0 else target_column
+    right = min(COLUMNS, target_column + 7) if side >= 0 else target_column + 1
+    for row in range(first, last):
         vr = (target_row - row) * 16
-        for column in range(max(0, target_column - 6), min(COLUMNS, target_column + 7)):
+        for column in range(left, right):
             _, dc = lane_choices(scene.table, config, row, column)
             miss = np.abs(dc - (target_column - column) * 1024)
             best = int(np.argmin(miss))
@@ -448,6 +621,21 @@ def case_converge(rng, table, weight_bits):
                (330, 100, 1), (470, 8, -1), (505, 126, 0)]
     for target_row, target_column, u_sign in targets:
         converge_on(scene, target_row, target_column, u_sign)
+
+    # Converge on targets in every bank (row modulo 8 and column parity),
+    # each once from before and left only and once from after and right only,
+    # and on a tail-column target in each band
+    bands = (176, 96, 148, 224, 352, 416)
+    slots = (11, 30, 49, 68, 87, 106)
+    kinds = [(bank, side) for side in (-1, 1) for bank in range(16)]
+    kinds += [(5, 0), (10, 0), (11, -1), (12, 0)]
+    for number, (bank, side) in enumerate(kinds):
+        base = bands[number // len(slots)]
+        column = slots[number % len(slots)]
+        converge_on(scene, base - base % 8 + bank // 2, column + (column + bank) % 2, side, side)
+    for number, base in enumerate(bands):
+        converge_on(scene, base + (3 * number) % 8, 121 + number, (1, -1, 0)[number % 3],
+                    (-1, 1, 0)[number % 3])
 
     # Put lone static bins for total conflict both ways
     lone = [(250, 20 + 4 * n) for n in range(8)]
@@ -475,6 +663,23 @@ def case_converge(rng, table, weight_bits):
     invalid_meas.append((330, 100, 511, 0))
     for row, column, zo, zf in invalid_meas:
         scene.meas[row, column] = model.pack_meas(zo, zf, 30, 15)
+
+    # Scatter enough invalid bins of both kinds that INVALID_COUNT passes 128
+    # and 256 within the frame, some of them on the same bin
+    spots = rng.choice(16 * COLUMNS, 600, replace=False)
+    for number, spot in enumerate(spots):
+        row, column = 436 + spot // COLUMNS, spot % COLUMNS
+        total = int(rng.integers(257, 512))
+        first = int(rng.integers(max(0, total - 511), min(total, 511) + 1))
+        if number < 300 or number >= 560:
+            scene.grid[row, column] = model.pack_grid(first, total - first,
+                                                      int(rng.integers(-128, 128)),
+                                                      int(rng.integers(-128, 128)),
+                                                      int(rng.integers(-32, 32)))
+        if number >= 300:
+            scene.meas[row, column] = model.pack_meas(total - first, first,
+                                                      int(rng.integers(-128, 128)),
+                                                      int(rng.integers(-32, 32)))
 
     # Measure the targets, one of them against a wholly free measurement
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
@@ -526,7 +731,22 @@ def case_converge(rng, table, weight_bits):
         "bins that depend on the self-sum place, columns 121 to 127": int(
             (moved & (column >= 121)).sum()),
     }
+    figures["invalid count passes 256 on grid bins and on measurements"] = int(
+        min(result.invalid_grid, result.invalid_meas) > 256)
+
+    # Let one moment wrap instead of saturating, one way at a time, and find
+    # the banks whose output shows it
+    row = np.arange(ROWS)[:, None]
+    banks = bank_of(row, column)
+    for field, name in enumerate(("radial", "tangential", "azimuth")):
+        for sign in (1, -1):
+            output = wrapped_output(table, config, scene.grid, scene.meas, weight_bits,
+                                    field, sign)
+            shown = np.unique(banks[output != result.output])
+            figures[f"banks that show {name} saturation {'+-'[sign < 0]}"] = len(shown)
     checks = [(value > 0, f"no case of {name}") for name, value in figures.items()]
+    checks += [(value == 16, f"not every bank {name[16:]}") for name, value in figures.items()
+               if name.startswith("banks that show")]
     checks.append((result.conflict_count == (conflict_occupied | conflict_free
                                              | conflict_heavy).sum(),
                    "unexpected total conflicts"))
@@ -584,6 +804,8 @@ def case_random(rng, table, weight_bits):
     return [("frame0", config, grid, meas, result)], figures
 
 
+TABLES = {"edges": make_wide_table}
+
 CASES = {
     "workload": (case_workload, 101),
     "pair": (case_pair, 202),
@@ -609,10 +831,10 @@ def main():
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
 
-    table = make_table()
     failures = 0
     for name in arguments.cases or list(CASES):
         generate, seed = CASES[name]
+        table = TABLES.get(name, make_table)()
         print(f"{name}: generating", flush=True)
         try:
             frames, figures = generate(np.random.default_rng(seed), table, arguments.weight_bits)

@@ -366,6 +366,28 @@ def check_stream_order():
         raise CheckFailed("the scene leaves a count at zero")
 
 
+def check_half_column_offsets():
+    # A target tracked at offset 0 that moves exactly half a column lands
+    # half in each column, at +0.5 column in the first and -0.5 in the second
+    # (design review DR-14). Column 64 has a cosine of one; a yaw of -128
+    # turns it by dc = 16384 * 128 >>> 12 = 512, half a column.
+    table = plain_table()
+    table[64] = (0 << 16) | 16384
+    grid, meas = empty_frame()
+    grid[200, 64] = model.pack_grid(256, 0, 0, 0, 0)
+    config = model.FrameConfig(yaw=-128)
+    result = model.process_frame(table, config, grid, meas)
+    expect("dc", result.dc[200, 64], 512)
+    expect("(200, 64)", window_word(result.window, 200, 64), [128, 0, 0, 0, 64])
+    expect("(200, 65)", window_word(result.window, 200, 65), [128, 0, 0, 0, -64])
+
+    # The update unit reads the offsets back as +32 and -32 (1/64 column)
+    first = model.unpack_grid(result.output[200, 64])
+    second = model.unpack_grid(result.output[200, 65])
+    expect("u at 64", int(first["u"]), 31)
+    expect("u at 65", int(second["u"]), -32)
+
+
 CHECKS = [
     ("mass conservation inside the grid", check_mass_interior),
     ("mass conservation with edges", check_mass_edges),
@@ -375,6 +397,7 @@ CHECKS = [
     ("evidence combination and alpha-beta", check_combination),
     ("invalid bins", check_invalid_bins),
     ("accumulation order", check_order),
+    ("half-column offsets", check_half_column_offsets),
     ("whole frames against a bin-by-bin stream", check_stream_order),
 ]
 
