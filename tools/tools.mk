@@ -16,5 +16,9 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # equivalence of a layout netlist and the RTL: eqcheck, by its own make file
 EQUIV = $(MAKE) --no-print-directory -f tools/eqcheck.mk
 
+# scan shift and reset simulations: poppy, by their own make files
+SCAN_SIM = $(MAKE) --no-print-directory -f tools/scan.mk
+RESET_SIM = $(MAKE) --no-print-directory -f tools/reset.mk
+
 # sign-off
 SIGNOFF = signoff
