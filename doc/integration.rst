@@ -74,26 +74,33 @@ Power feed
 ----------
 
 The block has one supply, VDD, and its ground, VSS, with 0.63 V at the slow
-corner. Its pins are the M9 straps of its grid: 1.6 um wide, running the
-full height of the core, ten per rail on a 21.6 um pitch, with VDD centred
-at x = 8.76 + 21.6k um and VSS at x = 6.16 + 21.6k um from the die's west
-edge.
+corner. Its pins are the M9 straps of its grid: 2.0 um wide, running the
+full height of the core, on a pitch of 50/7 um (7.143 um) a rail, with each
+VSS strap halfway between two VDD straps. The M8 straps below them run east
+to west on the same pitch.
 
-You must feed each rail at discrete points on a 50 um square lattice, with
-VSS half a pitch from VDD along both axes, each point on an M9 strap of its
-rail. The block's analysis puts VDD at x = 48.5 + 50i and y = 7.7 + 50j um
-and VSS at 23.5 + 50i and 32.7 + 50j um, each moved onto the nearest strap.
-If you shift the lattice, keep at least one row of each rail's points over
-each of the two macro rows, which lie along the north and south core edges.
+You must feed each rail at discrete points on a 50 um square lattice
+centred on the die, with VSS half a pitch from VDD along both axes. For a
+die W um wide and H um tall, VDD is fed at x = W/2 - 12.5 + 50i and
+y = H/2 - 12.5 + 50j um, and VSS at x = W/2 + 12.5 + 50i and
+y = H/2 + 12.5 + 50j um, from the die's south-west corner. The grid is laid
+out on this lattice, so every point inside the core falls on the centre
+line of an M9 strap of its rail, within 5 nm, above an M8 strap of the same
+rail. A point in the 2.16 um margin outside the core has no strap under it:
+feed the nearest strap of its rail instead, as the block's analysis does.
+If you shift the lattice, shift it by a whole number of strap pitches
+(50/7 um) along each axis, and keep at least one row of each rail's points
+over each of the two macro rows, which lie along the north and south core
+edges.
 
 The specification limits static IR drop to 2% per rail, and the drops of the
 levels add. The block takes 1.5% (9.5 mV at 0.63 V) from its feed points down
 to its cells, and leaves 0.5% (3.2 mV) for your path from the bumps to the
-feed points. The first analysis (run record ir-1) gives 4.66% on VDD and
-3.69% on VSS with single via stacks at these points, so the block's grid
-must be reinforced, and this section will then give the new figure.
+feed points. With a single via stack 1.6 um square at each point, the
+block's analysis (run record ir-2) gives 1.09% (6.9 mV) on VDD and 1.21%
+(7.6 mV) on VSS.
 
-The block draws about 66 mW at SS with the default activity of that run,
+The block draws about 66 mW at SS with the default activity of that analysis,
 41 mW of it in the macros:
 
 =============================== ===== ================ ===============
