@@ -79,39 +79,46 @@ with the block idle.
 ============== ======================================== ================================================ =========
 Run            Drives                                   Checks                                           Findings
 ============== ======================================== ================================================ =========
-``workload``   reset values and widths of every         every register's reset value and width, read-    DR-2
-               register, unlisted offsets, writes to    only registers, refusal of unlisted offsets
-               read-only registers, STATUS W1C, table   within two access cycles, W1C of ``CORE_RESET``,
-               load, commit, then a staged set that is  the committed set used in place of the staged
-               not committed; the workload frame, then  one, ``FRAME_ACTIVE`` and ``READY``, all 512
-               idle                                     rows exact, counters, figures
-``pair``       frames 0 and 1 back to back, frame 1's   both frames exact, so rows 504 to 511 of frame   DR-7
-               set committed during frame 0; frame 1's  0 keep frame 0's gains and sensor; the third
-               inputs again, back to back, with a       frame matches ``frame1`` or ``frame1a`` in all
-               commit of frame 0's set placed to land   65,536 bins and the two differ; counters; each
-               around its start of frame; then short    short frame matches one of the two in every bin
-               frames (2,100 bins, cut by a GAP error)  sent, the old set before the commit's setup
-               whose start of frame steps one ``clk``   edge, the new set once it has completed, and
-               cycle at a time across a commit          the set changes only once along the sweep
-``reset_clk``  ``rst_n`` alone 1,500 bins into a        outputs stop within 3 edges; APB to the ``clk``  DR-1,
-               frame, streams running during the reset; domain refused without effect, ``ID`` served;    DR-3
-               APB during the reset; a start of frame   the frame that starts at the first edge ignored
-               at the first edge after the release and  with no output or error; the write either
-               a write in the first ``pclk`` cycle      refused without effect or served with it;
-               after it; the random frame from the      ``CORE_RESET``, reset values; the next frame
-               banks that the aborted frame left; then  exact with the table loaded before the reset; a
-               starts of frame at the 159th and 160th   start at the 159th edge ignored, at the 160th
-               edge after a release                     accepted (shown by its GAP error)
-``reset_apb``  ``presetn`` alone (4 cycles) three times the frame exact; the transfer in the first       DR-3
-               during the workload frame: with the bus  cycle after the release held for 4 edges and
-               idle and a read in the first ``pclk``    then served; the write carried out whole or not
-               cycle after it, during a write, and      at all; no stale data for the next read;
+``workload``   reset values and widths of every         every register's reset value and width,          DR-2
+               register, unlisted offsets, every listed read-only registers, refusal of unlisted offsets
+               offset with one of ``paddr[11:2]``       and of every alias within two access cycles, a
+               flipped (read, then written with ones),  refused read returning 0, no register, table
+               writes to read-only registers, STATUS    entry or committed set changed by a write to an
+               W1C, table load, commit, then a staged   alias, W1C of ``CORE_RESET``, the committed set
+               set that is not committed and writes of  used in place of the staged one,
+               1 to the aliases of ``COMMIT``; the      ``FRAME_ACTIVE`` and ``READY``, all 512 rows
+               workload frame, then the aliases read    exact, counters, figures
+               again with the counters above 0
+``pair``       frames 0 and 1 back to back, frame 1's   both frames exact, so rows 504 to 511 of frame 0 DR-7
+               set committed during frame 0; frame 1's  keep frame 0's gains and sensor; the third frame
+               inputs again, back to back, with a       matches ``frame1`` or ``frame1a`` in all 65,536
+               commit of frame 0's set placed to land   bins and the two differ; counters; each short
+               around its start of frame; then short    frame matches one of the two in every bin sent,
+               frames (2,100 bins, cut by a GAP error)  the old set before the commit's setup edge, the
+               whose start of frame steps one ``clk``   new set once it has completed, and the set
+               cycle at a time across a commit          changes only once along the sweep
+``reset_clk``  ``rst_n`` alone 1,500 bins into a frame, outputs stop within 3 edges; APB to the ``clk``  DR-1,
+               streams running during the reset; APB    domain refused without effect, ``ID`` served;    DR-3
+               during the reset; a start of frame at    the frame that starts at the first edge ignored
+               the first edge after the release and a   with no output or error; the write either
+               write in the first ``pclk`` cycle after  refused without effect or served with it;
+               it; the random frame from the banks that ``CORE_RESET``, reset values; the next frame
+               the aborted frame left; then starts of   exact with the table loaded before the reset; a
+               frame at the 159th and 160th edge after  start at the 159th edge ignored, at the 160th
+               a release; ``rst_n`` 30,000 bins into a  accepted (shown by its GAP error); the frame
+               frame and again 40 and 100 cycles after  after the cut clears exact in every bin
+               each release, inside the clear, then the
+               random frame
+``reset_apb``  ``presetn`` alone (4 cycles) three times the frame exact; the transfer in the first cycle DR-3
+               during the workload frame: with the bus  after the release held for 4 edges and then
+               idle and a read in the first ``pclk``    served; the write carried out whole or not at
+               cycle after it, during a write, and      all; no stale data for the next read;
                during a read                            ``CORE_RESET`` not set; staged set kept
 ``reset_both`` random inputs on every port from a       outputs 0 from the third edge of reset; reset    DR-1,
                random start, both resets together at    values, no protocol error from the inputs seen   DR-3
                their minimum lengths (16 ``clk``, 4     in reset; the random frame exact
                ``pclk`` cycles), then the random frame
-``protocol``   causes 3 (after reset), 1, 2, 5 and 6,   ``PROTOCOL_ERROR``, ``ERROR_CAUSE``, one more     DR-1
+``protocol``   causes 3 (after reset), 1, 2, 5 and 6,   ``PROTOCOL_ERROR``, ``ERROR_CAUSE``, one more    DR-1
                each early in a frame with outputs       ``ERROR_COUNT`` per error, W1C clears the cause,
                running; bins without start of frame     no output from ``t + 3``, recovery for the next
                after an error; two clean frames 1,024   frame, the first cause kept until cleared,
@@ -126,22 +133,29 @@ Run            Drives                                   Checks                  
                the start of frame 1; then short frames  sweep, the first rows of every frame exact, a
                (2,100 bins, cut by a GAP error) whose   served read right, refusal while the start of
                start of frame steps one ``clk`` cycle   frame comes first, service once the access has
-               at a time across a table read or a       completed, and one change of outcome only
-               write of the value already held
-``edges``      the edges frame                          every bin exact, counters                        DR-4
-``converge``   the converge frame                       every bin exact, ``SATURATION_COUNT``,           DR-5
-                                                        ``CONFLICT_COUNT``, ``INVALID_COUNT``
+               at a time across a table read or a write completed, and one change of outcome only
+               of the value already held
+``edges``      the edges frame; then two frames on the  every bin of the three frames exact, counters    DR-4
+               wide layout 1 whose angle before the
+               clip, ``th - yaw``, lands within 12 of
+               -32,768 and of 32,767 and just inside
+               the bound moved by each bit of its
+               threshold
+``converge``   the converge frame, with one-sided       every bin exact, ``SATURATION_COUNT``,           DR-5
+               targets in all sixteen banks and tail    ``CONFLICT_COUNT``, ``INVALID_COUNT`` past 128
+               targets, and more than 256 invalid grid  and 256
+               bins and 256 invalid measurements
 ``impulse``    the impulse frame                        every bin exact; each impulse leaves at its own  DR-6
                                                         column exactly 20 cycles after its measurement
-``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1     none
-               ``TABLE_DATA`` with ``rst_n`` (16        with the old; read: the right entry when
-               cycles) falling in each ``clk`` cycle    served; after ``presetn``: the entry old or new,
-               from 40 before the setup edge to the     never a mixture, and the first transfer after
-               transfer's length plus 2 ``pclk``        the release (held 4 edges) gets its own data;
-               cycles after it; ``presetn`` (4 cycles)  ``READY`` at 0 in the clear after ``rst_n``;
-               in each ``pclk`` cycle of the transfer;  every iteration ends with a transfer that works
-               both resets together in each ``pclk``
-               cycle of a write
+``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1    none
+               ``TABLE_DATA`` with ``rst_n`` (16        with the old; read: the right entry when served;
+               cycles) falling in each ``clk`` cycle    after ``presetn``: the entry old or new, never a
+               from 40 before the setup edge to the     mixture, and the first transfer after the
+               transfer's length plus 2 ``pclk`` cycles release (held 4 edges) gets its own data;
+               after it; ``presetn`` (4 cycles) in each ``READY`` at 0 in the clear after ``rst_n``;
+               ``pclk`` cycle of the transfer; both     every iteration ends with a transfer that works
+               resets together in each ``pclk`` cycle
+               of a write
 ============== ======================================== ================================================ =========
 
 Figures
@@ -187,6 +201,10 @@ Where the interface leaves a point open, the testbench takes it as follows.
   only between frames.
 - An unlisted offset "ends at once" within two access cycles.
 - A read of the write-only ``COMMIT`` returns 0 without error.
+- A refused read returns 0 on ``apb_prdata``, as in every other cycle that is
+  not the last of a served read. An offset counts as listed by
+  ``paddr[11:2]`` alone, so an alias differs from a listed offset in one of
+  those bits.
 - A transfer in flight when ``presetn`` falls is abandoned by the master, as a
   master in the same reset domain would abandon it.
 
@@ -202,11 +220,18 @@ Not checked
 - Metastability in the synchronizers, which a cycle-based simulation does not
   model.
 - Scan shift and ``test_mode``, which have their own shift simulation.
+- An angle between 32,752 and 32,766 taken as 32,767 by the lane. With a
+  cosine small enough that ``dc`` is not clipped, the change in ``dc`` stays
+  within one weight step, so no output shows it. The lower bound has no such
+  blind spot, because -32,768 times the cosine is a multiple of 8.
+- The order in which the window clear visits the bank words. Every clear
+  that is cut short by ``rst_n`` starts again and runs whole before a start
+  of frame is accepted, so only its result is seen.
 
 Status
 ------
 
 Sign-off's bench check (``signoff run signoff/jerez_ogf.toml --only bench``,
-out folder ``bench2``) passes all eleven runs on the RTL of this checkout. The
-eleven runs take about 13 s one after another. ``tb/pending`` lists the
+out folder ``tests2/bench``) passes all eleven runs on the RTL of this
+checkout. The eleven runs take about 16 s one after another. ``tb/pending`` lists the
 weaknesses above as the project's own rows.

@@ -31,6 +31,10 @@ module jerez_ogf_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4F47_4631;
 
+  localparam logic [11:0] LISTED [16] = '{A_ID, A_STATUS, A_COMMIT, A_EGO_X, A_EGO_Y, A_YAW, A_LAYOUT, A_GAINS,
+                                          A_DET_MIN, A_TABLE_ADDR, A_TABLE_DATA, A_ERROR_COUNT,
+                                          A_SATURATION_COUNT, A_CONFLICT_COUNT, A_INVALID_COUNT, A_FRAME_COUNT};
+
   // offsets that the register map leaves out
   localparam logic [11:0] UNLISTED [8] = '{12'h00C, 12'h028, 12'h02C, 12'h038, 12'h03C, 12'h054, 12'h100, 12'hFFC};
 
@@ -986,6 +990,78 @@ module jerez_ogf_tb;
       else if (apb.access_cycles > 2)
         fail($sformatf("refusal of unlisted offset %h took %0d access cycles", address, apb.access_cycles));
     end
+
+    // Every listed offset with one of paddr[11:2] flipped. A write to such an
+    // alias must leave every register as it was.
+    $display("[tb] aliases of the listed offsets, one address bit flipped");
+    reg_write(A_EGO_X, 0);
+    reg_write(A_EGO_Y, 0);
+    reg_write(A_YAW, 0);
+    reg_write(A_LAYOUT, 0);
+    reg_write(A_GAINS, 0);
+    reg_write(A_DET_MIN, 0);
+    reg_write(A_TABLE_ADDR, 0);
+    reg_write(A_TABLE_DATA, 32'h5A5A_0F0F);
+    alias_accesses(0);
+    alias_accesses(1);
+    status_expect(0, 1, 0, 1, 0, "after writes to aliases");
+    reg_expect(A_EGO_X, 32'hFFFF_FFFF, 0, "EGO_X after writes to aliases");
+    reg_expect(A_EGO_Y, 32'hFFFF_FFFF, 0, "EGO_Y after writes to aliases");
+    reg_expect(A_YAW, 32'hFFFF_FFFF, 0, "YAW after writes to aliases");
+    reg_expect(A_LAYOUT, 32'hFFFF_FFFF, 0, "LAYOUT after writes to aliases");
+    reg_expect(A_GAINS, 32'hFFFF_FFFF, 0, "GAINS after writes to aliases");
+    reg_expect(A_DET_MIN, 32'hFFFF_FFFF, 0, "DET_MIN after writes to aliases");
+    reg_expect(A_TABLE_ADDR, 32'hFFFF_FFFF, 0, "TABLE_ADDR after writes to aliases");
+    reg_expect(A_TABLE_DATA, 32'hFFFF_FFFF, 32'h5A5A_0F0F, "table entry 0 after writes to aliases");
+    reg_expect(A_ERROR_COUNT, 32'hFFFF_FFFF, 0, "ERROR_COUNT after writes to aliases");
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, 0, "FRAME_COUNT after writes to aliases");
+  endtask
+
+  task automatic alias_accesses(bit write);
+    logic [31:0] data;
+    bit          slverr;
+    int          aliases;
+    aliases = 0;
+    foreach (LISTED[i]) begin
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] address;
+        address = LISTED[i] ^ (12'h001 << b);
+        if (is_listed(address))
+          continue;
+        aliases++;
+        reg_xfer(write, address, 32'hFFFF_FFFF, data, slverr);
+        if (!slverr)
+          fail($sformatf("%s of %h, an alias of %h, was not refused", write ? "write" : "read", address,
+                         LISTED[i]));
+        else if (apb.access_cycles > 2)
+          fail($sformatf("refusal of alias %h took %0d access cycles", address, apb.access_cycles));
+        if (!write && data !== 0)
+          fail($sformatf("refused read of alias %h returned %h", address, data));
+      end
+    end
+    $display("[tb] %0d aliases %s", aliases, pick(write, "written", "read"));
+  endtask
+
+  function automatic bit is_listed(logic [11:0] address);
+    foreach (LISTED[i])
+      if (address[11:2] == LISTED[i][11:2])
+        return 1;
+    return 0;
+  endfunction
+
+  // writes of 1 to every alias of COMMIT, which must not commit the staged set
+  task automatic commit_aliases();
+    logic [31:0] data;
+    bit          slverr;
+    for (int b = 2; b < 12; b++) begin
+      logic [11:0] address;
+      address = A_COMMIT ^ (12'h001 << b);
+      if (is_listed(address))
+        continue;
+      reg_xfer(1, address, 32'h0000_0001, data, slverr);
+      if (!slverr)
+        fail($sformatf("write to %h, an alias of COMMIT, was not refused", address));
+    end
   endtask
 
   task automatic run_workload();
@@ -1017,6 +1093,7 @@ module jerez_ogf_tb;
     reg_write(A_DET_MIN, {23'h0, ~cfg_mem[0][7][8:0]});
     reg_write(A_COMMIT, 32'h0);
     reg_write(A_COMMIT, 32'hFFFF_FFFE);
+    commit_aliases();
 
     sync_cmd();
     f = new_frame(0, cfg_sensor(0), 0);
@@ -1029,6 +1106,9 @@ module jerez_ogf_tb;
     status_expect(0, 0, 0, 1, 0, "after the frame");
     counters_expect(0, 1, 0, -1, -1);
     reg_expect(A_EGO_X, 32'hFFFF_FFFF, {16'h0, ~cfg_mem[0][0][15:0]}, "staged EGO_X kept");
+
+    // the aliases read again, now that the counters are not 0
+    alias_accesses(0);
     if (fig_frame_start >= 0 && fig_frame_end >= 0) begin
       $display("FIGURE frame_start_ns %0d", longint'((real'(fig_frame_start) - 0.5) * period_ns));
       $display("FIGURE frame_end_ns %0d", longint'((real'(fig_frame_end) - 0.5) * period_ns));
@@ -1165,6 +1245,9 @@ module jerez_ogf_tb;
     reg_expect(A_ERROR_COUNT, 32'hFFFF_FFFF, span + 1, "ERROR_COUNT after the sweep");
   endtask
 
+  // cycles from a release of rst_n to the next assertion, inside the clear
+  localparam int CLEAR_CUTS [2] = '{40, 100};
+
   task automatic run_reset_clk();
     frame_t      f;
     logic [31:0] data;
@@ -1283,6 +1366,52 @@ module jerez_ogf_tb;
         reg_expect(A_ERROR_COUNT, 32'hFFFF_FFFF, 1, "ERROR_COUNT after a start of frame at the 160th edge");
       end
     end
+
+    // rst_n in mid-frame, then twice more, each time inside the clear that
+    // the previous release started. The next frame must find every word of
+    // the banks cleared.
+    $display("[tb] %0t rst_n in mid-frame, then twice inside the clear", $time);
+    stage_set(0);
+    commit();
+    sync_cmd();
+    f = new_frame(0, cfg_sensor(0), 0);
+    frame_queue.push_back(f);
+    wait_bin(serial + 1, 30000);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    fall_edge = cyc + 1;
+    abandon_outputs(fall_edge + 1, fall_edge + 3);
+    sync_cmd();
+    frame_queue.delete();
+    cur_active = 0;
+    meas_mirror = 0;
+    clear_meas_ring();
+    clk_cycles(20);
+    meas_mirror = 1;
+    foreach (CLEAR_CUTS[n]) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      rst_n = 1;
+      clk_cycles(CLEAR_CUTS[n]);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      $display("[tb] %0t rst_n again %0d cycles after its release", $time, CLEAR_CUTS[n]);
+      clk_cycles(16);
+    end
+    @(negedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1;
+    clk_cycles(40);
+    wait_ready();
+    reg_write(A_STATUS, 32'h0000_0003);
+    stage_set(0);
+    commit();
+    sync_cmd();
+    f = new_frame(0, cfg_sensor(0), 1100);
+    frame_queue.push_back(f);
+    wait_idle(300);
+    counters_expect(0, 1, 0, -1, -1);
   endtask
 
   task automatic presetn_pulse();
@@ -1747,16 +1876,29 @@ module jerez_ogf_tb;
     table_expect(128 * l1 + 1, table_mem[1][128 * l1 + 1], "entry after the sweep");
   endtask
 
+  // every frame of a case in turn, each with its own committed set
   task automatic run_case(string name);
     frame_t f;
-    load_frame(0, name, "0", 1);
-    prepare(0, 0);
-    sync_cmd();
-    f = new_frame(0, cfg_sensor(0), 0);
-    frame_queue.push_back(f);
-    wait_idle(300);
-    status_expect(0, 0, 0, 1, 0, "after the frame");
-    counters_expect(0, 1, 0, -1, -1);
+    int     frames;
+    frames = 0;
+    while (frames < 3 && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, frames))) begin
+      load_frame(frames, name, $sformatf("%0d", frames), 1);
+      frames++;
+    end
+    prepare(0, frames > 1);
+    for (int n = 0; n < frames; n++) begin
+      if (n > 0) begin
+        stage_set(n);
+        commit();
+      end
+      sync_cmd();
+      f = new_frame(n, cfg_sensor(n), 1100);
+      frame_queue.push_back(f);
+      wait_idle(300);
+      $display("[tb] %0t frame %0d of case %s done", $time, n, name);
+    end
+    status_expect(0, 0, 0, 1, 0, "after the frames");
+    counters_expect(0, frames, 0, frames > 1 ? 1 : -1, frames > 2 ? 2 : -1);
   endtask
 
   task automatic run_impulse();
