@@ -22,3 +22,7 @@ RESET_SIM = $(MAKE) --no-print-directory -f tools/reset.mk
 
 # sign-off
 SIGNOFF = signoff
+
+# clock tree: the tree builder's own bound on skew, which it otherwise
+# spends on timing
+export CTS_ARGS = -max_skew 30
