@@ -11,7 +11,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan scan_swap pdn place_first scan_stitch place images check_floorplan early equiv clean_flow \
-	ci ci_function ci_flow ci_equiv ci_early ci_check
+	scan_sim reset_sim ci ci_function ci_flow ci_equiv ci_early ci_check
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -47,8 +47,27 @@ $(FLOW_BUILD)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_1_place_
 $(FLOW_BUILD)/3_3_place.odb: flow/place.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(STAGE_COMMON)
 	$(RUN_STAGE)
 
+.PHONY: cts route finish images_route
+
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_1_route.odb
+finish: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_3_place.odb flow/reports.tcl $(STAGE_COMMON)
+	$(RUN_STAGE)
+
+$(FLOW_BUILD)/5_1_route.odb: flow/route.tcl $(FLOW_BUILD)/4_1_cts.odb flow/reports.tcl $(STAGE_COMMON)
+	$(RUN_STAGE)
+
+$(FLOW_BUILD)/6_final.odb: flow/finish.tcl flow/merge_gds.py $(FLOW_BUILD)/5_1_route.odb $(STAGE_COMMON)
+	$(RUN_STAGE)
+
 images: $(FLOW_BUILD)/3_3_place.odb
 	IMAGE_STAGE=3_3_place $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images.log 2>&1
+
+# routed layout and clock tree
+images_route: $(FLOW_BUILD)/6_final.odb
+	IMAGE_STAGE=6_final IMAGE_VIEWS="routing clock" $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images_route.log 2>&1
 
 # Check the floorplan and scan targets on a placed stage (CHECK_STAGE).
 CHECK_STAGE ?= 3_3_place
@@ -63,6 +82,17 @@ early: $(FLOW_BUILD)/3_3_place.odb
 EQUIV_STAGE ?= 3_3_place
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
 	$(EQUIV) EQUIV_STAGE=$(EQUIV_STAGE) RTL_DIR=$(RTL_DIR)
+
+# Shift a pattern through every scan chain of the netlist of a placed
+# stage (SCAN_STAGE) and check each chain's length and polarity.
+SCAN_STAGE ?= 3_3_place
+scan_sim: $(FLOW_BUILD)/$(SCAN_STAGE).odb
+	$(SCAN_SIM) SCAN_STAGE=$(SCAN_STAGE)
+
+# Run the RTL through each reset from an unknown state and check that no
+# control output is unknown after its release.
+reset_sim:
+	$(RESET_SIM) RTL_DIR=$(RTL_DIR)
 
 # Continuous integration: the function, the flow through detailed
 # placement (past the first global placement and the scan stitch, and with

@@ -7,8 +7,9 @@ estimated from the placement, with ideal clocks, 5% OCV and the setup
 uncertainty of the specification, with the layout's port budgets of 550 ps
 on ``meas_*`` and 500 ps on ``grid_out_*``. Hold is read before any hold
 repair. Overflow counts the congested gcells that a trial global route reports,
-with a quarter of each layer held back. No run has reached routing, so
-no DRC count exists yet. Area is that of the standard cells and macros.
+with a quarter of each layer held back. Area is that of the standard cells
+and macros. The clock tree and routing runs are timed as their own table
+says.
 
 Synthesis
 ---------
@@ -45,6 +46,36 @@ The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
 that only the layout's constraints had; its worst ``clk`` path missed by
 941.8 ps. place-8 is the current layout.
 
+Static IR drop
+--------------
+
+=========== ============ ============== ============== =========================
+Run         Placement    VDD worst (%)  VSS worst (%)  Grid
+=========== ============ ============== ============== =========================
+ir-1        place-8      4.66           3.69           M8 and M9 on 21.6 um
+ir-2        place-9 flow 1.09           1.21           M8 and M9 on 50/7 um
+=========== ============ ============== ============== =========================
+
+The drop is at SS 0.63 V with the top's feed points on a 50 um lattice a
+rail. The block's share of the specification's 2% is 1.5%.
+
+Clock tree and routing
+----------------------
+
+Timing is at SS for setup and FF for hold, after hold repair with a 10 ps
+margin, with propagated clocks and the port budgets read again after the
+tree: on estimated wires after the tree, and on extracted wires after
+detailed routing. Overflow counts the gcell edges over the adjusted
+capacity of the global route (all with free tracks), and DRC the
+violations that the router leaves.
+
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+Run      Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  Instances
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+cts-1    clock tree    +18.4     0         +10.0     none     none  16,403      76,939
+route-1  GDS           +20.5     0         +9.4      58       0     16,440      77,571
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+
 Equivalence
 -----------
 
@@ -53,6 +84,16 @@ Run         Netlist            Result           Wall time  Bad input
 =========== ================== ================ ========== ===================
 equiv-1     after scan stitch  equivalent       35 s       fails (no answer)
 =========== ================== ================ ========== ===================
+
+Simulation
+----------
+
+=========== ============================ ======================== =====================
+Run         Design                       Result                   Bad input
+=========== ============================ ======================== =====================
+scan-1      placement, scan stitched     8 chains pass            fails (link bypassed)
+reset-1     RTL                          6 runs pass              fails (gate shut)
+=========== ============================ ======================== =====================
 
 Records
 -------
@@ -73,5 +114,16 @@ Records
 - ``check-1.rst``: the floorplan check on a bank turned the wrong way.
 - ``ir-1.rst``: first static IR drop on place-8, fed at the top's points on
   M9: 4.66% on VDD and 3.69% on VSS, over the 2% limit.
+- ``ir-2.rst``: M8 and M9 straps laid on the feed lattice at 50/7 um a rail,
+  2.0 um wide: 1.09% on VDD and 1.21% on VSS, under the block's 1.5%.
 - ``equiv-1.rst``: the netlist after the scan stitch proved equal to the RTL,
   and the check failing on a netlist with one gate changed.
+- ``cts-1.rst``: the clock tree, with the banks and the table hung on the
+  register tree beside their loop registers.
+- ``route-1.rst``: routing, fill and GDS, and the M5 blockage over the macro
+  pin columns that cleared the router's last violations.
+- ``scan-1.rst``: the scan shift simulation of the placed netlist, every
+  chain at its traced length and polarity, and a bypassed link found.
+- ``reset-1.rst``: the four-state reset simulation of the RTL, each reset
+  alone and both together from an unknown and a random start, and a clock
+  gate shut during reset found.
