@@ -177,3 +177,59 @@ ir: flow/ir.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON)
 	@test -s $(IR_DIR)/map/VDD_drop.png -a -s $(IR_DIR)/map/VSS_drop.png || { tail -20 $(IR_DIR)/map/ir.log; exit 1; }
 	IR_DESIGN=$(IR_DESIGN).odb IR_DIR=$(IR_DIR) $(PNR) -log $(IR_DIR)/ir.log flow/ir.tcl > /dev/null; \
 	    status=$$?; cat $(IR_DIR)/ir_summary.txt; tail -1 $(IR_DIR)/ir.log; exit $$status
+
+# Checks of a built stage. The database is no prerequisite of these, so
+# that a check never starts the flow; a missing database fails the check.
+.PHONY: slvt_share clock_report clock_snapshot clock_compare
+
+# Check the share of SLVT cells in a stage (SLVT_STAGE).
+SLVT_STAGE ?= 6_final
+slvt_share:
+	SLVT_DB=$(FLOW_BUILD)/$(SLVT_STAGE).odb $(PNR) scripts/slvt_share.tcl
+
+# Time the clock tree of a routed stage (CLOCK_STAGE) on the routing
+# stage's extracted parasitics (CLOCK_SPEF, extracted afresh where that
+# file is missing).
+CLOCK_STAGE ?= 6_final
+CLOCK_SPEF ?= $(FLOW_BUILD)/5_1_route.spef
+CLOCK_RUN = CLOCK_DB=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF) $(PNR)
+
+# Report skew and insertion delay by clock, and check the port registers
+# against their clock's mean arrival.
+clock_report:
+	$(CLOCK_RUN) -log $(FLOW_BUILD)/$(CLOCK_STAGE)_clock_report.log scripts/clock_report.tcl
+
+# Write the clock tree's cells and sinks to $(CLOCK_STAGE)_clock_cells.tsv
+# and _sinks.tsv, the base that an ECO is compared with.
+clock_snapshot:
+	CLOCK_SNAPSHOT=$(FLOW_BUILD)/$(CLOCK_STAGE)_clock $(CLOCK_RUN) \
+	    -log $(FLOW_BUILD)/$(CLOCK_STAGE)_clock_snapshot.log scripts/clock_snapshot.tcl
+
+# Compare the clock tree of a stage with a base snapshot, given by the
+# prefix of its two tables (BASE), for example
+# make clock_compare FLOW_BUILD=build/eco BASE=build/flow/6_final_clock
+BASE ?= build/flow/6_final_clock
+clock_compare:
+	CLOCK_BASE=$(BASE) CLOCK_SNAPSHOT=$(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compared $(CLOCK_RUN) \
+	    -log $(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compare.log scripts/clock_snapshot.tcl
+
+# Rebuild the level to GDS from a clean checkout, run the sign-off command,
+# then the project's own checks, and report each one's result. Every check
+# runs even when one before it fails; the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/jerez_ogf
+OWN_CHECKS = check_floorplan scan_sim reset_sim slvt_share clock_report clock_snapshot ir
+.PHONY: signoff
+signoff: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/signoff_results.txt
+	@$(SIGNOFF) run signoff/jerez_ogf.toml --out $(SIGNOFF_OUT) -j 6 2>&1 | tee $(CI_DIR)/signoff.log; \
+	    echo "signoff: $$(tail -n 1 $(CI_DIR)/signoff.log)" >> $(CI_DIR)/signoff_results.txt
+	@for check in $(OWN_CHECKS); do \
+	    if IR_LIMIT_PCT=1.5 $(MAKE) --no-print-directory $$check CHECK_STAGE=3_3_place SCAN_STAGE=6_final; then \
+	        echo "own check $$check: PASS" >> $(CI_DIR)/signoff_results.txt; \
+	    else \
+	        echo "own check $$check: FAIL" >> $(CI_DIR)/signoff_results.txt; \
+	    fi; \
+	done
+	@cat $(CI_DIR)/signoff_results.txt
+	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" $(CI_DIR)/signoff_results.txt

@@ -122,6 +122,9 @@ Records
   register tree beside their loop registers.
 - ``route-1.rst``: routing, fill and GDS, and the M5 blockage over the macro
   pin columns that cleared the router's last violations.
+- ``own-1.rst``: the SLVT share (9.1%), the clock report (port registers
+  within 10 ps of the mean) and the clock tree snapshot of route-1, each
+  check failing on a changed copy.
 - ``scan-1.rst``: the scan shift simulation of the placed netlist, every
   chain at its traced length and polarity, and a bypassed link found.
 - ``reset-1.rst``: the four-state reset simulation of the RTL, each reset
