@@ -43,8 +43,10 @@ Port                Dir   Width   Clock    Function
 ``scan_out``        out   8       shift    chain outputs
 =================== ===== ======= ======== =======================================
 
-Every input is registered in the first flip-flop after its pin, and every
-output comes straight from a flip-flop. When ``grid_out_tvalid`` is 0,
+Every stream input is registered in the first flip-flop after its pin, and
+every output comes straight from a flip-flop. The APB inputs, with their
+4.0 ns budgets, are decoded in the setup phase before the bridge registers
+the transfer. When ``grid_out_tvalid`` is 0,
 ``grid_out_tdata`` and ``grid_out_tuser`` are 0. ``apb_prdata`` is 0 except in
 the last cycle of a read, and ``apb_pslverr`` is 0 except in the last cycle of
 a refused transfer. In functional mode ``test_mode`` and ``scan_en`` are 0 and

@@ -12,6 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 # against the clock tree still to come.
 global_placement -timing_driven -virtual_cts -density 0.65
 
+# Put a buffer between every port and the logic behind it, so that the
+# top's driver and load see one cell.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, scan_en's tree among them.
 estimate_parasitics -placement
 repair_design
