@@ -136,10 +136,10 @@ ci:
 	@echo "ci: total $$(awk '{ total += $$3 } END { print total }' $(CI_DIR)/times.txt) s"
 	@echo "ci: PASS"
 
-# testbench, coverage and mutants on the RTL
+# testbench, coverage (from the RTL freeze on) and mutants on the RTL
 ci_function:
 	@mkdir -p $(CI_DIR)
-	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8; \
+	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8; \
 	    echo $$? > $(CI_DIR)/function.status; } 2>&1 | tee $(CI_DIR)/function.log
 	$(call signoff_verdict,function)
 

@@ -1,14 +1,14 @@
 Jerez-OGF floorplan
 ===================
 
-Jerez-OGF is laid out as one flat block with a core of 217.73 x 136.08 um,
+Jerez-OGF is laid out as one flat block with a core of 221.184 x 138.240 um,
 1.6 times as wide from west to east as it is tall, inside a die of
-222.05 x 140.40 um. Two rows of eight window banks run along the north and
+225.504 x 142.560 um. Two rows of eight window banks run along the north and
 south edges, the sine and cosine table stands in the south-west corner, and
 the logic fills the west region, the spine between the macro rows, the bank
 channels and the east region. The figures in this section come from the runs
 named in brackets, whose records are in ``runs/``. The current layout is
-place-8.
+route-2.
 
 Core size
 ---------
@@ -21,37 +21,41 @@ need, and adds the macros:
 ============================================== =============== ============
 Item                                           Area (um2)      Run
 ============================================== =============== ============
-Standard cells, flops as scan flops            10,581          place-8
+Standard cells, flops as scan flops            10,819          route-2
 Macro hold buffers, 1,321 at BUFx2 size        96              place-2
 16 banks and the table                         4,845
-Total                                          15,522
+Total                                          15,760
 ============================================== =============== ============
 
-At 52% starting utilization the core needs 15,522 / 0.52 = 29,850 um2, which
-at 1.6:1 is 136.6 um tall. The height is rounded to the nearest multiple of
-8 rows (2.16 um), so that both macro rows sit on M4 tracks: 504 rows, or
-136.08 um. The width is then 1.6 x 136.08 = 217.73 um (4,032 sites), and the
-starting utilization 52.4%. Placement adds repair buffers and taps, and the
-placed core is 54.5% full (place-8).
+At 52% starting utilization the core needs 15,760 / 0.52 = 30,308 um2, which
+at 1.6:1 is 137.6 um tall. The height is rounded to the nearest multiple of
+8 rows (2.16 um), so that both macro rows sit on M4 tracks: 512 rows, or
+138.24 um. The width is then 1.6 x 138.24 = 221.184 um (4,096 sites), and the
+starting utilization 51.5%. Placement adds port and repair buffers and taps,
+so the placed core is 53.1% full, and with the clock tree and every hold
+buffer the routed core is 53.8% full (route-2).
 
 The hold buffers were estimated at the first placement (place-2) by a trial
 hold repair at the FF corner, with 30 ps of extra hold uncertainty for the
 skew between a bank and its loop registers that the tree will leave. Only
 122 of the 2,346 macro inputs missed hold with ideal clocks, because most of
 them come through logic, so the estimate is 1,321 buffers and not the plan's
-6,600. The clock tree stage must confirm it.
+6,600. The clock tree confirmed it. After the tree, 1,293 hold buffers drive
+a macro input, 42 of them from the placement stage, and the routed layout
+holds 1,296 of its 2,642 hold buffers there (route-2).
 
-The design has 77,448 instances once placed (place-8), macros, taps, tie
-cells and repair buffers included, well over the 50,000 of the plan. The
-netlist has 64,896 cells, 14,228 of them registers (synth-4).
+The design has 75,096 instances once placed and 78,079 once routed
+(route-2), macros, taps, tie cells, port, repair and hold buffers included,
+well over the 50,000 of the plan. Filler cells are not counted. The netlist
+has 64,833 cells, 14,701 of them registers (route-2).
 
 Macro rows
 ----------
 
 A pair of banks is 2 x 8.36 + 20 = 36.72 um wide, so four pairs make a row of
-146.88 um. Both rows start 38.97 um east of the core's west edge, which gives
+146.88 um. Both rows start 40.87 um east of the core's west edge, which gives
 55% of the remaining width to the west region (lane, splat, table and APB
-bridge) and 31.9 um to the east region (update unit and output registers).
+bridge) and 33.44 um to the east region (update unit and output registers).
 
 =========== =============================================== ================
 Macro       Place                                           Orientation
@@ -70,13 +74,14 @@ the table stand flush with the core's edges, so no row under 14 um is left
 beside a macro, where taps could not be placed. Rows keep 1 um from every
 macro.
 
-The channel width was checked at placement. The two loops of a pair take 315
-to 367 um2 of the channel's 672 um2, 47 to 55% of it, and no channel has a
-congested gcell in a trial global route (place-8). The congestion sits in
-the spine, 31 of the core's 65 congested gcells, where the contribution
-buses, the drain and the self-row window cross (place-8). A lower placement
-density spread the spine but raised its congestion (place-5), so the
-placement density stays at 0.65.
+The channel width was checked at placement. The two loops of a pair take 285
+to 374 um2 of the channel's 672 um2, 42 to 56% of it, and no channel has a
+congested gcell in a trial global route (route-2). The spine, where the
+contribution buses, the drain and the self-row window cross, is the densest
+region at 57.5%, but it holds only 3 of the core's 33 congested gcells, and
+the other 30 lie over the banks (route-2). A lower placement density spread
+the spine but raised its congestion (place-5), so the placement density
+stays at 0.65.
 
 Port registers
 --------------
@@ -119,15 +124,21 @@ M7                  vertical    0.544        10.8         core
 M5                  vertical    0.12         1.08         over each macro
 M6                  horizontal  0.288        2.16         over each macro
 M7                  vertical    0.544        2.7          over each macro
-M8                  horizontal  1.6          21.6         core
-M9                  vertical    1.6          21.6         core, the block's supply pins
+M8                  horizontal  2.0          7.143 (50/7) core
+M9                  vertical    2.0          7.143 (50/7) core, the block's supply pins
 =================== =========== ============ ============ ==========================
+
+The pitch is that of one rail. The M8 and M9 straps take the kit's largest
+width and lie on the top's feed lattice, with each VSS strap halfway between
+two VDD straps, so that every feed point inside the core lands on a strap of
+its rail (*Jerez-OGF integration notes*, section *Power feed*).
 
 The macro grid joins each macro's M4 supply pins to M5 and carries the densest
 M7 straps over the macro rows, which draw about 5 W/mm2. The vias from M6 to
 M7 are spaced at 78 nm and those from M8 to M9 at 114 nm, which the kit's rule
 deck needs. M8 and M9 are given a resistance for the grid analysis, since the
-platform leaves it out. No IR analysis has been run yet.
+platform leaves it out. The static IR drop of this grid at SS is 1.09% on
+VDD and 1.21% on VSS (ir-2), under the block's share of 1.5%.
 
 Scan chains
 -----------
@@ -144,12 +155,12 @@ south edge. The ``pclk`` flops form chain 7 the same way.
 ================ ======= ======== ========
 Chain            Clock   Flops    Inverts
 ================ ======= ======== ========
-0, 3             clk     2,019    yes
-1, 2, 4, 5, 6    clk     2,020    no
+0, 1, 2, 4, 5    clk     2,087    yes
+3, 6             clk     2,088    no
 7                pclk    86       no
 ================ ======= ======== ========
 
-The table gives the chains of place-8. Every hop from ``QN`` to the next
+The table gives the chains of route-2. Every hop from ``QN`` to the next
 ``SI`` inverts, so a chain of an odd number of flops delivers the complement
 of what was shifted in. Each ``scan_out`` is the last flop's ``QN`` gated by
 ``test_mode``, so it stays 0 in functional mode. No chain ends on the first

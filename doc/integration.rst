@@ -10,10 +10,10 @@ need at the top: outline, pins, clocks, budgets, power and views.
 Outline and pins
 ----------------
 
-The die is 222.05 x 140.40 um, with the core of 217.73 x 136.08 um inside
-it. Signal pins are on M4 on the west and east edges and on M5 on the south
-edge, at a pitch of 0.384 um, in bit order. The block routes signals on M2
-to M7, and M8 and M9 carry only its supply.
+The die is 225.504 x 142.560 um, with the core of 221.184 x 138.240 um
+inside it. Signal pins are on M4 on the west and east edges and on M5 on
+the south edge, at a pitch of 0.384 um, in bit order. The block routes
+signals on M2 to M7, and M8 and M9 carry only its supply.
 
 =============================================== ===== =====================================================
 Pins                                            Edge  Place
@@ -117,23 +117,23 @@ figures as estimates.
 Hand-off views
 --------------
 
-The Makefile builds the views from the block's own checkout. Only the
-netlists and constraints exist so far. The others follow from the routed
-database, which the flow does not reach yet.
+The Makefile builds the views from the block's own checkout with
+``make finish``, in ``build/flow/``. The abstract and the timing models are
+not built yet.
 
-=========== ========================================================== ===========
+=========== ========================================================== =============
 View        Source                                                     Built
-=========== ========================================================== ===========
-Netlist     synthesis (``make synth``) and the scan stitch              yes
-            (``make scan_stitch``), in ``build/flow/``
-SDC         ``constraints/``, one file for each mode (``func``,         yes
-            ``shift``)
-DEF         each layout stage, in ``build/flow/``                       placement
-GDS         the routed database, merged with the kit's cells            not yet
-LEF         abstract of the routed block                                not yet
-Liberty     timing model, one file for each corner (SS and FF)          not yet
-SPEF        extracted parasitics of the routed block, SS and FF         not yet
-=========== ========================================================== ===========
+=========== ========================================================== =============
+Netlist     synthesis, the scan stitch and the final database          yes
+SDC         one file for each mode (``func``, ``shift``)               yes
+DEF         each layout stage                                          yes
+GDS         the routed database, merged with the kit's cells; the      yes
+            macros stay empty named cells, because the kit ships no
+            layout for them
+SPEF        extracted parasitics of the routed block                   yes
+LEF         abstract of the routed block                               not yet
+Liberty     timing model, one file for each corner (SS and FF)         not yet
+=========== ========================================================== =============
 
 Each corner's Liberty view will be written in a session of its own, from
 constraints without a driving cell, so that the fast view keeps the fast

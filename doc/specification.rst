@@ -471,6 +471,15 @@ value that brings the design nearest 50,000 instances, and the outline is
 recomputed and frozen with the RTL. The floorplan document
 (*Jerez-OGF floorplan*) gives the counts and the outline from the named runs.
 
+The outline is frozen with the RTL. The die is 225.504 x 142.560 um
+(32,148 um2) and the core 221.184 x 138.240 um (30,576 um2), 512 rows of 4,096
+sites, at 51.5% starting utilization (standard cells as their scan twins,
+the estimated macro hold buffers and the macros over the core). The standard
+cells came out about 55% above the first estimate, because the window's tail
+store and forwarding and the update unit's dividers are larger than the plan
+assumed, while the macro hold buffers came out at about 1,300 instead of
+6,600.
+
 Instances are counted in the placed database: every standard cell, including
 scan flip-flops, clock gates, buffers, hold buffers, tie cells and tap cells,
 and the 17 macros. Filler and decap cells are left out, because they are

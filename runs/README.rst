@@ -40,11 +40,13 @@ place-5  placement     -754.8    -155,482.9  -10.6     163      none  16,017    
 place-6  placement     -350.5    -67,352.6   -11.2     50       none  16,165      78,266
 place-7  placement     -353.9    -86,410.2   -10.8     32       none  16,161      78,389
 place-8  placement     -406.0    -94,897.1   -8.4      65       none  16,135      77,448
+route-2  placement     +22.4     0           -4.5      33       none  16,223      75,096
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
 that only the layout's constraints had; its worst ``clk`` path missed by
-941.8 ps. place-8 is the current layout.
+941.8 ps. The route-2 row is the placement stage of that run, with every
+port buffered. route-2 is the current layout.
 
 Static IR drop
 --------------
@@ -74,6 +76,7 @@ Run      Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 cts-1    clock tree    +18.4     0         +10.0     none     none  16,403      76,939
 route-1  GDS           +20.5     0         +9.4      58       0     16,440      77,571
+route-2  GDS           +16.6     0         +7.7      62       0     16,443      78,079
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -122,6 +125,9 @@ Records
   register tree beside their loop registers.
 - ``route-1.rst``: routing, fill and GDS, and the M5 blockage over the macro
   pin columns that cleared the router's last violations.
+- ``route-2.rst``: a buffer on every port, after sign-off found 55 ports
+  meeting logic unbuffered, and the flow rebuilt to GDS with hold at
+  +7.7 ps on ``pclk``.
 - ``own-1.rst``: the SLVT share (9.1%), the clock report (port registers
   within 10 ps of the mean) and the clock tree snapshot of route-1, each
   check failing on a changed copy.

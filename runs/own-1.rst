@@ -36,14 +36,14 @@ Insertion delay is the clock's arrival at the clock pin, midway between
 early and late, and skew is its spread over the registers of the clock,
 macros and clock gates left out. These figures match route-1.
 
-====== ====== =========== ========================= ====================
-Clock  Corner Registers   Insertion delay (ps)      Register skew (ps)
-====== ====== =========== ========================= ====================
+====== ====== =========== ========================== ====================
+Clock  Corner Registers   Insertion delay (ps)       Register skew (ps)
+====== ====== =========== ========================== ====================
 clk    SS     14,613      289.1 to 317.5, mean 300.9 28.4
 clk    FF     14,613      163.8 to 181.3, mean 169.2 17.5
 pclk   SS     88          116.8 to 117.6, mean 117.3 0.8
 pclk   FF     88          58.7 to 59.5, mean 59.2    0.8
-====== ====== =========== ========================= ====================
+====== ====== =========== ========================== ====================
 
 The port registers are the first registers after each input pin and the
 registers that drive each output pin. Each must be within 30 ps of its
