@@ -40,6 +40,7 @@ place-5  placement     -754.8    -155,482.9  -10.6     163      none  16,017    
 place-6  placement     -350.5    -67,352.6   -11.2     50       none  16,165      78,266
 place-7  placement     -353.9    -86,410.2   -10.8     32       none  16,161      78,389
 place-8  placement     -406.0    -94,897.1   -8.4      65       none  16,135      77,448
+place-9  placement     +17.0     0           -5.0      37       none  16,181      74,718
 route-2  placement     +22.4     0           -4.5      33       none  16,223      75,096
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
@@ -114,6 +115,8 @@ Records
   (place-7), and the paths that the RTL must mend.
 - ``place-8.rst``: the test inputs in the layout's constraints, and the
   checks that stop the placement stage.
+- ``place-9.rst``: the RTL's stages rebalanced and one round of setup
+  repair at placement: WNS from -406.0 to +17.0 ps.
 - ``check-1.rst``: the floorplan check on a bank turned the wrong way.
 - ``ir-1.rst``: first static IR drop on place-8, fed at the top's points on
   M9: 4.66% on VDD and 3.69% on VSS, over the 2% limit.
@@ -136,3 +139,8 @@ Records
 - ``reset-1.rst``: the four-state reset simulation of the RTL, each reset
   alone and both together from an unknown and a random start, and a clock
   gate shut during reset found.
+- ``size-1.rst``: ``SPLAT_WEIGHT_BITS`` at 6, 8 and 10 against the placed
+  instance count; 8 stays.
+- ``signoff-1.rst``: the first full sign-off runs in both modes at every
+  corner: structure and port buffers fixed, then 27 checks passed and IR drop
+  (2.63% on VDD at the workload's 161 mW) and the record left open.
