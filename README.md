@@ -9,49 +9,54 @@ update, and sends the updated grid on, one bin per cycle at 1.0 GHz. It is a
 flat ASAP7 block with 16 `fakeregfile_128x64` window banks and one
 `fakeram7_256x32` sine and cosine table, configured over APB.
 
-![Placed layout, run place-9](doc/images/layout_small.png)
+![Routed layout, run route-2](doc/images/layout_small.png)
 
 ## Targets and results
 
-Figures come from commit 6df8e41 and the runs named in the last column
-(records in `runs/`). Timing is at SS 0.63 V 100 C with 5% OCV and 30 ps
-setup uncertainty, scan flip-flops and clock gates in, ideal clocks, on wires
-estimated from the placement.
+Figures come from the layout and sign-off runs of commit 92a2d56, named in
+the last column (records in `runs/`). Timing is sign-off's: extracted
+parasitics, SS 0.63 V 100 C and FF, 5% OCV, 30 ps setup uncertainty, scan
+flip-flops and clock gates in, propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | bench `workload` (sign-off bench check) |
+| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | bench `workload` (signoff-1) |
 | Row latency | at most 1,049 cycles | 1,044 cycles | bench, every run |
 | Measurement latency | at most 20 cycles | 20 cycles | bench, every run |
-| Setup WNS on `clk`, `func`, after detailed placement | at least -50 ps | +17.0 ps (TNS 0) | place-9 |
-| Instances, placed | about 50,000 | 74,718 | place-9 |
+| Setup WNS on `clk`, `func`, after detailed placement | at least -50 ps | +22.4 ps (place-9: +17.0 ps) | route-2, place-9 |
+| Setup WNS, SS, `func` and `shift` | at least 0 | +23.7 ps and +243.9 ps | signoff-1 |
+| Hold WNS, FF, `func` and `shift` | at least 0 | +6.9 ps and +6.9 ps | signoff-1 |
+| Instances, placed and routed | about 50,000 | 75,096 and 78,079 | route-2 |
 | `SPLAT_WEIGHT_BITS` | 6 to 10, nearest 50,000 instances | 8 | size-1 |
-| Outline | 1.6:1 | 221.2 x 138.2 um core | place-9 |
-| Starting utilization | 52% | 51.5% | place-9 |
-| SLVT share of cells | at most 35% | 6.8% | place-9 |
-| Static IR drop per rail | under 2% | 4.66% VDD, 3.69% VSS | ir-1 |
-| Netlist equal to the RTL | proved | proved (placed netlist, scan stitched) | equiv-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 | sign-off mutant check |
+| Outline, frozen | 1.6:1 | die 225.504 x 142.560 um, core 221.184 x 138.240 um | route-2 |
+| Starting utilization | 52% | 51.5% | route-2 |
+| SLVT share of cells | at most 35% | 7.6% | own checks on route-2 |
+| Clock skew, insertion delay (SS) | port registers within 30 ps | 18.4 ps, 312.8 ps; ports 6.9 ps | signoff-1 |
+| Router and DRC violations | none | 0 and 0 | signoff-1 |
+| Power on the workload | | 161.1 mW, 131.8 mW of it in the macros | signoff-1 |
+| Static IR drop per rail, top's feed points | under 2% | 2.63% VDD, 2.41% VSS | signoff-1 (ir-2 at default activity: 1.09%, 1.21%) |
+| Final netlist equal to the RTL | proved | proved | signoff-1, `make equiv` |
+| Coverage of lines and branches | 90% | passes | signoff-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-1 |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of every unit at the
-plan's size, the testbench (eleven runs, all passing), the constraints by mode,
-and the flow through detailed placement, which meets the placed timing target.
-The floorplan and scan check and the equivalence check pass on the placed
-design.
+The RTL is frozen at commit 1c75e71. After the freeze, every RTL change needs
+a reason from a report, a review or a failing test, and `runs/` records it.
 
-Open: the static IR drop with the top's discrete feed points is over the
-limit (ir-1); the block is about 50% larger than the plan's 50,000 instances
-(size-1); the mutant check catches 23 of 30; the six-column azimuth clip
-(design review DR-13) is an open limit of the prediction. No clock tree,
-routing or GDS exists yet, so the block is not signed off. `tb/pending` lists
-every open item.
+The block is not signed off. The second full sign-off run (signoff-1) passes
+27 checks in both modes at every corner and fails two: the static IR drop at
+the workload's power, and the record of the figures, which needs a whole run
+with `--record`. The block is about 55% larger than the plan's 50,000
+instances (size-1), and the six-column azimuth clip (design review DR-13) is
+an open limit of the prediction. The abstract and the timing models are not
+built yet. `tb/pending` lists every open item with its figure.
 
 ## Using the repository
 
 The test command is `make ci`. It runs the sign-off command's function checks
-(lock, design, bench and mutants), the flow through detailed placement, the
+(lock, design, bench, coverage and mutants), the flow through detailed
+placement, the
 equivalence check of the placed netlist, the early sign-off on the placed DEF,
 and the floorplan and scan check, and stops at the first failure.
 
@@ -61,8 +66,12 @@ and the floorplan and scan check, and stops at the first failure.
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make equiv` | placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
+| `make cts`, `make route`, `make finish` | clock tree, routing, fill, final netlist and GDS |
 | `make ir` | static IR drop with the top's feed points |
-| `make images` | layout, density and congestion pictures |
+| `make scan_sim`, `make reset_sim` | scan shift through every chain, four-state reset simulation |
+| `make slvt_share`, `make clock_report`, `make clock_snapshot`, `make clock_compare` | SLVT share, skew and insertion delay, the clock-tree snapshot and its compare |
+| `make signoff` | the level rebuilt to GDS, the sign-off command and every own check |
+| `make images`, `make images_route` | layout, density, congestion and clock-tree pictures |
 
 The model and its cases: `python3 model/test_model.py` and
 `python3 model/gen_cases.py`.
@@ -78,9 +87,9 @@ commands.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with data formats, arithmetic, pipeline,
-  clocking, sizes and floorplan.
-- `doc/interface.rst`: ports, streams, registers, resets.
-- `doc/design_review.rst`: the review findings and what covers each.
-- `doc/verification.rst`, `doc/model.rst`, `doc/floorplan.rst`,
-  `doc/integration.rst`.
+The documents are in `doc/`: *Jerez-OGF specification* (the plan, with data
+formats, arithmetic, pipeline, clocking, sizes and floorplan), *Jerez-OGF
+interface* (ports, streams, registers, resets), *Jerez-OGF design review*,
+*Jerez-OGF verification*, *Jerez-OGF reference model*, *Jerez-OGF
+floorplan* and *Jerez-OGF integration notes*. Pictures of the routed layout, its clock tree and the
+placement's congestion are in `doc/images/`.
