@@ -34,7 +34,7 @@ First review
      - Gates closed during reset keep gated flip-flops from seeing their synchronous reset, so ``grid_out_tvalid`` can sit at 1 after reset.
      - high
      - Every gate is open while its domain is in reset.
-     - Four-state reset simulation (not yet run). Bench: first cycle after each reset in ``reset_clk``, ``reset_apb`` and ``reset_both``.
+     - Four-state reset simulation reset-1 (no control output unknown after each reset; a gate held shut in reset fails it). Bench: first cycle after each reset in ``reset_clk``, ``reset_apb`` and ``reset_both``.
    * - DR-4
      - Rounded weight products do not conserve mass, and a remainder share can put a nonzero value on the drained slot (m = 3, d = +7 exactly, fc = 1/2 gives -1).
      - high
@@ -69,7 +69,7 @@ First review
      - Static IR under 2% does not close with the top's feed points on a grid without M7 (about 5 W/mm2 along the macro rows).
      - high
      - Vertical M7 straps, densest over the macro rows; discrete feed points at the pitch of the integration notes.
-     - First IR analysis with discrete sources (not yet run).
+     - IR runs with the top's feed points: ir-1 (4.66%, over), ir-2 after the M8/M9 straps were laid on the feed lattice (1.09% and 1.21% at default activity), and sign-off's own IR check in signoff-1 (2.63% and 2.41% at the workload's 161 mW, still open).
    * - DR-11
      - The table was drawn below the south macro row, where there is no room.
      - medium
@@ -79,7 +79,7 @@ First review
      - The reset synchronizer flip-flops need an asynchronous reset, and ASAP7 has no such scan flip-flop.
      - medium
      - Those four flip-flops are the only non-scan flip-flops, bypassed in ``test_mode`` and listed.
-     - Floorplan and scan check in CI; scan shift simulation (not yet run).
+     - Floorplan and scan check in CI; scan shift simulation scan-1 through all eight chains.
 
 Second review
 -------------
