@@ -87,8 +87,14 @@ is a denser M8 under the macro rows, judged with this power. The item stays
 open in ``tb/pending`` with its figure.
 
 The record check needs ``runs/signoff.csv`` from a whole run with
-``--record``; only the placement figures are recorded so far (rec1), and the
-row stays open.
+``--record``. A third whole run on the same layout (``full3``) wrote it; its
+figures equal the second run's, and it ended::
+
+    SIGNOFF FAIL jerez_ogf (not signed off): 27 passed; failed: record; open: ir
+
+The record failed only because ``tb/pending`` still held a row for it, which
+is now removed, so the verdict with the committed files is OPEN on the IR
+drop alone.
 
 The project's own scripts were run on route-1 (own-1, scan-1, reset-1) and
 the equivalence of the final netlist with ``make equiv EQUIV_STAGE=6_final``

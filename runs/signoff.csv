@@ -1,4 +1,19 @@
 name,figure,value
+jerez_ogf,bench_frame_cycles,66579
+jerez_ogf,bench_frame_end_ns,94445
+jerez_ogf,bench_frame_start_ns,27866
+jerez_ogf,bench_meas_latency_cycles,20
+jerez_ogf,bench_row_latency_cycles,1044
 jerez_ogf,cell_area_um2,11455.3
 jerez_ogf,core_area_um2,30576.5
 jerez_ogf,die_area_um2,32147.9
+jerez_ogf,excepted_endpoints,1020
+jerez_ogf,exceptions,10
+jerez_ogf,hold_slack_ns,0.006872
+jerez_ogf,max_delays_ns,1
+jerez_ogf,period_ns,1
+jerez_ogf,power_mw,161.101
+jerez_ogf,setup_slack_ns,0.023682
+jerez_ogf,synth_cells,64816
+jerez_ogf,timed_endpoints,61484
+jerez_ogf,wire_length_um,541229

@@ -45,9 +45,9 @@ The RTL is frozen at commit 1c75e71. After the freeze, every RTL change needs
 a reason from a report, a review or a failing test, and `runs/` records it.
 
 The block is not signed off. The second full sign-off run (signoff-1) passes
-27 checks in both modes at every corner and fails two: the static IR drop at
-the workload's power, and the record of the figures, which needs a whole run
-with `--record`. The block is about 55% larger than the plan's 50,000
+27 checks in both modes at every corner and fails the static IR drop at the
+workload's power, which stands open; a third whole run recorded the figures
+in `runs/signoff.csv`. The block is about 55% larger than the plan's 50,000
 instances (size-1), and the six-column azimuth clip (design review DR-13) is
 an open limit of the prediction. The abstract and the timing models are not
 built yet. `tb/pending` lists every open item with its figure.
