@@ -79,3 +79,9 @@ max = 1049
 [[goal]]
 figure = "bench_max_meas_latency_cycles"
 max = 20
+
+# outline: 1.6:1 west to east at 52% starting utilization, frozen with the RTL
+# (225.504 x 142.560 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 32150
