@@ -56,6 +56,7 @@
       "+test=table",
       "+test=edges",
       "+test=converge",
+      "+test=crossing",
       "+test=impulse",
       "+test=cdc"
     ]

@@ -137,7 +137,8 @@ def raw_angle(table, config, vt, row, column):
     """Return th - yaw, the lane's angle before its clip."""
     sine, cosine = model.table_entry(table, config.layout)
     et = (config.ego_y * cosine[column] - config.ego_x * sine[column]) >> 14
-    return ((((vt << 6) - et) * model.reciprocal(row)) >> 12) - config.yaw
+    dt = model.clamp((vt << 6) - et, -model.MOTION_LIMIT, model.MOTION_LIMIT)
+    return ((dt * model.reciprocal(row)) >> 12) - config.yaw
 
 
 def lane_with_thresholds(low, high):
@@ -145,18 +146,19 @@ def lane_with_thresholds(low, high):
     def lane(table, config, vr, vt, row, column):
         sine, cosine = model.table_entry(table, config.layout)
         er = (config.ego_x * cosine[column] + config.ego_y * sine[column]) >> 14
-        dr = model.clamp((vr << 6) - er, -model.ROW_LIMIT, model.ROW_LIMIT)
+        dr = model.clamp((vr << 6) - er, -model.MOTION_LIMIT, model.MOTION_LIMIT)
         raw = raw_angle(table, config, vt, row, column)
         angle = np.where(raw < low, -32768, np.where(raw > high, 32767, raw))
-        dc = model.clamp((cosine[column] * angle) >> 12, -model.COLUMN_LIMIT, model.COLUMN_LIMIT)
+        dc = (cosine[column] * angle) >> 12
         return dr, dc
     return lane
 
 
 def wrapping_sums(target, order, values, field, sign):
     """Ordered moment sums whose field wraps instead of saturating past one limit."""
-    low, high = model.MOMENT_LOW, model.MOMENT_HIGH
-    sums = np.zeros((model.BINS, 3), dtype=np.int64)
+    low, high = model.FIELD_LOW, model.FIELD_HIGH
+    field += 2
+    sums = np.zeros((model.BINS, 5), dtype=np.int64)
     sort = np.lexsort((order, target))
     target = target[sort]
     values = values[sort]
@@ -186,13 +188,7 @@ def split_by_rank(target, values):
 
 def wrapped_output(table, config, grid, meas, weight_bits, field, sign):
     """Process a frame with one moment wrapping in the bank additions, self sums kept."""
-    saturating = model.saturating_sums
-    calls = []
-
     def sums(target, order, values):
-        calls.append(len(target))
-        if len(calls) == 1:
-            return saturating(target, order, values)
         return wrapping_sums(target, order, values, field, sign)
 
     with patched("saturating_sums", sums):
@@ -215,6 +211,10 @@ def valid_masses(rng, shape, total=256):
 def lane_choices(table, config, row, column):
     """Return dr for every vr and dc for every vt at bin (row, column)."""
     return model.motion_lane(table, config, VELOCITIES, VELOCITIES, row, column)
+
+
+def fields_of(grid):
+    return model.unpack_grid(grid)
 
 
 def fraction(value, weight_bits):
@@ -406,10 +406,15 @@ def case_edges(rng, table, weight_bits):
             scene.place(row + 2, column, lambda dr: dr == distance,
                         lambda dc: fraction(dc, weight_bits) == half, mo=3, mf=0)
 
-    # Move exactly +6 and -6 columns
-    for row, distance in ((30, 6 * 1024), (32, -6 * 1024)):
+    # Move more than 16 columns either way at close range, and across the
+    # beam at the clip of seven bins (every vt above 112 gives the same dc)
+    for row, wide in ((12, lambda dc: dc >= 16 * 1024), (14, lambda dc: dc <= -16 * 1024)):
         for column in range(40, 72):
-            scene.place(row, column, any_value, lambda dc: dc == distance)
+            scene.place(row, column, any_value, wide)
+    for row, velocity in ((30, 127), (32, -128)):
+        for column in range(40, 72):
+            _, clipped = model.motion_lane(table, config, 0, velocity, row, column)
+            scene.place(row, column, any_value, lambda dc, clipped=clipped: dc == clipped)
 
     # Zero fractions, and fractions below one weight step
     def below_step(value):
@@ -484,8 +489,13 @@ def case_edges(rng, table, weight_bits):
                 (chosen & (column % 2 == parity)).sum())
             figures[f"dr {distance:+d}, fc > 0, target column parity {parity}"] = int(
                 (chosen & ((column + kc) % 2 == parity)).sum())
-    figures["dc +6144"] = int((placed & (dc == 6144)).sum())
-    figures["dc -6144"] = int((placed & (dc == -6144)).sum())
+    sine, cosine = model.table_entry(table, config.layout)
+    across = (fields_of(scene.grid)["vt"] << 6) - (
+        (config.ego_y * cosine[column] - config.ego_x * sine[column]) >> 14)
+    figures["dc above +16 columns"] = int((placed & (dc >= 16 * 1024)).sum())
+    figures["dc below -16 columns"] = int((placed & (dc <= -16 * 1024)).sum())
+    figures["tangential motion clipped at +7 bins"] = int((placed & (across > 7168)).sum())
+    figures["tangential motion clipped at -7 bins"] = int((placed & (across < -7168)).sum())
     figures["fr = 0, fc = 0"] = int((placed & (fr == 0) & (fc == 0)).sum())
     figures["fr = 0, fc > 0"] = int((placed & (fr == 0) & (fc != 0)).sum())
     figures["fr > 0, fc = 0"] = int((placed & (fr != 0) & (fc == 0)).sum())
@@ -534,7 +544,7 @@ def clip_frame(rng, table, config, bound, weight_bits):
     raw = raw_angle(table, config, vt, row, column)
     _, cosine = model.table_entry(table, config.layout)
     angle = model.clamp(raw, -32768, 32767)
-    dc = model.clamp((cosine[column] * angle) >> 12, -model.COLUMN_LIMIT, model.COLUMN_LIMIT)
+    dc = (cosine[column] * angle) >> 12
     inside = (column + (dc >> 10) >= 0) & (column + (dc >> 10) + 1 < COLUMNS)
 
     # Take a few bins for every angle from 12 below to 12 above the bound, and
@@ -616,24 +626,26 @@ def case_converge(rng, table, weight_bits):
                                beta=0x28, gamma=0x70, det_min=0x60, sensor=4)
     scene = Scene(rng, table, config)
 
-    # Converge on targets in ordinary columns and in tail columns
+    # Converge on targets in ordinary columns and in the last columns, where
+    # column 127 is never flushed and always goes through the tail store
     targets = [(40, 30, 1), (60, 90, -1), (80, 124, 1), (120, 121, 0), (200, 64, 0),
-               (330, 100, 1), (470, 8, -1), (505, 126, 0)]
+               (330, 100, 1), (470, 8, -1), (505, 126, 0), (100, 127, 1), (140, 127, -1),
+               (160, 127, 0)]
     for target_row, target_column, u_sign in targets:
         converge_on(scene, target_row, target_column, u_sign)
 
     # Converge on targets in every bank (row modulo 8 and column parity),
     # each once from before and left only and once from after and right only,
     # and on a tail-column target in each band
-    bands = (176, 96, 148, 224, 352, 416)
+    bands = (176, 96, 148, 224, 352, 416, 264)
     slots = (11, 30, 49, 68, 87, 106)
     kinds = [(bank, side) for side in (-1, 1) for bank in range(16)]
-    kinds += [(5, 0), (10, 0), (11, -1), (12, 0)]
+    kinds += [(5, 0), (10, 0), (11, -1), (12, 0), (14, 1), (7, -1)]
     for number, (bank, side) in enumerate(kinds):
         base = bands[number // len(slots)]
         column = slots[number % len(slots)]
         converge_on(scene, base - base % 8 + bank // 2, column + (column + bank) % 2, side, side)
-    for number, base in enumerate(bands):
+    for number, base in enumerate(bands[:6]):
         converge_on(scene, base + (3 * number) % 8, 121 + number, (1, -1, 0)[number % 3],
                     (-1, 1, 0)[number % 3])
 
@@ -698,15 +710,15 @@ def case_converge(rng, table, weight_bits):
     conflict_heavy = (total > 256) & (window.wf == 0) & (meas["zf"] == 256)
     detection = (meas["zo"] >= config.det_min) & valid_meas
 
-    # Accumulate again with the self sum in the other place
-    moved = np.zeros((ROWS, COLUMNS), dtype=bool)
-    for other_place in ("self-last", "self-middle"):
+    # Accumulate again with the flushes and the tail entries in other places
+    moved = {}
+    for other_place in ("self-last", "tail-early"):
         model.FAULT = other_place
         try:
             reordered = model.accumulate(result.contributions)
         finally:
             model.FAULT = ""
-        moved |= (window.wr != reordered.wr) | (window.wt != reordered.wt) | (
+        moved[other_place] = (window.wr != reordered.wr) | (window.wt != reordered.wt) | (
             window.wu != reordered.wu)
     column = np.arange(COLUMNS)[None, :]
     figures = {
@@ -726,10 +738,9 @@ def case_converge(rng, table, weight_bits):
         "detections with wo = 0 and wf > 0": int((detection & (window.wo == 0)
                                                  & (window.wf > 0)).sum()),
         "detections with wo = 0 and wf = 0": int((detection & (total == 0)).sum()),
-        "bins that depend on the self-sum place, columns 0 to 120": int(
-            (moved & (column < 121)).sum()),
-        "bins that depend on the self-sum place, columns 121 to 127": int(
-            (moved & (column >= 121)).sum()),
+        "bins that depend on the flush place": int(
+            moved["self-last"].sum()),
+        "bins that depend on the tail entry place": int(moved["tail-early"].sum()),
     }
     figures["invalid count passes 256 on grid bins and on measurements"] = int(
         min(result.invalid_grid, result.invalid_meas) > 256)
@@ -752,6 +763,74 @@ def case_converge(rng, table, weight_bits):
                    "unexpected total conflicts"))
     require_all(figures, checks)
     return [("frame0", config, scene.grid, scene.meas, result)], figures
+
+
+def case_crossing(rng, table, weight_bits):
+    # Frame 0: the car moves six range bins across the beam in one frame, as
+    # in the column probe, past static objects at close range
+    config = model.FrameConfig(ego_x=256, ego_y=-6 * 1024, yaw=0, layout=0, alpha=0x40,
+                               beta=0x20, gamma=0x80, det_min=0x80, sensor=1)
+    scene = traffic_scene(rng, table, config, objects=60, corridor=60)
+    for row in range(8, 49, 4):
+        for column in range(20, 109, 3):
+            scene.grid[row, column] = model.pack_grid(int(rng.integers(150, 241)),
+                                                      int(rng.integers(0, 16)), 0, 0,
+                                                      int(rng.integers(-24, 25)))
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.4, spread=0.002)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    kept = result.window.kept
+    self_row = kept.target_row == kept.source_row
+    motion = np.abs(kept.target_column - kept.source_column)
+    wide = self_row & (motion > 7)
+    figures = {
+        "self-row shares moved more than 6 columns": int(wide.sum()),
+        "largest self-row column motion": int(motion[self_row].max()),
+        "rows with such shares": len(set(kept.source_row[wide].tolist())),
+        "shares taken by another column's slot": result.window.alias_count,
+        "sums merged into the last tail entry": result.window.merge_count,
+    }
+    checks = [(figures["self-row shares moved more than 6 columns"] > 0,
+               "no self-row share beyond 6 columns"),
+              (figures["largest self-row column motion"] >= 30, "no crossing motion of 30 columns"),
+              (all(row in set(kept.source_row[wide].tolist()) for row in (12, 20, 40)),
+               "rows 12, 20 and 40 do not move beyond 6 columns")]
+    print("  crossing frame")
+    require_all(figures, checks)
+    frames = [("frame0", config, scene.grid, scene.meas, result)]
+
+    # Frame 1: bins of every velocity in a few close rows, whose shares
+    # reach slots of other columns and overflow the tail store, and a wide
+    # convergence that takes the masses of one bin to their limit
+    config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x40, beta=0x20,
+                               gamma=0x80, det_min=0x80, sensor=2)
+    scene = Scene(rng, table, config)
+    shape = (4, COLUMNS)
+    scene.grid[9:13] = model.pack_grid(rng.integers(100, 257, shape), 0, 0,
+                                       rng.integers(-128, 128, shape), rng.integers(-32, 32, shape))
+    target_row, target_column = 20, 64
+    for row in range(target_row - 7, target_row + 8):
+        vr = (target_row - row) * 16
+        for column in range(target_column - 15, target_column + 16):
+            _, dc = lane_choices(table, config, row, column)
+            best = int(np.argmin(np.abs(dc - (target_column - column) * 1024)))
+            scene.grid[row, column] = model.pack_grid(256, 0, vr, VELOCITIES[best], 0)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.3, spread=0.001)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    window = result.window
+    second = {
+        "shares taken by another column's slot, frame 1": window.alias_count,
+        "sums merged into the last tail entry, frame 1": window.merge_count,
+        "bins at the occupied mass limit": int((window.wo == 65535).sum()),
+        "saturating additions, frame 1": result.saturation_count,
+    }
+    print("  fallback frame")
+    require_all(second, [(value > 0, f"no case of {name}") for name, value in second.items()])
+    figures.update(second)
+    frames.append(("frame1", config, scene.grid, scene.meas, result))
+    return frames, figures
 
 
 def case_impulse(rng, table, weight_bits):
@@ -812,6 +891,7 @@ CASES = {
     "edges": (case_edges, 303),
     "converge": (case_converge, 404),
     "impulse": (case_impulse, 505),
+    "crossing": (case_crossing, 707),
     "random": (case_random, 606),
 }
 
@@ -851,7 +931,7 @@ def main():
         for frame in frames:
             read_back(directory, frame[0], arguments.weight_bits)
             counts = ", ".join(str(count) for count in frame[4].counts)
-            print(f"  {frame[0]}: counts (saturation, conflict, invalid) {counts}, read back")
+            print(f"  {frame[0]}: counts (saturation, conflict, invalid, fallback) {counts}, read back")
         size = sum(os.path.getsize(os.path.join(directory, file))
                    for file in os.listdir(directory))
         print(f"{name}: PASS, {size / 1024:.0f} KiB", flush=True)

@@ -11,21 +11,21 @@ BINS = ROWS * COLUMNS
 MASS_ONE = 256
 DEFAULT_WEIGHT_BITS = 8
 
-# Displacement limits, 1/1024 row or column
-ROW_LIMIT = 7 * 1024
-COLUMN_LIMIT = 6 * 1024
+# Largest motion per frame in range and across the beam, 1/1024 bin
+MOTION_LIMIT = 7 * 1024
 
-# Moment fields of the window word (wr, wt, wu)
-MOMENT_LOW = np.array([-1024, -1024, -512], dtype=np.int64)
-MOMENT_HIGH = np.array([1023, 1023, 511], dtype=np.int64)
+# Fields of the window word (wo, wf, wr, wt, wu)
+FIELD_LOW = np.array([0, 0, -1024, -1024, -512], dtype=np.int64)
+FIELD_HIGH = np.array([65535, 65535, 1023, 1023, 511], dtype=np.int64)
 
-# Columns whose self sum goes through the tail store
-TAIL_FIRST_COLUMN = 121
+# Self-row window: slots by column mod 16, tail entries a pair
+SELF_SLOTS = 16
+TAIL_ENTRIES = 8
 
 # A fault for the self-test to prove that it can fail. Never set it when the
 # cases are generated.
 FAULT = os.environ.get("OGF_MODEL_FAULT", "")
-FAULTS = ("near-floor", "self-last", "self-middle", "pq-floor")
+FAULTS = ("near-floor", "self-last", "tail-early", "pq-floor", "flush-parity")
 if FAULT and FAULT not in FAULTS:
     raise ValueError(f"OGF_MODEL_FAULT must be one of {', '.join(FAULTS)}")
 
@@ -131,11 +131,11 @@ def motion_lane(table, config, vr, vt, row, column):
     c = cosine[column]
     er = (config.ego_x * c + config.ego_y * s) >> 14
     et = (config.ego_y * c - config.ego_x * s) >> 14
-    dr = clamp((vr << 6) - er, -ROW_LIMIT, ROW_LIMIT)
-    dt = (vt << 6) - et
+    dr = clamp((vr << 6) - er, -MOTION_LIMIT, MOTION_LIMIT)
+    dt = clamp((vt << 6) - et, -MOTION_LIMIT, MOTION_LIMIT)
     th = (dt * reciprocal(row)) >> 12
     dth = clamp(th - config.yaw, -32768, 32767)
-    dc = clamp((c * dth) >> 12, -COLUMN_LIMIT, COLUMN_LIMIT)
+    dc = (c * dth) >> 12
     return dr, dc
 
 
@@ -210,12 +210,12 @@ def splat(fields, dr, dc, row, column, weight_bits=DEFAULT_WEIGHT_BITS):
 # Accumulation window
 
 def saturating_sums(target, order, values):
-    """Add moments into each target in ascending order, with saturation.
+    """Add window words into each target in ascending order, with saturation.
 
-    Returns the sums (BINS x 3) and the number of additions that saturated
+    Returns the sums (BINS x 5) and the number of additions that saturated
     at least one field.
     """
-    sums = np.zeros((BINS, 3), dtype=np.int64)
+    sums = np.zeros((BINS, 5), dtype=np.int64)
     if len(target) == 0:
         return sums, 0
     sort = np.lexsort((order, target))
@@ -235,10 +235,95 @@ def saturating_sums(target, order, values):
         chosen = by_rank[bounds[step]:bounds[step + 1]]
         bins = target[chosen]
         exact = sums[bins] + values[chosen]
-        limited = clamp(exact, MOMENT_LOW, MOMENT_HIGH)
+        limited = clamp(exact, FIELD_LOW, FIELD_HIGH)
         saturations += int(np.count_nonzero((exact != limited).any(axis=1)))
         sums[bins] = limited
     return sums, saturations
+
+
+def add_word(augend, addend):
+    """Saturating addition of two window words as tuples; returns (sum, saturated)."""
+    total = []
+    saturated = False
+    for value, low, high in zip(map(sum, zip(augend, addend)), FIELD_LOW, FIELD_HIGH):
+        limited = min(max(value, int(low)), int(high))
+        saturated |= limited != value
+        total.append(limited)
+    return tuple(total), saturated
+
+
+@dataclass
+class SelfRow:
+    """Result of the self-row window for one frame."""
+    flushes: list          # (row, column, cycle, word), in flush order
+    tail: list             # (row, column, word), one per tail entry
+    saturation_count: int
+    alias_count: int
+    merge_count: int
+
+    @property
+    def fallback_count(self):
+        return self.alias_count + self.merge_count
+
+
+def self_row_window(source_row, source_column, target_column, values):
+    """Run the self-row window over the self contributions of a frame.
+
+    The arrays hold the self contributions in stream order, the column k
+    share of a bin ahead of its column k + 1 share. Each bin first flushes
+    the lowest pending column of the flush parity that lies below the bin's
+    lowest target, then adds its shares. A bin without shares takes the last
+    lowest target plus one, as if it moved like its neighbour. A share whose slot (column mod 16)
+    holds another column is added to that column and counted. At the end of
+    a row the pending sums go to the tail store in column order, and those
+    beyond its last entry are added into the last entry and counted.
+    """
+    flushes = []
+    tail = []
+    saturations = 0
+    aliases = 0
+    merges = 0
+    flush_parity_offset = 0 if FAULT == "flush-parity" else 1
+    rows = {}
+    for n in range(len(source_row)):
+        rows.setdefault(int(source_row[n]), {}).setdefault(int(source_column[n]), []).append(
+            (int(target_column[n]), tuple(int(v) for v in values[n])))
+    for row in sorted(rows):
+        bins = rows[row]
+        slots = {}
+        lowest = 0
+        for column in range(COLUMNS):
+            shares = bins.get(column, [])
+            if shares:
+                lowest = min(target for target, _ in shares)
+            elif column:
+                lowest = min(lowest + 1, COLUMNS - 1)
+            parity = (column + flush_parity_offset) & 1
+            eligible = [slot[0] for slot in slots.values()
+                        if slot[0] & 1 == parity and slot[0] < lowest]
+            if eligible:
+                flushed = min(eligible)
+                flushes.append((row, flushed, column, slots.pop(flushed % SELF_SLOTS)[1]))
+            for target, word in shares:
+                slot = slots.get(target % SELF_SLOTS)
+                if slot is None:
+                    slots[target % SELF_SLOTS] = (target, word)
+                    continue
+                aliases += slot[0] != target
+                total, saturated = add_word(slot[1], word)
+                saturations += saturated
+                slots[target % SELF_SLOTS] = (slot[0], total)
+        pending = sorted(slots.values())
+        for index, (target, word) in enumerate(pending):
+            if index < TAIL_ENTRIES:
+                tail.append([row, target, word])
+                continue
+            merges += 1
+            total, saturated = add_word(tail[-1][2], word)
+            saturations += saturated
+            tail[-1][2] = total
+    return SelfRow(flushes=flushes, tail=[tuple(entry) for entry in tail],
+                   saturation_count=saturations, alias_count=aliases, merge_count=merges)
 
 
 @dataclass
@@ -249,6 +334,8 @@ class Window:
     wt: np.ndarray
     wu: np.ndarray
     saturation_count: int
+    alias_count: int
+    merge_count: int
     lost_occupied: int
     lost_free: int
     kept: Contributions
@@ -266,37 +353,42 @@ def accumulate(contributions):
     kept = contributions.select(inside & nonzero)
     values = kept.values
     target = kept.target_row * COLUMNS + kept.target_column
-
-    # Sum masses, whose order does not matter
-    wo = np.bincount(target, weights=values[:, 0], minlength=BINS).astype(np.int64)
-    wf = np.bincount(target, weights=values[:, 1], minlength=BINS).astype(np.int64)
-    assert wo.max(initial=0) < 1 << 16 and wf.max(initial=0) < 1 << 16
-
-    # Build the self sums of each row in stream order
-    self_row = kept.target_row == kept.source_row
-    self_sums, self_saturations = saturating_sums(
-        target[self_row], kept.source_column[self_row], values[self_row, 2:])
-    self_bins = np.flatnonzero(np.bincount(target[self_row], minlength=BINS))
-
-    # Place each self sum after earlier rows, or last for the tail columns
     stream = kept.source_row * COLUMNS + kept.source_column
-    self_order = (self_bins // COLUMNS) * COLUMNS
-    tail = self_bins % COLUMNS >= TAIL_FIRST_COLUMN
-    if FAULT in ("self-last", "self-middle"):
-        tail[:] = FAULT == "self-last"
-    self_order = np.where(tail, 1 << 40, self_order)
+
+    # Run the self contributions through the self-row window in stream order
+    self_row = kept.target_row == kept.source_row
+    self_index = np.flatnonzero(self_row)
+    self_index = self_index[np.lexsort((kept.target_column[self_index], stream[self_index]))]
+    window = self_row_window(kept.source_row[self_index], kept.source_column[self_index],
+                             kept.target_column[self_index], values[self_index])
+
+    # Add flushes inside their row's stream position and tail entries last
+    flush_target = np.array([row * COLUMNS + column for row, column, _, _ in window.flushes],
+                            dtype=np.int64)
+    flush_order = np.array([row * COLUMNS + cycle for row, _, cycle, _ in window.flushes],
+                           dtype=np.int64)
+    tail_target = np.array([row * COLUMNS + column for row, column, _ in window.tail],
+                           dtype=np.int64)
+    tail_order = np.full(len(window.tail), 1 << 40, dtype=np.int64)
+    if FAULT == "tail-early":
+        tail_order = tail_target - tail_target % COLUMNS + COLUMNS - 1
+    if FAULT == "self-last":
+        flush_order[:] = 1 << 40
+    words = [np.array([word for *_, word in entries], dtype=np.int64).reshape(-1, 5)
+             for entries in (window.flushes, window.tail)]
     others = ~self_row
     sums, saturations = saturating_sums(
-        np.concatenate([target[others], self_bins]),
-        np.concatenate([stream[others], self_order]),
-        np.concatenate([values[others, 2:], self_sums[self_bins]]))
+        np.concatenate([target[others], flush_target, tail_target]),
+        np.concatenate([stream[others], flush_order, tail_order]),
+        np.concatenate([values[others], words[0], words[1]]))
 
     def grid(array):
         return array.reshape(ROWS, COLUMNS)
 
-    return Window(wo=grid(wo), wf=grid(wf), wr=grid(sums[:, 0]),
-                  wt=grid(sums[:, 1]), wu=grid(sums[:, 2]),
-                  saturation_count=self_saturations + saturations,
+    return Window(wo=grid(sums[:, 0]), wf=grid(sums[:, 1]), wr=grid(sums[:, 2]),
+                  wt=grid(sums[:, 3]), wu=grid(sums[:, 4]),
+                  saturation_count=window.saturation_count + saturations,
+                  alias_count=window.alias_count, merge_count=window.merge_count,
                   lost_occupied=lost_occupied, lost_free=lost_free, kept=kept)
 
 
@@ -356,6 +448,7 @@ def update(window, meas, config, row):
 class FrameResult:
     output: np.ndarray
     saturation_count: int
+    fallback_count: int
     conflict_count: int
     invalid_grid: int
     invalid_meas: int
@@ -370,7 +463,8 @@ class FrameResult:
 
     @property
     def counts(self):
-        return (self.saturation_count, self.conflict_count, self.invalid_count)
+        return (self.saturation_count, self.conflict_count, self.invalid_count,
+                self.fallback_count)
 
 
 def process_frame(table, config, grid_words, meas_words,
@@ -402,6 +496,7 @@ def process_frame(table, config, grid_words, meas_words,
     return FrameResult(
         output=pack_grid(out["mo"], out["mf"], out["vr"], out["vt"], out["u"]),
         saturation_count=window.saturation_count,
+        fallback_count=window.alias_count + window.merge_count,
         conflict_count=int(conflict.sum()),
         invalid_grid=int(invalid_grid.sum()),
         invalid_meas=int(invalid_meas.sum()),

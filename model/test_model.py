@@ -53,9 +53,10 @@ def random_grid(rng, rows=slice(None), columns=slice(None)):
 
 
 def check_mass_interior():
-    # Bins at least 7 rows and 6 columns from every edge keep all their mass
+    # Bins from row 100 on move at most 4.5 columns, 5.5 with this yaw, so
+    # those at least 7 rows and 6 columns from every edge keep all their mass
     rng = np.random.default_rng(11)
-    grid = random_grid(rng, slice(7, ROWS - 7), slice(6, COLUMNS - 6))
+    grid = random_grid(rng, slice(100, ROWS - 7), slice(6, COLUMNS - 6))
     _, meas = empty_frame()
     config = model.FrameConfig(ego_x=2100, ego_y=-300, yaw=250)
     fields = model.unpack_grid(grid)
@@ -188,12 +189,12 @@ def check_order():
         (18, 49, 20, 50, 600, 0, 0), (19, 50, 20, 50, 600, 0, 0),
         (20, 48, 20, 50, -300, 0, 0), (20, 51, 20, 50, -300, 0, 0),
         (21, 50, 20, 50, 400, 0, 0),
-        (18, 123, 20, 124, 600, 0, 0), (19, 124, 20, 124, 600, 0, 0),
-        (20, 122, 20, 124, -300, 0, 0), (20, 125, 20, 124, -300, 0, 0),
-        (21, 124, 20, 124, 400, 0, 0),
+        (18, 126, 20, 127, 600, 0, 0), (19, 127, 20, 127, 600, 0, 0),
+        (20, 125, 20, 127, -300, 0, 0), (20, 126, 20, 127, -300, 0, 0),
+        (21, 127, 20, 127, 400, 0, 0),
         (29, 10, 30, 10, 0, -1000, 0), (30, 5, 30, 10, 0, 800, 0),
         (30, 7, 30, 10, 0, 800, 0), (30, 12, 30, 10, 0, -500, 0),
-        (31, 10, 30, 10, 0, -700, 0),
+        (31, 10, 30, 10, 0, -700, 0), (30, 20, 30, 25, 0, 0, 0),
         (39, 60, 40, 60, 1000, 0, 500), (41, 60, 40, 60, 100, 0, 100),
         (600, 3, 512, 3, 900, 0, 0),
     ]
@@ -206,10 +207,10 @@ def check_order():
                                         table[:, 3], values)
     window = model.accumulate(contributions)
 
-    # Self sum between rows 19 and 21 for column 50, last for column 124,
+    # Self sum between rows 19 and 21 for column 50, last for column 127,
     # saturating inside the self sum for (30, 10), two fields at once for (40, 60)
     expect("wr (20, 50)", window.wr[20, 50], 823)
-    expect("wr (20, 124)", window.wr[20, 124], 423)
+    expect("wr (20, 127)", window.wr[20, 127], 423)
     expect("wt (30, 10)", window.wt[30, 10], -1024)
     expect("wr, wu (40, 60)", [window.wr[40, 60], window.wu[40, 60]], [1023, 511])
     expect("saturating additions", window.saturation_count, 6)
@@ -231,21 +232,23 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
     def add(word, contribution):
         total = list(word)
         saturated = False
-        for n, (low, high) in enumerate(((-1024, 1023), (-1024, 1023), (-512, 511))):
-            exact = word[2 + n] + contribution[2 + n]
-            total[2 + n] = limit(exact, low, high)
-            saturated |= total[2 + n] != exact
-        total[0] += contribution[0]
-        total[1] += contribution[1]
+        ranges = ((0, 65535), (0, 65535), (-1024, 1023), (-1024, 1023), (-512, 511))
+        for n, (low, high) in enumerate(ranges):
+            exact = word[n] + contribution[n]
+            total[n] = limit(exact, low, high)
+            saturated |= total[n] != exact
         return total, saturated
 
     entries = [int(e) for e in table[128 * config.layout:128 * config.layout + 128]]
     window = {}
     tail = {}
     saturations = 0
+    fallbacks = 0
     invalid = 0
     for i in range(ROWS):
-        self_sums = {}
+        # Self-row window slots by column mod 16, each [column, sum]
+        slots = {}
+        lowest = 0
         for j in range(COLUMNS):
             word = int(grid[i, j])
             mo, mf = word & 0x1FF, (word >> 9) & 0x1FF
@@ -258,12 +261,14 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
             er = (config.ego_x * c + config.ego_y * s) >> 14
             et = (config.ego_y * c - config.ego_x * s) >> 14
             dr = limit((vr << 6) - er, -7168, 7168)
-            th = (((vt << 6) - et) * ((1 << 17) // (2 * i + 1))) >> 12
-            dc = limit((c * limit(th - config.yaw, -32768, 32767)) >> 12, -6144, 6144)
+            dt = limit((vt << 6) - et, -7168, 7168)
+            th = (dt * ((1 << 17) // (2 * i + 1))) >> 12
+            dc = (c * limit(th - config.yaw, -32768, 32767)) >> 12
             fr = (dr & 1023) >> (10 - weight_bits)
             fc = (dc & 1023) >> (10 - weight_bits)
             q = (dc & 1023) >> 4
             shares = []
+            self_shares = []
             for value in (mo, mf, (mo * vr) >> 6, (mo * vt) >> 6):
                 row_a = near(value, fr)
                 a0, b0 = near(row_a, fc), near(value - row_a, fc)
@@ -277,29 +282,49 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
                 if not any(contribution) or not (0 <= x < ROWS and 0 <= k < COLUMNS):
                     continue
                 if x == i:
-                    self_sums[k], saturated = add(self_sums.get(k, [0] * 5), contribution)
-                else:
-                    window[x, k], saturated = add(window.get((x, k), [0] * 5), contribution)
+                    self_shares.append((k, contribution))
+                    continue
+                window[x, k], saturated = add(window.get((x, k), [0] * 5), contribution)
                 saturations += saturated
 
-        # Flush the self sums, keeping the last seven columns for the drain
-        for k, self_sum in self_sums.items():
-            if k >= 121:
-                tail[i, k] = self_sum
-            else:
-                window[i, k], saturated = add(window.get((i, k), [0] * 5), self_sum)
+            # Flush the lowest column of the other parity than j below every target of this bin
+            if self_shares:
+                lowest = min(k for k, _ in self_shares)
+            elif j > 0:
+                lowest = min(lowest + 1, 127)
+            final = [slot[0] for slot in slots.values() if slot[0] % 2 != j % 2 and slot[0] < lowest]
+            if final:
+                k = min(final)
+                window[i, k], saturated = add(window.get((i, k), [0] * 5), slots.pop(k % 16)[1])
                 saturations += saturated
+
+            # Add the shares, into the column that holds the slot if it is another
+            for k, contribution in self_shares:
+                column, total = slots.get(k % 16, (k, [0] * 5))
+                fallbacks += column != k
+                total, saturated = add(total, contribution)
+                saturations += saturated
+                slots[k % 16] = (column, total)
+
+        # Keep what is pending for the drain, eight stored at most
+        stored = []
+        for column, total in sorted(slots.values()):
+            if len(stored) < 8:
+                stored.append([column, total])
+                continue
+            stored[-1][1], saturated = add(stored[-1][1], total)
+            saturations += saturated
+            fallbacks += 1
+        tail[i] = stored
 
         # Drain the row that is now complete
         if i >= 7:
-            for k in range(121, COLUMNS):
-                if (i - 7, k) in tail:
-                    window[i - 7, k], saturated = add(window.get((i - 7, k), [0] * 5),
-                                                      tail[i - 7, k])
-                    saturations += saturated
-    for (x, k), self_sum in tail.items():
-        if x >= ROWS - 7:
-            window[x, k], saturated = add(window.get((x, k), [0] * 5), self_sum)
+            for k, total in tail.pop(i - 7):
+                window[i - 7, k], saturated = add(window.get((i - 7, k), [0] * 5), total)
+                saturations += saturated
+    for x, stored in tail.items():
+        for k, total in stored:
+            window[x, k], saturated = add(window.get((x, k), [0] * 5), total)
             saturations += saturated
 
     # Update every bin
@@ -340,7 +365,7 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
                 vt = limit(pt + ((config.beta * error * (2 * x + 1)) >> 17), -128, 127)
                 vr = limit(pr + ((config.gamma * (zv - pr)) >> 8), -128, 127)
             output[x, k] = model.pack_grid(mo, mf, vr, vt, u)
-    return output, (saturations, conflicts, invalid)
+    return output, (saturations, conflicts, invalid, fallbacks)
 
 
 def check_stream_order():
@@ -361,7 +386,7 @@ def check_stream_order():
     output, counts = stream_frame(plain_table(), config, grid, meas, 7)
     expect("bins that differ", np.count_nonzero(result.output != output), 0)
     expect("counts", list(result.counts), list(counts))
-    print(f"  counts (saturation, conflict, invalid) {counts}")
+    print(f"  counts (saturation, conflict, invalid, fallback) {counts}")
     if min(counts) == 0:
         raise CheckFailed("the scene leaves a count at zero")
 

@@ -133,6 +133,7 @@ module jerez_ogf
   logic [6:0]            dr_col;
   logic [63:0]           dr_word;
   logic [4:0]            sat_events;
+  logic [1:0]            fallback_events;
   logic                  conflict_event;
   logic                  invalid_meas_event;
   logic                  frame_done_event;
@@ -287,7 +288,8 @@ module jerez_ogf
     .dr_row       (dr_row),
     .dr_col       (dr_col),
     .dr_word      (dr_word),
-    .sat_events   (sat_events)
+    .sat_events   (sat_events),
+    .fallback_events (fallback_events)
   );
 
   // Update unit, whose P20 registers drive the outputs
@@ -329,6 +331,7 @@ module jerez_ogf
     .frame_active       (frame_active),
     .ready              (ready),
     .sat_events         (sat_events),
+    .fallback_events    (fallback_events),
     .conflict_event     (conflict_event),
     .invalid_bin        (invalid_bin),
     .invalid_meas_event (invalid_meas_event),

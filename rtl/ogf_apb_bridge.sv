@@ -72,7 +72,8 @@ module ogf_apb_bridge
       REG_SATURATION_COUNT,
       REG_CONFLICT_COUNT,
       REG_INVALID_COUNT,
-      REG_FRAME_COUNT: listed = 1'b1;
+      REG_FRAME_COUNT,
+      REG_FALLBACK_COUNT: listed = 1'b1;
       default:         listed = 1'b0;
     endcase
   end

@@ -46,10 +46,8 @@ module ogf_front #(
   logic [17:0] recip_p2;
 
   logic signed [13:0] dr;
-  logic signed [3:0]  dc_step;
+  logic signed [7:0]  dc_step;
   logic [9:0]         dc_fraction;
-  logic               dc_over;
-  logic               dc_under;
 
   // Give the table port to the bin, else to the register file
   assign table_enable = bin_valid || tbl_en;
@@ -110,9 +108,7 @@ module ogf_front #(
     .table_data  (table_data),
     .dr          (dr),
     .dc_step     (dc_step),
-    .dc_fraction (dc_fraction),
-    .dc_over     (dc_over),
-    .dc_under    (dc_under)
+    .dc_fraction (dc_fraction)
   );
 
   ogf_splat #(
@@ -128,8 +124,6 @@ module ogf_front #(
     .dr           (dr),
     .dc_step      (dc_step),
     .dc_fraction  (dc_fraction),
-    .dc_over      (dc_over),
-    .dc_under     (dc_under),
     .ct_valid     (ct_valid),
     .ct_row       (ct_row),
     .ct_col       (ct_col),

@@ -10,16 +10,14 @@ module ogf_lane (
   input  logic signed [7:0]  vt,
   input  logic [31:0]        table_data,
   output logic signed [13:0] dr,
-  output logic signed [3:0]  dc_step,
-  output logic [9:0]         dc_fraction,
-  output logic               dc_over,
-  output logic               dc_under
+  output logic signed [7:0]  dc_step,
+  output logic [9:0]         dc_fraction
 );
 
-  localparam logic signed [19:0] RANGE_LIMIT = 20'(ogf_pkg::DR_LIMIT);
+  localparam logic signed [19:0] RANGE_LIMIT = 20'(ogf_pkg::MOTION_LIMIT);
+  localparam logic signed [18:0] ACROSS_LIMIT = 19'(ogf_pkg::MOTION_LIMIT);
   localparam logic signed [24:0] ANGLE_MAX = 25'sd32767;
   localparam logic signed [24:0] ANGLE_MIN = -25'sd32768;
-  localparam logic signed [20:0] COLUMN_LIMIT = 21'(ogf_pkg::DC_LIMIT);
   localparam logic signed [33:0] FLOOR_BIAS = 34'sd16383;
 
   logic signed [15:0] sine;
@@ -46,8 +44,12 @@ module ogf_lane (
   logic signed [19:0] range_raw;
   logic signed [13:0] range_clipped;
   logic signed [18:0] tangential;
+  logic               tangential_over;
+  logic               tangential_under;
   logic signed [9:0]  recip_low;
   logic signed [9:0]  recip_high;
+  logic signed [27:0] limit_low;
+  logic signed [27:0] limit_high;
 
   logic signed [13:0] dr_p4;
   logic signed [27:0] angle_low_p4;
@@ -73,8 +75,8 @@ module ogf_lane (
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [32:0] beam_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [20:0] column_raw;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Split the table entry into bytes
   assign sine = table_data[31:16];
@@ -116,15 +118,29 @@ module ogf_lane (
       range_clipped = range_raw[13:0];
   end
 
-  // Scale the tangential motion by R(i), in two halves of R
+  // Scale the tangential motion by R(i), in two halves of R. The clip at
+  // seven bins is decided beside the multipliers, and the products of the
+  // limit (7168 = 8192 - 1024) are selected after them.
   assign recip_low = {1'b0, recip_p3[8:0]};
   assign recip_high = {1'b0, recip_p3[17:9]};
+  assign tangential_over = tangential > ACROSS_LIMIT;
+  assign tangential_under = tangential < -ACROSS_LIMIT;
+  assign limit_low = (28'(recip_low) <<< 13) - (28'(recip_low) <<< 10);
+  assign limit_high = (28'(recip_high) <<< 13) - (28'(recip_high) <<< 10);
 
   // Register dr, the two halves of dt * R(i) and the cosine multiples
   always_ff @(posedge clk) begin
     dr_p4 <= range_clipped;
-    angle_low_p4 <= 28'(tangential) * 28'(recip_low);
-    angle_high_p4 <= 28'(tangential) * 28'(recip_high);
+    if (tangential_over) begin
+      angle_low_p4 <= limit_low;
+      angle_high_p4 <= limit_high;
+    end else if (tangential_under) begin
+      angle_low_p4 <= -limit_low;
+      angle_high_p4 <= -limit_high;
+    end else begin
+      angle_low_p4 <= 28'(tangential) * 28'(recip_low);
+      angle_high_p4 <= 28'(tangential) * 28'(recip_high);
+    end
     cosine_p4 <= cosine_p3;
     cosine_255_p4 <= (25'(cosine_p3) <<< 8) - 25'(cosine_p3);
     cosine_127_p4 <= (24'(cosine_p3) <<< 7) - 24'(cosine_p3);
@@ -164,13 +180,11 @@ module ogf_lane (
     beam_high_p5 <= beam_high;
   end
 
-  // Join the halves. The clip is left to the column split, which selects
-  // the clipped results after its multipliers.
+  // Join the halves. With the angle clipped at 2 radians, dc stays within
+  // -128 and +128 columns, so its whole part takes 8 bits.
   assign beam_sum = (33'(beam_high_p5) <<< 8) + 33'(beam_low_p5);
   assign column_raw = beam_sum[32:12];
-  assign dc_step = column_raw[13:10];
+  assign dc_step = column_raw[17:10];
   assign dc_fraction = column_raw[9:0];
-  assign dc_over = column_raw > COLUMN_LIMIT;
-  assign dc_under = column_raw < -COLUMN_LIMIT;
 
 endmodule

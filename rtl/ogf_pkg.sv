@@ -36,13 +36,12 @@ package ogf_pkg;
   // mass of 1.0
   localparam int MASS_ONE = 256;
 
-  // displacement limits in 1/1024 rows and columns
-  localparam int DR_LIMIT = 7168;
-  localparam int DC_LIMIT = 6144;
+  // largest motion per frame in range and across the beam, 1/1024 bin
+  localparam int MOTION_LIMIT = 7168;
 
-  // self sums of these columns go to the tail store
-  localparam int TAIL_FIRST_COL = 121;
-  localparam int TAIL_ENTRIES = 7;
+  // self-row window slots and tail entries of each pair
+  localparam int SELF_SLOTS = 16;
+  localparam int TAIL_ENTRIES = 8;
 
   // clear of all bank words after reset and protocol errors
   localparam int CLEAR_CYCLES = 128;
@@ -72,6 +71,7 @@ package ogf_pkg;
   localparam logic [9:0] REG_CONFLICT_COUNT = 10'h012;
   localparam logic [9:0] REG_INVALID_COUNT = 10'h013;
   localparam logic [9:0] REG_FRAME_COUNT = 10'h014;
+  localparam logic [9:0] REG_FALLBACK_COUNT = 10'h015;
 
   localparam logic [31:0] ID_VALUE = 32'h4F47_4631;
 

@@ -23,6 +23,7 @@ module ogf_regfile
 
   // unit events
   input  logic [4:0]  sat_events,
+  input  logic [1:0]  fallback_events,
   input  logic        conflict_event,
   input  logic        invalid_bin,
   input  logic        invalid_meas_event,
@@ -86,6 +87,7 @@ module ogf_regfile
   logic [15:0] conflict_count;
   logic [15:0] invalid_count;
   logic [15:0] frame_count;
+  logic [15:0] fallback_count;
 
   // Synchronize the request
   ogf_sync u_request_sync (
@@ -265,6 +267,13 @@ module ogf_regfile
     .count (frame_count)
   );
 
+  ogf_reg_counter #(.STEP_BITS(2)) u_fallback_count (
+    .clk   (clk),
+    .rst   (rst),
+    .step  (fallback_events),
+    .count (fallback_count)
+  );
+
   // Read a register
   always_comb begin
     case (hold_address)
@@ -281,6 +290,7 @@ module ogf_regfile
       REG_CONFLICT_COUNT:   read_value = {16'd0, conflict_count};
       REG_INVALID_COUNT:    read_value = {16'd0, invalid_count};
       REG_FRAME_COUNT:      read_value = {16'd0, frame_count};
+      REG_FALLBACK_COUNT:   read_value = {16'd0, fallback_count};
       default:              read_value = '0;
     endcase
   end

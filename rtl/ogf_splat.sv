@@ -14,9 +14,7 @@ module ogf_splat #(
   input  logic signed [13:0] dr,
   input  logic [9:0]         dc_fraction,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic signed [3:0]  dc_step,
-  input  logic               dc_over,
-  input  logic               dc_under,
+  input  logic signed [7:0]  dc_step,
   output logic [3:0]         ct_valid,
   output logic [3:0][8:0]    ct_row,
   output logic [3:0][6:0]    ct_col,
@@ -98,12 +96,9 @@ module ogf_splat #(
   value_t             row_share_p5 [2][FIELDS];
   logic signed [5:0]  offset_p5;
 
-  logic               dc_clipped;
   logic [W-1:0]       col_fraction;
   logic [2*VALUE_BITS-1:0] col_split [2][FIELDS];
-  logic signed [8:0]  col_shifted;
-  logic signed [8:0]  col_up;
-  logic signed [8:0]  col_down;
+  logic signed [9:0]  col_shifted;
   logic signed [7:0]  offset_shifted;
 
   logic               valid_p6;
@@ -111,7 +106,7 @@ module ogf_splat #(
   logic [8:0]         row_p6;
   logic [6:0]         col_p6;
   logic signed [10:0] target_row_p6;
-  logic signed [8:0]  target_col_p6;
+  logic signed [9:0]  target_col_p6;
   value_t             share_p6 [4][FIELDS];
   logic signed [7:0]  near_offset_p6;
 
@@ -119,7 +114,7 @@ module ogf_splat #(
   logic signed [17:0] azimuth_product [4];
   logic signed [9:0]  azimuth [4];
   logic signed [10:0] target_row [4];
-  logic signed [8:0]  target_col [4];
+  logic signed [9:0]  target_col [4];
   logic [3:0]         nonzero;
   logic [3:0]         on_grid;
   logic [3:0][63:0]   word;
@@ -209,11 +204,7 @@ module ogf_splat #(
     offset_p5 <= offset_p4;
   end
 
-  // Split each row share over columns k and k + 1. The split takes the
-  // fraction before the clip, and the clipped results are selected after
-  // the multipliers. A clipped dc has a zero fraction and leaves the whole
-  // share in column k.
-  assign dc_clipped = dc_over || dc_under;
+  // Split each row share over columns k and k + 1
   assign col_fraction = dc_fraction[9 -: W];
 
   always_comb begin
@@ -224,10 +215,8 @@ module ogf_splat #(
     end
   end
 
-  // Form the target column and the offset for each outcome of the clip
-  assign col_shifted = 9'(col_p5) + 9'(dc_step);
-  assign col_up = 9'(col_p5) + 9'sd6;
-  assign col_down = 9'(col_p5) - 9'sd6;
+  // Form the target column and the offset
+  assign col_shifted = 10'(col_p5) + 10'(dc_step);
   assign offset_shifted = 8'(offset_p5) + 8'(dc_fraction[9:4]);
 
   // Register the four shares of each field
@@ -243,27 +232,14 @@ module ogf_splat #(
     row_p6 <= row_p5;
     col_p6 <= col_p5;
     target_row_p6 <= target_row_p5;
-    if (dc_over)
-      target_col_p6 <= col_up;
-    else if (dc_under)
-      target_col_p6 <= col_down;
-    else
-      target_col_p6 <= col_shifted;
+    target_col_p6 <= col_shifted;
     for (int r = 0; r < 2; r++) begin
       for (int f = 0; f < FIELDS; f++) begin
-        if (dc_clipped) begin
-          share_p6[2*r][f] <= row_share_p5[r][f];
-          share_p6[2*r+1][f] <= '0;
-        end else begin
-          share_p6[2*r][f] <= col_split[r][f][VALUE_BITS-1:0];
-          share_p6[2*r+1][f] <= col_split[r][f][2*VALUE_BITS-1:VALUE_BITS];
-        end
+        share_p6[2*r][f] <= col_split[r][f][VALUE_BITS-1:0];
+        share_p6[2*r+1][f] <= col_split[r][f][2*VALUE_BITS-1:VALUE_BITS];
       end
     end
-    if (dc_clipped)
-      near_offset_p6 <= 8'(offset_p5);
-    else
-      near_offset_p6 <= offset_shifted;
+    near_offset_p6 <= offset_shifted;
   end
 
   // Weight each target's azimuth offset by its occupied share
@@ -284,11 +260,11 @@ module ogf_splat #(
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       target_row[t] = target_row_p6 + 11'(t / 2);
-      target_col[t] = target_col_p6 + 9'(t % 2);
+      target_col[t] = target_col_p6 + 10'(t % 2);
       nonzero[t] = share_p6[t][OCCUPIED] != '0 || share_p6[t][FREE] != '0
                    || share_p6[t][RADIAL] != '0 || share_p6[t][TANGENTIAL] != '0;
       on_grid[t] = target_row[t] >= 0 && target_row[t] < 11'(ogf_pkg::ROWS)
-                   && target_col[t] >= 0 && target_col[t] < 9'(ogf_pkg::COLS);
+                   && target_col[t] >= 0 && target_col[t] < 10'(ogf_pkg::COLS);
       word[t] = {azimuth[t], share_p6[t][TANGENTIAL], share_p6[t][RADIAL],
                  7'd0, share_p6[t][FREE][8:0], 7'd0, share_p6[t][OCCUPIED][8:0]};
     end

@@ -22,7 +22,8 @@ module ogf_window
   output logic [8:0]        dr_row,
   output logic [6:0]        dr_col,
   output logic [63:0]       dr_word,
-  output logic [4:0]        sat_events
+  output logic [4:0]        sat_events,
+  output logic [1:0]        fallback_events
 );
 
   logic [3:0]               self_valid;
@@ -33,11 +34,15 @@ module ogf_window
   logic [6:0]               flush_address;
   logic [63:0]              flush_word;
 
-  logic                     tail_write;
+  logic                     tail_clear;
+  logic                     tail_append;
   logic [2:0]               tail_pair;
-  logic [TAIL_ENTRIES-1:0]  tail_valid;
-  logic [TAIL_ENTRIES-1:0][63:0] tail_entry;
+  logic [6:0]               tail_col;
+  logic [63:0]              tail_entry;
   logic [63:0]              tail_word;
+  logic                     tail_saturated;
+  logic                     tail_fallback;
+  logic [1:0]               self_fallback;
 
   logic                     bank_drain_valid;
   logic [3:0]               bank_drain_row;
@@ -80,25 +85,30 @@ module ogf_window
     .flush_bank(flush_bank),
     .flush_address(flush_address),
     .flush_word(flush_word),
-    .tail_write(tail_write),
+    .tail_clear(tail_clear),
+    .tail_append(tail_append),
     .tail_pair(tail_pair),
-    .tail_valid(tail_valid),
+    .tail_col(tail_col),
     .tail_word(tail_entry),
-    .saturated(self_saturated)
+    .saturated(self_saturated),
+    .fallback(self_fallback)
   );
 
   ogf_window_tail u_tail (
     .clk(clk),
     .rst(rst),
     .kill(kill),
-    .write(tail_write),
+    .clear(tail_clear),
+    .append(tail_append),
     .write_pair(tail_pair),
-    .write_valid(tail_valid),
+    .write_col(tail_col),
     .write_word(tail_entry),
     .read_valid(tail_read_valid),
     .read_pair(tail_read_pair),
     .read_col(tail_read_col),
-    .tail_word(tail_word)
+    .tail_word(tail_word),
+    .saturated(tail_saturated),
+    .fallback(tail_fallback)
   );
 
   ogf_window_drain u_drain (
@@ -172,7 +182,7 @@ module ogf_window
 
   // count the saturating additions of this cycle
   always_comb begin
-    saturated_count = 5'(merge_saturated);
+    saturated_count = 5'(merge_saturated) + 5'(tail_saturated);
     for (int n = 0; n < 2; n++) begin
       saturated_count = saturated_count + 5'(self_saturated[n]);
     end
@@ -184,8 +194,10 @@ module ogf_window
   always_ff @(posedge clk) begin
     if (rst) begin
       sat_events <= '0;
+      fallback_events <= '0;
     end else begin
       sat_events <= saturated_count;
+      fallback_events <= self_fallback + 2'(tail_fallback);
     end
   end
 

@@ -13,11 +13,17 @@ module ogf_window_add
   localparam int WT_MSB = WIN_WT_LSB + WIN_WT_BITS - 1;
   localparam int WU_MSB = WIN_WU_LSB + WIN_WU_BITS - 1;
 
-  logic [2:0] moment_saturated;
+  logic [2:0]  moment_saturated;
+  logic [1:0]  mass_saturated;
+  logic [16:0] occupied;
+  logic [16:0] free;
 
-  // add masses, which never overflow
-  assign sum[WIN_WF_LSB-1:WIN_WO_LSB] = augend[WIN_WF_LSB-1:WIN_WO_LSB] + addend[WIN_WF_LSB-1:WIN_WO_LSB];
-  assign sum[WIN_WR_LSB-1:WIN_WF_LSB] = augend[WIN_WR_LSB-1:WIN_WF_LSB] + addend[WIN_WR_LSB-1:WIN_WF_LSB];
+  // add masses, held at 0xFFFF on a carry
+  assign occupied = {1'b0, augend[WIN_WF_LSB-1:WIN_WO_LSB]} + {1'b0, addend[WIN_WF_LSB-1:WIN_WO_LSB]};
+  assign free = {1'b0, augend[WIN_WR_LSB-1:WIN_WF_LSB]} + {1'b0, addend[WIN_WR_LSB-1:WIN_WF_LSB]};
+  assign mass_saturated = {free[16], occupied[16]};
+  assign sum[WIN_WF_LSB-1:WIN_WO_LSB] = occupied[16] ? 16'hFFFF : occupied[15:0];
+  assign sum[WIN_WR_LSB-1:WIN_WF_LSB] = free[16] ? 16'hFFFF : free[15:0];
 
   // add moments with saturation
   ogf_window_moment_add #(
@@ -47,6 +53,6 @@ module ogf_window_add
     .saturated(moment_saturated[2])
   );
 
-  assign saturated = |moment_saturated;
+  assign saturated = |{moment_saturated, mass_saturated};
 
 endmodule

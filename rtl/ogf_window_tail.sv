@@ -3,57 +3,93 @@
 module ogf_window_tail
   import ogf_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst,
-  input  logic                         kill,
-  input  logic                         write,
-  input  logic [2:0]                   write_pair,
-  input  logic [TAIL_ENTRIES-1:0]      write_valid,
-  input  logic [TAIL_ENTRIES-1:0][63:0] write_word,
-  input  logic                         read_valid,
-  input  logic [2:0]                   read_pair,
-  input  logic [6:0]                   read_col,
-  output logic [63:0]                  tail_word
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         kill,
+  input  logic         clear,
+  input  logic         append,
+  input  logic [2:0]   write_pair,
+  input  logic [6:0]   write_col,
+  input  logic [63:0]  write_word,
+  input  logic         read_valid,
+  input  logic [2:0]   read_pair,
+  input  logic [6:0]   read_col,
+  output logic [63:0]  tail_word,
+  output logic         saturated,
+  output logic         fallback
 );
 
-  logic [7:0][TAIL_ENTRIES-1:0]       entry_valid;
-  logic [7:0][TAIL_ENTRIES-1:0][63:0] entry_word;
+  localparam int LAST = TAIL_ENTRIES - 1;
+  localparam int COUNT_BITS = $clog2(TAIL_ENTRIES + 1);
+  localparam int INDEX_BITS = $clog2(TAIL_ENTRIES);
 
-  logic [2:0]  read_index;
+  logic [7:0][TAIL_ENTRIES-1:0]       entry_valid;
+  logic [7:0][TAIL_ENTRIES-1:0][6:0]  entry_col;
+  logic [7:0][TAIL_ENTRIES-1:0][63:0] entry_word;
+  logic [7:0][COUNT_BITS-1:0]         entry_count;
+
+  logic        full;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [63:0] merge_sum;
+  logic        merge_saturated;
+
   logic [7:0][TAIL_ENTRIES-1:0] read_select;
   logic [63:0] read_word;
 
-  // store the tail of the row that has just streamed
+  // add a sum beyond the last entry into the last entry
+  assign full = entry_count[write_pair] == COUNT_BITS'(TAIL_ENTRIES);
+  assign write_index = entry_count[write_pair][INDEX_BITS-1:0];
+
+  ogf_window_add u_merge (
+    .augend(entry_word[write_pair][LAST]),
+    .addend(write_word),
+    .sum(merge_sum),
+    .saturated(merge_saturated)
+  );
+
+  // store the pending sums of the row that has just streamed, in column order
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       entry_valid <= '0;
-    end else if (write) begin
-      entry_valid[write_pair] <= write_valid;
+      entry_count <= '0;
+    end else if (clear) begin
+      entry_valid[write_pair] <= '0;
+      entry_count[write_pair] <= '0;
+    end else if (append && !full) begin
+      entry_valid[write_pair][write_index] <= 1'b1;
+      entry_count[write_pair] <= entry_count[write_pair] + COUNT_BITS'(1);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      for (int e = 0; e < TAIL_ENTRIES; e++) begin
-        if (write && write_pair == 3'(p) && write_valid[e]) begin
-          entry_word[p][e] <= write_word[e];
-        end
-      end
+    if (append && !full) begin
+      entry_col[write_pair][write_index] <= write_col;
+      entry_word[write_pair][write_index] <= write_word;
+    end else if (append) begin
+      entry_word[write_pair][LAST] <= merge_sum;
     end
   end
 
-  // decode the entry of the drained bin one stage ahead (P10)
-  // The valid bit can be taken here, because a pair is written only after its last read.
-  assign read_index = read_col[2:0] - 3'(TAIL_FIRST_COL);
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      saturated <= 1'b0;
+      fallback <= 1'b0;
+    end else begin
+      saturated <= append && full && merge_saturated;
+      fallback <= append && full;
+    end
+  end
 
+  // find the entry of the drained bin one stage ahead (P10)
+  // The valid bits can be taken here, because a pair is cleared only after its last read.
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       read_select <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
         for (int e = 0; e < TAIL_ENTRIES; e++) begin
-          read_select[p][e] <= read_valid && read_col >= 7'(TAIL_FIRST_COL) && read_pair == 3'(p) &&
-                               read_index == 3'(e) && entry_valid[p][e];
+          read_select[p][e] <= read_valid && read_pair == 3'(p) && entry_valid[p][e]
+                               && entry_col[p][e] == read_col;
         end
       end
     end

@@ -28,15 +28,17 @@ module jerez_ogf_tb;
   localparam logic [11:0] A_CONFLICT_COUNT = 12'h048;
   localparam logic [11:0] A_INVALID_COUNT = 12'h04C;
   localparam logic [11:0] A_FRAME_COUNT = 12'h050;
+  localparam logic [11:0] A_FALLBACK_COUNT = 12'h054;
 
   localparam logic [31:0] ID_VALUE = 32'h4F47_4631;
 
-  localparam logic [11:0] LISTED [16] = '{A_ID, A_STATUS, A_COMMIT, A_EGO_X, A_EGO_Y, A_YAW, A_LAYOUT, A_GAINS,
+  localparam logic [11:0] LISTED [17] = '{A_ID, A_STATUS, A_COMMIT, A_EGO_X, A_EGO_Y, A_YAW, A_LAYOUT, A_GAINS,
                                           A_DET_MIN, A_TABLE_ADDR, A_TABLE_DATA, A_ERROR_COUNT,
-                                          A_SATURATION_COUNT, A_CONFLICT_COUNT, A_INVALID_COUNT, A_FRAME_COUNT};
+                                          A_SATURATION_COUNT, A_CONFLICT_COUNT, A_INVALID_COUNT, A_FRAME_COUNT,
+                                          A_FALLBACK_COUNT};
 
   // offsets that the register map leaves out
-  localparam logic [11:0] UNLISTED [8] = '{12'h00C, 12'h028, 12'h02C, 12'h038, 12'h03C, 12'h054, 12'h100, 12'hFFC};
+  localparam logic [11:0] UNLISTED [8] = '{12'h00C, 12'h028, 12'h02C, 12'h038, 12'h03C, 12'h058, 12'h100, 12'hFFC};
 
   // STATUS fields
   localparam int S_PROTOCOL_ERROR = 0;
@@ -123,7 +125,7 @@ module jerez_ogf_tb;
   logic [31:0] meas_mem [SLOTS][BINS];
   logic [39:0] expect_mem [SLOTS][BINS];
   logic [31:0] cfg_mem [SLOTS][9];
-  logic [31:0] count_mem [SLOTS][3];
+  logic [31:0] count_mem [SLOTS][4];
   logic [31:0] table_mem [SLOTS][256];
   bit          has_counts [SLOTS];
   bit          has_cfg [SLOTS];
@@ -209,8 +211,8 @@ module jerez_ogf_tb;
 
     has_counts[slot] = file_exists({base, ".counts"});
     if (has_counts[slot]) begin
-      read_small({base, ".counts"}, 3);
-      for (int i = 0; i < 3; i++)
+      read_small({base, ".counts"}, 4);
+      for (int i = 0; i < 4; i++)
         count_mem[slot][i] = load_small[i];
     end
 
@@ -840,35 +842,36 @@ module jerez_ogf_tb;
     reg_expect(A_TABLE_DATA, 32'hFFFF_FFFF, value, what);
   endtask
 
-  task automatic read_counters(output logic [31:0] c [5]);
+  task automatic read_counters(output logic [31:0] c [6]);
     reg_read(A_ERROR_COUNT, c[0]);
     reg_read(A_SATURATION_COUNT, c[1]);
     reg_read(A_CONFLICT_COUNT, c[2]);
     reg_read(A_INVALID_COUNT, c[3]);
     reg_read(A_FRAME_COUNT, c[4]);
+    reg_read(A_FALLBACK_COUNT, c[5]);
   endtask
 
   // counters against the sum of the frames' expected increments
   task automatic counters_expect(int error_count, int frame_count, int slot_a, int slot_b, int slot_c,
                                  bit counts_required = 1);
-    logic [31:0] c [5];
+    logic [31:0] c [6];
     int          slots [3];
-    logic [31:0] want [3];
+    logic [31:0] want [4];
     bit          known;
     slots = '{slot_a, slot_b, slot_c};
-    want = '{0, 0, 0};
+    want = '{0, 0, 0, 0};
     known = 1;
     foreach (slots[n]) begin
       if (slots[n] >= 0) begin
         if (!has_counts[slots[n]])
           known = 0;
-        for (int i = 0; i < 3; i++)
+        for (int i = 0; i < 4; i++)
           want[i] += count_mem[slots[n]][i];
       end
     end
     read_counters(c);
-    $display("[tb] counters: errors %0d saturation %0d conflict %0d invalid %0d frames %0d",
-             c[0], c[1], c[2], c[3], c[4]);
+    $display("[tb] counters: errors %0d saturation %0d conflict %0d invalid %0d frames %0d fallback %0d",
+             c[0], c[1], c[2], c[3], c[4], c[5]);
     if (error_count >= 0 && c[0] != error_count)
       fail($sformatf("ERROR_COUNT %0d, expected %0d", c[0], error_count));
     if (frame_count >= 0 && c[4] != frame_count)
@@ -886,6 +889,8 @@ module jerez_ogf_tb;
         fail($sformatf("CONFLICT_COUNT %0d, expected %0d", c[2], want[1]));
       if (c[3] != want[2])
         fail($sformatf("INVALID_COUNT %0d, expected %0d", c[3], want[2]));
+      if (c[5] != want[3])
+        fail($sformatf("FALLBACK_COUNT %0d, expected %0d", c[5], want[3]));
     end
   endtask
 
@@ -950,6 +955,7 @@ module jerez_ogf_tb;
     reg_expect(A_CONFLICT_COUNT, 32'hFFFF_FFFF, 0, "CONFLICT_COUNT reset");
     reg_expect(A_INVALID_COUNT, 32'hFFFF_FFFF, 0, "INVALID_COUNT reset");
     reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, 0, "FRAME_COUNT reset");
+    reg_expect(A_FALLBACK_COUNT, 32'hFFFF_FFFF, 0, "FALLBACK_COUNT reset");
 
     $display("[tb] register widths");
     reg_write(A_EGO_X, 32'hFFFF_FFFF);
@@ -2120,6 +2126,7 @@ module jerez_ogf_tb;
       "table": run_table();
       "edges": run_case("edges");
       "converge": run_case("converge");
+      "crossing": run_case("crossing");
       "impulse": run_impulse();
       "cdc": run_cdc();
       default: fail({"unknown test ", test_name});
