@@ -800,8 +800,8 @@ def case_crossing(rng, table, weight_bits):
     require_all(figures, checks)
     frames = [("frame0", config, scene.grid, scene.meas, result)]
 
-    # Frame 1: bins of every velocity in a few close rows, whose shares
-    # reach slots of other columns and overflow the tail store, and a wide
+    # Frame 1: bins of every velocity in rows 9 to 12, whose shares reach
+    # slots of other columns, and a wide
     # convergence that takes the masses of one bin to their limit
     config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x40, beta=0x20,
                                gamma=0x80, det_min=0x80, sensor=2)
@@ -822,7 +822,6 @@ def case_crossing(rng, table, weight_bits):
     window = result.window
     second = {
         "shares taken by another column's slot, frame 1": window.alias_count,
-        "sums merged into the last tail entry, frame 1": window.merge_count,
         "bins at the occupied mass limit": int((window.wo == 65535).sum()),
         "saturating additions, frame 1": result.saturation_count,
     }
@@ -830,6 +829,24 @@ def case_crossing(rng, table, weight_bits):
     require_all(second, [(value > 0, f"no case of {name}") for name, value in second.items()])
     figures.update(second)
     frames.append(("frame1", config, scene.grid, scene.meas, result))
+
+    # Frame 2: the car moves one bin across the beam past fully occupied
+    # rows 2 to 6, which leave more sums pending at the end of the row than
+    # the tail store holds
+    config = model.FrameConfig(ego_x=0, ego_y=1024, yaw=0, layout=0, alpha=0x40, beta=0x20,
+                               gamma=0x80, det_min=0x80, sensor=3)
+    scene = Scene(rng, table, config)
+    shape = (5, COLUMNS)
+    scene.grid[2:7] = model.pack_grid(rng.integers(100, 257, shape), 0, 0, 0,
+                                      rng.integers(-32, 32, shape))
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    scene.measure_some(result, share=0.3, spread=0.001)
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+    third = {"sums merged into the last tail entry, frame 2": result.window.merge_count}
+    print("  tail frame")
+    require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()])
+    figures.update(third)
+    frames.append(("frame2", config, scene.grid, scene.meas, result))
     return frames, figures
 
 

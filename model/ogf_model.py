@@ -20,7 +20,7 @@ FIELD_HIGH = np.array([65535, 65535, 1023, 1023, 511], dtype=np.int64)
 
 # Self-row window: slots by column mod 16, tail entries a pair
 SELF_SLOTS = 16
-TAIL_ENTRIES = 8
+TAIL_ENTRIES = 12
 
 # A fault for the self-test to prove that it can fail. Never set it when the
 # cases are generated.
@@ -271,9 +271,10 @@ def self_row_window(source_row, source_column, target_column, values):
 
     The arrays hold the self contributions in stream order, the column k
     share of a bin ahead of its column k + 1 share. Each bin first flushes
-    the lowest pending column of the flush parity that lies below the bin's
-    lowest target, then adds its shares. A bin without shares takes the last
-    lowest target plus one, as if it moved like its neighbour. A share whose slot (column mod 16)
+    the lowest column of the flush parity that was pending before the
+    previous bin's shares and lies below the previous bin's lowest target,
+    then adds its shares. A bin without shares takes the last lowest target
+    plus one, as if it moved like its neighbour. A share whose slot (column mod 16)
     holds another column is added to that column and counted. At the end of
     a row the pending sums go to the tail store in column order, and those
     beyond its last entry are added into the last entry and counted.
@@ -292,22 +293,27 @@ def self_row_window(source_row, source_column, target_column, values):
         bins = rows[row]
         slots = {}
         lowest = 0
+        fresh = set()
         for column in range(COLUMNS):
+            # Flush from what was pending before the previous bin's shares,
+            # below the previous bin's lowest target
+            parity = (column + flush_parity_offset) & 1
+            eligible = [slot[0] for index, slot in slots.items()
+                        if index not in fresh and slot[0] & 1 == parity and slot[0] < lowest]
+            if eligible:
+                flushed = min(eligible)
+                flushes.append((row, flushed, column, slots.pop(flushed % SELF_SLOTS)[1]))
             shares = bins.get(column, [])
             if shares:
                 lowest = min(target for target, _ in shares)
             elif column:
                 lowest = min(lowest + 1, COLUMNS - 1)
-            parity = (column + flush_parity_offset) & 1
-            eligible = [slot[0] for slot in slots.values()
-                        if slot[0] & 1 == parity and slot[0] < lowest]
-            if eligible:
-                flushed = min(eligible)
-                flushes.append((row, flushed, column, slots.pop(flushed % SELF_SLOTS)[1]))
+            fresh = set()
             for target, word in shares:
                 slot = slots.get(target % SELF_SLOTS)
                 if slot is None:
                     slots[target % SELF_SLOTS] = (target, word)
+                    fresh.add(target % SELF_SLOTS)
                     continue
                 aliases += slot[0] != target
                 total, saturated = add_word(slot[1], word)

@@ -192,8 +192,8 @@ def check_order():
         (18, 126, 20, 127, 600, 0, 0), (19, 127, 20, 127, 600, 0, 0),
         (20, 125, 20, 127, -300, 0, 0), (20, 126, 20, 127, -300, 0, 0),
         (21, 127, 20, 127, 400, 0, 0),
-        (29, 10, 30, 10, 0, -1000, 0), (30, 5, 30, 10, 0, 800, 0),
-        (30, 7, 30, 10, 0, 800, 0), (30, 12, 30, 10, 0, -500, 0),
+        (29, 10, 30, 10, 0, -1000, 0), (30, 9, 30, 10, 0, 800, 0),
+        (30, 10, 30, 10, 0, 800, 0), (30, 11, 30, 10, 0, -500, 0),
         (31, 10, 30, 10, 0, -700, 0), (30, 20, 30, 25, 0, 0, 0),
         (39, 60, 40, 60, 1000, 0, 500), (41, 60, 40, 60, 100, 0, 100),
         (600, 3, 512, 3, 900, 0, 0),
@@ -249,6 +249,7 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
         # Self-row window slots by column mod 16, each [column, sum]
         slots = {}
         lowest = 0
+        new_slots = set()
         for j in range(COLUMNS):
             word = int(grid[i, j])
             mo, mf = word & 0x1FF, (word >> 9) & 0x1FF
@@ -287,29 +288,34 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
                 window[x, k], saturated = add(window.get((x, k), [0] * 5), contribution)
                 saturations += saturated
 
-            # Flush the lowest column of the other parity than j below every target of this bin
-            if self_shares:
-                lowest = min(k for k, _ in self_shares)
-            elif j > 0:
-                lowest = min(lowest + 1, 127)
-            final = [slot[0] for slot in slots.values() if slot[0] % 2 != j % 2 and slot[0] < lowest]
+            # Flush the lowest column of the other parity than j that the
+            # previous bin found pending and that lies below its lowest target
+            final = [slot[0] for index, slot in slots.items()
+                     if index not in new_slots and slot[0] % 2 != j % 2 and slot[0] < lowest]
             if final:
                 k = min(final)
                 window[i, k], saturated = add(window.get((i, k), [0] * 5), slots.pop(k % 16)[1])
                 saturations += saturated
+            if self_shares:
+                lowest = min(k for k, _ in self_shares)
+            elif j > 0:
+                lowest = min(lowest + 1, 127)
 
             # Add the shares, into the column that holds the slot if it is another
+            new_slots = set()
             for k, contribution in self_shares:
+                if k % 16 not in slots:
+                    new_slots.add(k % 16)
                 column, total = slots.get(k % 16, (k, [0] * 5))
                 fallbacks += column != k
                 total, saturated = add(total, contribution)
                 saturations += saturated
                 slots[k % 16] = (column, total)
 
-        # Keep what is pending for the drain, eight stored at most
+        # Keep what is pending for the drain, twelve entries at most
         stored = []
         for column, total in sorted(slots.values()):
-            if len(stored) < 8:
+            if len(stored) < 12:
                 stored.append([column, total])
                 continue
             stored[-1][1], saturated = add(stored[-1][1], total)

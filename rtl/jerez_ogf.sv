@@ -119,6 +119,8 @@ module jerez_ogf
 
   // lane to window
   logic [3:0]            ct_valid;
+  logic [3:0]            ct_self;
+  logic [6:0]            ct_self_lowest;
   logic [3:0][8:0]       ct_row;
   logic [3:0][6:0]       ct_col;
   logic [3:0][63:0]      ct_word;
@@ -258,6 +260,8 @@ module jerez_ogf
     .tbl_wdata    (tbl_wdata),
     .tbl_rdata    (tbl_rdata),
     .ct_valid     (ct_valid),
+    .ct_self      (ct_self),
+    .ct_self_lowest (ct_self_lowest),
     .ct_row       (ct_row),
     .ct_col       (ct_col),
     .ct_word      (ct_word),
@@ -273,6 +277,8 @@ module jerez_ogf
     .rst          (rst),
     .kill         (kill),
     .ct_valid     (ct_valid),
+    .ct_self      (ct_self),
+    .ct_self_lowest (ct_self_lowest),
     .ct_row       (ct_row),
     .ct_col       (ct_col),
     .ct_word      (ct_word),

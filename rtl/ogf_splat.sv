@@ -16,6 +16,8 @@ module ogf_splat #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [7:0]  dc_step,
   output logic [3:0]         ct_valid,
+  output logic [3:0]         ct_self,
+  output logic [6:0]         ct_self_lowest,
   output logic [3:0][8:0]    ct_row,
   output logic [3:0][6:0]    ct_col,
   output logic [3:0][63:0]   ct_word,
@@ -117,6 +119,8 @@ module ogf_splat #(
   logic signed [9:0]  target_col [4];
   logic [3:0]         nonzero;
   logic [3:0]         on_grid;
+  logic [3:0]         self_row;
+  logic [3:0]         self_share;
   logic [3:0][63:0]   word;
 
   // Unpack the grid word
@@ -265,6 +269,8 @@ module ogf_splat #(
                    || share_p6[t][RADIAL] != '0 || share_p6[t][TANGENTIAL] != '0;
       on_grid[t] = target_row[t] >= 0 && target_row[t] < 11'(ogf_pkg::ROWS)
                    && target_col[t] >= 0 && target_col[t] < 10'(ogf_pkg::COLS);
+      self_row[t] = target_row[t] == 11'(row_p6);
+      self_share[t] = valid_p6 && nonzero[t] && on_grid[t] && self_row[t];
       word[t] = {azimuth[t], share_p6[t][TANGENTIAL], share_p6[t][RADIAL],
                  7'd0, share_p6[t][FREE][8:0], 7'd0, share_p6[t][OCCUPIED][8:0]};
     end
@@ -286,6 +292,8 @@ module ogf_splat #(
   always_ff @(posedge clk) begin
     ct_src_row <= row_p6;
     ct_src_col <= col_p6;
+    ct_self <= self_row;
+    ct_self_lowest <= self_share[0] || self_share[2] ? target_col[0][6:0] : target_col[1][6:0];
     for (int t = 0; t < 4; t++) begin
       ct_row[t] <= target_row[t][8:0];
       ct_col[t] <= target_col[t][6:0];

@@ -7,6 +7,8 @@ module ogf_window
   input  logic              rst,
   input  logic              kill,
   input  logic [3:0]        ct_valid,
+  input  logic [3:0]        ct_self,
+  input  logic [6:0]        ct_self_lowest,
   input  logic [3:0][8:0]   ct_row,
   input  logic [3:0][6:0]   ct_col,
   input  logic [3:0][63:0]  ct_word,
@@ -65,11 +67,9 @@ module ogf_window
   logic                     merge_saturated;
   logic [4:0]               saturated_count;
 
-  // split the self row from the other rows
-  for (genvar n = 0; n < 4; n++) begin : g_split
-    assign self_valid[n] = ct_valid[n] && ct_row[n] == ct_src_row;
-    assign route_valid[n] = ct_valid[n] && ct_row[n] != ct_src_row;
-  end
+  // split the self row from the other rows, as marked by the splat
+  assign self_valid = ct_valid & ct_self;
+  assign route_valid = ct_valid & ~ct_self;
 
   ogf_window_self u_self (
     .clk(clk),
@@ -78,6 +78,7 @@ module ogf_window
     .self_valid(self_valid),
     .ct_col(ct_col),
     .ct_word(ct_word),
+    .ct_self_lowest(ct_self_lowest),
     .ct_bin_valid(ct_bin_valid),
     .ct_src_row(ct_src_row[3:0]),
     .ct_src_col(ct_src_col),

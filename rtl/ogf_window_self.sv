@@ -9,6 +9,7 @@ module ogf_window_self
   input  logic [3:0]       self_valid,
   input  logic [3:0][6:0]  ct_col,
   input  logic [3:0][63:0] ct_word,
+  input  logic [6:0]       ct_self_lowest,
   input  logic             ct_bin_valid,
   input  logic [3:0]       ct_src_row,
   input  logic [6:0]       ct_src_col,
@@ -43,9 +44,15 @@ module ogf_window_self
   logic [6:0]        lowest_in;
   logic [6:0]        lowest_next;
   logic [6:0]        lowest_q;
+  logic [6:0]        lowest_step_q;
 
   logic              flush_parity;
-  logic [SLOTS-1:0]  flush_candidate;
+  logic [ALL_SLOTS-1:0] slot_below;
+  logic [1:0][SLOTS/2-1:0] flush_candidate;
+  logic [1:0][SLOTS/2-1:0][5:0] flush_key;
+  logic [1:0][SLOTS/2-1:0] flush_win;
+  logic [1:0][SLOTS-1:0] flush_set_pick;
+  logic [1:0][6:0]   flush_set_col;
   logic [SLOTS-1:0]  flush_pick;
   logic [SLOTS-1:0]  flush_pick_q;
   logic              flush_set_q;
@@ -58,6 +65,14 @@ module ogf_window_self
 
   logic [1:0]        entry_valid;
   logic [1:0][4:0]   entry_index;
+  logic [1:0][ALL_SLOTS-1:0] entry_select;
+  logic [ALL_SLOTS-1:0] flush_clear;
+  logic [ALL_SLOTS-1:0] transfer_clear;
+  logic [1:0]        entry_held_raw;
+  logic [1:0]        entry_alias_raw;
+  logic [1:0][2:0]   entry_old_tag;
+  logic [1:0][2:0]   entry_new_tag;
+  logic [1:0]        entry_flushed;
   logic [1:0]        entry_held;
   logic [1:0]        entry_alias;
   logic [1:0][2:0]   entry_tag;
@@ -76,29 +91,35 @@ module ogf_window_self
   logic              transfer_active;
   logic              transfer_set;
   logic [2:0]        transfer_pair;
-  logic [SLOTS-1:0]  transfer_candidate;
+  logic              transfer_phase;
+  logic [SLOTS-1:0]  transfer_valid;
+  logic [SLOTS-1:0][2:0] transfer_tag;
+  logic [7:0]        transfer_present;
+  logic [7:0]        transfer_first_tag;
+  logic [SLOTS-1:0]  transfer_match;
   logic [SLOTS-1:0]  transfer_pick;
   logic [SLOTS-1:0]  transfer_pick_q;
   logic [6:0]        transfer_col;
   logic [6:0]        transfer_col_q;
 
-  // Find the lowest column among candidate slots: the lowest tag present
-  // first, then the lowest slot with that tag.
-  function automatic logic [SLOTS-1:0] lowest_column(logic [SLOTS-1:0] candidate,
-                                                     logic [SLOTS-1:0][2:0] tag);
-    logic [7:0]       present;
-    logic [7:0]       first_tag;
-    logic [SLOTS-1:0] match;
-    present = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      present[tag[s]] = present[tag[s]] | candidate[s];
+  // Keep the lowest set bit. Each bit looks at all lower bits at once, so
+  // that no carry chain forms.
+  function automatic logic [7:0] first_of_8(logic [7:0] bits);
+    logic [7:0] first;
+    for (int i = 0; i < 8; i++) begin
+      first[i] = bits[i] && (i == 0 || (bits & ((8'd1 << i) - 8'd1)) == '0);
     end
-    first_tag = present & (~present + 8'd1);
-    for (int s = 0; s < SLOTS; s++) begin
-      match[s] = candidate[s] && first_tag[tag[s]];
-    end
-    return match & (~match + SLOTS'(1));
+    return first;
   endfunction
+
+  function automatic logic [SLOTS-1:0] first_of_slots(logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] first;
+    for (int i = 0; i < SLOTS; i++) begin
+      first[i] = bits[i] && (i == 0 || (bits & ((SLOTS'(1) << i) - SLOTS'(1))) == '0);
+    end
+    return first;
+  endfunction
+
 
   // pair the self contributions by column, k in entry 0 and k + 1 in entry 1 (P7)
   for (genvar n = 0; n < 2; n++) begin : g_pair
@@ -113,45 +134,72 @@ module ogf_window_self
   // keep the bin's lowest target column, from zero at the start of each
   // row. A bin without self shares moves it on by one, as if the bin moved
   // like its neighbour, so that sums left behind by a sparse row are flushed.
-  assign lowest_in = pair_valid[0] ? pair_col[0] : pair_col[1];
+  assign lowest_in = ct_self_lowest;
 
   always_comb begin
     if (ct_bin_valid && pair_valid != 2'b00)
       lowest_next = lowest_in;
     else if (ct_bin_valid && ct_src_col == 7'd0)
       lowest_next = '0;
-    else if (ct_bin_valid && lowest_q != 7'(COLS - 1))
-      lowest_next = lowest_q + 7'd1;
+    else if (ct_bin_valid)
+      lowest_next = lowest_step_q;
     else
       lowest_next = lowest_q;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || kill)
+    if (rst || kill) begin
       lowest_q <= '0;
-    else
+      lowest_step_q <= 7'd1;
+    end else begin
       lowest_q <= lowest_next;
+      lowest_step_q <= lowest_next == 7'(COLS - 1) ? lowest_next : lowest_next + 7'd1;
+    end
   end
 
-  // choose the flush of P8: the lowest pending column below the bin's
-  // lowest target, in the bank of the other column parity than the drain's
+  // choose the flush of P8: the lowest column of the other parity than
+  // the drain's that was pending before the previous bin's shares, below
+  // that bin's lowest target
+  // The choice is made from registered state only, with the comparison
+  // against the lowest target taken one cycle ahead, so that the shares
+  // being added in this cycle stay off the long path. Both sets are
+  // searched, and the bin's set is selected last.
   assign flush_parity = ~ct_src_col[0];
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      flush_candidate[s] = ct_bin_valid && slot_valid_next[{set_in, 4'(s)}] && s[0] == flush_parity
-                           && {slot_tag_next[{set_in, 4'(s)}], 4'(s)} < lowest_next;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ALL_SLOTS; i++) begin
+      slot_below[i] <= {slot_tag_next[i], 4'(i % SLOTS)} < lowest_next;
     end
   end
 
-  assign flush_pick = lowest_column(flush_candidate, slot_tag_next[set_in*SLOTS +: SLOTS]);
-
-  always_comb begin
-    flush_col = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      flush_col = flush_col | (flush_pick[s] ? {slot_tag_next[{set_in, 4'(s)}], 4'(s)} : '0);
+  // Only the eight slots of the flush parity compete. Every pair of them
+  // is compared at once, and the slot that is lower than every other
+  // candidate wins.
+  for (genvar set = 0; set < 2; set++) begin : g_flush_set
+    always_comb begin
+      for (int q = 0; q < SLOTS / 2; q++) begin
+        flush_candidate[set][q] = slot_valid[set * SLOTS + 2 * q + flush_parity]
+                                  && slot_below[set * SLOTS + 2 * q + flush_parity];
+        flush_key[set][q] = {slot_tag[set * SLOTS + 2 * q + flush_parity], 3'(q)};
+      end
+      for (int q = 0; q < SLOTS / 2; q++) begin
+        flush_win[set][q] = flush_candidate[set][q];
+        for (int r = 0; r < SLOTS / 2; r++) begin
+          if (r != q && flush_candidate[set][r] && flush_key[set][r] < flush_key[set][q])
+            flush_win[set][q] = 1'b0;
+        end
+      end
+      flush_set_pick[set] = '0;
+      flush_set_col[set] = '0;
+      for (int q = 0; q < SLOTS / 2; q++) begin
+        flush_set_pick[set][2 * q + flush_parity] = flush_win[set][q];
+        flush_set_col[set] = flush_set_col[set] | (flush_win[set][q] ? {flush_key[set][q], flush_parity} : '0);
+      end
     end
   end
+
+  assign flush_pick = ct_bin_valid ? flush_set_pick[set_in] : '0;
+  assign flush_col = flush_set_col[set_in];
 
   always_ff @(posedge clk) begin
     if (rst || kill)
@@ -165,20 +213,25 @@ module ogf_window_self
     flush_col_q <= flush_col;
   end
 
-  // look up each entry's slot as it will stand after the flush of P8. A
-  // slot that holds another column takes the share anyway, and the share
-  // is counted as a fallback.
+  // look up each entry's slot. A slot that holds another column takes the
+  // share anyway, and the share is counted as a fallback. A slot that the
+  // flush of P8 empties takes the share as new; that is settled at P8, to
+  // keep the flush's choice off this path.
   for (genvar n = 0; n < 2; n++) begin : g_lookup
-    assign entry_held_in[n] = slot_valid_next[{set_in, entry_slot_in[n]}] && !flush_pick[entry_slot_in[n]];
+    assign entry_held_in[n] = slot_valid_next[{set_in, entry_slot_in[n]}];
     assign entry_alias_in[n] = entry_held_in[n] && slot_tag_next[{set_in, entry_slot_in[n]}] != pair_col[n][6:4];
   end
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       entry_valid <= '0;
+      entry_select <= '0;
       bin_valid <= 1'b0;
     end else begin
       entry_valid <= pair_valid;
+      for (int n = 0; n < 2; n++) begin
+        entry_select[n] <= pair_valid[n] ? ALL_SLOTS'(1) << {set_in, entry_slot_in[n]} : '0;
+      end
       bin_valid <= ct_bin_valid;
     end
   end
@@ -186,9 +239,10 @@ module ogf_window_self
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       entry_index[n] <= {set_in, entry_slot_in[n]};
-      entry_held[n] <= entry_held_in[n];
-      entry_alias[n] <= entry_alias_in[n];
-      entry_tag[n] <= entry_held_in[n] ? slot_tag_next[{set_in, entry_slot_in[n]}] : pair_col[n][6:4];
+      entry_held_raw[n] <= entry_held_in[n];
+      entry_alias_raw[n] <= entry_alias_in[n];
+      entry_old_tag[n] <= slot_tag_next[{set_in, entry_slot_in[n]}];
+      entry_new_tag[n] <= pair_col[n][6:4];
       entry_word[n] <= pair_word[n];
     end
     if (ct_bin_valid) begin
@@ -197,8 +251,13 @@ module ogf_window_self
     end
   end
 
-  // add each entry into its slot (P8)
+  // add each entry into its slot (P8), as new where the flush empties it
   for (genvar n = 0; n < 2; n++) begin : g_entry
+    assign entry_flushed[n] = flush_pick_q[entry_index[n][3:0]];
+    assign entry_held[n] = entry_held_raw[n] && !entry_flushed[n];
+    assign entry_alias[n] = entry_alias_raw[n] && !entry_flushed[n];
+    assign entry_tag[n] = entry_held[n] ? entry_old_tag[n] : entry_new_tag[n];
+
     assign entry_augend[n] = entry_held[n] ? slot_word[entry_index[n]] : '0;
 
     ogf_window_add u_add (
@@ -233,7 +292,8 @@ module ogf_window_self
   // move a row's pending sums to the tail store in column order
   // The move starts three cycles after the row's last bin, once the drain
   // of the same pair has taken its last tail entry, and clears the pair's
-  // entries first.
+  // entries first. It ends within 36 cycles, long before the next row of
+  // the same parity fills the set again.
   assign row_end = bin_valid && bin_col == 7'(COLS - 1);
 
   always_ff @(posedge clk) begin
@@ -241,13 +301,15 @@ module ogf_window_self
       row_end_delay <= '0;
       transfer_start <= 1'b0;
       transfer_active <= 1'b0;
+      transfer_phase <= 1'b0;
     end else begin
       row_end_delay <= {row_end_delay[0], row_end};
       transfer_start <= row_end_delay[1];
       if (transfer_start)
         transfer_active <= 1'b1;
-      else if (transfer_pick == '0)
+      else if (transfer_phase && transfer_pick == '0)
         transfer_active <= 1'b0;
+      transfer_phase <= transfer_active && !transfer_phase;
     end
   end
 
@@ -258,18 +320,56 @@ module ogf_window_self
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      transfer_candidate[s] = (transfer_start || transfer_active) && slot_valid_next[{transfer_set, 4'(s)}];
+  // Copy the valid bits and tags of the set that moves when the move
+  // starts. The set takes no shares and no flushes meanwhile, because the
+  // next row fills the other set.
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      transfer_valid <= '0;
+    end else if (transfer_start) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        transfer_valid[s] <= slot_valid[{transfer_set, 4'(s)}];
+      end
+    end else begin
+      transfer_valid <= transfer_valid & ~transfer_pick;
     end
   end
 
-  assign transfer_pick = lowest_column(transfer_candidate, slot_tag_next[transfer_set*SLOTS +: SLOTS]);
+  always_ff @(posedge clk) begin
+    if (transfer_start) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        transfer_tag[s] <= slot_tag[{transfer_set, 4'(s)}];
+      end
+    end
+  end
+
+  // Search in two steps, one sum every other cycle: the lowest tag first,
+  // then the lowest slot with that tag.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      transfer_present[t] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        transfer_present[t] = transfer_present[t] | (transfer_valid[s] && transfer_tag[s] == 3'(t));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transfer_first_tag <= first_of_8(transfer_present);
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      transfer_match[s] = transfer_phase && transfer_valid[s] && transfer_first_tag[transfer_tag[s]];
+    end
+  end
+
+  assign transfer_pick = first_of_slots(transfer_match);
 
   always_comb begin
     transfer_col = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      transfer_col = transfer_col | (transfer_pick[s] ? {slot_tag_next[{transfer_set, 4'(s)}], 4'(s)} : '0);
+      transfer_col = transfer_col | (transfer_pick[s] ? {transfer_tag[s], 4'(s)} : '0);
     end
   end
 
@@ -297,20 +397,18 @@ module ogf_window_self
   end
 
   // track which slots hold a sum: flushes and moves clear, entries set
+  assign flush_clear = flush_set_q ? {flush_pick_q, SLOTS'(0)} : {SLOTS'(0), flush_pick_q};
+  assign transfer_clear = transfer_set ? {transfer_pick_q, SLOTS'(0)} : {SLOTS'(0), transfer_pick_q};
+  assign slot_valid_next = (slot_valid & ~flush_clear & ~transfer_clear) | entry_select[0] | entry_select[1];
+
   always_comb begin
-    slot_valid_next = slot_valid;
-    slot_tag_next = slot_tag;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (flush_pick_q[s])
-        slot_valid_next[{flush_set_q, 4'(s)}] = 1'b0;
-      if (transfer_pick_q[s])
-        slot_valid_next[{transfer_set, 4'(s)}] = 1'b0;
-    end
-    for (int n = 0; n < 2; n++) begin
-      if (entry_valid[n]) begin
-        slot_valid_next[entry_index[n]] = 1'b1;
-        slot_tag_next[entry_index[n]] = entry_tag[n];
-      end
+    for (int i = 0; i < ALL_SLOTS; i++) begin
+      if (entry_select[0][i])
+        slot_tag_next[i] = entry_tag[0];
+      else if (entry_select[1][i])
+        slot_tag_next[i] = entry_tag[1];
+      else
+        slot_tag_next[i] = slot_tag[i];
     end
   end
 
