@@ -57,7 +57,8 @@
       "+test=edges",
       "+test=converge",
       "+test=impulse",
-      "+test=cdc"
+      "+test=cdc",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

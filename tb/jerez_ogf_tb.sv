@@ -5,6 +5,7 @@
 module jerez_ogf_tb;
 
   localparam int BINS = 65536;
+  localparam int ROWS = 512;
   localparam int SLOTS = 4;
   localparam int ROW_LATENCY = 1044;
   localparam int MEAS_DELAY = 1024;
@@ -1121,6 +1122,7 @@ module jerez_ogf_tb;
     longint duration;
     int     span;
     int     outcome;
+    int     commit_switch;
 
     load_frame(0, "pair", "0", 1);
     load_frame(1, "pair", "1", 1);
@@ -1187,6 +1189,7 @@ module jerez_ogf_tb;
     span = int'(duration) * 10 + 10;
     $display("[tb] start of frame swept over %0d clk cycles of a commit", span + 1);
     outcome = 0;
+    commit_switch = -1;
     for (int offset = 0; offset <= span; offset++) begin
       longint reference;
       int     taken;
@@ -1235,6 +1238,8 @@ module jerez_ogf_tb;
                  pick(taken == 1, "the set committed before (frame1)", "the racing commit (frame1a)"));
         if (taken < outcome)
           fail($sformatf("offset %0d: outcome went back to the earlier set", offset));
+        if (taken == 2 && commit_switch < 0)
+          commit_switch = offset;
         outcome = taken;
       end
       if (offset == 0 && taken != 1)
@@ -1243,6 +1248,77 @@ module jerez_ogf_tb;
         fail("a start of frame after the commit completed did not take it");
     end
     reg_expect(A_ERROR_COUNT, 32'hFFFF_FFFF, span + 1, "ERROR_COUNT after the sweep");
+    commit_in_start_cycle(commit_switch);
+  endtask
+
+  // Place the commit in the cycle of the start of frame. A STATUS read set up
+  // at the same pclk edge as the commit shows FRAME_ACTIVE at 1 exactly when
+  // the start of frame is sampled no later than the cycle in which the read
+  // reaches the clk domain, so the last offset with FRAME_ACTIVE at 1 is the
+  // commit's own cycle. A start of frame there must take the earlier set.
+  task automatic commit_in_start_cycle(int commit_switch);
+    frame_t      f;
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          active_last;
+    bit          active_before;
+
+    if (commit_switch < 0) begin
+      fail("the commit sweep never took the racing commit");
+      return;
+    end
+    $display("[tb] FRAME_ACTIVE read swept over offsets %0d to %0d", commit_switch - 4, commit_switch + 3);
+    active_last = -1;
+    active_before = 1;
+    for (int offset = commit_switch - 4; offset <= commit_switch + 3; offset++) begin
+      longint reference;
+      bit     active;
+      clk_cycles(1200);
+
+      // the read's setup edge is the fourth pclk edge after the reference
+      @(posedge pclk);
+      reference = cyc + 40;
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          #1;
+          apb_transfer(0, A_STATUS, 0, data, slverr, aborted);
+        end
+        begin
+          sync_cmd();
+          f = new_frame(1, cfg_sensor(1), 0);
+          f.checked = 0;
+          f.length = 300;
+          f.error_at_end = 1;
+          f.start_edge = reference + offset;
+          frame_queue.push_back(f);
+        end
+      join
+      wait_idle(0);
+      if (sof_edge_of[serial % 1024] != reference + offset)
+        fail("start of frame not placed on the intended edge");
+      if (slverr || aborted)
+        fail($sformatf("offset %0d: STATUS read refused or abandoned", offset));
+      active = data[S_FRAME_ACTIVE];
+      if (active && !active_before)
+        fail($sformatf("offset %0d: FRAME_ACTIVE back at 1 for a later start of frame", offset));
+      if (active)
+        active_last = offset;
+      active_before = active;
+      clk_cycles(40);
+      status_expect(1, 0, 0, -1, 1, "GAP at the end of a frame of the FRAME_ACTIVE sweep");
+      error_clear();
+    end
+
+    if (active_last == commit_switch - 4 + 7 || active_last < commit_switch - 4)
+      fail("the read's cycle is not inside the swept offsets");
+    else if (commit_switch != active_last + 1)
+      fail($sformatf("%s %0d, but the first offset that takes the commit is %0d, not %0d",
+                     "the read reaches the clk domain with the start of frame at offset", active_last,
+                     commit_switch, active_last + 1));
+    else
+      $display("[tb] start of frame in the commit's own cycle (offset %0d) takes the earlier set", active_last);
   endtask
 
   // cycles from a release of rst_n to the next assertion, inside the clear
@@ -1915,6 +1991,111 @@ module jerez_ogf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Counters past 0xFFFF
+
+  localparam logic [8:0] ONE_ROW_DOWN = 9'd16;
+
+  // A bin that moves exactly one row down with no column motion: vr of one
+  // row per frame, no tangential velocity, and the reset set's zero ego
+  // motion and yaw. Its whole mass lands on (i + 1, j), outside the self row.
+  function automatic logic [39:0] moving_bin(logic signed [5:0] u);
+    return {u, 8'd0, ONE_ROW_DOWN[7:0], 9'd0, 9'd256};
+  endfunction
+
+  // fields of an invalid pair, mo + mf above 256
+  function automatic logic [17:0] invalid_pair();
+    logic [8:0] mo;
+    logic [8:0] mf;
+    mo = 9'($urandom_range(0, 511));
+    mf = 9'($urandom_range(257 - (mo > 256 ? 256 : int'(mo)), 511));
+    return {mf, mo};
+  endfunction
+
+  // Build one frame in a slot. Grid rows from invalid_from on are invalid,
+  // measurement rows up to meas_valid_to are wholly free (0, 256) and the
+  // rest invalid. A bin that lands whole on a wholly free measurement is a
+  // total conflict and leaves as the measurement with the predicted
+  // velocities; every other bin leaves empty.
+  task automatic build_moving_frame(int slot, int invalid_from, int meas_valid_to, output int conflicts,
+                                    output int invalids);
+    conflicts = 0;
+    invalids = 0;
+    for (int i = 0; i < BINS; i++) begin
+      int               row;
+      logic signed [5:0] u;
+      row = i / 128;
+      u = 6'($urandom());
+      if (row < invalid_from) begin
+        grid_mem[slot][i] = moving_bin(u);
+      end
+      else begin
+        grid_mem[slot][i] = {22'($urandom()), invalid_pair()};
+        invalids++;
+      end
+      if (row <= meas_valid_to) begin
+        meas_mem[slot][i] = {14'($urandom()), 9'd256, 9'd0};
+      end
+      else begin
+        meas_mem[slot][i] = {14'($urandom()), invalid_pair()};
+        invalids++;
+      end
+    end
+
+    // expected outputs, from the source bin one row up
+    for (int i = 0; i < BINS; i++) begin
+      int row;
+      row = i / 128;
+      expect_mem[slot][i] = '0;
+      if (row <= meas_valid_to)
+        expect_mem[slot][i] = {22'd0, 9'd256, 9'd0};
+      if (row >= 1 && row - 1 < invalid_from && row <= meas_valid_to) begin
+        expect_mem[slot][i] = {grid_mem[slot][i - 128][39:34], 8'd0, ONE_ROW_DOWN[7:0], 9'd256, 9'd0};
+        conflicts++;
+      end
+    end
+  endtask
+
+  task automatic run_counters();
+    frame_t      f;
+    int          conflicts [2];
+    int          invalids [2];
+    logic [31:0] data;
+
+    build_moving_frame(0, ROWS, ROWS - 1, conflicts[0], invalids[0]);
+    build_moving_frame(1, 4, 4, conflicts[1], invalids[1]);
+    $display("[tb] frame 1: %0d conflicts, %0d invalid; frame 2: %0d conflicts, %0d invalid", conflicts[0],
+             invalids[0], conflicts[1], invalids[1]);
+    if (conflicts[0] >= 65535 || conflicts[0] + conflicts[1] <= 65535 || invalids[1] <= 65535)
+      fail("the frames do not take the counters across 0xFFFF");
+
+    start_up();
+    clear_core_reset();
+
+    // first frame: CONFLICT_COUNT just short of the limit
+    sync_cmd();
+    f = new_frame(0, 5, 0);
+    frame_queue.push_back(f);
+    wait_idle(300);
+    reg_expect(A_CONFLICT_COUNT, 32'hFFFF_FFFF, conflicts[0], "CONFLICT_COUNT after one frame");
+    reg_expect(A_INVALID_COUNT, 32'hFFFF_FFFF, invalids[0], "INVALID_COUNT after one frame");
+
+    // second frame: both counters past 0xFFFF, steps of 2 included
+    sync_cmd();
+    f = new_frame(1, 2, 1100);
+    frame_queue.push_back(f);
+    wait_bin(2, BINS / 2);
+    reg_read(A_INVALID_COUNT, data);
+    $display("[tb] %0t INVALID_COUNT %0d halfway through the second frame", $time, data);
+    wait_idle(300);
+    reg_expect(A_CONFLICT_COUNT, 32'hFFFF_FFFF, 32'h0000_FFFF, "CONFLICT_COUNT stopped at 0xFFFF");
+    reg_expect(A_INVALID_COUNT, 32'hFFFF_FFFF, 32'h0000_FFFF, "INVALID_COUNT stopped at 0xFFFF");
+    reg_expect(A_SATURATION_COUNT, 32'hFFFF_FFFF, 0, "SATURATION_COUNT");
+    reg_expect(A_ERROR_COUNT, 32'hFFFF_FFFF, 0, "ERROR_COUNT");
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, 2, "FRAME_COUNT");
+    status_expect(0, 0, 0, 1, 0, "after the frames");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets during a crossing
 
   logic [31:0] cdc_value;
@@ -2122,6 +2303,7 @@ module jerez_ogf_tb;
       "converge": run_case("converge");
       "impulse": run_impulse();
       "cdc": run_cdc();
+      "counters": run_counters();
       default: fail({"unknown test ", test_name});
     endcase
 
