@@ -44,7 +44,7 @@ First review
      - Converging bins give a predicted mass above one: two bins of (0.9, 0) against a measured (0, 0.6) give 1 - K < 0.
      - high
      - Mass fields sized for the worst convergence; the clamp folded into the normalization; total conflict returns the measurement.
-     - ``converge``: convergence, total conflict both ways, invalid bins, and the counters against the model.
+     - ``converge``: convergence, total conflict both ways, invalid bins, and the counters against the model. ``counters``: ``CONFLICT_COUNT`` and ``INVALID_COUNT`` taken past 0xFFFF.
    * - DR-6
      - The measurement path as first drawn had ten stages against nine on the grid path, pairing measurement (x, j) with prediction (x, j + 1).
      - medium
@@ -54,7 +54,7 @@ First review
      - One configuration latch cannot serve two frames in flight: rows 504 to 511 of frame F would use frame F+1's gains and sensor index.
      - medium
      - Committed sets only; a start of frame latches the committed set; the update unit and ``grid_out_tuser`` load their own copy when the frame's first row reaches them.
-     - ``pair``: back-to-back frames of different sensors and gains, and a commit that races a start of frame (either set whole, never a mixture).
+     - ``pair``: back-to-back frames of different sensors and gains, a commit that races a start of frame (either set whole, never a mixture), and a commit placed in the cycle of a start of frame (the earlier set).
    * - DR-8
      - Window flip-flops and macro hold buffers were left out of the size, so the first core was too small.
      - medium

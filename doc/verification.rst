@@ -9,10 +9,11 @@ parameters, drives only its ports and never looks inside it. The APB master is
 a module of its own (``tb/ogf_tb_apb.sv``).
 
 Every frame that a run sends comes from a case under ``tests/cases``, written
-by the reference model (see the README there). The testbench reads the cases
-with ``$readmemh`` when it runs, so you always start it from the top of the
-checkout. It writes no file and adds no case of its own: the resets, protocol
-errors and random inputs are made inside the testbench.
+by the reference model (see the README there), except the two frames of the
+``counters`` run. The testbench reads the cases with ``$readmemh`` when it
+runs, so you always start it from the top of the checkout. It writes no file:
+the resets, protocol errors, random inputs and the ``counters`` frames are made
+inside the testbench.
 
 Running the testbench
 ---------------------
@@ -63,7 +64,8 @@ last cycle of a read, that ``apb_pslverr`` is 0 except in the last cycle of a
 transfer, that ``apb_pready`` is 0 from the third ``pclk`` edge of ``presetn``
 low, and that no transfer takes more than 400 ``pclk`` cycles. ``scan_out`` must
 stay 0. ``SATURATION_COUNT``, ``CONFLICT_COUNT`` and ``INVALID_COUNT`` must equal
-the sum of the frames' ``frameN.counts``.
+the sum of the frames' ``frameN.counts``, or in ``counters`` the events of the
+frames built in the testbench, stopped at 0xFFFF.
 
 The figures are measured from the output stream itself, not from the
 expectations: each valid output is identified by its place after the last
@@ -96,7 +98,10 @@ Run            Drives                                   Checks                  
                around its start of frame; then short    frame matches one of the two in every bin sent,
                frames (2,100 bins, cut by a GAP error)  the old set before the commit's setup edge, the
                whose start of frame steps one ``clk``   new set once it has completed, and the set
-               cycle at a time across a commit          changes only once along the sweep
+               cycle at a time across a commit; then a  changes only once along the sweep; the last
+               ``STATUS`` read swept the same way over  start of frame that reads ``FRAME_ACTIVE`` at 1,
+               the eight cycles around the commit's     which is sampled in the commit's own cycle,
+               switch, with frames of 300 bins          takes the old set and the next one the new set
 ``reset_clk``  ``rst_n`` alone 1,500 bins into a frame, outputs stop within 3 edges; APB to the ``clk``  DR-1,
                streams running during the reset; APB    domain refused without effect, ``ID`` served;    DR-3
                during the reset; a start of frame at    the frame that starts at the first edge ignored
@@ -156,7 +161,23 @@ Run            Drives                                   Checks                  
                ``pclk`` cycle of the transfer; both     every iteration ends with a transfer that works
                resets together in each ``pclk`` cycle
                of a write
+``counters``   two frames built in the testbench, each  every bin exact; ``CONFLICT_COUNT`` 65,408 after DR-5
+               bin wholly occupied and moved exactly    the first frame; ``CONFLICT_COUNT`` and
+               one row down, against wholly free        ``INVALID_COUNT`` at 0xFFFF after 65,920 and
+               measurements; in the second frame grid   129,920 events, many of the latter in steps of
+               rows 4 to 511 and measurement rows 5 to  2; ``SATURATION_COUNT`` and ``ERROR_COUNT`` 0,
+               511 are invalid                          ``FRAME_COUNT`` 2
 ============== ======================================== ================================================ =========
+
+The ``counters`` frames use the reset set, so they have no ego motion and no
+yaw, and every valid bin has ``vr`` of one row per frame, ``vt`` of 0 and a
+random ``u``. The whole mass of such a bin lands on the bin one row down,
+never on its own row. The expected words follow from the specification
+alone. A bin that meets a wholly free measurement is a total conflict and
+leaves as (0, 256) with the moved bin's ``vr`` and ``u``, row 0 meets the
+measurement with no prediction, and an empty prediction against a vacuous
+measurement leaves as an empty bin. No table entry enters, so the run loads
+none.
 
 Figures
 -------
@@ -207,16 +228,29 @@ Where the interface leaves a point open, the testbench takes it as follows.
   those bits.
 - A transfer in flight when ``presetn`` falls is abandoned by the master, as a
   master in the same reset domain would abandon it.
+- A register read and a register write that are set up at the same ``pclk``
+  edge reach the ``clk`` domain in the same cycle, because both take the same
+  handshake. A ``STATUS`` read therefore marks the cycle of a ``COMMIT``
+  write: a start of frame sampled in that cycle is the last one that reads
+  ``FRAME_ACTIVE`` at 1. Table accesses are not placed this way, because the
+  interface ties the cycle in which they reach the ``clk`` domain to nothing
+  else at the ports.
 
 Not checked
 -----------
 
-- Counter saturation at 0xFFFF, which needs 65,535 events of one kind.
-- Which of the swept starts of frame meets a commit or table access in exactly
-  the same ``clk`` cycle. The cycle in which an APB transfer reaches the
-  ``clk`` domain can't be seen at the ports, so the sweeps place the start of
-  frame in every cycle around it and check that the outcome is whole and
-  changes only once.
+- The stop at 0xFFFF of ``ERROR_COUNT``, ``SATURATION_COUNT`` and
+  ``FRAME_COUNT``. ``counters`` takes the other two counters past it. Every
+  protocol error is followed by the 128-cycle clear, so 65,535 errors take
+  more than 8.3 million cycles, and 65,535 frames take 4.3 billion. 65,535
+  saturating additions need converging motion onto nearly every target, and
+  no case has that much (``converge`` gives 1,603).
+- Which of the swept starts of frame meets a table access in exactly the same
+  ``clk`` cycle. The cycle in which a table access reaches the ``clk`` domain
+  can't be seen at the ports, so the sweep places the start of frame in every
+  cycle around it and checks that the outcome is whole and changes only once.
+  A commit is placed in the cycle of a start of frame by ``pair``, as the
+  readings above describe.
 - Metastability in the synchronizers, which a cycle-based simulation does not
   model.
 - Scan shift and ``test_mode``, which have their own shift simulation.
@@ -228,10 +262,59 @@ Not checked
   that is cut short by ``rst_n`` starts again and runs whole before a start
   of frame is accepted, so only its result is seen.
 
+Mutants that no run catches
+---------------------------
+
+Sign-off's mutant check leaves six survivors. Each changes logic that no port
+can observe, so no test can catch it, and each stays listed in ``tb/pending``.
+
+============================== ================================== ===========================================
+Row in ``tb/pending``          Change                             Why no port shows it
+============================== ================================== ===========================================
+``mutant_frame_count_alias``   ``paddr[7]`` dropped from the      The bridge refuses 0x0D0 and every other
+                               register file's ``FRAME_COUNT``    unlisted offset in its setup phase, so the
+                               read decode, so word 0x034 would   register file never serves it. The held
+                               read ``FRAME_COUNT``               address changes only after the handshake of
+                                                                  the last served transfer has ended.
+``mutant_tangential_gain_low`` bit 1 of the low part of the       Bits 1:0 of the tangential sum come from the
+                               ``beta`` product stuck at 1        low part alone, so setting bit 1 where it is
+                                                                  0 adds 2 without a carry, and bits 25:17,
+                                                                  the only ones used, never change. The
+                                                                  mutant is equivalent to the RTL.
+``mutant_clear_order``         bit 2 of the clear address         The clear still writes all 128 addresses of
+                               inverted                           every bank in 128 cycles, in another order.
+                                                                  Every clear runs whole before a start of
+                                                                  frame is accepted.
+``mutant_clear_start_reset``   clear start held at 1 while        The clear starts at the first edge after
+                               ``rst_n`` is asserted              the release and again at the second, so it
+                                                                  ends in the same cycle as before.
+``mutant_bank15_kill``         abort ignored on bank 15's         The aborted contribution is written back
+                               write-back                         one cycle after the abort, before the clear
+                                                                  that every protocol error starts overwrites
+                                                                  every word with zero.
+``mutant_hold_count``          bit 2 of the gate hold count       The window, lane and update clocks keep
+                               stuck at 1 once the count is 0     running four cycles in five between bursts.
+                                                                  The clock gates are not visible at the
+                                                                  ports.
+============================== ================================== ===========================================
+
+Each of the six changes was applied by hand to a scratch copy of the RTL,
+which ran in lockstep with the RTL under all twelve runs. Every run passed,
+and no output port differed from the RTL's in any cycle. The same copy showed
+the two newest checks failing on a bad design. With a counter that wraps
+instead of stopping, ``counters`` read ``CONFLICT_COUNT`` 0x0180 and
+``INVALID_COUNT`` 0xFB80. With a committed set that passes the new set
+through in its own commit cycle, ``pair`` found the first start of frame that
+takes the commit in the read's own cycle (offset 2, where the RTL gives 3).
+The commit sweep of ``pair`` alone passed on that copy. Both runs pass on the
+RTL.
+
 Status
 ------
 
-Sign-off's bench check (``signoff run signoff/jerez_ogf.toml --only bench``,
-out folder ``tests2/bench``) passes all eleven runs on the RTL of this
-checkout. The eleven runs take about 16 s one after another. ``tb/pending`` lists the
-weaknesses above as the project's own rows.
+Sign-off's bench and mutant checks (``signoff run signoff/jerez_ogf.toml --only
+bench,mutants -j 4``, out folder ``signoff_mut``) pass all twelve runs on the RTL
+of this checkout. The twelve runs take about 20 s one after another. The
+mutant check catches 27 of 30 mutants drawn over the whole design and 17 of 20
+in its control logic, and leaves the six survivors of the section above.
+``tb/pending`` lists them and the weaknesses above as the project's own rows.
