@@ -1311,7 +1311,7 @@ module jerez_ogf_tb;
       error_clear();
     end
 
-    if (active_last == commit_switch - 4 + 7 || active_last < commit_switch - 4)
+    if (active_last == commit_switch + 3 || active_last < commit_switch - 4)
       fail("the read's cycle is not inside the swept offsets");
     else if (commit_switch != active_last + 1)
       fail($sformatf("%s %0d, but the first offset that takes the commit is %0d, not %0d",
