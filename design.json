@@ -58,7 +58,8 @@
       "+test=converge",
       "+test=crossing",
       "+test=impulse",
-      "+test=cdc"
+      "+test=cdc",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",
