@@ -55,8 +55,7 @@
       "+test=protocol",
       "+test=table",
       "+test=edges",
-      "+test=converge",
-      "+test=crossing",
+      "+test=window",
       "+test=impulse",
       "+test=cdc",
       "+test=counters"

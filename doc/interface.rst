@@ -131,10 +131,11 @@ Offset  Name                 Access Reset        Fields
 0x030   ``TABLE_ADDR``       RW     0            7:0 table entry
 0x034   ``TABLE_DATA``       RW     none         31:0 entry at ``TABLE_ADDR``
 0x040   ``ERROR_COUNT``      RO     0            15:0 protocol errors
-0x044   ``SATURATION_COUNT`` RO     0            15:0 saturating moment additions
+0x044   ``SATURATION_COUNT`` RO     0            15:0 saturating window additions
 0x048   ``CONFLICT_COUNT``   RO     0            15:0 bins with total conflict
 0x04C   ``INVALID_COUNT``    RO     0            15:0 invalid grid and measurement bins
 0x050   ``FRAME_COUNT``      RO     0            15:0 frames sent in full
+0x054   ``FALLBACK_COUNT``   RO     0            15:0 self-row window fallbacks
 ======= ==================== ====== ============ ==========================================
 
 The counters stop at 0xFFFF and are cleared only by ``rst_n``.
@@ -179,9 +180,15 @@ Contributions to one bank word in            all are added, in stream order, eac
 consecutive cycles                           in-flight result forwarded to the next
 Drain against the flush lane                 never collide: the flush lane always
                                              uses the bank of the other column parity
-Self sum against later rows' contributions   columns 0 to 120 are flushed before
-                                             the next row reaches them, columns 121
-                                             to 127 are added at the drain
+Self-row partial sums against later rows'    a sum flushed while its row streams
+contributions                                is added before the next row's
+                                             contributions, a sum still pending at
+                                             the row's end is added at the drain
+A self share against a slot that holds       added to that column's sum, counted in
+another column                               ``FALLBACK_COUNT``
+More than twelve partial sums pending at     the sums beyond the twelfth are added
+a row's end                                  to the twelfth, each counted in
+                                             ``FALLBACK_COUNT``
 Commit against a start of frame, same cycle  the frame takes the set committed
                                              before that cycle
 Table access against a frame                 refused with ``apb_pslverr``, no effect

@@ -125,23 +125,32 @@ displacement in rows ``dr`` and in columns ``dc``, both in 1/1024 units::
     er  = (ego_x * c + ego_y * s) >>> 14
     et  = (ego_y * c - ego_x * s) >>> 14
     dr  = clamp((vr << 6) - er, -7168, 7168)
-    dt  = (vt << 6) - et
+    dt  = clamp((vt << 6) - et, -7168, 7168)
     th  = (dt * R(i)) >>> 12
     dth = clamp(th - yaw, -32768, 32767)
-    dc  = clamp((c * dth) >>> 12, -6144, 6144)
+    dc  = (c * dth) >>> 12
 
-No intermediate value is truncated before its clamp (``th`` reaches about
-+-2.4e6, so it needs 23 bits). ``R(i) = floor(2^17 / (2i + 1))`` is the reciprocal of the bin's mid range,
+No intermediate value is truncated before its clamp. ``R(i) = floor(2^17 / (2i + 1))`` is the reciprocal of the bin's mid range,
 ``1/(i + 0.5)``, scaled by 2^16. The lane computes it once per row with a
 serial divider. ``th`` is the angle that the tangential motion subtends, in
 Q.14 radians, and ``dc`` converts the angle change to columns through
 ``d(sin theta) = cos(theta) d(theta)`` and 64 columns per unit of sine.
 
-The range displacement is clipped at 7 rows either way, as the requirements
-ask. The column displacement is clipped at 6 columns either way, because the
-self-row window and the tail store are sized for it. At close range this clip
-limits the prediction of fast crossing motion; the design review records the
-case and its status.
+The largest motion is stated once, as a top speed of 7 range bins per frame
+in any direction. The range displacement ``dr`` and the tangential
+displacement ``dt`` are each clipped at 7 bins. Across the beam that bounds
+the column motion at row ``i`` to about ``448 / (i + 0.5)`` columns, times the
+cosine of the angle, which covers the whole row near range zero. The angle
+clip of 2 radians then keeps ``dc`` within -128 and +128 columns, so the
+whole part ``kc`` takes 8 bits.
+
+The lane is first order in the displacement: it takes ``dt / (i + 0.5)`` as
+the angle and ``cos(theta) d(theta)`` as the change of sine. At close range
+that overstates fast crossing motion. For 6 bins of crossing motion on
+boresight the lane moves the object 36.6 columns at row 10 where the
+geometry gives 31.6, 18.7 at row 20 against 17.9, and agrees within 0.12
+columns from row 40 on (``model/probe_column_clip.py``, run lane-1 in
+``runs/``).
 
 Splat
 -----
@@ -156,7 +165,8 @@ mass is conserved exactly. ``W`` is the parameter ``SPLAT_WEIGHT_BITS`` (6 to
     near(v, f) = (v * (2^W - f) + 2^(W-1)) >>> W
 
 The four targets are rows ``a = i + ka`` and ``a + 1`` and columns
-``k = j + kc`` and ``k + 1``. For each field value ``v`` among ``mo``, ``mf``,
+``k = j + kc`` and ``k + 1``, with ``ka`` from -7 to +7 and ``kc`` from
+-128 to +127. For each field value ``v`` among ``mo``, ``mf``,
 ``mr = (mo * vr) >>> 6`` and ``mt = (mo * vt) >>> 6``::
 
     v_a  = near(v, fr)          v_b  = v - v_a
@@ -185,20 +195,22 @@ another frame.
 Mass bound
 ~~~~~~~~~~
 
-With ``dr`` in [-7, +7] rows and ``dc`` in [-6, +6] columns, and a zero share
-on the far row or column at the exact limits, a target bin receives from at
-most 15 source rows and 13 source columns, 195 bins. Every share is
-non-negative and no larger than its source mass, so ``wo`` and ``wf`` stay at
-or below ``195 * 256 = 49,920``, inside 16 bits. Mass is therefore never
-dropped inside the grid.
+The masses ``wo`` and ``wf`` take 16 bits, 255 bins of full mass. Rigid
+motion gathers far less on one target: the bins that land on a target cover
+about the target's own area, so a target at row ``x`` collects about
+``(x + 7) / x`` bins' worth from the rows below it at the top speed. Only a
+field of per-bin velocities that converges more than 255 full bins on one
+target reaches the limit. Each mass field then saturates at 65,535 on its
+own, and the lost mass is counted (below). Every share is non-negative, so a
+saturated mass sum is the same in any order.
 
-The moments can exceed their fields when many fast bins converge. Each of
-``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits. An
-addition saturates when its exact sum lies outside the field's range; reaching
-a limit exactly does not count. Every addition that saturates one or more
-fields counts once in ``SATURATION_COUNT``: additions into a self sum, into a
-bank word (crossbar and flush lane) and of a tail entry at the drain alike.
-The self sums carry the window word's field widths.
+Each of ``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits.
+An addition saturates when its exact sum lies outside the field's range;
+reaching a limit exactly does not count. Every addition that saturates one or
+more of the five fields counts once in ``SATURATION_COUNT``: additions into a
+self sum, into a bank word (crossbar and flush lane), into the last tail
+entry, and of a tail entry at the drain alike. The self sums carry the window
+word's field widths.
 
 Accumulation order
 ~~~~~~~~~~~~~~~~~~
@@ -208,13 +220,14 @@ function. For window bin ``(x, k)``:
 
 1. Contributions from old rows ``x - 7`` to ``x - 1`` are added in stream
    order (row, then column), each with saturation.
-2. The contributions of old row ``x`` itself are first summed in stream order,
-   with saturation, into the self sum. For columns 0 to 120 the self sum is
-   then added to the word, with saturation.
+2. The contributions of old row ``x`` itself are summed in stream order, with
+   saturation, into the partial sums of the self-row window. Each partial sum
+   that the window flushes while row ``x`` streams is added to the word, in
+   the order of the flushes.
 3. Contributions from old rows ``x + 1`` to ``x + 7`` are added in stream
    order.
-4. For columns 121 to 127 the self sum is added last, when the row is
-   drained.
+4. The partial sum that is still pending when row ``x`` ends is added last,
+   from the tail store, when the row is drained.
 
 The mass fields give the same result in any order. The reference model
 follows this order exactly.
@@ -239,16 +252,65 @@ that pair serves two jobs:
 - The drain reads row ``i - 8``, one column per cycle in column order, adds
   the row's tail entries, and writes zero behind it for row ``i + 8``.
 - Every contribution of old row ``i`` to row ``i`` goes into the self-row
-  window, a sliding set of partial sums in flip-flops. The sum of column ``k``
-  is final once bin ``k + 6`` has passed, and it is added to the bank word
-  one cycle later, when the drain is in a bank of the other column parity, by
-  a read, add and write-back on the flush lane. Columns 121 to 127 become
-  final too late for that, so their sums go to a tail store of 8 pairs by 7
-  entries and are added when the row is drained.
+  window, a set of partial sums in flip-flops that follows the target
+  column. The flush lane adds one partial sum a cycle to its bank word by a
+  read, add and write-back, always in the bank of the other column parity
+  than the drain's. What is still pending when the row ends waits in the
+  tail store and is added when the row is drained.
 
 Each bank's read, add and write-back is a loop. Results still in flight are
 forwarded to a later read of the same word, so back-to-back contributions to
 one word give the sum in stream order.
+
+Self-row window
+~~~~~~~~~~~~~~~
+
+The drain takes every other slot of both banks of pair ``i mod 8`` and the
+flush lane the rest, one flush per self column. Every self sum therefore
+has to be combined into as few partial sums as possible inside the row
+time. Under rigid motion the targets keep their order at any range, so the
+window follows the target column rather than the source column, and the
+column motion itself is not limited.
+
+The window has two sets of 16 slots, one for each row parity, so that a row's
+pending sums can move to the tail store while the next row fills the other
+set. A slot holds a partial sum, a valid bit and the column's upper three
+bits, and column ``k`` uses slot ``k mod 16``. For bin ``j`` of old row
+``i``, at its own stage:
+
+1. The flush lane takes the lowest pending column whose parity differs from
+   ``j``'s, that was already pending before bin ``j - 1`` added its shares,
+   and that lies below the lowest target ``L`` of bin ``j - 1``. The column
+   is final under rigid motion, because later bins target ``L`` or higher.
+2. The bin then adds its shares for columns ``k`` and ``k + 1`` into their
+   slots. A share whose slot is empty, or emptied by this cycle's flush,
+   starts a new partial sum. A share whose slot holds another column
+   (16 or more columns apart) is added to that column's sum and counted in
+   ``FALLBACK_COUNT``.
+3. ``L`` becomes the bin's lowest target column. A bin without self shares
+   takes the previous ``L`` plus one, as if it moved like its neighbour, so
+   that sums that a sparse row leaves behind are flushed. ``L`` starts at 0 at
+   column 0 and stops at 127.
+
+A share that arrives for a column after the column was flushed starts a new
+partial sum, which is flushed or stored in turn, so every share reaches the
+word. Three cycles after the row's last bin, the pending sums of the row move
+to the tail store in column order, one every other cycle. The store holds 12
+entries a pair, each a sum and its column. A sum beyond the twelfth is added
+to the twelfth entry and counted in ``FALLBACK_COUNT``. When the row is
+drained eight row times later, the entry whose column matches the drained
+column is added to the word. Both fallbacks keep the mass, so mass is only
+ever lost where it leaves the grid or where a mass field saturates.
+
+Under rigid ego motion of up to 7 bins a frame in any direction, with a yaw
+of up to 0.043 radians a frame (49 degrees a second) either way, the window
+is exact at row 11 and from row 13 on, on a fully occupied grid. At rows 10
+and 12 it is exact up to 2 bins a frame, and below row 10 some partial sums
+fall back at every speed, at most 156 in one frame of that set of motions
+(``model/window_study.py``, run window-1). These are the rows and speeds
+that the prediction still gets wrong. Bins with velocities of their own fall
+back wherever the targets of neighbouring bins lie 16 or more columns
+apart.
 
 After ``rst_n`` is released and after a protocol error, the window writes zero
 to all 2,048 words through the banks' write ports, 128 cycles, before a start
@@ -368,7 +430,8 @@ splat            P4 to P7    moments (P3), row split (P5), column split (P6),
                              azimuth moments and suppression (P7)
 window           P8 to P12   crossbar (P8, P9), banks (P10), drained word
                              gathered (P11), tail merge (P12); self-row
-                             window, flush lane, tail store, drain and clear
+                             window (P8), flush lane (P8), tail store, drain
+                             and clear
 update unit      P2 to P20   measurement delay (P2 to P12), combination
                              (P13 to P17), alpha-beta (P18, P19), output
                              register (P20)
@@ -386,8 +449,9 @@ the input register and the sequencer's state in the same cycle.
   samples it at the edge that loads ``P2``.
 - Splat to window, at ``P7``: four contributions (rows ``a``, ``a``,
   ``a + 1``, ``a + 1`` and columns ``k``, ``k + 1``, ``k``, ``k + 1``), each
-  with a valid bit, target row and column and a window word, plus the source
-  row and column of the bin.
+  with a valid bit, target row and column, a window word and a mark for the
+  source's own row, plus the source row and column of the bin and the lowest
+  column among its own-row shares.
 - Sequencer to window, at ``P1``: drain valid, drained row and column, clear
   start; the window answers with clear busy.
 - Window to update unit, at ``P12``: drained valid, row, column and word.

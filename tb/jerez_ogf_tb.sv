@@ -2308,6 +2308,10 @@ module jerez_ogf_tb;
       "edges": run_case("edges");
       "converge": run_case("converge");
       "crossing": run_case("crossing");
+      "window": begin
+        run_case("converge");
+        run_case("crossing");
+      end
       "impulse": run_impulse();
       "cdc": run_cdc();
       "counters": run_counters();
