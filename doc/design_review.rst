@@ -99,8 +99,8 @@ held for the plan as first written.
    * - DR-13
      - The six-column azimuth clip mispredicts fast crossing motion at close range. A stationary object on boresight with the car moving six range bins across the beam in one frame moves 9.6 columns at row 40 and 19 columns at row 20, and the plan moves it 6.
      - high
-     - None yet. Column motion grows as 1/range and is unbounded near range zero, so no bounded self-row window removes the clip for every row. The clip is stated in the specification as a limit of the prediction.
-     - Open, listed in ``tb/pending``. The model's column-clip probe (``model/probe_column_clip.py``) shows it: with six range bins of crossing motion the lane moves the object 6 columns where the geometry gives 31.6 at row 10, 17.9 at row 20 and 9.4 at row 40, and agrees within 0.03 columns from row 64 on.
+     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair is exact at row 11 and from row 13 on (9,088 flip-flops), and was built; its limit is the tail store, which overflows at rows 0 to 12 for some motions (at most 156 fallbacks a frame), and slots 16 columns apart. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
+     - Bench ``window`` (``crossing`` case: self-row shares moved up to 59 columns, slot and tail fallbacks counted in ``FALLBACK_COUNT``). The probe ``model/probe_column_clip.py`` still fails at rows 10 and 20 on the lane's geometry (4.98 and 0.81 columns), listed in ``tb/pending`` with the window's residual rows.
    * - DR-14
      - The sub-bin azimuth moment was split like mass, so a target moving exactly half a column gets offset 0 in both target columns instead of +0.5 and -0.5, and the alpha-beta update corrects a velocity that was right.
      - medium
@@ -109,8 +109,8 @@ held for the plan as first written.
    * - DR-15
      - The overflow rule dropped a whole contribution when any field overflowed, deleting occupied mass inside the grid when only a moment overflowed.
      - high
-     - Mass fields sized for the worst convergence (195 bins of mass one fit 16 bits), so mass is never dropped; each moment saturates on its own, and the accumulation order is specified.
-     - ``converge``: saturating moments with the masses exact; model self-test of the order rule.
+     - Each of the five fields saturates on its own, and the accumulation order is specified. With the column clip gone (DR-13) the worst convergence is no longer bounded by 195 bins, so the 16-bit masses saturate beyond 255 bins of full mass, which rigid motion never gathers; each such addition is counted in ``SATURATION_COUNT``.
+     - ``converge``: saturating moments with the masses exact; ``crossing`` frame 1: 465 full bins on one target take the occupied mass to 65,535; model self-test of the order rule.
    * - DR-16
      - The reset synchronizer's asynchronous assertion reached flip-flop D inputs and clock-gate enables directly, so a reset near a clock edge could make ``grid_out_tvalid`` metastable or give the table a runt clock.
      - high
@@ -121,3 +121,8 @@ held for the plan as first written.
      - medium
      - The flow builds the base with 500 ps output delay on ``grid_out_*`` and 550 ps input delay on ``meas_*``.
      - Constraints: the flow's budget variable; placed timing in ``runs/``. Sign-off reads the base budgets.
+   * - DR-18
+     - The APB bridge never reads ``apb_penable``: it takes a transfer at the first edge of ``apb_psel``. A master that holds ``apb_psel`` and ``apb_penable`` at 1 after ``apb_pready``, or drops ``apb_psel`` before ``apb_pready``, gets a repeated or a completed transfer where a strict APB3 slave would ignore the bus.
+     - low
+     - Kept: a compliant master sees a plain APB3 slave, and the RTL freeze was reopened for the self-row window alone. The interface document states what a master that breaks the protocol sees; sign-off's unread-input allowance names the port with the reason.
+     - ``table`` and ``reset_apb`` runs with the compliant master of the bench; the other cases are stated, not run.

@@ -138,6 +138,28 @@ Offset  Name                 Access Reset        Fields
 0x054   ``FALLBACK_COUNT``   RO     0            15:0 self-row window fallbacks
 ======= ==================== ====== ============ ==========================================
 
+The bridge starts a transfer at the first ``pclk`` edge that samples
+``apb_psel`` at 1 while no transfer is in progress, takes ``apb_pwrite``,
+``apb_paddr`` and ``apb_pwdata`` at that edge, and never reads
+``apb_penable``. A master that keeps the APB3 protocol therefore sees a
+plain APB3 slave. A master that breaks it sees the following:
+
+=============================================== ======================================
+Master behaviour                                What the block does
+=============================================== ======================================
+``apb_penable`` never set, or set in the        the transfer runs as if the access
+first cycle of ``apb_psel``                     phase had followed the setup phase
+``apb_psel`` dropped before ``apb_pready``      the transfer still completes: a write
+                                                takes effect, and ``apb_pready`` comes
+                                                with ``apb_psel`` at 0
+Address, data or direction changed after the    the values sampled at the first edge
+first cycle of ``apb_psel``                     are used
+``apb_psel`` held at 1 after ``apb_pready``     a new transfer starts two cycles after
+without a setup phase                           ``apb_pready`` with the values then on
+                                                the bus, so a held write or counter
+                                                read is repeated
+=============================================== ======================================
+
 The counters stop at 0xFFFF and are cleared only by ``rst_n``.
 ``ERROR_CAUSE`` holds the cause of the first error since ``PROTOCOL_ERROR``
 was last cleared, and is 0 when the bit is 0. ``CORE_RESET`` is set by every

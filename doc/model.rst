@@ -5,7 +5,7 @@ The reference model is a bit-exact Python description of one frame of
 Jerez-OGF. It takes the sine and cosine table, the frame's configuration set
 and the 512x128 grid and measurement words, and returns the 512x128 output
 words together with the frame's increments of ``SATURATION_COUNT``,
-``CONFLICT_COUNT`` and ``INVALID_COUNT``. It follows the arithmetic of the
+``CONFLICT_COUNT``, ``INVALID_COUNT`` and ``FALLBACK_COUNT``. It follows the arithmetic of the
 *Jerez-OGF specification*, sections *Data formats* to *Update unit*, and
 nothing of the pipeline timing. You need Python 3.11 and numpy.
 
@@ -20,8 +20,10 @@ Function                Job
 ======================= ==========================================================
 ``motion_lane``         ``dr`` and ``dc`` of every bin from the table and the set
 ``splat``               the four contributions of every bin, nothing dropped yet
-``accumulate``          drops off-grid and all-zero contributions, sums the masses,
-                        and sums the moments with saturation in the specified order
+``self_row_window``     runs each row's own-row shares through the self-row
+                        window: flushes, slot and tail fallbacks, tail entries
+``accumulate``          drops off-grid and all-zero contributions and sums every
+                        field with saturation in the specified order
 ``update``              evidence combination, total conflict and the alpha-beta
                         update
 ``process_frame``       the above for one frame, after invalid bins are replaced
@@ -34,15 +36,16 @@ mass that left the grid), so that you can compare the RTL's internal state
 when a case fails. ``SPLAT_WEIGHT_BITS`` is the ``weight_bits`` argument
 (default 8).
 
-The moment sums depend on order, so ``accumulate`` does not add them with one
-vector operation. It first forms each row's self sum by adding that row's
-contributions to itself in column order. It then sorts every other
-contribution by target and stream position, places the self sum of columns 0
-to 120 between the earlier and the later rows and that of columns 121 to 127
-last, and steps through the sorted addends: step n adds the n-th addend of
-every target at once and saturates it. An addition is counted once in the
-saturation count when it saturates any of the three moments, and the
-additions into a self sum count in the same way.
+The sums depend on order once a field saturates, so ``accumulate`` does not
+add them with one vector operation. It first runs each row's contributions to
+itself through ``self_row_window``, bin by bin, which gives the flushed
+partial sums with the cycle of each flush and the tail entries. It then sorts
+every other contribution by target and stream position, places each flush at
+its cycle inside its own row's stream positions and each tail entry last, and
+steps through the sorted addends: step n adds the n-th addend of every target
+at once and saturates it. An addition is counted once in the saturation
+count when it saturates any of the five fields, and the additions into a
+partial sum or into the last tail entry count in the same way.
 
 Self-test
 ---------
@@ -57,15 +60,16 @@ splat, the evidence combination worked by hand (total conflict both ways and
 predicted masses above one included), invalid bins, and the accumulation
 order on a small saturating example. Last, it runs a whole random frame
 through a second, bin-by-bin description that streams the grid in order with
-plain integers, flushes each row's self sums at the end of the row and the
-tail columns' at the drain, and compares every output word and count. It prints each check with PASS or FAIL,
+plain integers, runs the self-row window's rules with its own code, adds the
+pending sums at the drain, and compares every output word and count. It prints each check with PASS or FAIL,
 ends with a line of passed and failed counts, and exits non-zero on a failure.
 
 To see that the self-test can fail, set ``OGF_MODEL_FAULT`` to break the model
 on purpose. ``near-floor`` drops the rounding of the splat weights,
-``self-last`` adds every self sum last, ``self-middle`` adds the tail columns'
-self sums between the rows, and ``pq-floor`` rounds the predicted velocities
-toward minus infinity::
+``self-last`` adds every flushed partial sum last, ``tail-early`` adds the
+tail entries at the end of their own row, ``pq-floor`` rounds the predicted
+velocities toward minus infinity, and ``flush-parity`` flushes the drain's
+parity::
 
     OGF_MODEL_FAULT=near-floor python3 model/test_model.py
 

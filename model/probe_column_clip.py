@@ -5,9 +5,10 @@
 
 A stationary object on boresight is seen while the car moves six range-bin
 lengths across the beam in one frame. The geometric column motion is
-64 * (sin(theta') - sin(theta)); the lane clips it at six columns. The probe
-prints both for a few rows and exits 1 where they differ by more than half a
-column, which is the open case DR-13 of the design review.
+64 * (sin(theta') - sin(theta)); the lane's first-order motion is
+cos(theta) * dt / (i + 0.5) in sine, 64 columns to the unit, with no column
+clip. The probe prints both for a few rows and exits 1 where they differ by
+more than half a column.
 """
 
 import math
