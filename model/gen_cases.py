@@ -800,22 +800,29 @@ def case_crossing(rng, table, weight_bits):
     require_all(figures, checks)
     frames = [("frame0", config, scene.grid, scene.meas, result)]
 
-    # Frame 1: bins of every velocity in rows 9 to 12, whose shares reach
-    # slots of other columns, and a wide
-    # convergence that takes the masses of one bin to their limit
+    # Frame 1: bins crossing the beam in row 3, which overflow pair 3's tail
+    # store, bins of every velocity in rows 8 to 11, whose shares reach
+    # slots of other columns, and wide convergence on four targets
     config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x40, beta=0x20,
                                gamma=0x80, det_min=0x80, sensor=2)
     scene = Scene(rng, table, config)
+    scene.grid[3] = model.pack_grid(rng.integers(100, 257, COLUMNS), 0, 0, -16,
+                                    rng.integers(-32, 32, COLUMNS))
     shape = (4, COLUMNS)
-    scene.grid[9:13] = model.pack_grid(rng.integers(100, 257, shape), 0, 0,
+    scene.grid[8:12] = model.pack_grid(rng.integers(100, 257, shape), 0, 0,
                                        rng.integers(-128, 128, shape), rng.integers(-32, 32, shape))
-    target_row, target_column = 20, 64
-    for row in range(target_row - 7, target_row + 8):
-        vr = (target_row - row) * 16
-        for column in range(target_column - 15, target_column + 16):
-            _, dc = lane_choices(table, config, row, column)
-            best = int(np.argmin(np.abs(dc - (target_column - column) * 1024)))
-            scene.grid[row, column] = model.pack_grid(256, 0, vr, VELOCITIES[best], 0)
+
+    # Converge fully occupied bins on a target in bank 8, and wholly free
+    # bins on targets in banks 7, 11 and 12, so that each mass field reaches
+    # its limit
+    targets = ((19, 17, 0, 256), (20, 46, 256, 0), (21, 77, 0, 256), (22, 106, 0, 256))
+    for target_row, target_column, occupied, free in targets:
+        for row in range(target_row - 7, target_row + 8):
+            vr = (target_row - row) * 16
+            for column in range(target_column - 14, target_column + 15):
+                _, dc = lane_choices(table, config, row, column)
+                best = int(np.argmin(np.abs(dc - (target_column - column) * 1024)))
+                scene.grid[row, column] = model.pack_grid(occupied, free, vr, VELOCITIES[best], 0)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
@@ -823,28 +830,36 @@ def case_crossing(rng, table, weight_bits):
     second = {
         "shares taken by another column's slot, frame 1": window.alias_count,
         "bins at the occupied mass limit": int((window.wo == 65535).sum()),
+        "banks with a bin at the free mass limit": len(set(
+            bank_of(*np.nonzero(window.wf == 65535)).tolist())),
         "saturating additions, frame 1": result.saturation_count,
     }
     print("  fallback frame")
-    require_all(second, [(value > 0, f"no case of {name}") for name, value in second.items()])
+    require_all(second, [(value > 0, f"no case of {name}") for name, value in second.items()]
+                + [(second["banks with a bin at the free mass limit"] == 3,
+                    "not every free target reaches the limit")])
     figures.update(second)
     frames.append(("frame1", config, scene.grid, scene.meas, result))
 
-    # Frame 2: the car moves one bin across the beam past fully occupied
-    # rows 2 to 6, which leave more sums pending at the end of the row than
-    # the tail store holds
-    config = model.FrameConfig(ego_x=0, ego_y=1024, yaw=0, layout=0, alpha=0x40, beta=0x20,
-                               gamma=0x80, det_min=0x80, sensor=3)
+    # Frame 2: the car moves one bin across the beam while turning, past
+    # fully occupied rows 2 to 9, which leave more sums pending at the end of
+    # a row than the tail store holds in pairs 0 to 2 and 4 to 7 (row 3 of
+    # frame 1 does so in pair 3)
+    config = model.FrameConfig(ego_x=-178, ego_y=1008, yaw=704, layout=0, alpha=0x40,
+                               beta=0x20, gamma=0x80, det_min=0x80, sensor=3)
     scene = Scene(rng, table, config)
-    shape = (5, COLUMNS)
-    scene.grid[2:7] = model.pack_grid(rng.integers(100, 257, shape), 0, 0, 0,
-                                      rng.integers(-32, 32, shape))
+    shape = (8, COLUMNS)
+    scene.grid[2:10] = model.pack_grid(rng.integers(100, 257, shape), 0, 0, 0,
+                                       rng.integers(-32, 32, shape))
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
-    third = {"sums merged into the last tail entry, frame 2": result.window.merge_count}
+    pairs = {row % 8 for row in frames[1][4].window.merge_rows + result.window.merge_rows}
+    third = {"sums merged into the last tail entry, frame 2": result.window.merge_count,
+             "pairs whose tail store overflows, frames 1 and 2": len(pairs)}
     print("  tail frame")
-    require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()])
+    require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()]
+                + [(len(pairs) == 8, "not every pair's tail store overflows")])
     figures.update(third)
     frames.append(("frame2", config, scene.grid, scene.meas, result))
     return frames, figures

@@ -260,6 +260,7 @@ class SelfRow:
     saturation_count: int
     alias_count: int
     merge_count: int
+    merge_rows: list
 
     @property
     def fallback_count(self):
@@ -284,6 +285,7 @@ def self_row_window(source_row, source_column, target_column, values):
     saturations = 0
     aliases = 0
     merges = 0
+    merge_rows = []
     flush_parity_offset = 0 if FAULT == "flush-parity" else 1
     rows = {}
     for n in range(len(source_row)):
@@ -325,11 +327,14 @@ def self_row_window(source_row, source_column, target_column, values):
                 tail.append([row, target, word])
                 continue
             merges += 1
+            if merge_rows[-1:] != [row]:
+                merge_rows.append(row)
             total, saturated = add_word(tail[-1][2], word)
             saturations += saturated
             tail[-1][2] = total
     return SelfRow(flushes=flushes, tail=[tuple(entry) for entry in tail],
-                   saturation_count=saturations, alias_count=aliases, merge_count=merges)
+                   saturation_count=saturations, alias_count=aliases, merge_count=merges,
+                   merge_rows=merge_rows)
 
 
 @dataclass
@@ -342,6 +347,7 @@ class Window:
     saturation_count: int
     alias_count: int
     merge_count: int
+    merge_rows: list
     lost_occupied: int
     lost_free: int
     kept: Contributions
@@ -395,6 +401,7 @@ def accumulate(contributions):
                   wt=grid(sums[:, 3]), wu=grid(sums[:, 4]),
                   saturation_count=window.saturation_count + saturations,
                   alias_count=window.alias_count, merge_count=window.merge_count,
+                  merge_rows=window.merge_rows,
                   lost_occupied=lost_occupied, lost_free=lost_free, kept=kept)
 
 

@@ -4,10 +4,11 @@
 """Judge three self-row windows on a fully occupied grid under rigid motion.
 
 Every bin holds mass and no velocity of its own, so the whole grid moves with
-the ego motion of the frame: a translation of 1 to 7 range bins per frame in
-16 directions, alone and with a yaw of +-700 (about 49 degrees a second at
-20 frames a second). For each row the script prints the highest speed up to
-which a window handles every direction without a misprediction:
+the ego motion of the frame: a translation of 0.25 to 7 range bins per frame
+in steps of 0.25, in directions 5 degrees apart, each with a yaw of 0, +-352
+and +-704 (up to 0.043 radians a frame, about 49 degrees a second at 20
+frames a second). For each row the script prints the speed below which a
+window handles every direction and yaw without a misprediction:
 
 - wide: the self-row window of the first plan, tied to the source column,
   widened to +-14 columns (32 slots, a tail store of 15 entries a pair);
@@ -20,8 +21,10 @@ which a window handles every direction without a misprediction:
   self_row_window), where a share taken by another column's slot or a sum
   beyond the eighth tail entry counts.
 
-It also prints the flip-flops that each window needs. Run it from the top of
-the checkout; it takes about two minutes.
+It also prints the flip-flops that each window needs, and the most mass
+that one target gathers. Only the rows studied are filled, since a row's own
+shares come from that row alone. Run it from the top of the checkout; it
+takes a few minutes.
 """
 
 import math
@@ -34,9 +37,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ogf_model as model  # noqa: E402
 
 ROWS, COLUMNS = model.ROWS, model.COLUMNS
-SPEEDS = range(1, 8)
-DIRECTIONS = 16
-YAWS = (0, 700, -700)
+SPEEDS = [step / 4 for step in range(1, 29)]
+DIRECTIONS = 72
+YAWS = (0, 352, -352, 704, -704)
 STUDY_ROWS = list(range(0, 17)) + [20, 24, 32, 40, 48, 64, 96, 128, 256, 511]
 WIDE_COLUMNS = 14
 
@@ -50,10 +53,10 @@ def plain_table():
 
 
 def misses(table, config, grid):
-    """Return the misses of each window per row for one motion."""
-    row = np.arange(ROWS, dtype=np.int64)[:, None]
+    """Return the misses of each window per row for one motion, and the most mass on one target."""
+    row = np.array(STUDY_ROWS, dtype=np.int64)[:, None]
     column = np.arange(COLUMNS, dtype=np.int64)[None, :]
-    fields = model.unpack_grid(grid)
+    fields = model.unpack_grid(grid[STUDY_ROWS])
     dr, dc = model.motion_lane(table, config, fields["vr"], fields["vt"], row, column)
     contributions = model.splat(fields, dr, dc, row, column)
     values = contributions.values
@@ -64,7 +67,7 @@ def misses(table, config, grid):
     result = {}
 
     # Wide source-tied window: self shares beyond 14 columns are clipped
-    source_dc = dc[kept.source_row, kept.source_column]
+    source_dc = dc[np.searchsorted(STUDY_ROWS, kept.source_row), kept.source_column]
     wide = self_row & (np.abs(source_dc) > WIDE_COLUMNS * 1024)
     result["wide"] = np.bincount(kept.source_row[wide], minlength=ROWS)
 
@@ -85,15 +88,18 @@ def misses(table, config, grid):
                                        kept.target_column[chosen], kept.values[chosen])
         target[row_number] = window.fallback_count
     result["target"] = target
-    return result
+    mass = np.bincount(kept.target_row * COLUMNS + kept.target_column,
+                       weights=kept.values[:, 0], minlength=ROWS * COLUMNS)
+    return result, int(mass.max())
 
 
 def main():
     table = plain_table()
-    grid = np.full((ROWS, COLUMNS), int(model.pack_grid(200, 0, 0, 0, 0)), dtype=np.int64)
+    grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
     names = ("wide", "remap", "target")
-    covered = {name: {row: 7 for row in STUDY_ROWS} for name in names}
+    covered = {name: {row: 7.25 for row in STUDY_ROWS} for name in names}
     worst = {name: 0 for name in names}
+    heaviest = 0
     print("study: fully occupied grid, rigid motion, "
           f"{len(SPEEDS)} speeds x {DIRECTIONS} directions x {len(YAWS)} yaws")
     for speed in SPEEDS:
@@ -103,24 +109,27 @@ def main():
                 config = model.FrameConfig(ego_x=int(round(speed * 1024 * math.cos(angle))),
                                            ego_y=int(round(speed * 1024 * math.sin(angle))),
                                            yaw=yaw)
-                result = misses(table, config, grid)
+                result, mass = misses(table, config, grid)
+                heaviest = max(heaviest, mass)
                 for name in names:
                     worst[name] = max(worst[name], int(result[name].sum()))
                     for row in STUDY_ROWS:
-                        if result[name][row] and covered[name][row] >= speed:
-                            covered[name][row] = speed - 1
-        print(f"study: speed {speed} done")
+                        if result[name][row] and covered[name][row] > speed:
+                            covered[name][row] = speed
+        if speed == int(speed):
+            print(f"study: speed {speed} done")
 
-    print("highest speed (bins per frame) handled in every direction, by row")
+    print("speed (bins per frame) of the first miss in any direction, by row; 7.25 is none")
     print(f"{'row':>5} " + " ".join(f"{name:>7}" for name in names))
     for row in STUDY_ROWS:
-        print(f"{row:5d} " + " ".join(f"{covered[name][row]:7d}" for name in names))
+        print(f"{row:5d} " + " ".join(f"{covered[name][row]:7.2f}" for name in names))
     print("most misses in one frame: " + ", ".join(f"{name} {worst[name]}" for name in names))
 
     # Flip-flops of the window words, tags and valid bits
     wide = (2 * WIDE_COLUMNS + 4) * 64 + 8 * (WIDE_COLUMNS + 1) * 64
     target = 2 * model.SELF_SLOTS * (64 + 3 + 1) + 8 * model.TAIL_ENTRIES * (64 + 7 + 1)
     print(f"flip-flops: wide {wide}, remap 0 (no window), target {target}")
+    print(f"most occupied mass on one target: {heaviest} ({heaviest / 256:.1f} full bins)")
     return 0
 
 

@@ -64,7 +64,7 @@ module ogf_window_self
   logic [1:0]        entry_alias_in;
 
   logic [1:0]        entry_valid;
-  logic [1:0][4:0]   entry_index;
+  logic [1:0][3:0]   entry_slot;
   logic [1:0][ALL_SLOTS-1:0] entry_select;
   logic [ALL_SLOTS-1:0] flush_clear;
   logic [ALL_SLOTS-1:0] transfer_clear;
@@ -238,7 +238,7 @@ module ogf_window_self
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
-      entry_index[n] <= {set_in, entry_slot_in[n]};
+      entry_slot[n] <= entry_slot_in[n];
       entry_held_raw[n] <= entry_held_in[n];
       entry_alias_raw[n] <= entry_alias_in[n];
       entry_old_tag[n] <= slot_tag_next[{set_in, entry_slot_in[n]}];
@@ -253,12 +253,19 @@ module ogf_window_self
 
   // add each entry into its slot (P8), as new where the flush empties it
   for (genvar n = 0; n < 2; n++) begin : g_entry
-    assign entry_flushed[n] = flush_pick_q[entry_index[n][3:0]];
+    assign entry_flushed[n] = flush_pick_q[entry_slot[n]];
     assign entry_held[n] = entry_held_raw[n] && !entry_flushed[n];
     assign entry_alias[n] = entry_alias_raw[n] && !entry_flushed[n];
     assign entry_tag[n] = entry_held[n] ? entry_old_tag[n] : entry_new_tag[n];
 
-    assign entry_augend[n] = entry_held[n] ? slot_word[entry_index[n]] : '0;
+    always_comb begin
+      entry_augend[n] = '0;
+      for (int i = 0; i < ALL_SLOTS; i++) begin
+        entry_augend[n] = entry_augend[n] | (entry_select[n][i] ? slot_word[i] : '0);
+      end
+      if (!entry_held[n])
+        entry_augend[n] = '0;
+    end
 
     ogf_window_add u_add (
       .augend(entry_augend[n]),
@@ -269,10 +276,13 @@ module ogf_window_self
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 2; n++) begin
-      if (entry_valid[n]) begin
-        slot_word[entry_index[n]] <= entry_sum[n];
-        slot_tag[entry_index[n]] <= entry_tag[n];
+    for (int i = 0; i < ALL_SLOTS; i++) begin
+      if (entry_select[0][i]) begin
+        slot_word[i] <= entry_sum[0];
+        slot_tag[i] <= entry_tag[0];
+      end else if (entry_select[1][i]) begin
+        slot_word[i] <= entry_sum[1];
+        slot_tag[i] <= entry_tag[1];
       end
     end
   end

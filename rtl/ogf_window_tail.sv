@@ -49,24 +49,33 @@ module ogf_window_tail
 
   // store the pending sums of the row that has just streamed, in column order
   always_ff @(posedge clk) begin
-    if (rst || kill) begin
-      entry_valid <= '0;
-      entry_count <= '0;
-    end else if (clear) begin
-      entry_valid[write_pair] <= '0;
-      entry_count[write_pair] <= '0;
-    end else if (append && !full) begin
-      entry_valid[write_pair][write_index] <= 1'b1;
-      entry_count[write_pair] <= entry_count[write_pair] + COUNT_BITS'(1);
+    for (int p = 0; p < 8; p++) begin
+      if (rst || kill) begin
+        entry_valid[p] <= '0;
+        entry_count[p] <= '0;
+      end else if (write_pair == 3'(p) && clear) begin
+        entry_valid[p] <= '0;
+        entry_count[p] <= '0;
+      end else if (write_pair == 3'(p) && append && !full) begin
+        for (int e = 0; e < TAIL_ENTRIES; e++) begin
+          if (write_index == INDEX_BITS'(e))
+            entry_valid[p][e] <= 1'b1;
+        end
+        entry_count[p] <= entry_count[p] + COUNT_BITS'(1);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (append && !full) begin
-      entry_col[write_pair][write_index] <= write_col;
-      entry_word[write_pair][write_index] <= write_word;
-    end else if (append) begin
-      entry_word[write_pair][LAST] <= merge_sum;
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < TAIL_ENTRIES; e++) begin
+        if (write_pair == 3'(p) && append && !full && write_index == INDEX_BITS'(e)) begin
+          entry_col[p][e] <= write_col;
+          entry_word[p][e] <= write_word;
+        end else if (write_pair == 3'(p) && append && full && e == LAST) begin
+          entry_word[p][e] <= merge_sum;
+        end
+      end
     end
   end
 
