@@ -99,7 +99,7 @@ held for the plan as first written.
    * - DR-13
      - The six-column azimuth clip mispredicts fast crossing motion at close range. A stationary object on boresight with the car moving six range bins across the beam in one frame moves 9.6 columns at row 40 and 19 columns at row 20, and the plan moves it 6.
      - high
-     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair is exact at row 11 and from row 13 on (9,088 flip-flops), and was built; its limit is the tail store, which overflows at rows 0 to 12 for some motions (at most 156 fallbacks a frame), and slots 16 columns apart. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
+     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair is exact from row 13 on at every speed (9,088 flip-flops), and was built; its limit is the tail store, which overflows closer in (exact below 2.5 bins a frame at row 12, 1.75 at row 10, 1.0 at rows 8 and 9, 0.25 at rows 0 to 2; at most 163 fallbacks a frame), and slots 16 columns apart. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
      - Bench ``window`` (``crossing`` case: self-row shares moved up to 59 columns, slot and tail fallbacks counted in ``FALLBACK_COUNT``). The probe ``model/probe_column_clip.py`` still fails at rows 10 and 20 on the lane's geometry (4.98 and 0.81 columns), listed in ``tb/pending`` with the window's residual rows.
    * - DR-14
      - The sub-bin azimuth moment was split like mass, so a target moving exactly half a column gets offset 0 in both target columns instead of +0.5 and -0.5, and the alpha-beta update corrects a velocity that was right.
@@ -126,3 +126,72 @@ held for the plan as first written.
      - low
      - Kept: a compliant master sees a plain APB3 slave, and the RTL freeze was reopened for the self-row window alone. The interface document states what a master that breaks the protocol sees; sign-off's unread-input allowance names the port with the reason.
      - ``table`` and ``reset_apb`` runs with the compliant master of the bench; the other cases are stated, not run.
+
+Review of the changed self-row window
+-------------------------------------
+
+The changed specification was reviewed once more, from the requirements and
+the changed specification and interface alone, by working cases through the
+new window bin by bin. The review found ten faults, all in the documents;
+none needed a change of the RTL, whose behaviour the bench and the model
+already fix in each case. The table gives each with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-19
+     - Tail entries had no stated valid bit or clear, so row 100's entries for columns 125 to 127 would be added again when an empty row 108 is drained, and row 504's would reach row 0 of the next burst.
+     - high
+     - Specified: each entry has a valid bit, and every move clears all of the pair's entries first, also for a row with nothing pending. The RTL did so already.
+     - Bench ``window`` (``crossing`` frames with empty and sparse rows), ``workload`` and ``pair`` against the model.
+   * - DR-20
+     - The edges of the tail move against the drain's last read were not stated; under one reading, row 108's move overwrites row 100's entry for column 127 before its merge.
+     - medium
+     - Specified: the move clears the pair at the fourth edge after the row's last bin loads ``P8``, one edge after the drain's last read, and writes the first sum three edges later.
+     - Bench ``window`` and ``converge`` (column 127 always goes through the tail store).
+   * - DR-21
+     - What a protocol error or ``rst_n`` does to the slot sets, ``L``, the tail store and a move in progress was not stated; stale sums of an aborted row could reach rows 0 to 7 of the next frame.
+     - medium
+     - Specified: both empty every slot set, tail entry and move, and set ``L`` to 0. The RTL did so already.
+     - ``protocol`` and ``reset_clk``: exact frames after an error and a reset in mid-frame.
+   * - DR-22
+     - The stated residual (exact at row 11 and from row 13) was too kind: row 11 misses at 2 bins a frame with a yaw of +0.043 rad, row 10 at 1.75.
+     - medium
+     - The window study was rerun on a finer sweep (0.25 bins, 10 degrees, three yaws) and the specification gives the exact speeds by row; fallbacks are counted once for each share and each merged sum.
+     - ``model/window_study.py`` (window-1); ``tb/pending`` row ``dr13_column_clip``.
+   * - DR-23
+     - Own velocities that spread targets by one to three columns a bin over 32 bins give 20 fallbacks at row 13, which the statement on own velocities left out.
+     - low
+     - Specified: fallbacks also occur where targets spread by more than one column a bin over about 16 bins.
+     - Bench ``window`` (``crossing`` frame 1, random velocities in rows 8 to 11).
+   * - DR-24
+     - The parity rule separates drain and flush at both bank ports only if their reads and write-backs take the same stages, which was not stated.
+     - low
+     - Specified: the flush lane reads and writes back in the same stages as the drain.
+     - Bench against the model; sign-off's equivalence of the RTL to the netlist.
+   * - DR-25
+     - The accumulation order was not bit-exact: whether ``L`` counts shares that leave the grid, and which sums count as pending before bin ``j - 1``, were open.
+     - medium
+     - Specified: own-row shares are those inside the grid and not all zero; a sum counts when bin ``j - 2`` or earlier started it.
+     - Model self-test (second, bin-by-bin description); bench ``window``, ``edges`` and ``random`` against the model.
+   * - DR-26
+     - The reasoning of the mass bound was wrong ((x + 7)/x gives 1.8 at row 8, where rigid motion puts 25 full bins on one target), and the lost mass was said to be counted where only the additions are.
+     - low
+     - Reworded: the study's heaviest target holds 29.6 full bins, and the saturating additions are counted.
+     - ``model/window_study.py`` (window-1); ``crossing`` frame 1 at the mass limits.
+   * - DR-27
+     - Moment saturation under ordinary close-range motion was missing from what the prediction still gets wrong.
+     - low
+     - Added, with a case of 61 saturating additions in one frame at 5.1 bins a frame and the largest yaw.
+     - ``converge`` and ``crossing`` count saturating additions against the model.
+   * - DR-28
+     - The lane's geometry was given only as a column error; crossing motion also moves the object out by 1.6 rows at row 10, which the lane does not predict, and the window's residual read as if it were the only one.
+     - low
+     - The specification states the range error and names both residuals.
+     - ``model/probe_column_clip.py`` (lane-1), listed in ``tb/pending``.

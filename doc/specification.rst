@@ -145,12 +145,14 @@ clip of 2 radians then keeps ``dc`` within -128 and +128 columns, so the
 whole part ``kc`` takes 8 bits.
 
 The lane is first order in the displacement: it takes ``dt / (i + 0.5)`` as
-the angle and ``cos(theta) d(theta)`` as the change of sine. At close range
-that overstates fast crossing motion. For 6 bins of crossing motion on
-boresight the lane moves the object 36.6 columns at row 10 where the
-geometry gives 31.6, 18.7 at row 20 against 17.9, and agrees within 0.12
-columns from row 40 on (``model/probe_column_clip.py``, run lane-1 in
-``runs/``).
+the angle and ``cos(theta) d(theta)`` as the change of sine, and it leaves
+out the growth of range by about ``dt^2 / (2 (i + 0.5))`` that crossing
+motion gives. At close range that overstates fast crossing motion. For 6
+bins of crossing motion on boresight the lane moves the object 36.6 columns
+at row 10 where the geometry gives 31.6, 18.7 at row 20 against 17.9, and
+agrees within 0.12 columns from row 40 on (``model/probe_column_clip.py``,
+run lane-1 in ``runs/``). The same motion moves the object out by 1.6 rows at
+row 10, 0.9 at row 20 and 0.4 at row 40, which the lane does not predict.
 
 Splat
 -----
@@ -196,13 +198,13 @@ Mass bound
 ~~~~~~~~~~
 
 The masses ``wo`` and ``wf`` take 16 bits, 255 bins of full mass. Rigid
-motion gathers far less on one target: the bins that land on a target cover
-about the target's own area, so a target at row ``x`` collects about
-``(x + 7) / x`` bins' worth from the rows below it at the top speed. Only a
-field of per-bin velocities that converges more than 255 full bins on one
-target reaches the limit. Each mass field then saturates at 65,535 on its
-own, and the lost mass is counted (below). Every share is non-negative, so a
-saturated mass sum is the same in any order.
+motion gathers far less on one target: on a fully occupied grid under every
+rigid motion of the window study (below) no target gathers more than about
+25 full bins, ten times under the limit. Only a field of per-bin velocities
+that converges more than 255 full bins on one target reaches it. Each mass
+field then saturates at 65,535 on its own, and every addition that
+saturates is counted (below), though the mass it loses is not. Every share
+is non-negative, so a saturated mass sum is the same in any order.
 
 Each of ``wr``, ``wt`` and ``wu`` saturates on its own at its field's limits.
 An addition saturates when its exact sum lies outside the field's range;
@@ -275,13 +277,16 @@ column motion itself is not limited.
 The window has two sets of 16 slots, one for each row parity, so that a row's
 pending sums can move to the tail store while the next row fills the other
 set. A slot holds a partial sum, a valid bit and the column's upper three
-bits, and column ``k`` uses slot ``k mod 16``. For bin ``j`` of old row
-``i``, at its own stage:
+bits, and column ``k`` uses slot ``k mod 16``. A bin's own-row shares are
+those that stay inside the grid and are not all zero. For bin ``j`` of old
+row ``i``, at stage ``P8``:
 
 1. The flush lane takes the lowest pending column whose parity differs from
-   ``j``'s, that was already pending before bin ``j - 1`` added its shares,
-   and that lies below the lowest target ``L`` of bin ``j - 1``. The column
-   is final under rigid motion, because later bins target ``L`` or higher.
+   ``j``'s, whose partial sum was started by bin ``j - 2`` or earlier, and
+   that lies below the lowest target ``L`` of bin ``j - 1``. The column is
+   final under rigid motion, because later bins target ``L`` or higher. A
+   sum that bin ``j - 1`` started, in an empty slot or one that its own
+   flush emptied, waits for the next bin of its parity.
 2. The bin then adds its shares for columns ``k`` and ``k + 1`` into their
    slots. A share whose slot is empty, or emptied by this cycle's flush,
    starts a new partial sum. A share whose slot holds another column
@@ -294,23 +299,52 @@ bits, and column ``k`` uses slot ``k mod 16``. For bin ``j`` of old row
 
 A share that arrives for a column after the column was flushed starts a new
 partial sum, which is flushed or stored in turn, so every share reaches the
-word. Three cycles after the row's last bin, the pending sums of the row move
-to the tail store in column order, one every other cycle. The store holds 12
-entries a pair, each a sum and its column. A sum beyond the twelfth is added
-to the twelfth entry and counted in ``FALLBACK_COUNT``. When the row is
-drained eight row times later, the entry whose column matches the drained
-column is added to the word. Both fallbacks keep the mass, so mass is only
-ever lost where it leaves the grid or where a mass field saturates.
+word. The flush lane reads and writes back its word in the same stages as
+the drain reads and writes zero (``P8`` to the bank loop's write-back), so
+the two use banks of opposite parity at the read port and at the write port
+alike.
+
+When the row has ended, its pending sums move to the tail store in column
+order. The store holds 12 entries a pair, each a sum, its column and a valid
+bit. The move clears all of the pair's entries at the fourth edge after the
+edge that loads the row's last bin into ``P8``, one edge after the drain of
+the same pair has taken its last entry, and then writes one sum every other
+cycle, so it ends within 40 cycles. A row with nothing pending leaves its
+pair's entries cleared. A sum beyond the twelfth is added to the twelfth
+entry and counted in ``FALLBACK_COUNT``, once for each sum. When the row is
+drained eight row times later, the valid entry whose column matches the
+drained column is added to the word. Both fallbacks keep the mass, so mass is
+only ever lost where it leaves the grid or where a mass field saturates. A
+protocol error and ``rst_n`` empty both slot sets, every tail entry and any
+move in progress, and set ``L`` to 0.
 
 Under rigid ego motion of up to 7 bins a frame in any direction, with a yaw
 of up to 0.043 radians a frame (49 degrees a second) either way, the window
-is exact at row 11 and from row 13 on, on a fully occupied grid. At rows 10
-and 12 it is exact up to 2 bins a frame, and below row 10 some partial sums
-fall back at every speed, at most 156 in one frame of that set of motions
-(``model/window_study.py``, run window-1). These are the rows and speeds
-that the prediction still gets wrong. Bins with velocities of their own fall
-back wherever the targets of neighbouring bins lie 16 or more columns
-apart.
+is exact from row 13 on, on a fully occupied grid. Closer in, it is exact
+only below these speeds (``model/window_study.py``, run window-1), and above
+them some partial sums fall back, at most 163 in one frame of the study:
+
+========== ===========================
+Rows       Exact below (bins a frame)
+========== ===========================
+0 to 2     0.25
+3 and 4    0.5
+5 to 7     0.75
+8 and 9    1.0
+10         1.75
+11         2.25
+12         2.5
+13 on      every speed up to 7
+========== ===========================
+
+These rows and speeds, and the lane's geometry above, are where the
+prediction is still wrong. Bins with velocities of their own also fall back
+wherever the targets of neighbouring bins lie 16 or more columns apart, or
+spread by more than one column a bin over about 16 bins. Under ordinary
+motion at close range the moment fields can saturate too: a fully occupied
+grid moving 5.1 bins a frame at 138 degrees with the largest yaw gives 61
+saturating additions in one frame of the reference model, each counted in
+``SATURATION_COUNT``.
 
 After ``rst_n`` is released and after a protocol error, the window writes zero
 to all 2,048 words through the banks' write ports, 128 cycles, before a start

@@ -5,9 +5,9 @@
 
 Every bin holds mass and no velocity of its own, so the whole grid moves with
 the ego motion of the frame: a translation of 0.25 to 7 range bins per frame
-in steps of 0.25, in directions 5 degrees apart, each with a yaw of 0, +-352
-and +-704 (up to 0.043 radians a frame, about 49 degrees a second at 20
-frames a second). For each row the script prints the speed below which a
+in steps of 0.25, in directions 10 degrees apart, each with a yaw of 0 and
++-704 (0.043 radians a frame, about 49 degrees a second at 20 frames a
+second). For each row the script prints the speed below which a
 window handles every direction and yaw without a misprediction:
 
 - wide: the self-row window of the first plan, tied to the source column,
@@ -24,10 +24,11 @@ window handles every direction and yaw without a misprediction:
 It also prints the flip-flops that each window needs, and the most mass
 that one target gathers. Only the rows studied are filled, since a row's own
 shares come from that row alone. Run it from the top of the checkout; it
-takes a few minutes.
+takes about ten minutes in four processes.
 """
 
 import math
+import multiprocessing
 import os
 import sys
 
@@ -38,8 +39,9 @@ import ogf_model as model  # noqa: E402
 
 ROWS, COLUMNS = model.ROWS, model.COLUMNS
 SPEEDS = [step / 4 for step in range(1, 29)]
-DIRECTIONS = 72
-YAWS = (0, 352, -352, 704, -704)
+DIRECTIONS = 36
+YAWS = (0, 704, -704)
+WORKERS = 4
 STUDY_ROWS = list(range(0, 17)) + [20, 24, 32, 40, 48, 64, 96, 128, 256, 511]
 WIDE_COLUMNS = 14
 
@@ -93,31 +95,46 @@ def misses(table, config, grid):
     return result, int(mass.max())
 
 
-def main():
+def study_speed(speed):
+    """Return the rows that each window misses at one speed, and the heaviest target."""
     table = plain_table()
     grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
-    names = ("wide", "remap", "target")
+    missed = {name: set() for name in NAMES}
+    worst = {name: 0 for name in NAMES}
+    heaviest = 0
+    for direction in range(DIRECTIONS):
+        angle = 2 * math.pi * direction / DIRECTIONS
+        for yaw in YAWS:
+            config = model.FrameConfig(ego_x=int(round(speed * 1024 * math.cos(angle))),
+                                       ego_y=int(round(speed * 1024 * math.sin(angle))),
+                                       yaw=yaw)
+            result, mass = misses(table, config, grid)
+            heaviest = max(heaviest, mass)
+            for name in NAMES:
+                worst[name] = max(worst[name], int(result[name].sum()))
+                missed[name] |= {row for row in STUDY_ROWS if result[name][row]}
+    return speed, missed, worst, heaviest
+
+
+NAMES = ("wide", "remap", "target")
+
+
+def main():
+    names = NAMES
     covered = {name: {row: 7.25 for row in STUDY_ROWS} for name in names}
     worst = {name: 0 for name in names}
     heaviest = 0
     print("study: fully occupied grid, rigid motion, "
           f"{len(SPEEDS)} speeds x {DIRECTIONS} directions x {len(YAWS)} yaws")
-    for speed in SPEEDS:
-        for direction in range(DIRECTIONS):
-            angle = 2 * math.pi * direction / DIRECTIONS
-            for yaw in YAWS:
-                config = model.FrameConfig(ego_x=int(round(speed * 1024 * math.cos(angle))),
-                                           ego_y=int(round(speed * 1024 * math.sin(angle))),
-                                           yaw=yaw)
-                result, mass = misses(table, config, grid)
-                heaviest = max(heaviest, mass)
-                for name in names:
-                    worst[name] = max(worst[name], int(result[name].sum()))
-                    for row in STUDY_ROWS:
-                        if result[name][row] and covered[name][row] > speed:
-                            covered[name][row] = speed
-        if speed == int(speed):
-            print(f"study: speed {speed} done")
+    with multiprocessing.Pool(WORKERS) as pool:
+        for speed, missed, speed_worst, mass in pool.imap(study_speed, SPEEDS):
+            heaviest = max(heaviest, mass)
+            for name in names:
+                worst[name] = max(worst[name], speed_worst[name])
+                for row in missed[name]:
+                    covered[name][row] = min(covered[name][row], speed)
+            if speed == int(speed):
+                print(f"study: speed {speed} done")
 
     print("speed (bins per frame) of the first miss in any direction, by row; 7.25 is none")
     print(f"{'row':>5} " + " ".join(f"{name:>7}" for name in names))

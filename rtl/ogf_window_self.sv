@@ -302,7 +302,7 @@ module ogf_window_self
   // move a row's pending sums to the tail store in column order
   // The move starts three cycles after the row's last bin, once the drain
   // of the same pair has taken its last tail entry, and clears the pair's
-  // entries first. It ends within 36 cycles, long before the next row of
+  // entries first. It ends within 40 cycles, long before the next row of
   // the same parity fills the set again.
   assign row_end = bin_valid && bin_col == 7'(COLS - 1);
 
