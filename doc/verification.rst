@@ -146,10 +146,15 @@ Run            Drives                                   Checks                  
                -32,768 and of 32,767 and just inside
                the bound moved by each bit of its
                threshold
-``converge``   the converge frame, with one-sided       every bin exact, ``SATURATION_COUNT``,           DR-5
-               targets in all sixteen banks and tail    ``CONFLICT_COUNT``, ``INVALID_COUNT`` past 128
-               targets, and more than 256 invalid grid  and 256
-               bins and 256 invalid measurements
+``window``     the converge frame, with one-sided       every bin exact, ``SATURATION_COUNT``,           DR-5,
+               targets in all sixteen banks and tail    ``CONFLICT_COUNT``, ``INVALID_COUNT`` past 128   DR-13,
+               targets, and more than 256 invalid grid  and 256; then, after a new reset, every bin of   DR-15,
+               bins and 256 invalid measurements; then  the three crossing frames exact,                 DR-19
+               the three crossing frames: self-row      ``SATURATION_COUNT`` and ``FALLBACK_COUNT``
+               shares moved up to 59 columns, slots
+               shared by columns 16 apart, the tail
+               store overflowing in every pair, and
+               both mass fields at their limit
 ``impulse``    the impulse frame                        every bin exact; each impulse leaves at its own  DR-6
                                                         column exactly 20 cycles after its measurement
 ``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1    none
@@ -265,8 +270,15 @@ Not checked
 Mutants that no run catches
 ---------------------------
 
-Sign-off's mutant check leaves six survivors. Each changes logic that no port
-can observe, so no test can catch it, and each stays listed in ``tb/pending``.
+Sign-off's mutant check left the six survivors below before the self-row
+window changed, and five of them after it (run mut3 of the current RTL; the
+mutant on the gate hold count was not drawn there). Each changes logic that
+no port can observe, so no test can catch it, and each stays listed in
+``tb/pending``. The first mutant run after the window change also left three
+mutants in the new logic: the free-mass saturation of bank 7, and the tail
+store's write and merge of one pair. The ``crossing`` case then gained
+convergence of free mass and an overflowing tail store in every pair, and
+mut3 caught all three.
 
 ============================== ================================== ===========================================
 Row in ``tb/pending``          Change                             Why no port shows it
@@ -313,8 +325,8 @@ Status
 ------
 
 Sign-off's bench and mutant checks (``signoff run signoff/jerez_ogf.toml --only
-bench,mutants -j 4``, out folder ``signoff_mut``) pass all twelve runs on the RTL
-of this checkout. The twelve runs take about 20 s one after another. The
-mutant check catches 27 of 30 mutants drawn over the whole design and 17 of 20
-in its control logic, and leaves the six survivors of the section above.
+bench,mutants -j 4``, run mut3) pass all twelve runs on the RTL of this
+checkout. The mutant check catches 27 of 30 mutants drawn over the whole
+design and 18 of 20 in its control logic (one more proved equivalent), and
+leaves five of the survivors of the section above.
 ``tb/pending`` lists them and the weaknesses above as the project's own rows.
