@@ -571,12 +571,22 @@ recomputed and frozen with the RTL. The floorplan document
 
 The outline is frozen with the RTL. The die is 225.504 x 142.560 um
 (32,148 um2) and the core 221.184 x 138.240 um (30,576 um2), 512 rows of 4,096
-sites, at 51.5% starting utilization (standard cells as their scan twins,
-the estimated macro hold buffers and the macros over the core). The standard
-cells came out about 55% above the first estimate, because the window's tail
-store and forwarding and the update unit's dividers are larger than the plan
-assumed, while the macro hold buffers came out at about 1,300 instead of
-6,600.
+sites, at 51.5% starting utilization for the first RTL (standard cells as
+their scan twins, the estimated macro hold buffers and the macros over the
+core).
+
+The plan's size of about 50,000 instances was an estimate, and the first
+synthesis corrects it. That synthesis (run synth-1) gave 67,887 cells and
+14,284 registers, and the first placement 77,322 instances, about 55% over
+the estimate. The window's flip-flops and forwarding are the cause: the tail
+store and the three-deep forwarding of the sixteen bank loops were not in
+the plan's 9,000 window flip-flops, and the update unit's dividers are
+larger than assumed, while the macro hold buffers came out at about 1,300
+instead of 6,600. ``SPLAT_WEIGHT_BITS`` moves the count by less than 0.2%
+(size-1), so it stays at 8, and no cell is added or removed to reach a size.
+The self-row window that follows the target column (DR-13) adds about 5,100
+flip-flops: synthesis gives 87,713 cells, 19,389 registers and 17,715 um2
+(synth-5), in the same frozen outline.
 
 Instances are counted in the placed database: every standard cell, including
 scan flip-flops, clock gates, buffers, hold buffers, tie cells and tap cells,

@@ -21,6 +21,7 @@ synth-1     67,887    14,284      14,413.8         place-1
 synth-2     64,127    14,228      14,149.1         place-2 to place-5
 synth-3     65,225    14,228      14,320.1         place-6, place-7
 synth-4     64,896    14,228      14,291.1         place-8
+synth-5     87,713    19,389      17,715.0         place-10, route-3
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -103,6 +104,12 @@ Records
 -------
 
 - ``synth-1.rst``: first synthesis and its cell count.
+- ``synth-5.rst``: synthesis of the target-following self-row window, and
+  the four changes to its paths that met the clock.
+- ``window-1.rst``: three self-row windows judged in the model under rigid
+  motion; the target-following one built.
+- ``lane-1.rst``: the column probe after the window change, failing at rows
+  10 and 20 on the lane's first-order geometry.
 - ``place-1.rst``: first placement, and the test inputs in the layout's
   constraints.
 - ``place-2.rst``: macro hold buffers at the first placement, which size the
