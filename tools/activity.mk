@@ -1,0 +1,58 @@
+# Workload activity of a layout netlist, with poppy
+
+# Run from the project's root through $(ACTIVITY) in tools.mk. A run of the
+# RTL gives the first and last edge of the workload's frame, and a run of
+# the netlist, on the kit's cell models with their timing checks off,
+# counts each net's toggles between them into a SAIF file.
+include tools/tools.mk
+
+FLOW_BUILD ?= build/flow
+RTL_DIR ?= rtl
+ACTIVITY_DB ?= $(FLOW_BUILD)/3_3_place.odb
+ACTIVITY_DIR ?= $(FLOW_BUILD)/ir
+ACTIVITY_SEED ?= 1
+RTL = $(RTL_DIR)/ogf_pkg.sv $(filter-out $(RTL_DIR)/ogf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CLOCK_GATE_MODEL = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
+MACRO_MODELS = sim/fakeregfile_128x64.v sim/fakeram7_256x32.v
+BENCH = tb/ogf_tb_apb.sv tb/jerez_ogf_tb.sv
+
+SIMULATE = poppy sim $(MACRO_MODELS) $(BENCH) --top jerez_ogf_tb --seed $(ACTIVITY_SEED) -nospecify \
+	--timescale 1ns/1ps --threads $(THREADS) +test=workload +period_ns=1
+
+.PHONY: activity
+activity: $(ACTIVITY_DIR)/workload.saif
+
+# frame edges from the RTL
+$(ACTIVITY_DIR)/frame.txt: $(RTL) $(BENCH) $(MACRO_MODELS)
+	@mkdir -p $(ACTIVITY_DIR)
+	@echo "activity: workload on the RTL"
+	@$(SIMULATE) $(RTL) $(CLOCK_GATE_MODEL) > $(ACTIVITY_DIR)/rtl.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/rtl.log; exit 1; }
+	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/rtl.log || { echo "activity: the RTL run did not pass"; exit 1; }
+	@grep -E "^FIGURE frame_(start|end)_ns [0-9]+$$" $(ACTIVITY_DIR)/rtl.log > $@.new
+	@test $$(wc -l < $@.new) = 2 || { echo "activity: no frame edges in $(ACTIVITY_DIR)/rtl.log"; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# netlist without the tap cells, and the cell models of three thresholds
+$(ACTIVITY_DIR)/netlist.v: $(ACTIVITY_DB) scripts/write_netlist.tcl
+	@mkdir -p $(ACTIVITY_DIR)
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(PNR) -log $(ACTIVITY_DIR)/netlist.log scripts/write_netlist.tcl > /dev/null \
+	    || { tail -20 $(ACTIVITY_DIR)/netlist.log; exit 1; }
+
+$(ACTIVITY_DIR)/cells.v: tests/scan/cell_models.tcl
+	@mkdir -p $(ACTIVITY_DIR)
+	@tclsh tests/scan/cell_models.tcl $(CELL_MODELS) $@
+
+# Count the netlist's toggles from the frame's first edge to its last, in
+# ps, and stop there. The run must have sent the whole frame.
+$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/frame.txt $(ACTIVITY_DIR)/netlist.v $(ACTIVITY_DIR)/cells.v $(BENCH) $(MACRO_MODELS)
+	@start=$$(awk '$$2 == "frame_start_ns" { print $$3 }' $<); end=$$(awk '$$2 == "frame_end_ns" { print $$3 }' $<); \
+	echo "activity: workload on $(ACTIVITY_DB) from $$start to $$end ns"; \
+	$(SIMULATE) $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlist.v --activity $@.new \
+	    --activity-from $${start}000 -timeout $${end}000 > $(ACTIVITY_DIR)/netlist_sim.log 2>&1 \
+	    || { tail -20 $(ACTIVITY_DIR)/netlist_sim.log; exit 1; }
+	@grep -q "frame 1 complete" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run did not finish the frame"; exit 1; }
+	@! grep -q -E "^ERROR|BENCH FAIL" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run reported an error"; exit 1; }
+	@mv $@.new $@
+	@echo "activity: $@"
