@@ -45,13 +45,16 @@ $(ACTIVITY_DIR)/cells.v: tests/scan/cell_models.tcl
 	@tclsh tests/scan/cell_models.tcl $(CELL_MODELS) $@
 
 # Count the netlist's toggles from the frame's first edge to its last, in
-# ps, and stop there. The run must have sent the whole frame.
+# ps, and stop there. The run ends on its time-out, which exits 1, so only
+# that ending passes, and the run must have sent the whole frame.
 $(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/frame.txt $(ACTIVITY_DIR)/netlist.v $(ACTIVITY_DIR)/cells.v $(BENCH) $(MACRO_MODELS)
 	@start=$$(awk '$$2 == "frame_start_ns" { print $$3 }' $<); end=$$(awk '$$2 == "frame_end_ns" { print $$3 }' $<); \
 	echo "activity: workload on $(ACTIVITY_DB) from $$start to $$end ns"; \
 	$(SIMULATE) $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlist.v --activity $@.new \
-	    --activity-from $${start}000 -timeout $${end}000 > $(ACTIVITY_DIR)/netlist_sim.log 2>&1 \
-	    || { tail -20 $(ACTIVITY_DIR)/netlist_sim.log; exit 1; }
+	    --activity-from $${start}000 -timeout $${end}000 --status $(ACTIVITY_DIR)/netlist_sim.status --status-ended \
+	    > $(ACTIVITY_DIR)/netlist_sim.log 2>&1; \
+	grep -q "^timeout $${end}000" $(ACTIVITY_DIR)/netlist_sim.status \
+	    || { tail -20 $(ACTIVITY_DIR)/netlist_sim.log; cat $(ACTIVITY_DIR)/netlist_sim.status; exit 1; }
 	@grep -q "frame 1 complete" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run did not finish the frame"; exit 1; }
 	@! grep -q -E "^ERROR|BENCH FAIL" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run reported an error"; exit 1; }
 	@mv $@.new $@
