@@ -163,19 +163,22 @@ ci_check: $(FLOW_BUILD)/$(CI_STAGE).odb
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
-# Static IR drop of the placed design, fed at the top's points on M9. The
-# layout tool gives the figures and the viewer draws the drop maps from the
-# DEF. The viewer adds a set instance power to the computed one.
+# Static IR drop of the placed design at the sustained workload's power,
+# fed at the top's points on M9. A simulation of the design's netlist gives
+# each net's toggles over one frame, the layout tool turns them into each
+# instance's power, and the grid is solved, and its drop maps drawn, by the
+# solver that sign-off runs.
 IR_DESIGN ?= $(FLOW_BUILD)/3_3_place
 IR_DIR ?= $(FLOW_BUILD)/ir
 
 .PHONY: ir
-ir: flow/ir.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON)
-	mkdir -p $(IR_DIR)/map
-	rm -f $(IR_DIR)/map/*.png
-	-IR_DESIGN=$(IR_DESIGN).def IR_DIR=$(IR_DIR)/map IR_POWER_ADDS=1 $(IMAGE) flow/ir.tcl > $(IR_DIR)/map/ir.log 2>&1
-	@test -s $(IR_DIR)/map/VDD_drop.png -a -s $(IR_DIR)/map/VSS_drop.png || { tail -20 $(IR_DIR)/map/ir.log; exit 1; }
-	IR_DESIGN=$(IR_DESIGN).odb IR_DIR=$(IR_DIR) $(PNR) -log $(IR_DIR)/ir.log flow/ir.tcl > /dev/null; \
+ir: flow/ir.tcl flow/ir_power.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON) signoff/jerez_ogf.toml
+	$(ACTIVITY) ACTIVITY_DB=$(IR_DESIGN).odb ACTIVITY_DIR=$(IR_DIR)
+	IR_DESIGN=$(IR_DESIGN).odb IR_DIR=$(IR_DIR) $(PNR) -log $(IR_DIR)/ir_power.log flow/ir_power.tcl > /dev/null \
+	    || { tail -20 $(IR_DIR)/ir_power.log; exit 1; }
+	@grep "^ir power" $(IR_DIR)/ir_power.log
+	rm -f $(IR_DIR)/*.png
+	IR_DESIGN=$(IR_DESIGN).def IR_DIR=$(IR_DIR) $(IR_SOLVER) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_summary.txt; tail -1 $(IR_DIR)/ir.log; exit $$status
 
 # Checks of a built stage. The database is no prerequisite of these, so
