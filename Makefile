@@ -233,3 +233,6 @@ signoff: $(FLOW_BUILD)/6_final.odb
 	done
 	@cat $(CI_DIR)/signoff_results.txt
 	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" $(CI_DIR)/signoff_results.txt
+
+# ECO revision
+include eco/eco.mk
