@@ -138,3 +138,57 @@ Liberty     timing model, one file for each corner (SS and FF)         not yet
 Each corner's Liberty view will be written in a session of its own, from
 constraints without a driving cell, so that the fast view keeps the fast
 clock-to-output times.
+
+ECO revision
+------------
+
+The ECO revision serves a top whose radar DSP cluster lies north of the
+block. Its measurement pins sit on the north edge, the measurement input
+budget rises to 550 ps and the grid-out output budget to 500 ps. Everything
+else is the base's: the netlist, every other pin, the latencies, the macros,
+the power grid and the whole clock tree. Both revisions ship, and you take
+the one that matches the top's floorplan.
+
+You build it with ``make eco``, after ``make finish``. The script
+(``eco/eco.tcl``) starts from the base's final database, moves the pins,
+routes the moved nets again, sizes and buffers cells only where the new
+routes cost timing, fills the rows and merges the GDS. Its views are in
+``build/eco/`` (``6_eco.odb``, ``.def``, ``.v``, ``.gds`` and the extracted
+``.spef``). It is signed off with ``signoff/jerez_ogf_eco.toml``, which
+reads the same SDC files as the base with the revised budgets and holds the
+layout to the base's ports, logic, clock tree, outline and pins, the
+measurement bus excepted.
+
+The 66 measurement pins are on M5 on the north edge, at the block's pitch of
+0.384 um, in bit order from west to east. The first starts 1 um east of the
+core's west edge, and the bus ends well inside the western quarter of the
+edge (56.376 um):
+
+=================== =========================================
+Pin                 Centre, x from the die's west edge (um)
+=================== =========================================
+``meas_tvalid``     3.180
+``meas_tuser``      3.564
+``meas_tdata[i]``   3.948 + 0.384 i, up to 28.140
+=================== =========================================
+
+The port budgets are the ECO column of the table in section *Port budgets*
+above. On the layout of route-2 the ECO changed no instance. It routed
+again the 34 moved nets that have a load, since the 32 unread data bits
+(``meas_tdata[63:32]``) have no wire (run record eco-1). The new routes cost the measurement inputs 25 ps of setup slack at SS, and the
+clock tree kept every cell and every sink's insertion delay within 0.3 ps
+of the base:
+
+==================================== =============== ===============
+Figure (eco-1)                       Base            ECO
+==================================== =============== ===============
+``meas_*`` setup slack, SS (ps)      +213.8 at 450   +88.4 at 550
+``grid_out_*`` setup slack, SS (ps)  +405.2 at 400   +305.9 at 500
+``meas_*`` hold slack, FF (ps)       +29.2           +33.3
+``grid_out_*`` hold slack, FF (ps)   +54.9           +55.0
+Instances added, resized or moved                    0 (limit 1,500)
+Largest insertion delay change (ps)                  0.29 at SS
+==================================== =============== ===============
+
+The ECO's sign-off fails only on the static IR drop, which is the base's
+(2.63% on VDD), because the ECO keeps the grid, the cells and the power.

@@ -89,6 +89,19 @@ Run         Netlist            Result           Wall time  Bad input
 equiv-1     after scan stitch  equivalent       35 s       fails (no answer)
 =========== ================== ================ ========== ===================
 
+ECO
+---
+
+Timing is sign-off's, on the ECO's extracted wires against the revised
+budgets, at SS for setup and FF for hold. The changed instances are those
+added, resized or moved against the base's final database, fill apart.
+
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+Run      Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  Changed
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+eco-1    GDS           +23.7     0         +6.9      none     0     16,443      0
+======== ============= ========= ========= ========= ======== ===== =========== ==========
+
 Simulation
 ----------
 
@@ -144,3 +157,8 @@ Records
 - ``signoff-1.rst``: the first full sign-off runs in both modes at every
   corner: structure and port buffers fixed, then 27 checks passed and IR drop
   (2.63% on VDD at the workload's 161 mW) and the record left open.
+- ``eco-1.rst``: the ECO on route-2, with the measurement bus on the north
+  edge and no instance changed: the port paths before and after, the clock
+  comparison (largest change 0.29 ps) and its failure on a moved clock
+  buffer, the equivalence proof and the whole sign-off run, which fails
+  only on the base's IR drop.
