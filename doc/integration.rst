@@ -157,7 +157,10 @@ routes cost timing, fills the rows and merges the GDS. Its views are in
 ``.spef``). It is signed off with ``signoff/jerez_ogf_eco.toml``, which
 reads the same SDC files as the base with the revised budgets and holds the
 layout to the base's ports, logic, clock tree, outline and pins, the
-measurement bus excepted.
+measurement bus excepted. The revised budgets and the limit of 1,500
+instances added, resized or moved stand in the ECO's own limits
+(``signoff/jerez_ogf_eco.limits.toml``), which that configuration reads
+ahead of the base limits.
 
 The 66 measurement pins are on M5 on the north edge, at the block's pitch of
 0.384 um, in bit order from west to east. The first starts 1 um east of the

@@ -179,6 +179,35 @@ Static IR drop, VDD and VSS        2.63%, 2.41%   2.63%, 2.41%
 Instances added, resized or moved                 0
 ================================== ============== ==============
 
+Budgets in the configuration
+----------------------------
+
+A scratch copy of the configuration with the base budgets in its mode
+variables (450 and 400 ps) showed whether sign-off holds the SDC to the
+revised ones. In the configuration's first form, which gave the revised
+functional budgets as ``[[timing.port]]`` entries of its own, only scan
+shift mode failed::
+
+    fail input_delay/shift: meas_tdata[0], meas_tdata[10], meas_tdata[11] and 31 more: [0, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.55)
+    fail output_delay/shift: grid_out_tdata[0], grid_out_tdata[10], grid_out_tdata[11] and 42 more: [0, 0.4] ns against the mean clock arrival at SS (min at most 0, max at least 0.5)
+
+Sign-off takes the first entry that names a port, and it reads included
+limits files ahead of the configuration, so the base limits' functional
+entries for ``meas_*`` and ``grid_out_*`` bound, and the configuration's
+own were never reached. The revised functional budgets and the instance
+limit now stand in a limits file of the ECO's own
+(``signoff/jerez_ogf_eco.limits.toml``), which the configuration includes
+ahead of the base limits. The same scratch copy then failed in both modes::
+
+    fail input_delay/func: meas_tdata[0], meas_tdata[10], meas_tdata[11] and 31 more: [0, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.55)
+    fail output_delay/func: grid_out_tdata[0], grid_out_tdata[10], grid_out_tdata[11] and 42 more: [0, 0.4] ns against the mean clock arrival at SS (min at most 0, max at least 0.5)
+
+and the committed configuration passed (``--only sdc``, 21 of 21 items).
+The whole run above used the first form. Its SDC already had the revised
+budgets, so only the bounds of its sdc check were looser than they are now.
+The lock check passed on both forms, from a checkout beside the locked
+files.
+
 Run times
 ---------
 
@@ -191,6 +220,7 @@ Step, on 4 threads                                 Wall time
 Sign-off, ``--only lock,frozen,goals``             5 min 13 s
 Sign-off, ``--only timing``                        26 min 41 s
 Sign-off, whole run                                74 min 42 s
+Sign-off, ``--only sdc``, 2 cores, two at once     54 min
 ================================================== ===========
 
 Not checked
@@ -199,6 +229,6 @@ Not checked
 - The scan shift and four-state reset simulations were not run on the ECO.
   Its netlist is the base's, instance for instance, as the frozen check
   shows.
-- The sign-off lock check has nothing to compare from this build folder's
-  checkout. It passed on a checkout of the same commit placed beside the
-  locked files.
+- The sign-off lock check has nothing to compare from the checkout where
+  the runs were made, which has no locked files beside it. It passed on a
+  checkout of the same files placed beside them.

@@ -1,4 +1,4 @@
-include = "signoff/jerez_ogf.limits.toml"
+include = ["signoff/jerez_ogf_eco.limits.toml", "signoff/jerez_ogf.limits.toml"]
 design = "design.json"
 patience = 3
 
@@ -27,12 +27,6 @@ keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["meas_*"]
 reason = "the measurement bus moves to the western quarter of the north edge, from the west edge"
 
-# at most 1,500 instances added, resized or moved against the base
-[[goal]]
-figure = "eco_changed_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 1500
-
 # scan ports: 40% of their clock's period outside the block
 [[timing.port]]
 name = "scan_*"
@@ -46,17 +40,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# revised functional budgets in functional mode, and held in shift mode too
-[[timing.port]]
-name = "meas_*"
-modes = ["func"]
-input_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = "grid_out_*"
-modes = ["func"]
-output_ns = [0.0, 0.500]
-
+# revised functional budgets held in shift mode too
 [[timing.port]]
 name = "grid_in_*"
 modes = ["shift"]
