@@ -4,10 +4,10 @@ eco-1: measurement bus on the north edge, on route-2
 Change
 ------
 
-The ECO of the specification's section on the revised top-level budget moves
-the 66 measurement pins from the west edge to the western quarter of the
-north edge and raises the port budgets to 550 ps on ``meas_*`` and 500 ps on
-``grid_out_*``. ``make eco`` ran ``eco/eco.tcl`` on a copy of route-2's final
+The ECO moves the 66 measurement pins from the west edge to the western
+quarter of the north edge and raises the port budgets to 550 ps on
+``meas_*`` and 500 ps on ``grid_out_*``, as the specification's section
+*ECO readiness* describes. ``make eco`` ran ``eco/eco.tcl`` on a copy of route-2's final
 database, with 4 threads::
 
     make -o build/flow/6_final.odb eco THREADS=4
