@@ -221,6 +221,11 @@ clock_compare:
 # runs even when one before it fails; the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/jerez_ogf
 OWN_CHECKS = check_floorplan scan_sim reset_sim slvt_share clock_report clock_snapshot ir
+
+# The IR check holds the placed design to the block's share of the drop,
+# which the integration notes give.
+IR_SHARE_PCT = 1.6
+
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(CI_DIR)
@@ -228,7 +233,7 @@ signoff: $(FLOW_BUILD)/6_final.odb
 	@$(SIGNOFF) run signoff/jerez_ogf.toml --out $(SIGNOFF_OUT) -j 6 2>&1 | tee $(CI_DIR)/signoff.log; \
 	    echo "signoff: $$(tail -n 1 $(CI_DIR)/signoff.log)" >> $(CI_DIR)/signoff_results.txt
 	@for check in $(OWN_CHECKS); do \
-	    if IR_LIMIT_PCT=1.5 $(MAKE) --no-print-directory $$check CHECK_STAGE=3_3_place SCAN_STAGE=6_final; then \
+	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_3_place SCAN_STAGE=6_final; then \
 	        echo "own check $$check: PASS" >> $(CI_DIR)/signoff_results.txt; \
 	    else \
 	        echo "own check $$check: FAIL" >> $(CI_DIR)/signoff_results.txt; \

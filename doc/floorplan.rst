@@ -114,31 +114,60 @@ Pins                                                              Edge  Place
 Power grid
 ----------
 
-=================== =========== ============ ============ ==========================
-Layer               Direction   Width (um)   Pitch (um)   Where
-=================== =========== ============ ============ ==========================
-M1, M2              horizontal  0.018        0.54         rails on every row
-M5                  vertical    0.12         5.4          core
-M6                  horizontal  0.288        5.4          core
-M7                  vertical    0.544        10.8         core
-M5                  vertical    0.12         1.08         over each macro
-M6                  horizontal  0.288        2.16         over each macro
-M7                  vertical    0.544        2.7          over each macro
-M8                  horizontal  2.0          7.143 (50/7) core
-M9                  vertical    2.0          7.143 (50/7) core, the block's supply pins
-=================== =========== ============ ============ ==========================
+=================== =========== ============ ================ ==========================
+Layer               Direction   Width (um)   Pitch (um)       Where
+=================== =========== ============ ================ ==========================
+M1, M2              horizontal  0.018        0.54             rails on every row
+M5                  vertical    0.12         2.623 (36.72/14) core
+M6                  horizontal  0.288        5.4              core
+M7                  vertical    0.544        10.8             core
+M5                  vertical    0.408        1.08             over each macro
+M6                  horizontal  0.288        2.16             over each macro
+M7                  vertical    0.544        1.28             over each macro
+M8                  horizontal  2.0          6.25 (50/8)      core
+M9                  vertical    1.77         5.556 (50/9)     core, the block's supply pins
+=================== =========== ============ ================ ==========================
 
-The pitch is that of one rail. The M8 and M9 straps take the kit's largest
-width and lie on the top's feed lattice, with each VSS strap halfway between
-two VDD straps, so that every feed point inside the core lands on a strap of
-its rail (*Jerez-OGF integration notes*, section *Power feed*).
+The pitch is that of one rail. The top feeds each rail at single points on
+M9, and a row of each rail's points runs along each macro row
+(*Jerez-OGF integration notes*, section *Power feed*). The grid is laid out
+on those points: every feed row lies on an M8 strap of its rail, and every
+feed column on an M9 strap of its rail.
 
-The macro grid joins each macro's M4 supply pins to M5 and carries the densest
-M7 straps over the macro rows, which draw about 5 W/mm2. The vias from M6 to
-M7 are spaced at 78 nm and those from M8 to M9 at 114 nm, which the kit's rule
-deck needs. M8 and M9 are given a resistance for the grid analysis, since the
-platform leaves it out. The static IR drop of this grid at SS is 1.09% on
-VDD and 1.21% on VSS (ir-2), under the block's share of 1.5%.
+The two macro rows draw four fifths of the block's current (131.8 of
+161.1 mW on the workload), and most of the drop lies in M8 and M9, on the
+way from a feed point along the macro row to the banks midway between two
+points of the same rail (ir-4). M8 and M9 therefore take as much copper as
+the rule deck allows: straps of 2 um or just under, with the 1 um between
+rails that it asks beside a long strap. Over the banks, signals use little
+M5 and M7 (2.6% and 1.4% of the tracks in route-2) but 31% of M6, so the
+macro grid takes wide M5 straps, whose vias down to the banks' M4 supply
+pins have seven cuts, and dense M7 straps, and leaves M6 at its pitch.
+
+The core M5 straps carry the rails' current up to M6. Core straps stop at
+the 1 um halo around a macro, and the bank's clock buffer sits on the first
+site beside the bank's pin edge, so a strap must stand close to that site.
+The M5 pitch divides the pitch of the bank pairs (36.72 um), and the power
+grid script phases the straps so that a strap of each rail stands within
+1.25 um of the end of every row beside a bank's pin edge. With the former
+5.4 um pitch, that buffer hung on 4.5 um of rail and read 4.5 mV more than
+its neighbours (ir-3).
+
+The vias from M6 to M7 are spaced at 78 nm and those from M8 to M9 at 114 nm,
+which the kit's rule deck needs. The platform gives M8 and M9 no resistance,
+so the flow takes 8.4e-3 and 8.9e-3 kohm/um for them, and the IR drop stage
+takes M7's 0.401 ohm a square, as sign-off does.
+
+The static IR drop of this grid on the workload, at TT 0.70 V, is 1.52% on
+VDD and 1.56% on VSS on the placed design (ir-4, ``make ir``), and 1.56% and
+1.60% in sign-off on the routed design (ir-4). Both worst points are banks of
+the south row, midway between two feed points of their rail.
+
+.. image:: images/ir_vss_drop.png
+   :width: 600
+
+The map shows the drop on VSS on the M1 rails of the routed design, from
+0 (blue) to 11.0 mV (red), as ``make ir`` draws it (ir-4), scaled down.
 
 Scan chains
 -----------

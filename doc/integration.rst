@@ -73,46 +73,66 @@ revision's own. Setup uncertainty is 30 ps on ``clk`` and 300 ps on
 Power feed
 ----------
 
-The block has one supply, VDD, and its ground, VSS, with 0.63 V at the slow
-corner. Its pins are the M9 straps of its grid: 2.0 um wide, running the
-full height of the core, on a pitch of 50/7 um (7.143 um) a rail, with each
-VSS strap halfway between two VDD straps. The M8 straps below them run east
-to west on the same pitch.
+The block has one supply, VDD, and its ground, VSS, with 0.70 V at the
+typical corner, where the drop is signed off. Its pins are the M9 straps of
+its grid: 1.77 um wide, running the full height of the core, on a pitch of
+50/9 um (5.556 um) a rail, with each VSS strap halfway between two VDD
+straps. The M8 straps below them run east to west, 2.0 um wide on a pitch of
+50/8 um (6.25 um) a rail.
 
-You must feed each rail at discrete points on a 50 um square lattice
-centred on the die, with VSS half a pitch from VDD along both axes. For a
-die W um wide and H um tall, VDD is fed at x = W/2 - 12.5 + 50i and
-y = H/2 - 12.5 + 50j um, and VSS at x = W/2 + 12.5 + 50i and
-y = H/2 + 12.5 + 50j um, from the die's south-west corner. The grid is laid
-out on this lattice, so every point inside the core falls on the centre
-line of an M9 strap of its rail, within 5 nm, above an M8 strap of the same
-rail. A point in the 2.16 um margin outside the core has no strap under it:
-feed the nearest strap of its rail instead, as the block's analysis does.
-If you shift the lattice, shift it by a whole number of strap pitches
-(50/7 um) along each axis, and keep at least one row of each rail's points
-over each of the two macro rows, which lie along the north and south core
-edges.
+You must feed each rail at single points on a 50 um square lattice whose
+rows run along the two macro rows and the spine between them. The rows are
+50 um apart and centred on the die. Along each row the rails alternate every
+25 um, and each VSS point stands 3.125 um (half an M8 pitch) north of the
+VDD row, so that every point lands on an M8 strap of its own rail. For a die
+W um wide and H um tall, VDD is fed at x = W/2 - 12.5 + 50i and
+y = H/2 - 1.5625 + 50j um, and VSS at x = W/2 + 12.5 + 50i and
+y = H/2 + 1.5625 + 50j um, from the die's south-west corner. That gives 15
+points a rail on this die:
+
+===== ============================================== =========================
+Rail  x (um)                                         y (um)
+===== ============================================== =========================
+VDD   5.808, 50.256, 100.260, 150.264, 200.268       19.718, 69.718, 119.718
+VSS   25.254, 75.258, 125.262, 175.266, 219.714      22.843, 72.843, 122.843
+===== ============================================== =========================
+
+Every point inside the core falls on the centre line of an M9 strap of its
+rail, within 50 nm, above an M8 strap of the same rail. The columns at
+x = 0.252 (VDD) and 225.252 um (VSS) fall in the 2.16 um margin outside the
+core, where there is no strap, so they move to the nearest strap of their
+rail, at 5.808 and 219.714 um, as in the table. The power grid stage
+prints the points as the sign-off configuration lists them. If you shift the
+lattice, shift it by whole strap pitches, 50/9 um along x and 50/8 um along
+y, and keep a row of each rail's points on each macro row.
+
+The rows lie on the macro rows because the macro rows draw four fifths of
+the block's current, and most of the drop lies in M8 and M9, between a
+point and the banks farthest from it. The former lattice, with VSS half a
+pitch from VDD along both axes, ran each rail's rows along one edge of each
+macro row, about 30 um from its far edge, and read 2.63% (run records
+signoff-1 and ir-3).
 
 The specification limits static IR drop to 2% per rail, and the drops of the
-levels add. The block takes 1.5% (9.5 mV at 0.63 V) from its feed points down
-to its cells, and leaves 0.5% (3.2 mV) for your path from the bumps to the
-feed points. With a single via stack 1.6 um square at each point, the
-block's analysis (run record ir-2) gives 1.09% (6.9 mV) on VDD and 1.21%
-(7.6 mV) on VSS.
+levels add. The block's sign-off figures on the sustained workload are 1.56%
+(10.9 mV) on VDD and 1.60% (11.2 mV) on VSS, with a single via stack 2 um
+square at each point (run record ir-4). The block therefore takes 1.6% from
+its feed points down to its cells, and leaves 0.4% (2.8 mV at 0.70 V) for
+your path from the bumps to the feed points.
 
-The block draws about 66 mW at SS with the default activity of that analysis,
-41 mW of it in the macros:
+The block draws 161.1 mW on the workload at TT (ir-4), 131.8 mW of it in the
+macros. Each macro is taken at its own Liberty power on the workload plus the
+specification's rating, since neither alone can be shown to bound it:
 
-=============================== ===== ================ ===============
-Macro                           Count Power each (mW)  Total (mW)
-=============================== ===== ================ ===============
-``fakeregfile_128x64`` (banks)  16    2.5              40.0
-``fakeram7_256x32`` (table)     1     0.8              0.8
-=============================== ===== ================ ===============
+=============================== ===== ================ ================ ===============
+Macro                           Count Liberty (mW)     Rating (mW)      Total (mW)
+=============================== ===== ================ ================ ===============
+``fakeregfile_128x64`` (banks)  16    5.5 each         2.5 each         128.2
+``fakeram7_256x32`` (table)     1     2.8              0.8              3.6
+=============================== ===== ================ ================ ===============
 
-These figures are the specification's ratings. The macros' own Liberty
-views, which are typical only, give 5.5 and 2.8 mW, so treat the macro
-figures as estimates.
+The macros' Liberty views are typical only, so treat the macro figures, and
+the drop, as estimates.
 
 Hand-off views
 --------------
