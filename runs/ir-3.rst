@@ -68,6 +68,11 @@ around the bank, so in the channel of pair 1 the nearest M2 to M5 stack was
 that stretch of rail, which drops 4.5 mV. The placed design has no cell on
 that site, so it shows the drop of the banks alone.
 
+The stage fails on the route-2 placement, whose VSS drop of 2.15% is over the
+specification's 2%::
+
+   ir: FAIL, a rail drops 2.0% or more
+
 ``make ir`` took 17 minutes with one thread: 6 for the netlist simulation,
 10 s for the power, and 10 for the solver's session, which reads the DEF,
 sets 75,000 instance powers, solves both rails and draws their maps.
