@@ -137,11 +137,11 @@ feed column on an M9 strap of its rail.
 The two macro rows draw four fifths of the block's current (131.8 of
 161.1 mW on the workload), and most of the drop lies in M8 and M9, on the
 way from a feed point along the macro row to the banks midway between two
-points of the same rail (ir-4). M8 and M9 therefore take as much copper as
-the rule deck allows: straps of 2 um or just under, with the 1 um between
-rails that it asks beside a long strap. Over the banks, signals use little
-M5 and M7 (2.6% and 1.4% of the tracks in route-2) but 31% of M6, so the
-macro grid takes wide M5 straps, whose vias down to the banks' M4 supply
+points of the same rail (ir-4). M8 and M9 therefore take nearly as much
+copper as the rule deck allows: straps of 2 um or just under, with the 1 um
+between rails that it asks beside a long strap. Over the banks, signals use
+little M5 and M7 (2.6% and 1.4% of the tracks in route-2) but 31% of M6, so
+the macro grid takes wide M5 straps, whose vias down to the banks' M4 supply
 pins have seven cuts, and dense M7 straps, and leaves M6 at its pitch.
 
 The core M5 straps carry the rails' current up to M6. Core straps stop at
