@@ -586,7 +586,10 @@ instead of 6,600. ``SPLAT_WEIGHT_BITS`` moves the count by less than 0.2%
 (size-1), so it stays at 8, and no cell is added or removed to reach a size.
 The self-row window that follows the target column (DR-13) adds about 5,100
 flip-flops: synthesis gives 87,713 cells, 19,389 registers and 17,715 um2
-(synth-5), in the same frozen outline.
+(synth-5). In the frozen outline that is 63.2% starting utilization, over
+the requirements' 52%, and 64.9% once placed, with 98,682 instances
+(place-10). The floorplan stage lays the frozen outline and no longer sizes
+the core from the netlist.
 
 Instances are counted in the placed database: every standard cell, including
 scan flip-flops, clock gates, buffers, hold buffers, tie cells and tap cells,

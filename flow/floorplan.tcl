@@ -36,23 +36,16 @@ set hold_buffers 1321
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set hold_area [expr {$hold_buffers * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 
-# Size the core for 52% utilization at 1.6:1, west to east, on the nearest
-# grid of 8 rows (2.16 um), so that both macro rows sit on M4 tracks.
-set utilization 0.52
-set aspect 1.6
+# Lay the frozen outline: 512 rows of 4,096 sites (221.184 x 138.240 um),
+# which the first RTL's netlist sized for 52% starting utilization at 1.6:1
+# on a grid of 8 rows, so that both macro rows sit on M4 tracks. The
+# outline no longer follows the netlist, so the starting utilization is
+# only reported.
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set rows [expr {8 * round($core_height / $row_height / 8)}]
-set sites [expr {8 * round($aspect * $rows * $row_height / $site_width / 8)}]
+set rows 512
+set sites 4096
 
-# Leave the west and east regions at least 20 um each beside the macro rows.
-set least_sites [expr {8 * int(ceil((4 * (2 * 8.36 + 20.0) + 40.0) / $site_width / 8))}]
-if {$sites < $least_sites} {
-    puts "floorplan: widened from $sites to $least_sites sites to fit the macro rows"
-    set sites $least_sites
-}
 puts [format "floorplan: cells %.0f um2 (scan twins), hold buffers %.0f um2, macros %.0f um2" $cell_area $hold_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, %.1f%% utilization" [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
     [expr {100 * ($cell_area + $hold_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]

@@ -144,6 +144,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set order [lindex $chains $chain]
     if {[dict exists $first_stages [[lindex $order end] getName]]} {
         set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+        lset chains $chain $order
     }
     set previous [port_net "scan_in\[$chain\]"]
     set position 0

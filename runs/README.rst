@@ -44,6 +44,7 @@ place-8  placement     -406.0    -94,897.1   -8.4      65       none  16,135    
 place-9  placement     +17.0     0           -5.0      37       none  16,181      74,718
 route-2  placement     +22.4     0           -4.5      33       none  16,223      75,096
 ir-4     placement     +17.3     0           -4.4      47       none  16,218      74,924
+place-10 placement     +18.8     0           -1.8      96       none  19,840      98,682
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -88,6 +89,7 @@ cts-1    clock tree    +18.4     0         +10.0     none     none  16,403      
 route-1  GDS           +20.5     0         +9.4      58       0     16,440      77,571
 route-2  GDS           +16.6     0         +7.7      62       0     16,443      78,079
 ir-4     GDS           +17.2     0         +9.8      187      0     16,426      77,540
+route-3  GDS           +15.4     0         +8.8      159      0     20,121      101,866
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -126,6 +128,11 @@ Records
 -------
 
 - ``synth-1.rst``: first synthesis and its cell count.
+- ``signoff-2.rst``: ``make signoff`` on the changed RTL, stopped when the
+  IR check found the feed points off the grid of a die that the floorplan
+  had sized from the larger netlist.
+- ``place-10.rst``: the changed RTL in the frozen outline, 63.2% at the
+  start, placed, routed clean as route-3.
 - ``synth-5.rst``: synthesis of the target-following self-row window, and
   the four changes to its paths that met the clock.
 - ``window-1.rst``: three self-row windows judged in the model under rigid

@@ -9,48 +9,51 @@ update, and sends the updated grid on, one bin per cycle at 1.0 GHz. It is a
 flat ASAP7 block with 16 `fakeregfile_128x64` window banks and one
 `fakeram7_256x32` sine and cosine table, configured over APB.
 
-![Routed layout, run route-2](doc/images/layout_small.png)
+![Routed layout, run route-3](doc/images/layout_small.png)
 
 ## Targets and results
 
-Figures come from the layout and sign-off runs of commit 92a2d56, named in
-the last column (records in `runs/`). Timing is sign-off's: extracted
-parasitics, SS 0.63 V 100 C and FF, 5% OCV, 30 ps setup uncertainty, scan
-flip-flops and clock gates in, propagated clocks.
+Figures come from the runs named in the last column (records in `runs/`),
+on the RTL of commit edfd638 unless the run says otherwise. Layout timing is
+the flow's: SS 0.63 V 100 C for setup, FF for hold, 5% OCV, on extracted
+wires after routing. Sign-off figures (signoff-1, ir-4) come from the layouts
+named there, built before the self-row window changed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | bench `workload` (signoff-1) |
+| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | bench `workload` (mut3) |
 | Row latency | at most 1,049 cycles | 1,044 cycles | bench, every run |
 | Measurement latency | at most 20 cycles | 20 cycles | bench, every run |
-| Setup WNS on `clk`, `func`, after detailed placement | at least -50 ps | +22.4 ps (place-9: +17.0 ps) | route-2, place-9 |
-| Setup WNS, SS, `func` and `shift` | at least 0 | +23.7 ps and +243.9 ps | signoff-1 |
-| Hold WNS, FF, `func` and `shift` | at least 0 | +6.9 ps and +6.9 ps | signoff-1 |
-| Instances, placed and routed | about 50,000 | 75,096 and 78,079 | route-2 |
+| Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 13 at every speed up to 7 bins a frame; closer in see the specification | window-1 |
+| Setup WNS, routed, `func` | at least 0 | +15.4 ps | route-3 |
+| Hold WNS, routed | at least 0 | +8.8 ps | route-3 |
+| Router violations | none | 0 | route-3 |
+| Instances, synthesized, placed and routed | about 50,000 planned | 87,713 cells; 98,682 and 101,866 | synth-5, place-10, route-3 |
 | `SPLAT_WEIGHT_BITS` | 6 to 10, nearest 50,000 instances | 8 | size-1 |
-| Outline, frozen | 1.6:1 | die 225.504 x 142.560 um, core 221.184 x 138.240 um | route-2 |
-| Starting utilization | 52% | 51.5% | route-2 |
-| SLVT share of cells | at most 35% | 7.6% | own checks on route-2 |
-| Clock skew, insertion delay (SS) | port registers within 30 ps | 18.4 ps, 312.8 ps; ports 6.9 ps | signoff-1 |
-| Router and DRC violations | none | 0 and 0 | signoff-1 |
-| Power on the workload | | 161.1 mW, 131.8 mW of it in the macros | signoff-1 |
-| Static IR drop per rail, top's feed points | under 2% | 2.63% VDD, 2.41% VSS | signoff-1 (ir-2 at default activity: 1.09%, 1.21%) |
-| Final netlist equal to the RTL | proved | proved | signoff-1, `make equiv` |
-| Coverage of lines and branches | 90% | passes | signoff-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-1 |
+| Outline, frozen | 1.6:1, die area at most 32,150 um2 | die 225.504 x 142.560 um (32,148 um2) | place-10 |
+| Starting utilization | 52% | 63.2% (51.5% at the outline's freeze) | place-10 |
+| Static IR drop per rail, top's feed points | under 2% | 1.56% VDD, 1.60% VSS on the route-2 netlist; the changed RTL not yet judged by sign-off | ir-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mut3 |
+| Setup and hold WNS at sign-off, SS and FF | at least 0 | +23.7 ps and +6.9 ps before the window change | signoff-1 |
+| SLVT share of cells | at most 35% | 7.6% before the window change | own checks on route-2 |
 
 ## Status
 
-The RTL is frozen at commit 1c75e71. After the freeze, every RTL change needs
-a reason from a report, a review or a failing test, and `runs/` records it.
+The RTL is frozen again at commit edfd638, after the self-row window change
+of design review DR-13, for which the freeze was reopened. Every later RTL
+change needs a reason from a report, a review or a failing test.
 
-The block is not signed off. The second full sign-off run (signoff-1) passes
-27 checks in both modes at every corner and fails the static IR drop at the
-workload's power, which stands open; a third whole run recorded the figures
-in `runs/signoff.csv`. The block is about 55% larger than the plan's 50,000
-instances (size-1), and the six-column azimuth clip (design review DR-13) is
-an open limit of the prediction. The abstract and the timing models are not
-built yet. `tb/pending` lists every open item with its figure.
+The block is not signed off. `make signoff` on the changed RTL (signoff-2)
+passed every check it reached, but was stopped when the static IR check
+found the feed points off the grid of a die that the floorplan stage had
+sized from the larger netlist. The floorplan stage now lays the frozen
+outline, where the changed RTL places at 63.2% starting utilization and
+routes clean (place-10, route-3); a whole sign-off run on that layout is
+next. The drop of the changed RTL is not yet under 2% in the project's IR
+stage (2.01% on VDD in a trial, place-10). The lane's first-order geometry
+and the self-row window's limit below row 13 remain (DR-13). The ECO of the
+measurement bus is built and was tried on the route-2 base (eco-1); it must
+be rerun on the new base. `tb/pending` lists every open item with its figure.
 
 ## Using the repository
 
@@ -72,9 +75,13 @@ and the floorplan and scan check, and stops at the first failure.
 | `make slvt_share`, `make clock_report`, `make clock_snapshot`, `make clock_compare` | SLVT share, skew and insertion delay, the clock-tree snapshot and its compare |
 | `make signoff` | the level rebuilt to GDS, the sign-off command and every own check |
 | `make images`, `make images_route` | layout, density, congestion and clock-tree pictures |
+| `make eco`, `make eco_equiv`, `make eco_clock` | the ECO of the measurement bus on the final database, its equivalence check and its clock-tree comparison |
 
 The model and its cases: `python3 model/test_model.py` and
-`python3 model/gen_cases.py`.
+`python3 model/gen_cases.py`. The self-row window study and the column
+probe: `python3 model/window_study.py` and
+`python3 model/probe_column_clip.py` (which fails at rows 10 and 20, a
+listed miss).
 
 ## Tools
 
