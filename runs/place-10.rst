@@ -45,9 +45,17 @@ table): the router left no violation.
    Design area 20121 um^2 66% utilization.
    instances: 101866
 
-Not run on this layout: the sign-off command, the static IR drop in
-sign-off, the scan and reset simulations and the other own checks. The
-project's IR stage on the placement of the changed RTL with the netlist's
-own workload power read 2.01% on VDD (14.05 mV at bank 4, 164.1 mW) in a
-trial of the same grid on the larger die of signoff-2, so the drop of the
-changed RTL is not yet under 2%.
+The project's IR stage (``make ir``) on this placement, with the netlist's
+own workload power (164.1 mW, 98,682 instances):
+
+::
+
+   VDD      10.76    1.54    120.65     19.10 M1     u_window.g_bank\[12\].u_loop.u_ram.u_macro
+   VSS      11.02    1.57    149.01     18.72 M1     u_window.g_bank\[13\].u_loop.u_ram.u_macro
+
+That is under the block's 1.6% share and the 2% limit. A trial of the same
+grid on the larger die of signoff-2 had read 2.01% on VDD at bank 4, where
+the grid no longer lay on the feed lattice.
+
+Not run on this layout: the sign-off command, including its static IR
+drop, the scan and reset simulations and the other own checks.

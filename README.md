@@ -32,7 +32,7 @@ named there, built before the self-row window changed.
 | `SPLAT_WEIGHT_BITS` | 6 to 10, nearest 50,000 instances | 8 | size-1 |
 | Outline, frozen | 1.6:1, die area at most 32,150 um2 | die 225.504 x 142.560 um (32,148 um2) | place-10 |
 | Starting utilization | 52% | 63.2% (51.5% at the outline's freeze) | place-10 |
-| Static IR drop per rail, top's feed points | under 2% | 1.56% VDD, 1.60% VSS on the route-2 netlist; the changed RTL not yet judged by sign-off | ir-4 |
+| Static IR drop per rail, top's feed points | under 2% | sign-off 1.56% VDD, 1.60% VSS on the route-2 netlist (ir-4); IR stage 1.54% and 1.57% on the changed RTL (place-10) | ir-4, place-10 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mut3 |
 | Setup and hold WNS at sign-off, SS and FF | at least 0 | +23.7 ps and +6.9 ps before the window change | signoff-1 |
 | SLVT share of cells | at most 35% | 7.6% before the window change | own checks on route-2 |
@@ -48,9 +48,8 @@ passed every check it reached, but was stopped when the static IR check
 found the feed points off the grid of a die that the floorplan stage had
 sized from the larger netlist. The floorplan stage now lays the frozen
 outline, where the changed RTL places at 63.2% starting utilization and
-routes clean (place-10, route-3); a whole sign-off run on that layout is
-next. The drop of the changed RTL is not yet under 2% in the project's IR
-stage (2.01% on VDD in a trial, place-10). The lane's first-order geometry
+routes clean (place-10, route-3), and the project's IR stage reads 1.54%
+and 1.57% there; a whole sign-off run on that layout is next. The lane's first-order geometry
 and the self-row window's limit below row 13 remain (DR-13). The ECO of the
 measurement bus is built and was tried on the route-2 base (eco-1); it must
 be rerun on the new base. `tb/pending` lists every open item with its figure.
