@@ -111,10 +111,11 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test inputs, held for a whole mode"
 
-# the top's feed points on M9, a 50 um lattice a rail, from the integration notes
+# the top's feed points on M9, a 50 um lattice a rail with its rows on the
+# macro rows, from the integration notes; the power grid stage lists them
 [power]
 workload = "test=workload"
 from_ns = "frame_start_ns"
 to_ns = "frame_end_ns"
-sources.VDD = [["M9", 7.395, 8.780], ["M9", 7.395, 58.780], ["M9", 7.395, 108.780], ["M9", 50.253, 8.780], ["M9", 50.253, 58.780], ["M9", 50.253, 108.780], ["M9", 100.254, 8.780], ["M9", 100.254, 58.780], ["M9", 100.254, 108.780], ["M9", 150.255, 8.780], ["M9", 150.255, 58.780], ["M9", 150.255, 108.780], ["M9", 200.256, 8.780], ["M9", 200.256, 58.780], ["M9", 200.256, 108.780]]
-sources.VSS = [["M9", 25.252, 33.780], ["M9", 25.252, 83.780], ["M9", 25.252, 133.780], ["M9", 75.253, 33.780], ["M9", 75.253, 83.780], ["M9", 75.253, 133.780], ["M9", 125.254, 33.780], ["M9", 125.254, 83.780], ["M9", 125.254, 133.780], ["M9", 175.255, 33.780], ["M9", 175.255, 83.780], ["M9", 175.255, 133.780], ["M9", 218.113, 33.780], ["M9", 218.113, 83.780], ["M9", 218.113, 133.780]]
+sources.VDD = [["M9", 5.808, 19.718], ["M9", 5.808, 69.718], ["M9", 5.808, 119.718], ["M9", 50.256, 19.718], ["M9", 50.256, 69.718], ["M9", 50.256, 119.718], ["M9", 100.260, 19.718], ["M9", 100.260, 69.718], ["M9", 100.260, 119.718], ["M9", 150.264, 19.718], ["M9", 150.264, 69.718], ["M9", 150.264, 119.718], ["M9", 200.268, 19.718], ["M9", 200.268, 69.718], ["M9", 200.268, 119.718]]
+sources.VSS = [["M9", 25.254, 22.843], ["M9", 25.254, 72.843], ["M9", 25.254, 122.843], ["M9", 75.258, 22.843], ["M9", 75.258, 72.843], ["M9", 75.258, 122.843], ["M9", 125.262, 22.843], ["M9", 125.262, 72.843], ["M9", 125.262, 122.843], ["M9", 175.266, 22.843], ["M9", 175.266, 72.843], ["M9", 175.266, 122.843], ["M9", 219.714, 22.843], ["M9", 219.714, 72.843], ["M9", 219.714, 122.843]]
