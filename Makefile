@@ -216,23 +216,27 @@ clock_compare:
 	CLOCK_BASE=$(BASE) CLOCK_SNAPSHOT=$(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compared $(CLOCK_RUN) \
 	    -log $(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compare.log scripts/clock_snapshot.tcl
 
-# Rebuild the level to GDS from a clean checkout, run the sign-off command,
-# then the project's own checks, and report each one's result. Every check
-# runs even when one before it fails; the target fails if any did.
+# Rebuild both revisions to GDS from a clean checkout, run the sign-off
+# command on each, then the project's own checks and the hand-off views,
+# and report each one's result. Every check runs even when one before it
+# fails; the target fails if any did. The two sign-off runs go side by
+# side, each with SIGNOFF_JOBS jobs.
 SIGNOFF_OUT ?= build/signoff/jerez_ogf
+SIGNOFF_JOBS ?= 6
 OWN_CHECKS = check_floorplan scan_sim reset_sim slvt_share clock_report clock_snapshot ir
+ECO_CHECKS = eco_equiv eco_clock
 
 # The IR check holds the placed design to the block's share of the drop,
 # which the integration notes give.
 IR_SHARE_PCT = 1.6
 
-.PHONY: signoff
-signoff: $(FLOW_BUILD)/6_final.odb
+.PHONY: signoff signoff_base signoff_eco
+signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/signoff_results.txt
-	@$(SIGNOFF) run signoff/jerez_ogf.toml --out $(SIGNOFF_OUT) -j 6 2>&1 | tee $(CI_DIR)/signoff.log; \
-	    echo "signoff: $$(tail -n 1 $(CI_DIR)/signoff.log)" >> $(CI_DIR)/signoff_results.txt
-	@for check in $(OWN_CHECKS); do \
+	@rm -f $(CI_DIR)/signoff_results.txt $(CI_DIR)/signoff_base.txt $(CI_DIR)/signoff_eco.txt
+	@$(MAKE) --no-print-directory -j 2 signoff_base signoff_eco
+	@cat $(CI_DIR)/signoff_base.txt $(CI_DIR)/signoff_eco.txt > $(CI_DIR)/signoff_results.txt
+	@for check in $(OWN_CHECKS) $(ECO_CHECKS) handoff; do \
 	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_3_place SCAN_STAGE=6_final; then \
 	        echo "own check $$check: PASS" >> $(CI_DIR)/signoff_results.txt; \
 	    else \
@@ -240,7 +244,17 @@ signoff: $(FLOW_BUILD)/6_final.odb
 	    fi; \
 	done
 	@cat $(CI_DIR)/signoff_results.txt
-	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" $(CI_DIR)/signoff_results.txt
+	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" -e "SIGNOFF PARTIAL" $(CI_DIR)/signoff_results.txt
 
-# ECO revision
+# one sign-off run of a revision, its verdict line in $(CI_DIR)
+signoff_base:
+	@$(SIGNOFF) run signoff/jerez_ogf.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff.log 2>&1; \
+	    echo "signoff jerez_ogf: $$(tail -n 1 $(CI_DIR)/signoff.log)" > $(CI_DIR)/signoff_base.txt; cat $(CI_DIR)/signoff.log
+
+signoff_eco:
+	@$(SIGNOFF) run signoff/jerez_ogf_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff_eco.log 2>&1; \
+	    echo "signoff jerez_ogf_eco: $$(tail -n 1 $(CI_DIR)/signoff_eco.log)" > $(CI_DIR)/signoff_eco.txt; cat $(CI_DIR)/signoff_eco.log
+
+# ECO revision and hand-off views
 include eco/eco.mk
+include handoff/handoff.mk

@@ -1,0 +1,57 @@
+# Jerez-OGF hand-off views of both revisions
+#
+# make handoff writes, for the base (build/flow/6_final) and the ECO
+# (build/eco/6_eco), into $(HANDOFF_BUILD)/base and /eco: the GDS, the LEF
+# abstract, the Liberty model at SS, TT and FF, the netlist, the SPEF at
+# each corner, the SDC of each mode, the pin order, and the timing, IR and
+# clock reports. The sign-off reports come from make signoff, which runs
+# this target last; without them the target fails.
+
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_JOBS ?= 4
+SIGNOFF_ECO_OUT ?= build/signoff/jerez_ogf_eco
+
+# each revision's database, DEF, GDS, port budgets (ps) and sign-off run
+HANDOFF_base = $(FLOW_BUILD)/6_final 450 400 $(SIGNOFF_OUT)
+HANDOFF_eco = $(ECO_BUILD)/6_eco 550 500 $(SIGNOFF_ECO_OUT)
+
+# sessions of handoff/views.tcl: MODE_CORNER_STEP
+HANDOFF_SESSIONS = func_ss_model func_tt_model func_ff_model func_ss_report func_tt_report func_ff_report \
+	shift_ss_report shift_tt_report shift_ff_report
+HANDOFF_STAMPS = $(foreach rev,base eco,$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_BUILD)/$(rev)/logs/$(session).done))
+
+.PHONY: handoff handoff_views
+
+handoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
+	rm -rf $(HANDOFF_BUILD)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff_views THREADS=2
+	@for rev in base eco; do \
+	    dir=$(HANDOFF_BUILD)/$$rev; \
+	    case $$rev in base) set -- $(HANDOFF_base);; eco) set -- $(HANDOFF_eco);; esac; \
+	    cp $$1.gds $$dir/jerez_ogf.gds || exit 1; \
+	    python3 handoff/signoff_excerpt.py $$4/report.json $$dir/reports/signoff.txt || exit 1; \
+	    cp $$4/report.json $$dir/reports/signoff_report.json || exit 1; \
+	done
+	python3 handoff/pin_order.py $(FLOW_BUILD)/6_final.def $(HANDOFF_BUILD)/base/pin_order.tsv \
+	    --summary $(HANDOFF_BUILD)/base/reports/buses.txt
+	python3 handoff/pin_order.py $(ECO_BUILD)/6_eco.def $(HANDOFF_BUILD)/eco/pin_order.tsv \
+	    --summary $(HANDOFF_BUILD)/eco/reports/buses.txt --base $(FLOW_BUILD)/6_final.def --moves 'meas_*' \
+	    > $(HANDOFF_BUILD)/eco/reports/pin_comparison.txt || { cat $(HANDOFF_BUILD)/eco/reports/pin_comparison.txt; exit 1; }
+	grep -h "^clock:\|^snapshot:" $(FLOW_BUILD)/6_final_clock_snapshot.log > $(HANDOFF_BUILD)/base/reports/clock_tree.txt
+	grep -h "^snapshot:" $(ECO_BUILD)/6_eco_clock.log > $(HANDOFF_BUILD)/eco/reports/clock_comparison.txt
+	grep -q "^snapshot: PASS" $(HANDOFF_BUILD)/eco/reports/clock_comparison.txt
+	python3 handoff/manifest.py $(HANDOFF_BUILD)
+
+handoff_views: $(HANDOFF_STAMPS)
+
+# One session: the stamp's folder names the revision, its name the mode,
+# corner and step.
+$(HANDOFF_BUILD)/%.done: handoff/views.tcl
+	@mkdir -p $(@D)
+	@rev=$(firstword $(subst /, ,$*)); set -- $(subst _, ,$(notdir $*)); mode=$$1; corner=$$2; step=$$3; \
+	case $$rev in base) set -- $(HANDOFF_base);; eco) set -- $(HANDOFF_eco);; *) exit 1;; esac; \
+	HANDOFF_DB=$$1.odb HANDOFF_DIR=$(HANDOFF_BUILD)/$$rev HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	HANDOFF_STEP=$$step HANDOFF_MEAS_PS=$$2 HANDOFF_GRID_OUT_PS=$$3 \
+	    $(PNR) -log $(HANDOFF_BUILD)/$*.log handoff/views.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_BUILD)/$*.log; exit 1; }; \
+	grep "^handoff:" $(HANDOFF_BUILD)/$*.log; touch $@
