@@ -11,7 +11,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan scan_swap pdn place_first scan_stitch place images check_floorplan early equiv clean_flow \
-	scan_sim reset_sim ci ci_function ci_flow ci_equiv ci_early ci_check
+	scan_sim reset_sim reset_sim_layout ci ci_function ci_flow ci_equiv ci_early ci_check
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -93,6 +93,13 @@ scan_sim: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 # control output is unknown after its release.
 reset_sim:
 	$(RESET_SIM) RTL_DIR=$(RTL_DIR)
+
+# The same runs on the netlist of the stage that the scan simulation last
+# traced (SCAN_STAGE), on the kit's cell models. A run that fails may stand
+# as a miss listed in tb/pending under reset_layout_SEQUENCE_START.
+reset_sim_layout:
+	$(RESET_SIM) RESET_NETLIST=$(FLOW_BUILD)/scan_sim/netlist.v RESET_CELLS=$(FLOW_BUILD)/scan_sim/cells.v \
+	    RESET_DIR=$(FLOW_BUILD)/reset_sim RESET_LISTED=reset_layout
 
 # Continuous integration: the function, the flow through detailed
 # placement (past the first global placement and the scan stitch, and with
@@ -223,7 +230,7 @@ clock_compare:
 # side, each with SIGNOFF_JOBS jobs.
 SIGNOFF_OUT ?= build/signoff/jerez_ogf
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS = check_floorplan scan_sim reset_sim slvt_share clock_report clock_snapshot ir
+OWN_CHECKS = check_floorplan scan_sim reset_sim reset_sim_layout slvt_share clock_report clock_snapshot ir
 ECO_CHECKS = eco_equiv eco_clock
 
 # The IR check holds the placed design to the block's share of the drop,

@@ -44,7 +44,9 @@ mode you tie or drive ``test_mode`` and ``scan_en`` to 0.
 active low. You may assert them at any time, and they are released inside
 the block through its own synchronizers. Hold ``rst_n`` low for at least 16
 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both
-clocks running. The first start of frame is accepted at the 160th ``clk``
+clocks running. At power-up, assert both, and release
+``presetn`` no later than ``rst_n``, since a ``pclk`` domain that was never
+reset can start a transfer from its power-up state. The first start of frame is accepted at the 160th ``clk``
 edge after release. *Jerez-OGF interface*, section *Resets*, states what a
 reset of one domain alone does.
 

@@ -256,6 +256,15 @@ the release, so a transfer already served is never served twice. After
 release the window is cleared; a start of frame sampled before the 160th
 ``clk`` edge is ignored with its frame.
 
+At power-up both domains start in an unknown state, and each reset alone is
+defined only once the other domain has been reset since power-up. Assert
+``presetn`` at power-up and release it no later than ``rst_n``: a ``pclk``
+domain that was never reset holds its crossing request and the transfer it
+carries at their power-up values, and once the ``clk`` domain leaves reset it
+may serve that transfer, a write of any register among them. The four-state
+reset run of ``rst_n`` alone from the unknown state shows this on the
+layout's netlist.
+
 ``presetn`` alone leaves frames running. A transfer in flight when
 ``presetn`` is asserted is carried out whole or not at all, because the
 address and data held for the crossing are not reset and stay stable.

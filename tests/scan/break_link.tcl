@@ -26,4 +26,4 @@ set link [[$skipped findITerm SI] getNet]
 [$next findITerm SI] connect $link
 puts "scan break: chain $chain, [$skipped getName] bypassed, [$next getName] SI on [$link getName]"
 
-write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(SCAN_NETLIST)

@@ -105,5 +105,5 @@ close $summary
 close $order
 
 # Write the netlist without the tap cells, which hold no logic.
-write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(SCAN_NETLIST)
 puts "scan chains: netlist of [llength [$block getInsts]] instances in $::env(SCAN_NETLIST)"
