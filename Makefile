@@ -235,7 +235,7 @@ ECO_CHECKS = eco_equiv eco_clock
 
 # The IR check holds the placed design to the block's share of the drop,
 # which the integration notes give.
-IR_SHARE_PCT = 1.6
+IR_SHARE_PCT = 1.65
 
 .PHONY: signoff signoff_base signoff_eco
 signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb

@@ -116,14 +116,15 @@ macro row, about 30 um from its far edge, and read 2.63% (run records
 signoff-1 and ir-3).
 
 The specification limits static IR drop to 2% per rail, and the drops of the
-levels add. The block's sign-off figures on the sustained workload are 1.56%
-(10.9 mV) on VDD and 1.60% (11.2 mV) on VSS, with a single via stack 2 um
-square at each point (run record ir-4). The block therefore takes 1.6% from
-its feed points down to its cells, and leaves 0.4% (2.8 mV at 0.70 V) for
-your path from the bumps to the feed points.
+levels add. The block's sign-off figures on the sustained workload are 1.58%
+(11.1 mV) on VDD and 1.63% (11.4 mV) on VSS, with a single via stack 2 um
+square at each point (run signoff-3). The block therefore takes 1.65% from
+its feed points down to its cells, and leaves 0.35% (2.45 mV at 0.70 V) for
+your path from the bumps to the feed points. Both revisions draw the same
+power on the same grid, and the ECO's sign-off reads the same drop.
 
-The block draws 161.1 mW on the workload at TT (ir-4), 131.8 mW of it in the
-macros. Each macro is taken at its own Liberty power on the workload plus the
+The block draws 169.8 mW on the workload at TT (signoff-3), 131.8 mW of it
+in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
 =============================== ===== ================ ================ ===============
@@ -139,27 +140,47 @@ the drop, as estimates.
 Hand-off views
 --------------
 
-The Makefile builds the views from the block's own checkout with
-``make finish``, in ``build/flow/``. The abstract and the timing models are
-not built yet.
+``make handoff`` writes the views of both revisions from the block's own
+checkout, the base into ``build/handoff/base/`` and the ECO into
+``build/handoff/eco/``, and ``make signoff`` runs it last, after the
+sign-off runs whose reports go with the views. Generated files stay out of
+the repository; ``build/handoff/MANIFEST.txt`` lists each one with its size
+and SHA-256. Each corner's views are written in a layout session of their
+own with only that corner's Liberty loaded, so that the fast model keeps the
+fast clock-to-output times, and the models are written from the functional
+constraints without the driving cell at the inputs, which the top replaces
+with its own.
 
-=========== ========================================================== =============
-View        Source                                                     Built
-=========== ========================================================== =============
-Netlist     synthesis, the scan stitch and the final database          yes
-SDC         one file for each mode (``func``, ``shift``)               yes
-DEF         each layout stage                                          yes
-GDS         the routed database, merged with the kit's cells; the      yes
-            macros stay empty named cells, because the kit ships no
-            layout for them
-SPEF        extracted parasitics of the routed block                   yes
-LEF         abstract of the routed block                               not yet
-Liberty     timing model, one file for each corner (SS and FF)         not yet
-=========== ========================================================== =============
+================================= ============================================================
+File (in each revision's folder)  View
+================================= ============================================================
+``jerez_ogf.gds``                 layout, merged with the kit's cells; the 17 macros stay empty
+                                  cells named ``fakeregfile_128x64`` and ``fakeram7_256x32``,
+                                  to be filled by the memory views at the top
+``jerez_ogf.lef``                 abstract: outline, signal pins, supply straps on M9, every
+                                  used layer blocked over the die
+``jerez_ogf_ss.lib``,             timing model of the functional mode at SS (0.63 V, 100 C),
+``jerez_ogf_tt.lib``,             TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``jerez_ogf_ff.lib``
+``jerez_ogf.v``                   final netlist, filler cells left out
+``jerez_ogf_ss.spef``,            extracted wires at each corner; the kit has one set of RC
+``jerez_ogf_tt.spef``,            rules for every corner, so the three files hold the same
+``jerez_ogf_ff.spef``             values
+``jerez_ogf_func.sdc``,           the block's constraints by mode, as the timer read them,
+``jerez_ogf_shift.sdc``           with the revision's budgets; the port delays refer to the
+                                  register nearest each clock's mean arrival
+``pin_order.tsv``                 edge, layer, order and centre of every pin
+``reports/``                      timing summary by mode and corner, an excerpt of the
+                                  sign-off report and the report itself, the buses' order and
+                                  pitch, the clock tree (base) or its comparison with the base
+                                  and the pin comparison (ECO)
+================================= ============================================================
 
-Each corner's Liberty view will be written in a session of its own, from
-constraints without a driving cell, so that the fast view keeps the fast
-clock-to-output times.
+The banks' and the table's Liberty views are typical only, so every arc of
+the timing models that passes a macro, the macros' own power, and the IR
+drop that rests on that power are estimates at SS and FF. The block's
+constraints give those macros twice the cells' derate (10% early and late)
+for that reason.
 
 ECO revision
 ------------

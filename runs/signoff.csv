@@ -1,38 +1,38 @@
 name,figure,value
 jerez_ogf,bench_frame_cycles,66579
-jerez_ogf,bench_frame_end_ns,94445
-jerez_ogf,bench_frame_start_ns,27866
+jerez_ogf,bench_frame_end_ns,94745
+jerez_ogf,bench_frame_start_ns,28166
 jerez_ogf,bench_meas_latency_cycles,20
 jerez_ogf,bench_row_latency_cycles,1044
-jerez_ogf,cell_area_um2,11455.3
+jerez_ogf,cell_area_um2,15132.6
 jerez_ogf,core_area_um2,30576.5
 jerez_ogf,die_area_um2,32147.9
 jerez_ogf,excepted_endpoints,1020
 jerez_ogf,exceptions,10
-jerez_ogf,hold_slack_ns,0.006872
+jerez_ogf,hold_slack_ns,0.008691
 jerez_ogf,max_delays_ns,1
 jerez_ogf,period_ns,1
-jerez_ogf,power_mw,161.101
-jerez_ogf,setup_slack_ns,0.023682
-jerez_ogf,synth_cells,64816
-jerez_ogf,timed_endpoints,61484
-jerez_ogf,wire_length_um,541229
+jerez_ogf,power_mw,169.849
+jerez_ogf,setup_slack_ns,0.020752
+jerez_ogf,synth_cells,87696
+jerez_ogf,timed_endpoints,80236
+jerez_ogf,wire_length_um,744354
 jerez_ogf_eco,bench_frame_cycles,66579
-jerez_ogf_eco,bench_frame_end_ns,94445
-jerez_ogf_eco,bench_frame_start_ns,27866
+jerez_ogf_eco,bench_frame_end_ns,94745
+jerez_ogf_eco,bench_frame_start_ns,28166
 jerez_ogf_eco,bench_meas_latency_cycles,20
 jerez_ogf_eco,bench_row_latency_cycles,1044
-jerez_ogf_eco,cell_area_um2,11455.3
+jerez_ogf_eco,cell_area_um2,15132.6
 jerez_ogf_eco,core_area_um2,30576.5
 jerez_ogf_eco,die_area_um2,32147.9
 jerez_ogf_eco,eco_changed_cells,0
 jerez_ogf_eco,excepted_endpoints,1020
 jerez_ogf_eco,exceptions,10
-jerez_ogf_eco,hold_slack_ns,0.006872
+jerez_ogf_eco,hold_slack_ns,0.008691
 jerez_ogf_eco,max_delays_ns,1
 jerez_ogf_eco,period_ns,1
-jerez_ogf_eco,power_mw,161.102
-jerez_ogf_eco,setup_slack_ns,0.023682
-jerez_ogf_eco,synth_cells,64816
-jerez_ogf_eco,timed_endpoints,61484
-jerez_ogf_eco,wire_length_um,541548
+jerez_ogf_eco,power_mw,169.849
+jerez_ogf_eco,setup_slack_ns,0.020752
+jerez_ogf_eco,synth_cells,87696
+jerez_ogf_eco,timed_endpoints,80236
+jerez_ogf_eco,wire_length_um,744674
