@@ -219,22 +219,25 @@ Pin                 Centre, x from the die's west edge (um)
 =================== =========================================
 
 The port budgets are the ECO column of the table in section *Port budgets*
-above. On the layout of route-2 the ECO changed no instance. It routed
-again the 34 moved nets that have a load, since the 32 unread data bits
-(``meas_tdata[63:32]``) have no wire (run record eco-1). The new routes cost the measurement inputs 25 ps of setup slack at SS, and the
-clock tree kept every cell and every sink's insertion delay within 0.3 ps
-of the base:
+above. On the signed-off base (route-3) the ECO changed no instance: it
+routed again only the moved nets, and timing met on the new routes, so no
+cell was sized, buffered or moved (run record eco-2). The new routes cost
+the measurement inputs under 5 ps of setup beyond the 100 ps that the
+revised budget takes, and the clock tree kept every cell, and every sink's
+insertion delay within 0.1 ps of the base:
 
 ==================================== =============== ===============
-Figure (eco-1)                       Base            ECO
+Figure (eco-2, functional mode)      Base            ECO
 ==================================== =============== ===============
-``meas_*`` setup slack, SS (ps)      +213.8 at 450   +88.4 at 550
-``grid_out_*`` setup slack, SS (ps)  +405.2 at 400   +305.9 at 500
-``meas_*`` hold slack, FF (ps)       +29.2           +33.3
-``grid_out_*`` hold slack, FF (ps)   +54.9           +55.0
+``meas_*`` setup slack, SS (ps)      +250.4 at 450   +145.7 at 550
+``grid_out_*`` setup slack, SS (ps)  +325.9 at 400   +225.9 at 500
+``meas_*`` hold slack, FF (ps)       +16.6           +16.9
+``grid_out_*`` hold slack, FF (ps)   +46.8           +46.8
 Instances added, resized or moved                    0 (limit 1,500)
-Largest insertion delay change (ps)                  0.29 at SS
+Largest insertion delay change (ps)                  0.09 at SS
+Sign-off                             SIGNOFF PASS    SIGNOFF PASS
 ==================================== =============== ===============
 
-The ECO's sign-off fails only on the static IR drop, which is the base's
-(2.63% on VDD), because the ECO keeps the grid, the cells and the power.
+Both revisions have the same netlist, cells, grid and power, so the drop,
+the power and every figure of sections *Power feed* and *Clocks and resets*
+hold for both.

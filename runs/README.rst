@@ -112,6 +112,7 @@ added, resized or moved against the base's final database, fill apart.
 Run      Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  Changed
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 eco-1    GDS           +23.7     0         +6.9      none     0     16,443      0
+eco-2    GDS           +20.8     0         +8.7      none     0     15,133      0
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Simulation
@@ -122,10 +123,32 @@ Run         Design                       Result                   Bad input
 =========== ============================ ======================== =====================
 scan-1      placement, scan stitched     8 chains pass            fails (link bypassed)
 reset-1     RTL                          6 runs pass              fails (gate shut)
+scan-2      route-3 final netlist        8 chains pass            not repeated
+reset-2     route-3 final netlist        5 of 6 pass, 1 listed    listing checked both ways
 =========== ============================ ======================== =====================
+
+Sign-off
+--------
+
+=========== ============ ============================================ ==========
+Run         Layout       Verdict                                      Commit
+=========== ============ ============================================ ==========
+signoff-1   route-2      FAIL: ir (2.63%), record                     see record
+signoff-2   changed RTL  stopped at ir (die off the frozen outline)   231d6bf
+signoff-3   route-3      SIGNOFF PASS base and ECO (record runs)      e0b3b73
+=========== ============ ============================================ ==========
 
 Records
 -------
+
+- ``signoff-3.rst``: both revisions signed off on route-3 with
+  ``--record``, the figures by mode and corner, and the clean
+  ``make signoff``.
+- ``eco-2.rst``: the ECO on route-3: no instance changed, the port paths
+  before and after, the clock comparison (largest change 0.09 ps), the pin
+  comparison and its failure without the bus allowed, and SIGNOFF PASS.
+- ``reset-2.rst``: scan shift and four-state reset on the final netlist:
+  every chain passes, five reset runs pass and one stands listed.
 
 - ``synth-1.rst``: first synthesis and its cell count.
 - ``signoff-2.rst``: ``make signoff`` on the changed RTL, stopped when the
