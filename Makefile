@@ -223,6 +223,10 @@ clock_compare:
 	CLOCK_BASE=$(BASE) CLOCK_SNAPSHOT=$(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compared $(CLOCK_RUN) \
 	    -log $(FLOW_BUILD)/$(CLOCK_STAGE)_clock_compare.log scripts/clock_snapshot.tcl
 
+# ECO revision and hand-off views
+include eco/eco.mk
+include handoff/handoff.mk
+
 # Rebuild both revisions to GDS from a clean checkout, run the sign-off
 # command on each, then the project's own checks and the hand-off views,
 # and report each one's result. Every check runs even when one before it
@@ -262,6 +266,3 @@ signoff_eco:
 	@$(SIGNOFF) run signoff/jerez_ogf_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff_eco.log 2>&1; \
 	    echo "signoff jerez_ogf_eco: $$(tail -n 1 $(CI_DIR)/signoff_eco.log)" > $(CI_DIR)/signoff_eco.txt; cat $(CI_DIR)/signoff_eco.log
 
-# ECO revision and hand-off views
-include eco/eco.mk
-include handoff/handoff.mk
