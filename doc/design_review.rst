@@ -69,7 +69,7 @@ First review
      - Static IR under 2% does not close with the top's feed points on a grid without M7 (about 5 W/mm2 along the macro rows).
      - high
      - Vertical M7 straps, densest over the macro rows; discrete feed points at the pitch of the integration notes.
-     - IR runs with the top's feed points: ir-1 (4.66%, over), ir-2 after the M8/M9 straps were laid on the feed lattice (1.09% and 1.21% at default activity), sign-off's own IR check in signoff-1 (2.63% and 2.41% at the workload's 161 mW), and ir-4 after the feed rows were laid on the macro rows and the grid along the current paths (1.56% and 1.60% in sign-off on the route-2 netlist). The changed RTL of DR-13 reads 1.54% and 1.57% in the project's IR stage (place-10), not yet in sign-off.
+     - IR runs with the top's feed points: ir-1 (4.66%, over), ir-2 after the M8/M9 straps were laid on the feed lattice (1.09% and 1.21% at default activity), sign-off's own IR check in signoff-1 (2.63% and 2.41% at the workload's 161 mW), and ir-4 after the feed rows were laid on the macro rows and the grid along the current paths (1.56% and 1.60% in sign-off on the route-2 netlist). The changed RTL of DR-13 reads 1.54% and 1.57% in the project's IR stage (place-10), and 1.58% and 1.63% in sign-off on route-3 (signoff-3), which passes.
    * - DR-11
      - The table was drawn below the south macro row, where there is no room.
      - medium

@@ -7,8 +7,12 @@ Jerez-OGF is laid out as one flat block with a core of 221.184 x 138.240 um,
 south edges, the sine and cosine table stands in the south-west corner, and
 the logic fills the west region, the spine between the macro rows, the bank
 channels and the east region. The figures in this section come from the runs
-named in brackets, whose records are in ``runs/``. The current layout is
-route-2.
+named in brackets, whose records are in ``runs/``. The signed-off layout is
+route-3 (signoff-3): the RTL after the self-row window change of DR-13,
+laid in the outline that was frozen on route-2. Figures that name route-2
+or earlier runs come from the layout before that change, and are kept
+because they decided the floorplan; on route-3 the core is 65.8% full with
+96,957 placed cells (sign-off's count), 63.2% at the start (place-10).
 
 Core size
 ---------
@@ -161,7 +165,10 @@ takes M7's 0.401 ohm a square, as sign-off does.
 The static IR drop of this grid on the workload, at TT 0.70 V, is 1.52% on
 VDD and 1.56% on VSS on the placed design (ir-4, ``make ir``), and 1.56% and
 1.60% in sign-off on the routed design (ir-4). Both worst points are banks of
-the south row, midway between two feed points of their rail.
+the south row, midway between two feed points of their rail. On route-3,
+with the wider self-row window, the IR stage reads 1.54% and 1.57% on the
+placed design (place-10) and sign-off 1.58% and 1.63% (signoff-3), again at
+south-row banks.
 
 .. image:: images/ir_vss_drop.png
    :width: 600
