@@ -65,4 +65,28 @@ keeps 0.35% of the 2%.
 Clean make signoff
 ------------------
 
-See the section appended when the run from a clean checkout ended.
+``make signoff THREADS=8`` ran from a fresh clone of commit 16e1f58 into an
+empty build folder. The flow rebuilt the base to GDS (its final DEF equals
+route-3's byte for byte), ``make eco`` rebuilt the ECO, the two sign-off
+runs went side by side with 6 jobs each, and then the own checks and the
+hand-off views ran. It took 5,297 s, exited 0, and wrote::
+
+    signoff jerez_ogf: SIGNOFF PASS jerez_ogf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff jerez_ogf_eco: SIGNOFF PASS jerez_ogf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own check check_floorplan: PASS
+    own check scan_sim: PASS
+    own check reset_sim: PASS
+    own check reset_sim_layout: PASS
+    own check slvt_share: PASS
+    own check clock_report: PASS
+    own check clock_snapshot: PASS
+    own check ir: PASS
+    own check eco_equiv: PASS
+    own check eco_clock: PASS
+    own check handoff: PASS
+
+The record check passed against the committed ``runs/signoff.csv`` (20 and
+21 figures). ``reset_sim_layout`` passes with five of six runs and the one
+listed miss of reset-2. The IR stage read 1.54% on VDD on the placed design,
+under the block's 1.65%. The hand-off wrote 45 views and reports of both
+revisions (``build/handoff/MANIFEST.txt``).

@@ -31,6 +31,7 @@ macros), on extracted wires.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
+| Release 1.0, `make signoff` from a fresh clone | SIGNOFF PASS on both | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | signoff-3, commit 16e1f58 |
 | Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-3 (bench) |
 | Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-3 |
 | Measurement latency | at most 20 cycles | 20 cycles | same | signoff-3 |
@@ -54,8 +55,10 @@ macros), on extracted wires.
 
 ## Status
 
-Signed off: both revisions give SIGNOFF PASS (signoff-3, record runs on
-route-3 and its ECO, commit e0b3b73). The RTL is frozen at commit edfd638,
+Signed off: both revisions give SIGNOFF PASS. `make signoff` from a fresh
+clone of commit 16e1f58 rebuilt both to GDS and ended with SIGNOFF PASS on
+each and every own check passing (run signoff-3); the commits after it
+change only documents and run records. The RTL is frozen at commit edfd638,
 after the self-row window change of design review DR-13, for which the
 freeze was reopened; every later RTL change needs a reason from a report,
 a review or a failing test.
