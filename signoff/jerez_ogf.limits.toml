@@ -80,8 +80,17 @@ max = 1049
 figure = "bench_max_meas_latency_cycles"
 max = 20
 
-# outline: 1.6:1 west to east at 52% starting utilization, frozen with the RTL
-# (225.504 x 142.560 um die)
+# outline: 1.6:1 west to east at 52% starting utilization. The changed RTL
+# (self-row window, synthesis run synth-5) starts at 19,322 um2 of scan-twin
+# cells, estimated hold buffers and macros, so 51% to 53% of the core gives a
+# die of 38,170 to 39,630 um2 with the 2.16 um margin on each side.
 [[goal]]
 figure = "die_area_um2"
-max = 32150
+min = 38100
+max = 39700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
