@@ -8,7 +8,7 @@ include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
 RTL_DIR ?= rtl
-ACTIVITY_DB ?= $(FLOW_BUILD)/3_3_place.odb
+ACTIVITY_DB ?= $(FLOW_BUILD)/3_4_place.odb
 ACTIVITY_DIR ?= $(FLOW_BUILD)/ir
 ACTIVITY_SEED ?= 1
 RTL = $(RTL_DIR)/ogf_pkg.sv $(filter-out $(RTL_DIR)/ogf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))

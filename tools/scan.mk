@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
-SCAN_STAGE ?= 3_3_place
+SCAN_STAGE ?= 3_4_place
 SCAN_DIR ?= $(FLOW_BUILD)/scan_sim
 SCAN_NETLIST ?= $(SCAN_DIR)/netlist.v
 SCAN_SEED ?= 1
