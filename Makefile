@@ -10,7 +10,7 @@ RTL = $(wildcard $(RTL_DIR)/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan scan_swap pdn place_first scan_stitch place images check_floorplan early equiv clean_flow \
+.PHONY: synth floorplan scan_swap pdn place_first scan_stitch spare_cells place images check_floorplan early equiv clean_flow \
 	scan_sim reset_sim reset_sim_layout ci ci_function ci_flow ci_equiv ci_early ci_check
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -19,7 +19,8 @@ scan_swap: $(FLOW_BUILD)/2_2_scan_swap.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
 place_first: $(FLOW_BUILD)/3_1_place_first.odb
 scan_stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
-place: $(FLOW_BUILD)/3_3_place.odb
+spare_cells: $(FLOW_BUILD)/3_3_spare_cells.odb
+place: $(FLOW_BUILD)/3_4_place.odb
 
 $(FLOW_BUILD)/1_synth.v: tools/synth.tcl $(RTL) $(CONSTRAINTS)
 	mkdir -p $(FLOW_BUILD)
@@ -29,7 +30,7 @@ $(FLOW_BUILD)/1_synth.v: tools/synth.tcl $(RTL) $(CONSTRAINTS)
 # Each layout stage reads the previous stage's database.
 RUN_STAGE = $(PNR) -log $(@:.odb=.log) $< > /dev/null || (tail -30 $(@:.odb=.log); exit 1)
 
-$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_BUILD)/1_synth.v $(STAGE_COMMON)
+$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/spare_plan.tcl $(FLOW_BUILD)/1_synth.v $(STAGE_COMMON)
 	$(RUN_STAGE)
 
 $(FLOW_BUILD)/2_2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_BUILD)/2_1_floorplan.odb $(STAGE_COMMON)
@@ -44,7 +45,10 @@ $(FLOW_BUILD)/3_1_place_first.odb: flow/place_first.tcl $(FLOW_BUILD)/2_3_pdn.od
 $(FLOW_BUILD)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_1_place_first.odb $(STAGE_COMMON)
 	$(RUN_STAGE)
 
-$(FLOW_BUILD)/3_3_place.odb: flow/place.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(STAGE_COMMON)
+$(FLOW_BUILD)/3_3_spare_cells.odb: flow/spare_cells.tcl flow/spare_plan.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(STAGE_COMMON)
+	$(RUN_STAGE)
+
+$(FLOW_BUILD)/3_4_place.odb: flow/place.tcl $(FLOW_BUILD)/3_3_spare_cells.odb $(STAGE_COMMON)
 	$(RUN_STAGE)
 
 .PHONY: cts route finish images_route
@@ -53,7 +57,7 @@ cts: $(FLOW_BUILD)/4_1_cts.odb
 route: $(FLOW_BUILD)/5_1_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_3_place.odb flow/reports.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_4_place.odb flow/reports.tcl $(STAGE_COMMON)
 	$(RUN_STAGE)
 
 $(FLOW_BUILD)/5_1_route.odb: flow/route.tcl $(FLOW_BUILD)/4_1_cts.odb flow/reports.tcl $(STAGE_COMMON)
@@ -62,30 +66,30 @@ $(FLOW_BUILD)/5_1_route.odb: flow/route.tcl $(FLOW_BUILD)/4_1_cts.odb flow/repor
 $(FLOW_BUILD)/6_final.odb: flow/finish.tcl flow/merge_gds.py $(FLOW_BUILD)/5_1_route.odb $(STAGE_COMMON)
 	$(RUN_STAGE)
 
-images: $(FLOW_BUILD)/3_3_place.odb
-	IMAGE_STAGE=3_3_place $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images.log 2>&1
+images: $(FLOW_BUILD)/3_4_place.odb
+	IMAGE_STAGE=3_4_place $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images.log 2>&1
 
 # routed layout and clock tree
 images_route: $(FLOW_BUILD)/6_final.odb
 	IMAGE_STAGE=6_final IMAGE_VIEWS="routing clock" $(IMAGE) flow/images.tcl > $(FLOW_BUILD)/images_route.log 2>&1
 
 # Check the floorplan and scan targets on a placed stage (CHECK_STAGE).
-CHECK_STAGE ?= 3_3_place
+CHECK_STAGE ?= 3_4_place
 check_floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(FLOW_BUILD)/$(CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl
 
-early: $(FLOW_BUILD)/3_3_place.odb
-	$(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/3_3_place.def
+early: $(FLOW_BUILD)/3_4_place.odb
+	$(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/3_4_place.def
 
 # Prove the netlist of the placed design, scan chains stitched, equal to
 # the RTL.
-EQUIV_STAGE ?= 3_3_place
+EQUIV_STAGE ?= 3_4_place
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
 	$(EQUIV) EQUIV_STAGE=$(EQUIV_STAGE) RTL_DIR=$(RTL_DIR)
 
 # Shift a pattern through every scan chain of the netlist of a placed
 # stage (SCAN_STAGE) and check each chain's length and polarity.
-SCAN_STAGE ?= 3_3_place
+SCAN_STAGE ?= 3_4_place
 scan_sim: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 	$(SCAN_SIM) SCAN_STAGE=$(SCAN_STAGE)
 
@@ -107,7 +111,7 @@ reset_sim_layout:
 # floorplan check of the placement that this run built, in that order,
 # stopping at the first failure.
 CI_THREADS = 8
-CI_STAGE = 3_3_place
+CI_STAGE = 3_4_place
 CI_DIR = build/ci
 
 # Run one step in a make of its own, timed.
@@ -175,7 +179,7 @@ clean_flow:
 # each net's toggles over one frame, the layout tool turns them into each
 # instance's power, and the grid is solved, and its drop maps drawn, by the
 # solver that sign-off runs.
-IR_DESIGN ?= $(FLOW_BUILD)/3_3_place
+IR_DESIGN ?= $(FLOW_BUILD)/3_4_place
 IR_DIR ?= $(FLOW_BUILD)/ir
 
 .PHONY: ir
@@ -239,7 +243,7 @@ ECO_CHECKS = eco_equiv eco_clock
 
 # The IR check holds the placed design to the block's share of the drop,
 # which the integration notes give.
-IR_SHARE_PCT = 1.65
+IR_SHARE_PCT = 1.6
 
 .PHONY: signoff signoff_base signoff_eco
 signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
@@ -248,7 +252,7 @@ signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
 	@$(MAKE) --no-print-directory -j 2 signoff_base signoff_eco
 	@cat $(CI_DIR)/signoff_base.txt $(CI_DIR)/signoff_eco.txt > $(CI_DIR)/signoff_results.txt
 	@for check in $(OWN_CHECKS) $(ECO_CHECKS) handoff; do \
-	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_3_place SCAN_STAGE=6_final; then \
+	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_4_place SCAN_STAGE=6_final; then \
 	        echo "own check $$check: PASS" >> $(CI_DIR)/signoff_results.txt; \
 	    else \
 	        echo "own check $$check: FAIL" >> $(CI_DIR)/signoff_results.txt; \

@@ -1,7 +1,7 @@
 # Jerez-OGF clock tree
 
 source flow/libraries.tcl
-read_db $build/3_3_place.odb
+read_db $build/3_4_place.odb
 source flow/settings.tcl
 source flow/constraints.tcl
 source flow/reports.tcl

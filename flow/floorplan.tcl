@@ -36,19 +36,36 @@ set hold_buffers 1321
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set hold_area [expr {$hold_buffers * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 
-# Lay the frozen outline: 512 rows of 4,096 sites (221.184 x 138.240 um),
-# which the first RTL's netlist sized for 52% starting utilization at 1.6:1
-# on a grid of 8 rows, so that both macro rows sit on M4 tracks. The
-# outline no longer follows the netlist, so the starting utilization is
-# only reported.
+# Count the spare cells of the plan, one cluster a lattice point and one a
+# bank channel.
+source flow/spare_plan.tcl
+set cluster_area 0.0
+foreach name $spare_cluster {
+    set master [$db findMaster $name]
+    set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Size the core for 52% starting utilization at 1.6:1 west to east. The
+# height is rounded to a grid of 8 rows, so that both macro rows sit on M4
+# tracks, and the width to 4 sites. The lattice, and with it the spare
+# count, follows the core, so size it twice.
 set row_height 0.270
 set site_width 0.054
-set rows 512
-set sites 4096
+set utilization 0.52
+set aspect 1.6
+set spare_area 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set area [expr {($cell_area + $hold_area + $macro_area + $spare_area) / $utilization}]
+    set rows [expr {8 * round(sqrt($area / $aspect) / (8 * $row_height))}]
+    set sites [expr {4 * round($area / ($rows * $row_height) / (4 * $site_width))}]
+    set clusters [expr {round($sites * $site_width / $spare_pitch) * round($rows * $row_height / $spare_pitch) + $spare_channels}]
+    set spare_area [expr {$clusters * $cluster_area}]
+}
 
-puts [format "floorplan: cells %.0f um2 (scan twins), hold buffers %.0f um2, macros %.0f um2" $cell_area $hold_area $macro_area]
+puts [format "floorplan: cells %.0f um2 (scan twins), hold buffers %.0f um2, macros %.0f um2, %d spare clusters %.0f um2" \
+    $cell_area $hold_area $macro_area $clusters $spare_area]
 puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, %.1f%% utilization" [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
-    [expr {100 * ($cell_area + $hold_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
+    [expr {100 * ($cell_area + $hold_area + $macro_area + $spare_area) / ($sites * $site_width * $rows * $row_height)}]]
 initialize_floorplan -rows $rows -sites $sites -core_space 2.16 -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -83,7 +100,7 @@ if {[dict size $banks] != 16 || [llength $table] != 1} {
 # its pins face east, across the channel, toward the odd bank's pins.
 set bank_width 8.36
 set bank_height 33.6
-set channel 20.0
+set channel 24.0
 set pair_width [expr {2 * $bank_width + $channel}]
 set west_share 0.55
 set field_x [expr {$core_lx + $west_share * ($core_ux - $core_lx - 4 * $pair_width)}]

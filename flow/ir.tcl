@@ -20,7 +20,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-set design $build/3_3_place.def
+set design $build/3_4_place.def
 if {[info exists ::env(IR_DESIGN)]} { set design $::env(IR_DESIGN) }
 read_def $design
 source flow/settings.tcl

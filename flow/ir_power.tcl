@@ -17,7 +17,7 @@ read_liberty -corner tt $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty -corner tt $platform/lib/NLDM/fakeram7_256x32.lib
 
 # Read the placed database.
-set design $build/3_3_place.odb
+set design $build/3_4_place.odb
 if {[info exists ::env(IR_DESIGN)]} { set design $::env(IR_DESIGN) }
 read_db $design
 source flow/settings.tcl

@@ -1,7 +1,7 @@
 # Jerez-OGF placement
 
 source flow/libraries.tcl
-read_db $build/3_2_scan_stitch.odb
+read_db $build/3_3_spare_cells.odb
 source flow/settings.tcl
 source flow/constraints.tcl
 
@@ -35,10 +35,10 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $build/3_3_place_ends.rpt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build/3_3_place_paths.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $build/3_3_place_hold.rpt
-report_failing_paths -file $build/3_3_place_failing.json
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $build/3_4_place_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build/3_4_place_paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build/3_4_place_hold.rpt
+report_failing_paths -file $build/3_4_place_failing.json
 report_design_area
 
 # Estimate the hold buffers on the macro inputs: repair hold at the fast
@@ -98,10 +98,10 @@ puts "hold estimate: $ideal buffers at macro inputs ($ideal_all in all) with ide
 
 # Route globally in a trial to judge congestion, and take it back.
 begin_trial
-global_route -allow_congestion -congestion_report_file $build/3_3_place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/3_4_place_congestion.rpt
 end_trial -undo
 set congested {}
-set report [open $build/3_3_place_congestion.rpt]
+set report [open $build/3_4_place_congestion.rpt]
 foreach line [split [read $report] \n] {
     if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> lx ly ux uy]} {
         lappend congested [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
@@ -176,11 +176,11 @@ puts "instances: [llength [$block getInsts]]"
 # Connect the supplies of the repair buffers, then stop on an unconstrained
 # endpoint, a macro that is not fixed or an unconnected supply pin.
 global_connect
-check_setup -unconstrained_endpoints > $build/3_3_place_check_setup.rpt
-set report [open $build/3_3_place_check_setup.rpt]
+check_setup -unconstrained_endpoints > $build/3_4_place_check_setup.rpt
+set report [open $build/3_4_place_check_setup.rpt]
 set unconstrained [regexp -all -line {unconstrained endpoint} [read $report]]
 close $report
-if {$unconstrained} { error "place: unconstrained endpoints, see 3_3_place_check_setup.rpt" }
+if {$unconstrained} { error "place: unconstrained endpoints, see 3_4_place_check_setup.rpt" }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && ![$inst isFixed]} { error "place: macro [$inst getName] is not fixed" }
     foreach iterm [$inst getITerms] {
@@ -191,5 +191,5 @@ foreach inst [$block getInsts] {
 }
 puts "place: every endpoint constrained, macros fixed, supplies connected"
 
-write_db $build/3_3_place.odb
-write_def $build/3_3_place.def
+write_db $build/3_4_place.odb
+write_def $build/3_4_place.def

@@ -3,7 +3,7 @@
 # Reads a placed DEF (CHECK_DEF, by default the flow's placement) and the
 # flow's settings, and fails on any miss of the floorplan and scan targets.
 set platform $::env(PLATFORM_DIR)
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_BUILD)/3_3_place.def"}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_BUILD)/3_4_place.def"}]
 puts "check: $def"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -47,16 +47,53 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The outline was frozen with the first RTL, sized for 52% at the start;
-# the self-row window raised the start to 63.2% in the same outline, which
-# stays listed as a miss, so the placed design is held to the frozen
-# outline and to the density at which the layout still routes clean.
-set aspect [expr {$core_w / $core_h}]
-verdict outline [expr {abs($core_w - 221.184) < 0.01 && abs($core_h - 138.240) < 0.01 && abs($aspect - 1.6) <= 0.05}] \
-    [format "core %.3f x %.3f um, %.2f:1 west to east (frozen 221.184 x 138.240, 1.6 wanted)" $core_w $core_h $aspect]
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-verdict utilization [expr {$utilization <= 70}] \
-    [format "%.1f%% of the core (cells %.0f, macros %.0f um2); at most 70%% once placed" $utilization $cell_area $macro_area]
+verdict "core aspect" [expr {abs($core_w / $core_h - 1.6) <= 0.05}] \
+    [format "core %.3f x %.3f um, %.2f:1 west to east (1.6 wanted)" $core_w $core_h [expr {$core_w / $core_h}]]
+puts [format "check: note  placed utilization %.1f%% of the core (cells %.0f, macros %.0f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}] $cell_area $macro_area]
+
+# Starting utilization, counted as the specification does on the stage
+# that adds the spare cells (START_DEF): scan-twin cells, spare cells and
+# macros, without taps, and the hold buffers that the floorplan stage
+# estimates, at BUFx2 size.
+set start_def [expr {[info exists ::env(START_DEF)] ? $::env(START_DEF) : "[file dirname $def]/3_3_spare_cells.def"}]
+set hold_buffers ""
+regexp -line {^set hold_buffers (\d+)} [read [open flow/floorplan.tcl]] -> hold_buffers
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set start_area 0.0
+set components 0
+set unknown {}
+set spares [dict create]
+set text [read [open $start_def]]
+set section [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+foreach {match name master_name} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $section] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { lappend unknown $master_name; continue }
+    if {[string match TAPCELL* $master_name]} continue
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr components
+    if {[string match spare_* $name]} { dict set spares $name $master_name }
+}
+if {$hold_buffers eq "" || $components == 0 || [llength $unknown]} {
+    verdict "starting utilization" 0 "could not count $start_def: $components components, hold estimate '$hold_buffers', unknown masters [lrange $unknown 0 3]"
+} else {
+    set start_area [expr {$start_area + $hold_buffers * [um [$buffer getWidth]] * [um [$buffer getHeight]]}]
+    set start [expr {100 * $start_area / ($core_w * $core_h)}]
+    verdict "starting utilization" [expr {abs($start - 52.0) <= 0.5}] \
+        [format "%.1f%% of the core at the start (%.0f um2: %d components of %s and %d estimated hold buffers); 52%% +-0.5 wanted" \
+            $start $start_area $components [file tail $start_def] $hold_buffers]
+}
+
+# spare cells: every one of the start kept, unchanged in type
+set kept 0
+set changed {}
+dict for {name master_name} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} { lappend changed $name; continue }
+    incr kept
+}
+verdict "spare cells" [expr {[dict size $spares] > 0 && ![llength $changed]}] \
+    "$kept of [dict size $spares] spare cells kept in type [lrange $changed 0 3]"
 
 # macros
 set banks {}
@@ -99,7 +136,7 @@ for {set pair 0} {$pair < 8 && [dict size $banks] == 16} {incr pair} {
     verdict "pair $pair pins" [expr {$even_orient eq "MY" && $odd_orient eq "R0" && $even_ux < $odd_lx}] \
         "even bank $even_orient, odd bank $odd_orient, even to the west"
     set channel [expr {$odd_lx - $even_ux}]
-    verdict "pair $pair channel" [expr {$channel >= 19.0 && $channel <= 21.0}] [format "%.2f um between the facing banks (about 20)" $channel]
+    verdict "pair $pair channel" [expr {$channel >= 23.0 && $channel <= 25.0}] [format "%.2f um between the facing banks (about 24)" $channel]
     if {$pair % 4 != 3} {
         lassign [box [dict get $banks [expr {2 * $pair + 2}]]] next_lx
         set gap [expr {$next_lx - $odd_ux}]
