@@ -114,20 +114,25 @@ proc box {inst} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# The macro rows stand inside the core edges by the floorplan's inset.
 set tolerance 0.05
+set bank_inset ""
+regexp -line {^set bank_inset ([\d.]+)} [read [open flow/floorplan.tcl]] -> bank_inset
 for {set pair 0} {$pair < 8 && [dict size $banks] == 16} {incr pair} {
     set even [dict get $banks [expr {2 * $pair}]]
     set odd [dict get $banks [expr {2 * $pair + 1}]]
     lassign [box $even] even_lx even_ly even_ux even_uy
     lassign [box $odd] odd_lx odd_ly odd_ux odd_uy
     if {$pair < 4} {
-        set flush [expr {abs($even_uy - $core_uy) <= $tolerance && abs($odd_uy - $core_uy) <= $tolerance}]
+        set inset [list [expr {$core_uy - $even_uy}] [expr {$core_uy - $odd_uy}]]
         set edge north
     } else {
-        set flush [expr {abs($even_ly - $core_ly) <= $tolerance && abs($odd_ly - $core_ly) <= $tolerance}]
+        set inset [list [expr {$even_ly - $core_ly}] [expr {$odd_ly - $core_ly}]]
         set edge south
     }
-    verdict "pair $pair edge" $flush "banks [expr {2 * $pair}] and [expr {2 * $pair + 1}] flush with the $edge edge"
+    set placed [expr {$bank_inset ne "" && abs([lindex $inset 0] - $bank_inset) <= $tolerance && abs([lindex $inset 1] - $bank_inset) <= $tolerance}]
+    verdict "pair $pair edge" $placed [format "banks %d and %d %.2f and %.2f um from the %s core edge (%s wanted)" \
+        [expr {2 * $pair}] [expr {2 * $pair + 1}] {*}$inset $edge $bank_inset]
 
     # The even bank is mirrored so its pins (on the macro's west side in R0)
     # face east; the odd bank is not, so the two face each other.
