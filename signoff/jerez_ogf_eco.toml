@@ -19,11 +19,12 @@ name = "shift"
 sdc = ["constraints/jerez_ogf_shift.sdc"]
 vars = { MEAS_INPUT_PS = "550", GRID_OUT_OUTPUT_PS = "500" }
 
-# The ECO moves only the measurement pins. Everything else must match the
-# base's final layout.
+# The ECO moves only the measurement pins and reroutes their nets; it adds,
+# resizes and moves no cell, so every kind is kept. The exception covers
+# the 66 pins, whose shapes and edge change.
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "outline", "pins", "pin_order"]
 except = ["meas_*"]
 reason = "the measurement bus moves to the western quarter of the north edge, from the west edge"
 
@@ -117,5 +118,5 @@ reason = "test inputs, held for a whole mode"
 workload = "test=workload"
 from_ns = "frame_start_ns"
 to_ns = "frame_end_ns"
-sources.VDD = [["M9", 5.808, 19.718], ["M9", 5.808, 69.718], ["M9", 5.808, 119.718], ["M9", 50.256, 19.718], ["M9", 50.256, 69.718], ["M9", 50.256, 119.718], ["M9", 100.260, 19.718], ["M9", 100.260, 69.718], ["M9", 100.260, 119.718], ["M9", 150.264, 19.718], ["M9", 150.264, 69.718], ["M9", 150.264, 119.718], ["M9", 200.268, 19.718], ["M9", 200.268, 69.718], ["M9", 200.268, 119.718]]
-sources.VSS = [["M9", 25.254, 22.843], ["M9", 25.254, 72.843], ["M9", 25.254, 122.843], ["M9", 75.258, 22.843], ["M9", 75.258, 72.843], ["M9", 75.258, 122.843], ["M9", 125.262, 22.843], ["M9", 125.262, 72.843], ["M9", 125.262, 122.843], ["M9", 175.266, 22.843], ["M9", 175.266, 72.843], ["M9", 175.266, 122.843], ["M9", 219.714, 22.843], ["M9", 219.714, 72.843], ["M9", 219.714, 122.843]]
+sources.VDD = [["M9", 11.160, 27.278], ["M9", 11.160, 77.278], ["M9", 11.160, 127.278], ["M9", 61.164, 27.278], ["M9", 61.164, 77.278], ["M9", 61.164, 127.278], ["M9", 111.168, 27.278], ["M9", 111.168, 77.278], ["M9", 111.168, 127.278], ["M9", 161.172, 27.278], ["M9", 161.172, 77.278], ["M9", 161.172, 127.278], ["M9", 211.176, 27.278], ["M9", 211.176, 77.278], ["M9", 211.176, 127.278]]
+sources.VSS = [["M9", 36.162, 30.403], ["M9", 36.162, 80.403], ["M9", 36.162, 130.403], ["M9", 86.166, 30.403], ["M9", 86.166, 80.403], ["M9", 86.166, 130.403], ["M9", 136.170, 30.403], ["M9", 136.170, 80.403], ["M9", 136.170, 130.403], ["M9", 186.174, 30.403], ["M9", 186.174, 80.403], ["M9", 186.174, 130.403], ["M9", 236.178, 30.403], ["M9", 236.178, 80.403], ["M9", 236.178, 130.403]]
