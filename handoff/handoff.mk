@@ -30,6 +30,7 @@ handoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
 	    case $$rev in base) set -- $(HANDOFF_base);; eco) set -- $(HANDOFF_eco);; esac; \
 	    cp $$1.gds $$dir/jerez_ogf.gds || exit 1; \
 	    python3 handoff/signoff_excerpt.py $$4/report.json $$dir/reports/signoff.txt || exit 1; \
+	    python3 handoff/worst_paths.py $$4 $$dir/reports/worst_paths.txt || exit 1; \
 	    cp $$4/report.json $$dir/reports/signoff_report.json || exit 1; \
 	done
 	python3 handoff/pin_order.py $(FLOW_BUILD)/6_final.def $(HANDOFF_BUILD)/base/pin_order.tsv \
