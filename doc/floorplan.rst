@@ -1,91 +1,140 @@
 Jerez-OGF floorplan
 ===================
 
-Jerez-OGF is laid out as one flat block with a core of 221.184 x 138.240 um,
-1.6 times as wide from west to east as it is tall, inside a die of
-225.504 x 142.560 um. Two rows of eight window banks run along the north and
-south edges, the sine and cosine table stands in the south-west corner, and
-the logic fills the west region, the spine between the macro rows, the bank
-channels and the east region. The figures in this section come from the runs
-named in brackets, whose records are in ``runs/``. The signed-off layout is
-route-3 (signoff-3): the RTL after the self-row window change of DR-13,
-laid in the outline that was frozen on route-2. Figures that name route-2
-or earlier runs come from the layout before that change, and are kept
-because they decided the floorplan; on route-3 the core is 65.8% full with
-96,957 placed cells (sign-off's count), 63.2% at the start (place-10).
+Jerez-OGF is laid out as one flat block with a core of 243.000 x 153.360 um,
+1.58 times as wide from west to east as it is tall, inside a die of
+247.320 x 157.680 um (38,998 um2). Two rows of eight window banks run along
+the north and south edges, the sine and cosine table stands in the
+south-west corner, and the logic fills the west region, the spine between
+the macro rows, the bank channels and the east region. The figures in this
+section come from the runs named in brackets, whose records are in
+``runs/``. The signed-off layout is route-4, on the netlist of synth-5.
+Figures that name route-2 or earlier runs come from the first RTL and the
+outline of release 1.0, and are kept because they decided the floorplan.
 
 Core size
 ---------
 
-The floorplan script sizes the core from the synthesized netlist, so the
-outline follows the RTL until it is frozen. It counts every flop at the size
-of its scan twin, adds the hold buffers that the macro inputs are expected to
-need, and adds the macros:
+The floorplan script sizes the core from the synthesized netlist. It counts
+every flop at the size of its scan twin, adds the hold buffers that the
+macro inputs are expected to need, the spare cells of the plan and the
+macros:
 
 ============================================== =============== ============
 Item                                           Area (um2)      Run
 ============================================== =============== ============
-Standard cells, flops as scan flops            10,819          route-2
+Standard cells, flops as scan flops            14,381          synth-5
 Macro hold buffers, 1,321 at BUFx2 size        96              place-2
+Spare cells, 68 clusters of 11                 62              place-12
 16 banks and the table                         4,845
-Total                                          15,760
+Total                                          19,384
 ============================================== =============== ============
 
-At 52% starting utilization the core needs 15,760 / 0.52 = 30,308 um2, which
-at 1.6:1 is 137.6 um tall. The height is rounded to the nearest multiple of
-8 rows (2.16 um), so that both macro rows sit on M4 tracks: 512 rows, or
-138.24 um. The width is then 1.6 x 138.24 = 221.184 um (4,096 sites), and the
-starting utilization 51.5%. Placement adds port and repair buffers and taps,
-so the placed core is 53.1% full, and with the clock tree and every hold
-buffer the routed core is 53.8% full (route-2).
+At 52% starting utilization the core needs 19,384 / 0.52 = 37,277 um2, which
+at 1.6:1 is 152.6 um tall. The height is rounded to the nearest multiple of
+8 rows (2.16 um), so that both macro rows sit on M4 tracks: 568 rows, or
+153.36 um. The width follows from the area, rounded to 4 sites: 243.000 um
+(4,500 sites). The starting utilization is then 52.0%, and with the 2.16 um
+margin on each side the die is 1.57 times as wide as it is tall.
+``make check_floorplan`` counts the start again on the spare cell stage's
+DEF and holds it to 52% within half a point; it failed on the outline of
+release 1.0, at 63.2% (place-12). Placement adds port and repair buffers
+and taps, so the placed core is 54% full, and with the clock tree and
+every hold buffer the routed core is 55% full (route-4).
 
 The hold buffers were estimated at the first placement (place-2) by a trial
 hold repair at the FF corner, with 30 ps of extra hold uncertainty for the
 skew between a bank and its loop registers that the tree will leave. Only
 122 of the 2,346 macro inputs missed hold with ideal clocks, because most of
 them come through logic, so the estimate is 1,321 buffers and not the plan's
-6,600. The clock tree confirmed it. After the tree, 1,293 hold buffers drive
-a macro input, 42 of them from the placement stage, and the routed layout
-holds 1,296 of its 2,642 hold buffers there (route-2).
+6,600. The placement stage repeats the trial on every run, and gives 1,335
+on this netlist and outline (place-12).
 
-The design has 75,096 instances once placed and 78,079 once routed
-(route-2), macros, taps, tie cells, port, repair and hold buffers included,
-well over the 50,000 of the plan. Filler cells are not counted. The netlist
-has 64,833 cells, 14,701 of them registers (route-2).
+The netlist has 87,713 cells, 19,389 of them registers (synth-5), and the
+placed design 100,714 instances, macros, taps, tie cells, spare cells,
+port, repair and hold buffers included (place-12). Filler cells are not
+counted.
+
+Where the added area goes
+-------------------------
+
+Release 1.0 laid the synth-5 netlist into the outline frozen for the first
+RTL, 221.184 x 138.240 um, at 63.2% at the start (place-10). Its trial global
+route found 96 congested gcells, 39 of them in the spine and 75 in a band
+along the south side of the north macro row between x = 25 and 75 um, where
+the lane's and splat's buses turn into the first channels. The channels were 57 to 59%
+full and the spine 62.6%, while the north-west, north-east and south-east
+corners held few cells. The larger core adds 21.8 um of width and 15.1 um
+of height, about 6,700 um2:
+
+=============================== =========== =========== =========================
+Region                          place-10    place-12    Reason
+=============================== =========== =========== =========================
+Bank channel width (um)         20.0        24.0        the loops' registers and
+                                                        hold buffers, and the
+                                                        buses turning in
+Spine height (um)               71.0        73.2        the contribution and
+                                                        drain buses
+Macro row inset (um)            0           6.48        feed rows on the banks,
+                                                        cells at the channels'
+                                                        outer ends
+West region width (um)          40.9        44.1        lane, splat, table and
+                                                        APB bridge
+East region width (um)          33.4        36.1        update unit and outputs
+=============================== =========== =========== =========================
+
+The four channels of a macro row take 16 um of the added width, and the
+west and east regions, which keep 55% and 45% of what the macro rows leave,
+the other 5.8 um. A first layout gave all the added height to the spine,
+with both macro rows flush with the core edges (place-11): 86.2 um of spine,
+14 congested gcells and WNS +17.9 ps. But the top's feed rows are fixed at
+50 um apart about the die's middle, and on the taller die they ran 8 to
+11 um from the banks' middles, so the far ends of the banks hung 28 um from
+them. The IR stage read 1.60% on VDD, at the block's share (ir-5). Setting
+each macro row 6.48 um (24 rows) inside its core edge brings the feed rows
+within 5 um of the banks' middles, and read 1.48% and 1.40% (ir-6). The
+strips under the macro rows join the channels' outer ends, so each channel
+now reaches the core edge. That layout (place-12) has 19 congested gcells,
+all with free tracks, against 96, the channels are 49 to 60% full and the
+spine 53.5%, and WNS is +19.4 ps at SS with estimated wires:
+
+=================================== =========== =========== ===========
+Figure at placement                 place-10    place-11    place-12
+=================================== =========== =========== ===========
+Core (um)                           221.2x138.2 243.0x153.4 243.0x153.4
+Starting utilization                63.2%       52.0%       52.0%
+Congested gcells                    96          14          19
+Spine density                       62.6%       53.3%       53.5%
+Channel density                     57 to 59%   35 to 57%   49 to 60%
+Setup WNS, SS (ps)                  +18.8       +17.9       +19.4
+IR drop at placement, VDD / VSS     1.54/1.57%  1.60/1.51%  1.48/1.40%
+Instances                           98,682      100,021     100,714
+=================================== =========== =========== ===========
 
 Macro rows
 ----------
 
-A pair of banks is 2 x 8.36 + 20 = 36.72 um wide, so four pairs make a row of
-146.88 um. Both rows start 40.87 um east of the core's west edge, which gives
+A pair of banks is 2 x 8.36 + 24 = 40.72 um wide, so four pairs make a row of
+162.88 um. Both rows start 44.07 um east of the core's west edge, which gives
 55% of the remaining width to the west region (lane, splat, table and APB
-bridge) and 33.44 um to the east region (update unit and output registers).
+bridge) and 36.05 um to the east region (update unit and output registers).
 
 =========== =============================================== ================
 Macro       Place                                           Orientation
 =========== =============================================== ================
-Pairs 0..3  flush with the north core edge, west to east
-Pairs 4..7  flush with the south core edge, west to east
+Pairs 0..3  6.48 um inside the north core edge, west to east
+Pairs 4..7  6.48 um inside the south core edge, west to east
 Bank 2p     west bank of pair p                             MY, pins east
-Bank 2p+1   east bank of pair p, 20 um east of bank 2p      R0, pins west
+Bank 2p+1   east bank of pair p, 24 um east of bank 2p      R0, pins west
 Table       south-west corner, flush with south and west    MY, pins east
 =========== =============================================== ================
 
 The banks' pins lie on the west edge of the macro, on M4, so mirroring the
 even bank turns its pins east, and the two banks of a pair face each other
-across their channel. Pairs stand back to back with no gap, and the rows and
-the table stand flush with the core's edges, so no row under 14 um is left
-beside a macro, where taps could not be placed. Rows keep 1 um from every
-macro.
-
-The channel width was checked at placement. The two loops of a pair take 285
-to 374 um2 of the channel's 672 um2, 42 to 56% of it, and no channel has a
-congested gcell in a trial global route (route-2). The spine, where the
-contribution buses, the drain and the self-row window cross, is the densest
-region at 57.5%, but it holds only 3 of the core's 33 congested gcells, and
-the other 30 lie over the banks (route-2). A lower placement density spread
-the spine but raised its congestion (place-5), so the placement density
-stays at 0.65.
+across their channel. Pairs stand back to back with no gap. The strips of
+24 rows between the macro rows and the core edges run the full width of the
+core, so every row is long enough for its taps, and rows keep 1 um from
+every macro.
 
 Port registers
 --------------
@@ -122,7 +171,7 @@ Power grid
 Layer               Direction   Width (um)   Pitch (um)       Where
 =================== =========== ============ ================ ==========================
 M1, M2              horizontal  0.018        0.54             rails on every row
-M5                  vertical    0.12         2.623 (36.72/14) core
+M5                  vertical    0.12         2.715 (40.72/15) core
 M6                  horizontal  0.288        5.4              core
 M7                  vertical    0.544        10.8             core
 M5                  vertical    0.408        1.08             over each macro
@@ -151,9 +200,9 @@ pins have seven cuts, and dense M7 straps, and leaves M6 at its pitch.
 The core M5 straps carry the rails' current up to M6. Core straps stop at
 the 1 um halo around a macro, and the bank's clock buffer sits on the first
 site beside the bank's pin edge, so a strap must stand close to that site.
-The M5 pitch divides the pitch of the bank pairs (36.72 um), and the power
+The M5 pitch divides the pitch of the bank pairs (40.72 um), and the power
 grid script phases the straps so that a strap of each rail stands within
-1.25 um of the end of every row beside a bank's pin edge. With the former
+0.25 um of the end of every row beside a bank's pin edge (route-4). With the former
 5.4 um pitch, that buffer hung on 4.5 um of rail and read 4.5 mV more than
 its neighbours (ir-3).
 
@@ -191,12 +240,11 @@ south edge. The ``pclk`` flops form chain 7 the same way.
 ================ ======= ======== ========
 Chain            Clock   Flops    Inverts
 ================ ======= ======== ========
-0, 1, 2, 4, 5    clk     2,087    yes
-3, 6             clk     2,088    no
+0 to 6           clk     2,757    yes
 7                pclk    86       no
 ================ ======= ======== ========
 
-The table gives the chains of route-2. Every hop from ``QN`` to the next
+The table gives the chains of route-4. Every hop from ``QN`` to the next
 ``SI`` inverts, so a chain of an odd number of flops delivers the complement
 of what was shifted in. Each ``scan_out`` is the last flop's ``QN`` gated by
 ``test_mode``, so it stays 0 in functional mode. No chain ends on the first
@@ -208,12 +256,13 @@ Building and checking
 
 You build the layout with ``make synth``, ``make floorplan``, ``make place``
 and the steps between (``scan_swap``, ``pdn``, ``place_first``,
-``scan_stitch``). Each step starts from the previous step's database in
+``scan_stitch``, ``spare_cells``). Each step starts from the previous step's database in
 ``build/flow/`` and writes its own database and DEF there. ``make images``
 draws the placed layout and its placement density.
 
 ``make check_floorplan`` holds the placed DEF and the flow's settings to the
-floorplan and scan targets: outline and utilization, rows and cells clear of
+floorplan and scan targets: the core's shape, the starting utilization,
+the spare cells kept in type, rows and cells clear of
 the macros, the side of every pin, the place and orientation of every macro,
 the port registers in their regions, the chains, and signal routing on M7 and
 below. It fails on any miss, as it did on a bank turned the wrong way

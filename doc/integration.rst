@@ -10,7 +10,7 @@ need at the top: outline, pins, clocks, budgets, power and views.
 Outline and pins
 ----------------
 
-The die is 225.504 x 142.560 um, with the core of 221.184 x 138.240 um
+The die is 247.320 x 157.680 um, with the core of 243.000 x 153.360 um
 inside it. Signal pins are on M4 on the west and east edges and on M5 on
 the south edge, at a pitch of 0.384 um, in bit order. The block routes
 signals on M2 to M7, and M8 and M9 carry only its supply.
@@ -95,15 +95,14 @@ points a rail on this die:
 ===== ============================================== =========================
 Rail  x (um)                                         y (um)
 ===== ============================================== =========================
-VDD   5.808, 50.256, 100.260, 150.264, 200.268       19.718, 69.718, 119.718
-VSS   25.254, 75.258, 125.262, 175.266, 219.714      22.843, 72.843, 122.843
+VDD   11.160, 61.164, 111.168, 161.172, 211.176      27.278, 77.278, 127.278
+VSS   36.162, 86.166, 136.170, 186.174, 236.178      30.403, 80.403, 130.403
 ===== ============================================== =========================
 
-Every point inside the core falls on the centre line of an M9 strap of its
-rail, within 50 nm, above an M8 strap of the same rail. The columns at
-x = 0.252 (VDD) and 225.252 um (VSS) fall in the 2.16 um margin outside the
-core, where there is no strap, so they move to the nearest strap of their
-rail, at 5.808 and 219.714 um, as in the table. The power grid stage
+Every point falls inside the core, on the centre line of an M9 strap of its
+rail, within 50 nm, above an M8 strap of the same rail. A column that falls
+in the 2.16 um margin outside the core, where there is no strap, moves to
+the nearest strap of its rail; on this die none does. The power grid stage
 prints the points as the sign-off configuration lists them. If you shift the
 lattice, shift it by whole strap pitches, 50/9 um along x and 50/8 um along
 y, and keep a row of each rail's points on each macro row.
@@ -136,6 +135,20 @@ Macro                           Count Liberty (mW)     Rating (mW)      Total (m
 
 The macros' Liberty views are typical only, so treat the macro figures, and
 the drop, as estimates.
+
+Spare cells
+-----------
+
+The block carries 68 clusters of spare gates for metal-only changes, 748
+cells in all: in each, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a
+``BUFx2``, an ``AO22x1`` (a 2:1 mux with one inverter on the select), an
+``AOI21x1``, an ``OAI21x1`` and the ``TIELOx1`` that holds every input low.
+They stand on a lattice of about 25 um over the core and in the middle of
+each bank channel, are named ``spare_<cluster>_<slot>_<cell>``, and are in
+the netlist, the GDS and every view, with open outputs. A metal-only change
+reconnects them as ``eco/README.rst`` describes, keeps every cell in its
+place, and needs a new GDS, netlist and SPEF from the block, but no new LEF
+or pin order.
 
 Hand-off views
 --------------
@@ -171,7 +184,8 @@ File (in each revision's folder)  View
                                   register nearest each clock's mean arrival
 ``pin_order.tsv``                 edge, layer, order and centre of every pin
 ``reports/``                      timing summary by mode and corner, an excerpt of the
-                                  sign-off report and the report itself, the buses' order and
+                                  sign-off report and the report itself, the worst paths by
+                                  mode (three setup at SS, one hold at FF), the buses' order and
                                   pitch, the clock tree (base) or its comparison with the base
                                   and the pin comparison (ECO)
 ================================= ============================================================

@@ -557,8 +557,8 @@ that the banks' view asks against a flip-flop's clock-to-output of about
 utilization the core is then (9,000 + 4,845) / 0.52 = 26,600 um2, or about
 205 x 128 um at 1.6:1.
 
-A pair of banks with a 20 um channel is 2 x 8.36 + 20 = 36.7 um wide, so a
-row of four pairs is 146.9 um, which leaves about 58 um of the core's width
+A pair of banks with a 24 um channel is 2 x 8.36 + 24 = 40.7 um wide, so a
+row of four pairs is 162.9 um, which leaves about 80 um of the core's width
 for the lane and splat in the west and the update unit in the east. The
 channel holds both banks' read, add and write-back loops (about 2 x 180
 flip-flops of address, data and forwarding) and their hold buffers.
@@ -569,11 +569,13 @@ value that brings the design nearest 50,000 instances, and the outline is
 recomputed and frozen with the RTL. The floorplan document
 (*Jerez-OGF floorplan*) gives the counts and the outline from the named runs.
 
-The outline is frozen with the RTL. The die is 225.504 x 142.560 um
-(32,148 um2) and the core 221.184 x 138.240 um (30,576 um2), 512 rows of 4,096
-sites, at 51.5% starting utilization for the first RTL (standard cells as
-their scan twins, the estimated macro hold buffers and the macros over the
-core).
+The outline follows the netlist. The floorplan stage sizes the core for 52%
+starting utilization at 1.6:1 from the standard cells as their scan twins,
+the estimated macro hold buffers, the spare cells and the macros. For the
+netlist of synth-5 that gives a core of 243.000 x 153.360 um (568 rows of
+4,500 sites) and a die of 247.320 x 157.680 um (38,998 um2), and the
+specification's limits hold the die to 38,100 to 39,700 um2 and 1.55 to
+1.65 times as wide as tall.
 
 The plan's size of about 50,000 instances was an estimate, and the first
 synthesis corrects it. That synthesis (run synth-1) gave 67,887 cells and
@@ -586,10 +588,9 @@ instead of 6,600. ``SPLAT_WEIGHT_BITS`` moves the count by less than 0.2%
 (size-1), so it stays at 8, and no cell is added or removed to reach a size.
 The self-row window that follows the target column (DR-13) adds about 5,100
 flip-flops: synthesis gives 87,713 cells, 19,389 registers and 17,715 um2
-(synth-5). In the frozen outline that is 63.2% starting utilization, over
-the requirements' 52%, and 64.9% once placed, with 98,682 instances
-(place-10). The floorplan stage lays the frozen outline and no longer sizes
-the core from the netlist.
+(synth-5). In the outline frozen for the first RTL that was 63.2% at the
+start (place-10), so the core is sized again from this netlist, at 52.0%
+(place-12).
 
 Instances are counted in the placed database: every standard cell, including
 scan flip-flops, clock gates, buffers, hold buffers, tie cells and tap cells,
@@ -615,11 +616,11 @@ Floorplan
    +---------------------------------------------------------------+
    south edge: apb_, clk, pclk, resets, test, scan
 
-- Pairs 0 to 3 stand flush against the north core edge and pairs 4 to 7
-  against the south edge. Within a pair the even-column bank is mirrored so
-  that its pins face east, and the two banks face each other across a channel
-  of about 20 um. Pairs stand back to back with no gap, so no row under 14 um
-  is left beside a macro.
+- Pairs 0 to 3 stand along the north core edge and pairs 4 to 7 along the
+  south edge, each row 6.48 um inside the edge, so that the top's feed rows
+  run near the banks' middles. Within a pair the even-column bank is
+  mirrored so that its pins face east, and the two banks face each other
+  across a channel of 24 um. Pairs stand back to back with no gap.
 - The table stands at the south end of the west region, flush with the south
   edge, mirrored so that its pins face east toward the lane. The APB bridge
   sits beside it, close to the ``apb_`` pins.
@@ -649,6 +650,47 @@ limited to 35% of cells, and LVT is unrestricted.
 The banks draw 2.5 mW each and the table 0.8 mW, about 5 W/mm2 along the macro
 rows. Static IR drop must stay under 2% on each rail, analysed with discrete
 feed points at the pitch that the integration notes ask of the top.
+
+Spare cells
+-----------
+
+The block carries spare gates for metal-only changes after tapeout. They
+are placed in clusters, each in one row:
+
+=================== ===== ============================================
+Cell                Count Use
+=================== ===== ============================================
+``NAND2x1``         2
+``NOR2x1``          2
+``INVx1``           2     one of them serves as the mux's select inverter
+``BUFx2``           1
+``AO22x1``          1     2:1 mux, with an inverter on the select
+``AOI21x1``         1
+``OAI21x1``         1
+``TIELOx1``         1     holds every input of the cluster low
+=================== ===== ============================================
+
+The kit has no 2:1 mux cell, so the AO22 with one of the cluster's
+inverters takes that role. All are RVT, which leaves the SLVT share and
+the leakage near unchanged. One cluster stands at each point of a lattice of
+about 25 um over the core, moved off any macro to its nearest free side, and
+one in the middle of each of the eight bank channels. On the 243 x 153 um
+core that is a lattice of 10 x 6, so 68 clusters and 748 cells (62 um2).
+The lattice keeps a spare gate within about 18 um of every cell, so that a
+change in the banks' loops or the spine can be wired without a long
+detour. The spare cells are counted in the starting utilization.
+
+No spare flip-flops are placed. Every flip-flop of the block is a scan
+flip-flop on a chain and is matched to an RTL register by the equivalence
+proofs. A spare flip-flop would be a register that neither the chains nor
+the proofs account for, and a sink that the clock tree would have to take.
+A metal-only change that needs state is therefore not planned.
+
+The spare cells are added after the scan stitch, before the timing-driven
+placement, as fixed instances marked do-not-touch, with their tie nets also
+do-not-touch. No later stage sizes, moves or removes them, and the outputs
+stay open. The cells are named ``spare_<cluster>_<slot>_<cell>``, and the
+tie net ``spare_<cluster>_tie``.
 
 ECO readiness
 -------------
