@@ -201,7 +201,7 @@ foreach inst $macros {
     [$buffer findITerm Y] connect $net
     foreach iterm [clock_pins $inst] { $iterm connect $net }
     lassign [pin_location [lindex [clock_pins $inst] 0]] x y
-    set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0 - [[$buffer getMaster] getWidth] / double($dbu)}]
+    set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0 - [[$buffer getMaster] getWidth] / double($dbu)}]
     $buffer setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [input_of $buffer] connect [lindex [tree_path $leaf] 1]

@@ -99,6 +99,12 @@ if {[dict size $banks] != 16 || [llength $table] != 1} {
 # 7 along the south edge. The even bank of a pair is mirrored so that its
 # pins face east, across the channel, toward the odd bank's pins.
 #
+# The north row is also flipped north to south, so that every bank's clock
+# pins, at the top of the macro in R0, face the spine and lie within 13 um
+# of a feed row: the bank clock buffer beside them draws from the same
+# grid as the bank, and at the north end of the row it read the block's
+# worst drop (signoff-4).
+#
 # Each macro row stands 24 rows inside its core edge. The top's feed rows
 # lie 50 um apart, centred on the die, and the inset brings them within
 # 5 um of the banks' middles; flush with the edges the banks reached 28 um
@@ -113,8 +119,10 @@ set field_x [expr {$core_lx + $west_share * ($core_ux - $core_lx - 4 * $pair_wid
 for {set pair 0} {$pair < 8} {incr pair} {
     set x [expr {$field_x + ($pair % 4) * $pair_width}]
     set y [expr {$pair < 4 ? $core_uy - $bank_inset - $bank_height : $core_ly + $bank_inset}]
-    place_macro -macro_name [dict get $banks [expr {2 * $pair}]] -location [list $x $y] -orientation MY
-    place_macro -macro_name [dict get $banks [expr {2 * $pair + 1}]] -location [list [expr {$x + $bank_width + $channel}] $y] -orientation R0
+    set even_orient [expr {$pair < 4 ? "R180" : "MY"}]
+    set odd_orient [expr {$pair < 4 ? "MX" : "R0"}]
+    place_macro -macro_name [dict get $banks [expr {2 * $pair}]] -location [list $x $y] -orientation $even_orient
+    place_macro -macro_name [dict get $banks [expr {2 * $pair + 1}]] -location [list [expr {$x + $bank_width + $channel}] $y] -orientation $odd_orient
 }
 
 # Place the table at the south end of the west region, pins facing east.

@@ -50,7 +50,7 @@ set pair_starts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         lappend row_ends [expr {[$box xMax] / double($dbu) + 1.0}] 1
         lappend pair_starts [expr {[$box xMin] / double($dbu)}]
     } else {

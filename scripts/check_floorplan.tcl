@@ -135,10 +135,12 @@ for {set pair 0} {$pair < 8 && [dict size $banks] == 16} {incr pair} {
         [expr {2 * $pair}] [expr {2 * $pair + 1}] {*}$inset $edge $bank_inset]
 
     # The even bank is mirrored so its pins (on the macro's west side in R0)
-    # face east; the odd bank is not, so the two face each other.
+    # face east, and the odd bank's face west, so the two face each other;
+    # the north row is also flipped north to south.
     set even_orient [$even getOrient]
     set odd_orient [$odd getOrient]
-    verdict "pair $pair pins" [expr {$even_orient eq "MY" && $odd_orient eq "R0" && $even_ux < $odd_lx}] \
+    set wanted [expr {$pair < 4 ? {R180 MX} : {MY R0}}]
+    verdict "pair $pair pins" [expr {[list $even_orient $odd_orient] eq $wanted && $even_ux < $odd_lx}] \
         "even bank $even_orient, odd bank $odd_orient, even to the west"
     set channel [expr {$odd_lx - $even_ux}]
     verdict "pair $pair channel" [expr {$channel >= 23.0 && $channel <= 25.0}] [format "%.2f um between the facing banks (about 24)" $channel]
