@@ -241,9 +241,14 @@ SIGNOFF_JOBS ?= 6
 OWN_CHECKS = check_floorplan scan_sim reset_sim reset_sim_layout slvt_share clock_report clock_snapshot ir
 ECO_CHECKS = eco_equiv eco_clock
 
-# The IR check holds the placed design to the block's share of the drop,
-# which the integration notes give.
+# The IR check holds the design after the clock tree to the block's share
+# of the drop, which the integration notes give. The tree's bank clock
+# buffers, absent at placement, hold the worst points.
 IR_SHARE_PCT = 1.6
+IR_CHECK_STAGE = 4_1_cts
+
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff_base signoff_eco
 signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
@@ -252,7 +257,8 @@ signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
 	@$(MAKE) --no-print-directory -j 2 signoff_base signoff_eco
 	@cat $(CI_DIR)/signoff_base.txt $(CI_DIR)/signoff_eco.txt > $(CI_DIR)/signoff_results.txt
 	@for check in $(OWN_CHECKS) $(ECO_CHECKS) handoff; do \
-	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_4_place SCAN_STAGE=6_final; then \
+	    if IR_LIMIT_PCT=$(IR_SHARE_PCT) $(MAKE) --no-print-directory $$check CHECK_STAGE=3_4_place SCAN_STAGE=6_final \
+	        IR_DESIGN=$(FLOW_BUILD)/$(IR_CHECK_STAGE) IR_DIR=$(FLOW_BUILD)/ir_$(IR_CHECK_STAGE); then \
 	        echo "own check $$check: PASS" >> $(CI_DIR)/signoff_results.txt; \
 	    else \
 	        echo "own check $$check: FAIL" >> $(CI_DIR)/signoff_results.txt; \
@@ -263,10 +269,10 @@ signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb
 
 # one sign-off run of a revision, its verdict line in $(CI_DIR)
 signoff_base:
-	@$(SIGNOFF) run signoff/jerez_ogf.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff.log 2>&1; \
+	@$(SIGNOFF) run signoff/jerez_ogf.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff.log 2>&1; \
 	    echo "signoff jerez_ogf: $$(tail -n 1 $(CI_DIR)/signoff.log)" > $(CI_DIR)/signoff_base.txt; cat $(CI_DIR)/signoff.log
 
 signoff_eco:
-	@$(SIGNOFF) run signoff/jerez_ogf_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff_eco.log 2>&1; \
+	@$(SIGNOFF) run signoff/jerez_ogf_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(CI_DIR)/signoff_eco.log 2>&1; \
 	    echo "signoff jerez_ogf_eco: $$(tail -n 1 $(CI_DIR)/signoff_eco.log)" > $(CI_DIR)/signoff_eco.txt; cat $(CI_DIR)/signoff_eco.log
 
