@@ -8,7 +8,7 @@ the north and south edges, the sine and cosine table stands in the
 south-west corner, and the logic fills the west region, the spine between
 the macro rows, the bank channels and the east region. The figures in this
 section come from the runs named in brackets, whose records are in
-``runs/``. The signed-off layout is route-4, on the netlist of synth-5.
+``runs/``. The signed-off layout is route-5, on the netlist of synth-5.
 Figures that name route-2 or earlier runs come from the first RTL and the
 outline of release 1.0, and are kept because they decided the floorplan.
 
@@ -40,7 +40,7 @@ margin on each side the die is 1.57 times as wide as it is tall.
 DEF and holds it to 52% within half a point; it failed on the outline of
 release 1.0, at 63.2% (place-12). Placement adds port and repair buffers
 and taps, so the placed core is 54% full, and with the clock tree and
-every hold buffer the routed core is 55% full (route-4).
+every hold buffer the routed core is 54.3% full in sign-off's count (signoff-5).
 
 The hold buffers were estimated at the first placement (place-2) by a trial
 hold repair at the FF corner, with 30 ps of extra hold uncertainty for the
@@ -98,18 +98,29 @@ now reaches the core edge. That layout (place-12) has 19 congested gcells,
 all with free tracks, against 96, the channels are 49 to 60% full and the
 spine 53.5%, and WNS is +19.4 ps at SS with estimated wires:
 
-=================================== =========== =========== ===========
-Figure at placement                 place-10    place-11    place-12
-=================================== =========== =========== ===========
-Core (um)                           221.2x138.2 243.0x153.4 243.0x153.4
-Starting utilization                63.2%       52.0%       52.0%
-Congested gcells                    96          14          19
-Spine density                       62.6%       53.3%       53.5%
-Channel density                     57 to 59%   35 to 57%   49 to 60%
-Setup WNS, SS (ps)                  +18.8       +17.9       +19.4
-IR drop at placement, VDD / VSS     1.54/1.57%  1.60/1.51%  1.48/1.40%
-Instances                           98,682      100,021     100,714
-=================================== =========== =========== ===========
+=================================== =========== =========== =========== ===========
+Figure at placement                 place-10    place-11    place-12    route-5
+=================================== =========== =========== =========== ===========
+Core (um)                           221.2x138.2 243.0x153.4 243.0x153.4 243.0x153.4
+Starting utilization                63.2%       52.0%       52.0%       52.0%
+Congested gcells                    96          14          19          31
+Spine density                       62.6%       53.3%       53.5%       53.6%
+Channel density                     57 to 59%   35 to 57%   49 to 60%   49 to 61%
+Setup WNS, SS (ps)                  +18.8       +17.9       +19.4       +18.1
+IR drop at placement, VDD / VSS     1.54/1.57%  1.60/1.51%  1.48/1.40%  not run
+Instances                           98,682      100,021     100,714     100,377
+=================================== =========== =========== =========== ===========
+
+The last column is the layout that is signed off, with the north row also
+flipped north to south (section *Macro rows*). Its 31 congested gcells all
+have free tracks; they lie in two short columns west of and below the
+first north pair, where the lane's buses turn up into the banks' pins.
+
+.. image:: images/place_congestion.png
+   :width: 600
+
+The map shows the routing congestion of route-5's placement in the trial
+global route, scaled down.
 
 Macro rows
 ----------
@@ -119,19 +130,26 @@ A pair of banks is 2 x 8.36 + 24 = 40.72 um wide, so four pairs make a row of
 55% of the remaining width to the west region (lane, splat, table and APB
 bridge) and 36.05 um to the east region (update unit and output registers).
 
-=========== =============================================== ================
+=========== =============================================== ==========================
 Macro       Place                                           Orientation
-=========== =============================================== ================
-Pairs 0..3  6.48 um inside the north core edge, west to east
-Pairs 4..7  6.48 um inside the south core edge, west to east
-Bank 2p     west bank of pair p                             MY, pins east
-Bank 2p+1   east bank of pair p, 24 um east of bank 2p      R0, pins west
+=========== =============================================== ==========================
+Pairs 0..3  6.48 um inside the north edge, west to east
+Pairs 4..7  6.48 um inside the south edge, west to east
+Bank 2p     west bank of pair p                             MY (south), R180 (north),
+                                                            pins east
+Bank 2p+1   east bank of pair p, 24 um east of bank 2p      R0 (south), MX (north),
+                                                            pins west
 Table       south-west corner, flush with south and west    MY, pins east
-=========== =============================================== ================
+=========== =============================================== ==========================
 
 The banks' pins lie on the west edge of the macro, on M4, so mirroring the
 even bank turns its pins east, and the two banks of a pair face each other
-across their channel. Pairs stand back to back with no gap. The strips of
+across their channel. The clock pins lie 31.7 um up the 33.6 um macro, so
+the north row is also flipped north to south, which puts every bank's clock
+pins, and the clock buffer that the tree places beside them, at the spine
+side of its row and 10 to 13 um from a feed row. Unflipped, those buffers
+stood at the north end of the north row, 20 um from the feed row, and held
+the block's worst drop, 1.75% on VDD (signoff-4). Pairs stand back to back with no gap. The strips of
 24 rows between the macro rows and the core edges run the full width of the
 core, so every row is long enough for its taps, and rows keep 1 um from
 every macro.
@@ -202,7 +220,7 @@ the 1 um halo around a macro, and the bank's clock buffer sits on the first
 site beside the bank's pin edge, so a strap must stand close to that site.
 The M5 pitch divides the pitch of the bank pairs (40.72 um), and the power
 grid script phases the straps so that a strap of each rail stands within
-0.25 um of the end of every row beside a bank's pin edge (route-4). With the former
+0.25 um of the end of every row beside a bank's pin edge (route-5). With the former
 5.4 um pitch, that buffer hung on 4.5 um of rail and read 4.5 mV more than
 its neighbours (ir-3).
 
@@ -219,11 +237,20 @@ with the wider self-row window, the IR stage reads 1.54% and 1.57% on the
 placed design (place-10) and sign-off 1.58% and 1.63% (signoff-3), again at
 south-row banks.
 
+On the 52% outline the IR stage runs on the design after the clock tree,
+whose bank clock buffers hold the worst points. With the north row
+unflipped, the buffers of banks 3 and 4 at the row's north end read 1.73%
+and 1.60% there (route-4), and sign-off 1.75% and 1.63% (signoff-4). With
+the north row flipped (route-5), the IR stage reads 1.50% on VDD at bank 4
+and 1.44% on VSS at the clock buffer of bank 4, and sign-off 1.51% and 1.48%
+(signoff-5), under the block's share of 1.6%.
+
 .. image:: images/ir_vss_drop.png
    :width: 600
 
-The map shows the drop on VSS on the M1 rails of the routed design, from
-0 (blue) to 11.0 mV (red), as ``make ir`` draws it (ir-4), scaled down.
+The map shows the drop on VSS on the M1 rails of route-5's clock tree
+stage, from 0 (blue) to 10.1 mV (red), as ``make ir`` draws it, scaled
+down.
 
 Scan chains
 -----------
@@ -244,7 +271,7 @@ Chain            Clock   Flops    Inverts
 7                pclk    86       no
 ================ ======= ======== ========
 
-The table gives the chains of route-4. Every hop from ``QN`` to the next
+The table gives the chains of route-5. Every hop from ``QN`` to the next
 ``SI`` inverts, so a chain of an odd number of flops delivers the complement
 of what was shifted in. Each ``scan_out`` is the last flop's ``QN`` gated by
 ``test_mode``, so it stays 0 in functional mode. No chain ends on the first

@@ -109,20 +109,24 @@ y, and keep a row of each rail's points on each macro row.
 
 The rows lie on the macro rows because the macro rows draw four fifths of
 the block's current, and most of the drop lies in M8 and M9, between a
-point and the banks farthest from it. The former lattice, with VSS half a
+point and the banks farthest from it. The block sets each macro row
+6.48 um inside its core edge, so that on this die the rows run within 5 um
+of the banks' middles; with the macro rows flush, the drop at placement
+was 0.12 points higher (run records place-11 and place-12). The former lattice, with VSS half a
 pitch from VDD along both axes, ran each rail's rows along one edge of each
 macro row, about 30 um from its far edge, and read 2.63% (run records
 signoff-1 and ir-3).
 
 The specification limits static IR drop to 2% per rail, and the drops of the
-levels add. The block's sign-off figures on the sustained workload are 1.58%
-(11.1 mV) on VDD and 1.63% (11.4 mV) on VSS, with a single via stack 2 um
-square at each point (run signoff-3). The block therefore takes 1.65% from
-its feed points down to its cells, and leaves 0.35% (2.45 mV at 0.70 V) for
-your path from the bumps to the feed points. Both revisions draw the same
+levels add. The block takes 1.6% from its feed points down to its cells,
+and leaves 0.4% (2.8 mV at 0.70 V) for your path from the bumps to the feed
+points. The share was set before the layout of release 1.1 was built, and
+the project's IR check holds the placed design to it. The block's sign-off
+figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.48% (10.3 mV) on VSS, with a single via stack
+2 um square at each point (run signoff-4). Both revisions draw the same
 power on the same grid, and the ECO's sign-off reads the same drop.
 
-The block draws 169.8 mW on the workload at TT (signoff-3), 131.8 mW of it
+The block draws 169.8 mW on the workload at TT (signoff-5), 131.8 mW of it
 in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
@@ -222,7 +226,7 @@ ahead of the base limits.
 The 66 measurement pins are on M5 on the north edge, at the block's pitch of
 0.384 um, in bit order from west to east. The first starts 1 um east of the
 core's west edge, and the bus ends well inside the western quarter of the
-edge (56.376 um):
+edge (61.830 um):
 
 =================== =========================================
 Pin                 Centre, x from the die's west edge (um)
@@ -233,22 +237,20 @@ Pin                 Centre, x from the die's west edge (um)
 =================== =========================================
 
 The port budgets are the ECO column of the table in section *Port budgets*
-above. On the signed-off base (route-3) the ECO changed no instance: it
+above. On the signed-off base (route-5) the ECO changed no instance: it
 routed again only the moved nets, and timing met on the new routes, so no
-cell was sized, buffered or moved (run record eco-2). The new routes cost
-the measurement inputs under 5 ps of setup beyond the 100 ps that the
-revised budget takes, and the clock tree kept every cell, and every sink's
-insertion delay within 0.1 ps of the base:
+cell was sized, buffered or moved (run record eco-3). The clock tree kept
+every cell, and every sink's insertion delay within 0.1 ps of the base:
 
 ==================================== =============== ===============
-Figure (eco-2, functional mode)      Base            ECO
+Figure (eco-3, functional mode)      Base            ECO
 ==================================== =============== ===============
-``meas_*`` setup slack, SS (ps)      +250.4 at 450   +145.7 at 550
-``grid_out_*`` setup slack, SS (ps)  +325.9 at 400   +225.9 at 500
-``meas_*`` hold slack, FF (ps)       +16.6           +16.9
-``grid_out_*`` hold slack, FF (ps)   +46.8           +46.8
+``meas_*`` setup slack, SS (ps)      +171.3 at 450   +57.7 at 550
+``grid_out_*`` setup slack, SS (ps)  +299.6 at 400   +199.6 at 500
+``meas_*`` hold slack, FF (ps)       +39.2           +36.2
+``grid_out_*`` hold slack, FF (ps)   +44.4           +44.4
 Instances added, resized or moved                    0 (limit 1,500)
-Largest insertion delay change (ps)                  0.09 at SS
+Largest insertion delay change (ps)                  0.14 at SS
 Sign-off                             SIGNOFF PASS    SIGNOFF PASS
 ==================================== =============== ===============
 

@@ -45,13 +45,18 @@ place-9  placement     +17.0     0           -5.0      37       none  16,181    
 route-2  placement     +22.4     0           -4.5      33       none  16,223      75,096
 ir-4     placement     +17.3     0           -4.4      47       none  16,218      74,924
 place-10 placement     +18.8     0           -1.8      96       none  19,840      98,682
+place-11 placement     +17.9     0           -4.1      14       none  19,929      100,021
+place-12 placement     +19.4     0           -7.8      19       none  19,957      100,714
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
 that only the layout's constraints had; its worst ``clk`` path missed by
 941.8 ps. The route-2 row is the placement stage of that run, with every
-port buffered. route-2 is the current layout, and ir-4 rebuilt it from the
-grid stage on with the grid of ir-4.
+port buffered. ir-4 rebuilt route-2 from the grid stage on with the grid of
+ir-4. place-11 and place-12 lay synth-5 in the core sized again for 52%;
+place-12, with the macro rows 6.48 um inside the core edges, is the
+placement of route-4; route-5, the current layout, also flips the north
+row north to south.
 
 Static IR drop
 --------------
@@ -63,6 +68,9 @@ ir-1        place-8      4.66           3.69                             M8 and 
 ir-2        place-9 flow 1.09           1.21                             M8 and M9 on 50/7 um
 ir-3        route-2      2.04           2.15           2.63, 2.41        as ir-2, at the workload's power
 ir-4        ir-4 flow    1.52           1.56           1.56, 1.60        feed rows on the macro rows
+ir-5        place-11     1.60           1.51                             as ir-4, on the 52% die
+ir-6        place-12     1.48           1.40           1.75, 1.63        macro rows 6.48 um inside
+ir-7        route-5 tree 1.50           1.44           1.51, 1.48        north row flipped
 =========== ============ ============== ============== ================= =================================
 
 ir-1 and ir-2 read the placed design at SS 0.63 V with a default activity.
@@ -70,7 +78,7 @@ From ir-3 on, ``make ir`` reads it at TT 0.70 V on the workload's power, as
 sign-off does, and the sign-off column gives sign-off's figures for the
 routed design of the same grid (VDD, then VSS). Every run feeds each rail
 only at the top's points on M9, 15 a rail on a 50 um lattice. The block's
-share of the specification's 2% is 1.6%.
+share of the specification's 2% is 1.6%, which the IR check holds.
 
 Clock tree and routing
 ----------------------
@@ -90,6 +98,9 @@ route-1  GDS           +20.5     0         +9.4      58       0     16,440      
 route-2  GDS           +16.6     0         +7.7      62       0     16,443      78,079
 ir-4     GDS           +17.2     0         +9.8      187      0     16,426      77,540
 route-3  GDS           +15.4     0         +8.8      159      0     20,121      101,866
+place-11 GDS           +19.5     0         +9.4      82       0     20,238      103,014
+route-4  GDS           +8.2      0         +9.4      88       0     20,271      104,092
+route-5  GDS           +5.9      0         +8.6      101      0     20,230      103,599
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -113,6 +124,7 @@ Run      Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 eco-1    GDS           +23.7     0         +6.9      none     0     16,443      0
 eco-2    GDS           +20.8     0         +8.7      none     0     15,133      0
+eco-3    GDS           +14.7     0         +8.2      none     0     15,225      0
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Simulation
@@ -125,6 +137,10 @@ scan-1      placement, scan stitched     8 chains pass            fails (link by
 reset-1     RTL                          6 runs pass              fails (gate shut)
 scan-2      route-3 final netlist        8 chains pass            not repeated
 reset-2     route-3 final netlist        5 of 6 pass, 1 listed    listing checked both ways
+scan-3      route-4 final netlist        8 chains pass            not repeated
+reset-3     route-4 final netlist        5 of 6 pass, 1 listed    not repeated
+scan-4      route-5 final netlist        8 chains pass            not repeated
+reset-4     route-5 final netlist        5 of 6 pass, 1 listed    not repeated
 =========== ============================ ======================== =====================
 
 Sign-off
@@ -136,10 +152,29 @@ Run         Layout       Verdict                                      Commit
 signoff-1   route-2      FAIL: ir (2.63%), record                     see record
 signoff-2   changed RTL  stopped at ir (die off the frozen outline)   231d6bf
 signoff-3   route-3      SIGNOFF PASS base and ECO (record runs)      e0b3b73
+signoff-4   route-4      SIGNOFF PASS base and ECO; IR over the share b6ae657
+signoff-5   route-5      SIGNOFF PASS base and ECO, own checks pass   bbb69f2
 =========== ============ ============================================ ==========
 
 Records
 -------
+
+- ``signoff-5.rst``: the clean ``make signoff`` of release 1.1 on route-5,
+  with ``--record``: both revisions, their worst paths and every own check.
+- ``signoff-4.rst``: both revisions of route-4, recorded, and the drop over
+  the block's share at the north row's bank clock buffers.
+- ``route-5.rst``: the north macro row flipped north to south, and the IR
+  stage on the clock tree stage (ir-7).
+- ``route-4.rst``: clock tree, routing and finishing on the 52% outline.
+- ``reset-3.rst``: scan shift, four-state reset and the clock and SLVT
+  scripts on route-4.
+- ``place-12.rst``: the macro rows set 6.48 um inside the core edges, which
+  brought the feed rows onto the banks (ir-6), and the floorplan check
+  failing on the outline of release 1.0.
+- ``place-11.rst``: the core sized again for 52% with spare cells and
+  24 um channels, and the IR stage at the block's share with the macro rows
+  flush (ir-5).
+- ``eco-3.rst``: the ECO on route-5.
 
 - ``signoff-3.rst``: both revisions signed off on route-3 with
   ``--record``, the figures by mode and corner, and the clean

@@ -4,35 +4,37 @@ jerez_ogf,bench_frame_end_ns,94745
 jerez_ogf,bench_frame_start_ns,28166
 jerez_ogf,bench_meas_latency_cycles,20
 jerez_ogf,bench_row_latency_cycles,1044
-jerez_ogf,cell_area_um2,15132.6
-jerez_ogf,core_area_um2,30576.5
-jerez_ogf,die_area_um2,32147.9
+jerez_ogf,cell_area_um2,15225.2
+jerez_ogf,core_area_um2,37266.5
+jerez_ogf,die_area_um2,38997.4
+jerez_ogf,die_aspect,1.56849
 jerez_ogf,excepted_endpoints,1020
 jerez_ogf,exceptions,10
-jerez_ogf,hold_slack_ns,0.008691
+jerez_ogf,hold_slack_ns,0.008235
 jerez_ogf,max_delays_ns,1
 jerez_ogf,period_ns,1
-jerez_ogf,power_mw,169.849
-jerez_ogf,setup_slack_ns,0.020752
+jerez_ogf,power_mw,169.773
+jerez_ogf,setup_slack_ns,0.014688
 jerez_ogf,synth_cells,87696
 jerez_ogf,timed_endpoints,80236
-jerez_ogf,wire_length_um,744354
+jerez_ogf,wire_length_um,772514
 jerez_ogf_eco,bench_frame_cycles,66579
 jerez_ogf_eco,bench_frame_end_ns,94745
 jerez_ogf_eco,bench_frame_start_ns,28166
 jerez_ogf_eco,bench_meas_latency_cycles,20
 jerez_ogf_eco,bench_row_latency_cycles,1044
-jerez_ogf_eco,cell_area_um2,15132.6
-jerez_ogf_eco,core_area_um2,30576.5
-jerez_ogf_eco,die_area_um2,32147.9
+jerez_ogf_eco,cell_area_um2,15225.2
+jerez_ogf_eco,core_area_um2,37266.5
+jerez_ogf_eco,die_area_um2,38997.4
+jerez_ogf_eco,die_aspect,1.56849
 jerez_ogf_eco,eco_changed_cells,0
 jerez_ogf_eco,excepted_endpoints,1020
 jerez_ogf_eco,exceptions,10
-jerez_ogf_eco,hold_slack_ns,0.008691
+jerez_ogf_eco,hold_slack_ns,0.008235
 jerez_ogf_eco,max_delays_ns,1
 jerez_ogf_eco,period_ns,1
-jerez_ogf_eco,power_mw,169.849
-jerez_ogf_eco,setup_slack_ns,0.020752
+jerez_ogf_eco,power_mw,169.773
+jerez_ogf_eco,setup_slack_ns,0.014688
 jerez_ogf_eco,synth_cells,87696
 jerez_ogf_eco,timed_endpoints,80236
-jerez_ogf_eco,wire_length_um,744674
+jerez_ogf_eco,wire_length_um,772859

@@ -9,59 +9,69 @@ update, and sends the updated grid on, one bin per cycle at 1.0 GHz. It is a
 flat ASAP7 block with 16 `fakeregfile_128x64` window banks and one
 `fakeram7_256x32` sine and cosine table, configured over APB.
 
-![Routed layout, run route-3](doc/images/layout_small.png)
+![Routed layout, run route-5](doc/images/layout_small.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. It ships two revisions of the same netlist:
-the base, and the ECO that moves the measurement bus to the north edge
-against the revised top-level budget. Both are signed off: the sign-off
-command gives SIGNOFF PASS on each (run signoff-3), and `make signoff`
-rebuilds both from a clean checkout and runs every own check (section
-*Status*). The hand-off views are built by `make handoff`; the integration
-notes (*Jerez-OGF integration notes*) describe both revisions.
+Release 1.1 is tagged `v1.1`; release 1.0 keeps its tag `v1.0`. Release 1.1
+lays the same RTL (commit edfd638) into a core sized again for the
+specification's 52% starting utilization, 243.000 x 153.360 um inside a die
+of 247.320 x 157.680 um, with 748 spare cells for metal-only changes, and
+closes it again in both revisions: the base, and the ECO that moves the
+measurement bus to the north edge against the revised top-level budget.
+Both are signed off (section *Status*). The hand-off views are built by
+`make handoff`; the integration notes (*Jerez-OGF integration notes*)
+describe both revisions.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit edfd638 and the layout scripts of commit 2b4c8dc,
-which every later commit keeps. Sign-off timing is at SS 0.63 V 100 C,
-TT 0.70 V 25 C and FF 0.77 V 0 C with 5% OCV (10% on the typical-only
-macros), on extracted wires.
+on the RTL of commit edfd638 and the layout of route-5. Sign-off timing is
+at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C with 5% OCV (10% on
+the typical-only macros), on extracted wires. The ECO column gives the ECO's
+own figure where it differs from the base's.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Release 1.0, `make signoff` from a fresh clone | SIGNOFF PASS on both | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | signoff-3, commit 16e1f58 |
-| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-3 (bench) |
-| Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-3 |
-| Measurement latency | at most 20 cycles | 20 cycles | same | signoff-3 |
+| `make signoff` from a fresh clone | SIGNOFF PASS on both, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | signoff-5, commit bbb69f2 |
+| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-5 (bench) |
+| Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-5 |
+| Measurement latency | at most 20 cycles | 20 cycles | same | signoff-5 |
 | Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 13 at every speed up to 7 bins a frame; closer in see the specification | same | window-1 |
-| Setup slack, `func`, SS / TT / FF | at least 0 | +20.8 / +234.6 / +348.5 ps | +20.8 / +234.6 / +296.0 ps | signoff-3 |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +21.8 / +14.5 / +8.7 ps | same | signoff-3 |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +265.9 / +505.0 / +634.7 ps | same | signoff-3 |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | +21.8 / +14.5 / +8.7 ps | same | signoff-3 |
-| `meas_*` setup slack, SS | at least 0 at 450 / 550 ps | +250.4 ps at 450 ps | +145.7 ps at 550 ps | eco-2 |
-| `grid_out_*` setup slack, SS | at least 0 at 400 / 500 ps | +325.9 ps at 400 ps | +225.9 ps at 500 ps | eco-2 |
-| Router violations, DRC | none | 0, 0 | 0, 0 | signoff-3 |
-| Static IR drop per rail, top's feed points | under 2% | 1.58% VDD, 1.63% VSS | same | signoff-3 |
-| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | signoff-3 |
-| Instances, synthesized and placed | about 50,000 planned | 87,713 synthesized (synth-5); 96,957 placed cells in sign-off's count, 101,866 routed instances with taps | same | synth-5, signoff-3, route-3 |
-| Outline, frozen | 1.6:1, die area at most 32,150 um2 | die 225.504 x 142.560 um (32,148 um2) | same | signoff-3 |
-| Starting utilization | 52% | 63.2% (51.5% at the outline's freeze); 65.8% routed | same | place-10, signoff-3 |
-| ECO instances added, resized or moved | at most 1,500 | | 0 | eco-2 |
-| ECO clock tree, insertion delay change | within 5 ps | | 0.09 ps (SS), 550 cells unchanged | eco-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | signoff-3 |
-| Coverage, lines and branches | sign-off's bars | 99.4%, 98.6% | same | signoff-3 |
+| `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +14.7 / +241.2 / +352.6 ps | +14.7 / +193.3 / +258.8 ps | signoff-5 |
+| Hold slack `func` SS / TT / FF, 8 ps uncertainty | at least 0 | +20.1 / +14.8 / +8.2 ps | same | signoff-5 |
+| Scan shift 100 MHz, setup slack `shift` SS / TT / FF | at least 0 | +234.1 / +492.3 / +635.0 ps | same | signoff-5 |
+| Hold slack `shift` SS / TT / FF | at least 0 | +20.1 / +14.8 / +8.2 ps | same | signoff-5 |
+| `pclk` 100 MHz asynchronous, 300 ps uncertainty: APB setup slack at SS, in / out | at least 0 at 4.0 ns each way | +5199.7 / +5502.6 ps | same | handoff of signoff-5 |
+| `grid_in_*` input delay, setup slack at SS | at least 0 at 400 ps | +239.7 ps | same | handoff of signoff-5 |
+| `meas_*` input delay, setup slack at SS | at least 0 at 450 / 550 ps | +171.3 ps at 450 ps | +57.7 ps at 550 ps | eco-3 |
+| `grid_out_*` output delay, setup slack at SS | at least 0 at 400 / 500 ps | +299.6 ps at 400 ps | +199.6 ps at 500 ps | eco-3 |
+| Clock skew and insertion delay, `clk` at SS / FF | none (the tree builder is held to 30 ps) | skew 21.5 / 16.1 ps, insertion 340.4 to 361.9 / 194.7 to 210.8 ps | unchanged, see below | signoff-5 (clock report) |
+| Clock skew and insertion delay, `pclk` at SS / FF | none | skew 0.8 / 0.6 ps, insertion 114.3 to 115.1 / 57.3 to 57.9 ps | unchanged | signoff-5 (clock report) |
+| Modes | functional and scan shift | both signed off | both | signoff-5 |
+| Full scan and clock gating | every flop on a chain | 19,385 scan flops on 8 chains, the 4 reset synchronizer flops apart; 8 chains shift | same | signoff-5 (scan simulation) |
+| Outline | 1.6:1 west to east; die 38,100 to 39,700 um2, 1.55 to 1.65:1 | die 247.320 x 157.680 um (38,998 um2), 1.57:1; core 243.000 x 153.360 um | same | signoff-5 |
+| Starting utilization | 52% | 52.0%; 54.3% routed in sign-off's count | same | route-5, signoff-5 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | signoff-5, check_floorplan |
+| SLVT share | at most 35% of cells | 6.5% | same cells | signoff-5 (SLVT script) |
+| Static IR drop per rail at the top's feed points | under 2%; the block's share 1.6% | 1.51% VDD (10.6 mV), 1.48% VSS (10.3 mV) | same grid and power | signoff-5 |
+| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | signoff-5 |
+| Router violations, DRC | none | 0, 0 | 0, 0 | signoff-5 |
+| Instances | about 50,000 planned | 87,713 synthesized (synth-5); 98,130 placed cells in sign-off's count; 103,599 routed instances with taps, 748 of them spare cells | same | synth-5, signoff-5, route-5 |
+| ECO instances added, resized or moved | at most 1,500 | | 0 | eco-3 |
+| ECO clock tree, insertion delay change | within 5 ps at SS and FF | | +0.14 ps (SS), +0.08 ps (FF), 551 tree cells unchanged | eco-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | signoff-5 |
+| Coverage, lines and branches | sign-off's bars | 99.4%, 98.6% | same | signoff-5 |
 
 ## Status
 
-Signed off: both revisions give SIGNOFF PASS. `make signoff` from a fresh
-clone of commit 16e1f58 rebuilt both to GDS and ended with SIGNOFF PASS on
-each and every own check passing (run signoff-3); the commits after it
-change only documents and run records. The RTL is frozen at commit edfd638,
-after the self-row window change of design review DR-13, for which the
-freeze was reopened; every later RTL change needs a reason from a report,
-a review or a failing test.
+Signed off: `make signoff SIGNOFF_RECORD=--record` from a fresh clone of
+commit bbb69f2 rebuilt both revisions to GDS, ended with SIGNOFF PASS on
+each and every own check passing, and recorded both runs' figures in
+`runs/signoff.csv` (run signoff-5). The commits after it change only
+documents, run records and that file. The RTL is frozen at commit edfd638,
+after the self-row window change of design review DR-13; every later RTL
+change needs a reason from a report, a review or a failing test.
 
 Open, each a row of `tb/pending` with its figure:
 
@@ -69,11 +79,9 @@ Open, each a row of `tb/pending` with its figure:
   column probe fails at row 10 (4.98 columns) and row 20 (0.81); the
   self-row window is exact from row 13 at every speed up to 7 bins a frame,
   and closer in only below 2.5 to 0.25 bins a frame.
-- `starting_utilization`: 63.2% at the start against the requirements' 52%,
-  inside the frozen outline.
 - `reset_layout_clk_unknown`: the four-state run of `rst_n` alone from the
   unknown state fails on the final netlist; it is outside the interface's
-  power-up rule (reset-2).
+  power-up rule (reset-2, reset-3, signoff-5).
 - `counter_saturation`, `commit_same_cycle`: weaknesses of the bench, with
   what limits them.
 - six surviving mutants, each analysed in its row.
@@ -102,7 +110,7 @@ and the floorplan and scan check, and stops at the first failure.
 
 | Target | Does |
 |---|---|
-| `make synth` ... `make place` | synthesis, floorplan, scan swap, power grid, first placement, scan stitch, placement, each from the last stage's database in `build/flow` |
+| `make synth` ... `make place` | synthesis, floorplan, scan swap, power grid, first placement, scan stitch, spare cells, placement, each from the last stage's database in `build/flow` |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make equiv` | placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
