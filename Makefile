@@ -247,12 +247,19 @@ include handoff/handoff.mk
 # report each one's result. Every check runs even when one before it fails;
 # the target fails if any did. The sign-off runs go two side by side, each
 # with SIGNOFF_JOBS jobs, the released revisions first, and the own checks
-# of those revisions run beside them with OWN_CHECK_THREADS threads.
+# of those revisions run beside them with OWN_CHECK_THREADS threads. The
+# equivalence proofs of the two changed layouts come last, side by side
+# with CHANGED_EQUIV_THREADS threads each and a budget of
+# CHANGED_EQUIV_WALL seconds: with 3 threads beside the sign-off runs they
+# ended without an answer in 600 s (signoff-7, signoff-8).
 SIGNOFF_OUT ?= build/signoff/jerez_ogf
 SIGNOFF_M1_OUT ?= build/signoff/jerez_ogf_m1
 SIGNOFF_ECO_M1_OUT ?= build/signoff/jerez_ogf_eco_m1
 SIGNOFF_JOBS ?= 6
 OWN_CHECK_THREADS ?= 3
+CHANGED_EQUIV_THREADS ?= 6
+CHANGED_EQUIV_WALL ?= 1200
+CHANGED_EQUIVS = m1_equiv eco_m1_equiv
 SIGNOFF_RUNS = base eco m1 eco_m1
 OWN_CHECKS = check_floorplan scan_sim reset_sim reset_sim_layout slvt_share clock_report clock_snapshot ir
 ECO_CHECKS = eco_equiv eco_clock
@@ -266,17 +273,21 @@ IR_CHECK_STAGE = 4_1_cts
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from every run.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff_base signoff_eco signoff_m1 signoff_eco_m1 own_checks_released own_checks_changed
+.PHONY: signoff signoff_base signoff_eco signoff_m1 signoff_eco_m1 own_checks_released own_checks_changed \
+	$(addprefix own_,$(CHANGED_EQUIVS))
 signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $(ECO_M1_BUILD)/6_m1.odb $(M1_SYNTH)/1_synth.v
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff_results.txt $(foreach run,$(SIGNOFF_RUNS),$(CI_DIR)/signoff_$(run).txt) \
-	    $(CI_DIR)/own_released.txt $(CI_DIR)/own_changed.txt $(CI_DIR)/own_handoff.txt
+	    $(CI_DIR)/own_released.txt $(CI_DIR)/own_changed.txt $(CI_DIR)/own_handoff.txt \
+	    $(foreach check,$(CHANGED_EQUIVS),$(CI_DIR)/own_$(check).txt)
 	@$(MAKE) --no-print-directory -j 3 signoff_base signoff_eco own_checks_released
 	@$(MAKE) --no-print-directory -j 3 signoff_m1 signoff_eco_m1 own_checks_changed
+	@$(MAKE) --no-print-directory -j 2 $(addprefix own_,$(CHANGED_EQUIVS))
 	@if $(MAKE) --no-print-directory handoff; then echo "own check handoff: PASS"; else echo "own check handoff: FAIL"; fi \
 	    > $(CI_DIR)/own_handoff.txt
 	@cat $(foreach run,$(SIGNOFF_RUNS),$(CI_DIR)/signoff_$(run).txt) $(CI_DIR)/own_released.txt \
-	    $(CI_DIR)/own_changed.txt $(CI_DIR)/own_handoff.txt > $(CI_DIR)/signoff_results.txt
+	    $(CI_DIR)/own_changed.txt $(foreach check,$(CHANGED_EQUIVS),$(CI_DIR)/own_$(check).txt) \
+	    $(CI_DIR)/own_handoff.txt > $(CI_DIR)/signoff_results.txt
 	@cat $(CI_DIR)/signoff_results.txt
 	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" -e "SIGNOFF PARTIAL" $(CI_DIR)/signoff_results.txt
 
@@ -292,15 +303,23 @@ own_checks_released:
 	    fi; \
 	done
 
-own_checks_changed:
+own_checks_changed: $(M1_HINTS)/1_synth.v
 	@rm -f $(CI_DIR)/own_changed.txt
-	@for check in $(M1_CHECKS) $(ECO_M1_CHECKS); do \
+	@for check in $(filter-out $(CHANGED_EQUIVS),$(M1_CHECKS) $(ECO_M1_CHECKS)); do \
 	    if $(MAKE) --no-print-directory $$check THREADS=$(OWN_CHECK_THREADS); then \
 	        echo "own check $$check: PASS" >> $(CI_DIR)/own_changed.txt; \
 	    else \
 	        echo "own check $$check: FAIL" >> $(CI_DIR)/own_changed.txt; \
 	    fi; \
 	done
+
+# the changed layouts' equivalence proofs, one a job
+$(addprefix own_,$(CHANGED_EQUIVS)): own_%: $(M1_HINTS)/1_synth.v
+	@if $(MAKE) --no-print-directory $* THREADS=$(CHANGED_EQUIV_THREADS) EQUIV_WALL=$(CHANGED_EQUIV_WALL); then \
+	    echo "own check $*: PASS" > $(CI_DIR)/own_$*.txt; \
+	else \
+	    echo "own check $*: FAIL" > $(CI_DIR)/own_$*.txt; \
+	fi
 
 # one sign-off run of a revision, its verdict line in $(CI_DIR)
 define signoff_run

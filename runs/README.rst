@@ -118,6 +118,11 @@ equiv-4     both changed       no answer        600 s      (signoff-7, hints
             layouts            (base's hints)   each       of the base)
 equiv-5     both changed       equal to the     273 s,     not repeated
             layouts            patched RTL      290 s
+equiv-6     both changed       no answer with   600 s;     not repeated
+            layouts            3 threads beside 374 s,
+                               sign-off; equal  349 s
+                               with 6 threads
+                               alone
 =========== ================== ================ ========== ===================
 
 ECO
@@ -187,11 +192,18 @@ signoff-6   metal-3, 4   FAIL: electrical (metal-3), equiv against a  9c0a85f
 signoff-7   route-5,     SIGNOFF PASS on all four; own checks pass    f039631
             eco-3,       but the two changed layouts' equivalence
             metal-4      (no answer with the base's hints)
+signoff-8   as signoff-7 SIGNOFF PASS on all four; own checks pass    8223b25
+                         but the two changed layouts' equivalence
+                         (no answer with 3 threads beside sign-off)
 =========== ============ ============================================ ==========
 
 Records
 -------
 
+- ``signoff-8.rst``: the clean ``make signoff`` of commit 8223b25: four
+  SIGNOFF PASS, the two equivalence proofs of the changed layouts again
+  without an answer with 3 threads, and both passing with 6 threads each
+  once run alone (equiv-6), as ``make signoff`` now runs them.
 - ``signoff-7.rst``: the clean ``make signoff`` of the four revisions, with
   ``--record``: four SIGNOFF PASS, and the two equivalence proofs of the
   changed layouts without an answer, fixed in c197525 (equiv-5).

@@ -91,8 +91,14 @@ proofs of the changed layouts against the patched RTL (`m1_equiv`,
 `eco_m1_equiv`) ended without an answer within their 600 s, because that
 commit guided them with the base synthesis's stages. Guided by a new
 synthesis of the patched RTL, as in equiv-2, both pass (commit c197525).
-Release 1.2 is therefore not yet signed off as a whole: it needs
-`make signoff` from a fresh clone of that commit, and then the tag `v1.2`.
+The clean run of commit 8223b25 (signoff-8, 6,654 s) gave the same four
+SIGNOFF PASS and the same figures, and the same two proofs again ended
+without an answer: with 3 threads beside the changed revisions' sign-off
+runs they need more than 600 s. `make signoff` now runs them last, alone,
+with 6 threads each and 1,200 s, and so both passed on that run's build
+(equiv-6, 374 and 349 s). Release 1.2 is therefore not yet signed off as
+a whole: it needs `make signoff` from a fresh clone with that change, and
+then the tag `v1.2`.
 The released base and ECO are signed off, as in release 1.1.
 
 The RTL is frozen at commit edfd638, after the self-row window change of
@@ -149,7 +155,7 @@ and the floorplan and scan check, and stops at the first failure.
 | `make ir` | static IR drop with the top's feed points |
 | `make scan_sim`, `make reset_sim` | scan shift through every chain, four-state reset simulation |
 | `make slvt_share`, `make clock_report`, `make clock_snapshot`, `make clock_compare` | SLVT share, skew and insertion delay, the clock-tree snapshot and its compare |
-| `make signoff` | the four revisions rebuilt to GDS, their sign-off runs two side by side, every own check and the hand-off views |
+| `make signoff` | the four revisions rebuilt to GDS, their sign-off runs two side by side, every own check (the changed layouts' equivalence proofs last, alone, 6 threads each) and the hand-off views |
 | `make reset_sim_layout` | four-state reset simulation of the netlist that the scan simulation last traced |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode, pin order and reports of the four revisions, in `build/handoff/` |
 | `make images`, `make images_route` | layout, density, congestion and clock-tree pictures |
