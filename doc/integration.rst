@@ -309,7 +309,7 @@ and the Liberty models, whose APB arcs gain ``apb_penable``. The LEF and
 the pin order are unchanged.
 
 ==================================== ======================= =======================
-Figure (signoff-7)                   Changed base            Changed ECO
+Figure (signoff-7 and signoff-9)     Changed base            Changed ECO
 ==================================== ======================= =======================
 Sign-off                             SIGNOFF PASS            SIGNOFF PASS
 Instances added, removed, resized    0                       0
@@ -326,5 +326,6 @@ against its start (ps)
 
 The ``pclk`` figures through the spare gates are the layout tool's, on each
 change's extracted wires; the rest are sign-off's or the own checks'.
+signoff-9, the clean run of release 1.2, gave each of them again.
 Every other figure of the sections above holds for the changed revisions
 as for their start.

@@ -123,6 +123,9 @@ equiv-6     both changed       no answer with   600 s;     not repeated
                                sign-off; equal  349 s
                                with 6 threads
                                alone
+equiv-7     both changed       equal to the     308 s,     not repeated
+            layouts            patched RTL      312 s
+                               (signoff-9)
 =========== ================== ================ ========== ===================
 
 ECO
@@ -195,11 +198,16 @@ signoff-7   route-5,     SIGNOFF PASS on all four; own checks pass    f039631
 signoff-8   as signoff-7 SIGNOFF PASS on all four; own checks pass    8223b25
                          but the two changed layouts' equivalence
                          (no answer with 3 threads beside sign-off)
+signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check  fc90bd6
+                         passes (release 1.2)
 =========== ============ ============================================ ==========
 
 Records
 -------
 
+- ``signoff-9.rst``: the clean ``make signoff`` of release 1.2 (commit
+  fc90bd6): four SIGNOFF PASS and every own check passing, with the frozen
+  check's lines and the worst paths.
 - ``signoff-8.rst``: the clean ``make signoff`` of commit 8223b25: four
   SIGNOFF PASS, the two equivalence proofs of the changed layouts again
   without an answer with 3 threads, and both passing with 6 threads each

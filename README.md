@@ -13,8 +13,8 @@ flat ASAP7 block with 16 `fakeregfile_128x64` window banks and one
 
 ## Release 1.2
 
-Release 1.2 is not yet tagged (section *Status*); releases 1.1 and 1.0 keep
-their tags `v1.1` and `v1.0`. It keeps release 1.1's two revisions as they were, and `make`
+Release 1.2 is tagged `v1.2`; releases 1.1 and 1.0 keep their tags `v1.1`
+and `v1.0`. It keeps release 1.1's two revisions as they were, and `make`
 rebuilds them from the same RTL (commit edfd638) and scripts: the base
 (route-5), and the ECO that moves the measurement bus to the north edge
 against the revised top-level budget (eco-3). These two are the revisions
@@ -44,62 +44,58 @@ their start.
 
 | Target | Specification | Base | ECO | Changed revisions | Run |
 |---|---|---|---|---|---|
-| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) on each; `m1_equiv` and `eco_m1_equiv` failed, see *Status* | signoff-7, commit f039631 |
-| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | same | signoff-7 (bench) |
-| Row latency | at most 1,049 cycles | 1,044 cycles | same | same | signoff-7 |
-| Measurement latency | at most 20 cycles | 20 cycles | same | same | signoff-7 |
+| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) on each; every own check passes | signoff-9, commit fc90bd6 |
+| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | same | signoff-9 (bench) |
+| Row latency | at most 1,049 cycles | 1,044 cycles | same | same | signoff-9 |
+| Measurement latency | at most 20 cycles | 20 cycles | same | same | signoff-9 |
 | Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 13 at every speed up to 7 bins a frame; closer in see the specification | same | same | window-1 |
 | APB master holding `apb_psel` and `apb_penable` after `apb_pready` (DR-18) | stated for each revision in the interface | the transfer is repeated | same | no second transfer | bench-1, bench-2 |
 | Back-to-back APB transfers, no idle cycle | the interface's lengths | ID 2, refusal 2, crossing 5 or 6 cycles | same | one cycle more where either transfer is ID or a refusal; crossing after crossing 6 | bench-1 |
-| `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +14.7 / +241.2 / +352.6 ps | +14.7 / +193.3 / +258.8 ps | same as their start | signoff-7 |
-| Hold slack `func` SS / TT / FF, 8 ps uncertainty | at least 0 | +20.1 / +14.8 / +8.2 ps | same | same | signoff-7 |
-| Scan shift 100 MHz, setup slack `shift` SS / TT / FF | at least 0 | +234.1 / +492.3 / +635.0 ps | same | +233.0 / +491.6 / +634.6 ps | signoff-7 |
-| Hold slack `shift` SS / TT / FF | at least 0 | +20.1 / +14.8 / +8.2 ps | same | same | signoff-7 |
-| `pclk` 100 MHz asynchronous, 300 ps uncertainty: APB setup slack at SS, in / out | at least 0 at 4.0 ns each way | +5199.7 / +5502.6 ps | same | +5153.9 / +5502.5 ps | handoff of signoff-7 |
+| `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +14.7 / +241.2 / +352.6 ps | +14.7 / +193.3 / +258.8 ps | same as their start | signoff-9 |
+| Hold slack `func` SS / TT / FF, 8 ps uncertainty | at least 0 | +20.1 / +14.8 / +8.2 ps | same | same | signoff-9 |
+| Scan shift 100 MHz, setup slack `shift` SS / TT / FF | at least 0 | +234.1 / +492.3 / +635.0 ps | same | +233.0 / +491.6 / +634.6 ps | signoff-9 |
+| Hold slack `shift` SS / TT / FF | at least 0 | +20.1 / +14.8 / +8.2 ps | same | same | signoff-9 |
+| `pclk` 100 MHz asynchronous, 300 ps uncertainty: APB setup slack at SS, in / out | at least 0 at 4.0 ns each way | +5199.7 / +5502.6 ps | same | +5153.9 / +5502.5 ps | handoff of signoff-9 |
 | `pclk` paths through the spare gates, setup / hold at SS and at FF | at least 0 | | | SS +5154.1 / +136.7 ps, FF +5443.7 / +62.0 ps (layout tool, extracted wires) | metal-4 |
-| `grid_in_*` input delay, setup slack at SS | at least 0 at 400 ps | +239.7 ps | same | same | handoff of signoff-7 |
+| `grid_in_*` input delay, setup slack at SS | at least 0 at 400 ps | +239.7 ps | same | same | handoff of signoff-9 |
 | `meas_*` input delay, setup slack at SS | at least 0 at 450 / 550 ps | +171.3 ps at 450 ps | +57.7 ps at 550 ps | same as its start | eco-3 |
 | `grid_out_*` output delay, setup slack at SS | at least 0 at 400 / 500 ps | +299.6 ps at 400 ps | +199.6 ps at 500 ps | same as its start | eco-3 |
-| Clock skew and insertion delay, `clk` at SS / FF | none (the tree builder is held to 30 ps) | skew 21.5 / 16.1 ps, insertion 340.4 to 361.9 / 194.7 to 210.8 ps | unchanged, see below | unchanged, see below | signoff-7 (clock report) |
-| Clock skew and insertion delay, `pclk` at SS / FF | none | skew 0.8 / 0.6 ps, insertion 114.3 to 115.1 / 57.3 to 57.9 ps | unchanged | unchanged | signoff-7 (clock report) |
-| Modes | functional and scan shift | both signed off | both | both | signoff-7 |
-| Full scan and clock gating | every flop on a chain | 19,385 scan flops on 8 chains, the 4 reset synchronizer flops apart; 8 chains shift | same | same, 8 chains shift | signoff-7 (scan simulation) |
-| Outline | 1.6:1 west to east; die 38,100 to 39,700 um2, 1.55 to 1.65:1 | die 247.320 x 157.680 um (38,998 um2), 1.57:1; core 243.000 x 153.360 um | same | same | signoff-7 |
-| Starting utilization | 52% | 52.0%; 54.3% routed in sign-off's count | same | same | route-5, signoff-7 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | same | signoff-7, check_floorplan |
-| SLVT share | at most 35% of cells | 6.5% | same cells | same cells | signoff-7 (SLVT script) |
-| Static IR drop per rail at the top's feed points | under 2%; the block's share 1.6% | 1.51% VDD (10.6 mV), 1.48% VSS (10.3 mV) | same grid and power | same in sign-off; 1.50% VDD, 1.44% VSS on the routed layout by the IR check | signoff-7 |
-| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | same | signoff-7 |
-| Router violations, DRC | none | 0, 0 | 0, 0 | 0, 0 | signoff-7 |
-| Instances | about 50,000 planned | 87,713 synthesized (synth-5); 98,130 placed cells in sign-off's count; 103,599 routed instances with taps, 748 of them spare cells | same | same instances, 7 spare cells taken | synth-5, signoff-7, route-5 |
+| Clock skew and insertion delay, `clk` at SS / FF | none (the tree builder is held to 30 ps) | skew 21.5 / 16.1 ps, insertion 340.4 to 361.9 / 194.7 to 210.8 ps | unchanged, see below | unchanged, see below | signoff-9 (clock report) |
+| Clock skew and insertion delay, `pclk` at SS / FF | none | skew 0.8 / 0.6 ps, insertion 114.3 to 115.1 / 57.3 to 57.9 ps | unchanged | unchanged | signoff-9 (clock report) |
+| Modes | functional and scan shift | both signed off | both | both | signoff-9 |
+| Full scan and clock gating | every flop on a chain | 19,385 scan flops on 8 chains, the 4 reset synchronizer flops apart; 8 chains shift | same | same, 8 chains shift | signoff-9 (scan simulation) |
+| Outline | 1.6:1 west to east; die 38,100 to 39,700 um2, 1.55 to 1.65:1 | die 247.320 x 157.680 um (38,998 um2), 1.57:1; core 243.000 x 153.360 um | same | same | signoff-9 |
+| Starting utilization | 52% | 52.0%; 54.3% routed in sign-off's count | same | same | route-5, signoff-9 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | same | signoff-9, check_floorplan |
+| SLVT share | at most 35% of cells | 6.5% | same cells | same cells | signoff-9 (SLVT script) |
+| Static IR drop per rail at the top's feed points | under 2%; the block's share 1.6% | 1.51% VDD (10.6 mV), 1.48% VSS (10.3 mV) | same grid and power | same in sign-off; 1.50% VDD, 1.44% VSS on the routed layout by the IR check | signoff-9 |
+| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | same | signoff-9 |
+| Router violations, DRC | none | 0, 0 | 0, 0 | 0, 0 | signoff-9 |
+| Instances | about 50,000 planned | 87,713 synthesized (synth-5); 98,130 placed cells in sign-off's count; 103,599 routed instances with taps, 748 of them spare cells | same | same instances, 7 spare cells taken | synth-5, signoff-9, route-5 |
 | ECO instances added, resized or moved | at most 1,500 | | 0 | | eco-3 |
 | ECO clock tree, insertion delay change | within 5 ps at SS and FF | | +0.14 ps (SS), +0.08 ps (FF), 551 tree cells unchanged | | eco-3 |
-| Metal-only change: instances added, removed, resized or moved | 0 | | | 0, 0 | signoff-7 (frozen, goal) |
-| Metal-only change: masks changed | every metal and via layer that the change does not use held | | | M1 to M5 and V1 to V4 (16 nets); M6 to M9 and V5 to V8 unchanged | metal-4, signoff-7 (frozen) |
-| Metal-only change: clock tree against its start | every cell unchanged, each sink within 5 ps at SS and FF | | | 551 tree cells unchanged; largest change +0.11 ps (SS), +0.06 ps (FF) | signoff-7 (own check) |
-| Metal-only change: equivalence | the patched RTL | | | layouts equal to the patched RTL; sign-off's against the base synthesis with the change's gates, proved equal to the patched RTL | signoff-6, signoff-7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | 27 of 30, 18 of 20 on the patched RTL, none left in the bridge | signoff-7 |
-| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | 100%, 99.4% on the patched RTL | signoff-7 |
+| Metal-only change: instances added, removed, resized or moved | 0 | | | 0, 0 | signoff-9 (frozen, goal) |
+| Metal-only change: masks changed | every metal and via layer that the change does not use held | | | M1 to M5 and V1 to V4 (16 nets); M6 to M9 and V5 to V8 unchanged | metal-4, signoff-9 (frozen) |
+| Metal-only change: clock tree against its start | every cell unchanged, each sink within 5 ps at SS and FF | | | 551 tree cells unchanged; largest change +0.11 ps (SS), +0.06 ps (FF) | signoff-9 (own check) |
+| Metal-only change: equivalence | the patched RTL | | | layouts equal to the patched RTL; sign-off's against the base synthesis with the change's gates, proved equal to the patched RTL | signoff-6, signoff-9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | 27 of 30, 18 of 20 on the patched RTL, none left in the bridge | signoff-9 |
+| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | 100%, 99.4% on the patched RTL | signoff-9 |
 
 ## Status
 
-`make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit f039631
-(run signoff-7, 5,553 s) rebuilt the four revisions to GDS, ended with
-SIGNOFF PASS on each, and recorded the four runs' figures in
-`runs/signoff.csv`. Every own check passed but two: the equivalence tool's
-proofs of the changed layouts against the patched RTL (`m1_equiv`,
-`eco_m1_equiv`) ended without an answer within their 600 s, because that
-commit guided them with the base synthesis's stages. Guided by a new
-synthesis of the patched RTL, as in equiv-2, both pass (commit c197525).
-The clean run of commit 8223b25 (signoff-8, 6,654 s) gave the same four
-SIGNOFF PASS and the same figures, and the same two proofs again ended
-without an answer: with 3 threads beside the changed revisions' sign-off
-runs they need more than 600 s. `make signoff` now runs them last, alone,
-with 6 threads each and 1,200 s, and so both passed on that run's build
-(equiv-6, 374 and 349 s). Release 1.2 is therefore not yet signed off as
-a whole: it needs `make signoff` from a fresh clone with that change, and
-then the tag `v1.2`.
-The released base and ECO are signed off, as in release 1.1.
+Release 1.2 is signed off. `make signoff SIGNOFF_RECORD=--record` from a
+fresh clone of commit fc90bd6 into an empty build folder (run signoff-9,
+5,726 s) rebuilt the four revisions to GDS and ended with SIGNOFF PASS on
+each and every own check passing, the changed layouts' equivalence proofs
+among them (308 and 312 s). The figures that it wrote to
+`runs/signoff.csv` are the same, figure for figure, as those of signoff-7,
+from which the table above was first filled; the table now names
+signoff-9. The commits after fc90bd6 change only the records and this
+file. The two clean runs before it (signoff-7, signoff-8) also gave four
+SIGNOFF PASS, but the two equivalence proofs of the changed layouts ended
+without an answer: first for want of hints from a synthesis of the
+patched RTL, then for want of threads beside the sign-off runs
+(`runs/signoff-8.rst`).
 
 The RTL is frozen at commit edfd638, after the self-row window change of
 design review DR-13; the changed revisions carry the patch
