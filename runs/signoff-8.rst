@@ -21,7 +21,7 @@ The results file (``build/ci/signoff_results.txt``)::
     ...
     own check handoff: PASS
 
-Every line not shown reads PASS (26 own checks in all). The two failures
+Every line not shown reads PASS (24 own checks in all). The two failures
 are again the equivalence tool's proofs of the changed layouts against the
 patched RTL, now guided by the stages of a new synthesis of the patched RTL
 (commit c197525). With 3 threads, beside the two sign-off runs of the
