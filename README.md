@@ -90,8 +90,8 @@ each and every own check passing, the changed layouts' equivalence proofs
 among them (308 and 312 s). The figures that it wrote to
 `runs/signoff.csv` are the same, figure for figure, as those of signoff-7,
 from which the table above was first filled; the table now names
-signoff-9. The commits after fc90bd6 change only the records and this
-file. The two clean runs before it (signoff-7, signoff-8) also gave four
+signoff-9. The commits after fc90bd6 change only the run records, this
+file and the integration notes. The two clean runs before it (signoff-7, signoff-8) also gave four
 SIGNOFF PASS, but the two equivalence proofs of the changed layouts ended
 without an answer: first for want of hints from a synthesis of the
 patched RTL, then for want of threads beside the sign-off runs
