@@ -11,6 +11,7 @@ RTL_DIR ?= rtl
 ACTIVITY_DB ?= $(FLOW_BUILD)/3_4_place.odb
 ACTIVITY_DIR ?= $(FLOW_BUILD)/ir
 ACTIVITY_SEED ?= 1
+ACTIVITY_PERIOD_NS ?= 1
 RTL = $(RTL_DIR)/ogf_pkg.sv $(filter-out $(RTL_DIR)/ogf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CLOCK_GATE_MODEL = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
@@ -19,7 +20,7 @@ BENCH_REVISION ?= tb/ogf_tb_revision.sv
 BENCH = $(BENCH_REVISION) tb/ogf_tb_apb.sv tb/jerez_ogf_tb.sv
 
 SIMULATE = poppy sim $(MACRO_MODELS) $(BENCH) --top jerez_ogf_tb --seed $(ACTIVITY_SEED) -nospecify \
-	--timescale 1ns/1ps --threads $(THREADS) +test=workload +period_ns=1
+	--timescale 1ns/1ps --threads $(THREADS) +test=workload +period_ns=$(ACTIVITY_PERIOD_NS)
 
 .PHONY: activity
 activity: $(ACTIVITY_DIR)/workload.saif

@@ -39,6 +39,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Take the clock period and port budgets from the environment where a
+# configuration sets them.
+foreach name {CLK_PERIOD_PS MEAS_INPUT_PS GRID_OUT_OUTPUT_PS} {
+    if {[info exists ::env($name)]} { set ::$name $::env($name) }
+}
 read_sdc -read_dir /opt/signoff constraints/jerez_ogf_layout.sdc
 
 # Keep the instantiated clock gates, also those that are always enabled.
