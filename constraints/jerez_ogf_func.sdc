@@ -1,6 +1,8 @@
 # Jerez-OGF functional mode
 
-set clk_period 1000
+# Sign-off sets the LPDDR5X-8533 grade's clk period through this variable.
+if {![info exists ::CLK_PERIOD_PS]} { set ::CLK_PERIOD_PS 1000 }
+set clk_period $::CLK_PERIOD_PS
 set pclk_period 10000
 
 # Hold the test inputs at their functional values.

@@ -3,8 +3,10 @@
 # Time the functional paths and the scan paths together at the functional
 # clocks, with the test inputs free of case analysis, so that the layout
 # buffers scan_en and repairs hold on the scan paths. The sign-off modes
-# hold both inputs by case analysis.
-set clk_period 1000
+# hold both inputs by case analysis. The LPDDR5X-8533 grade sets its own
+# clk period in CLK_PERIOD_PS.
+if {![info exists ::CLK_PERIOD_PS]} { set ::CLK_PERIOD_PS 1000 }
+set clk_period $::CLK_PERIOD_PS
 set pclk_period 10000
 
 set here [file dirname [info script]]

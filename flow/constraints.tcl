@@ -1,5 +1,11 @@
 # Jerez-OGF layout constraints for every stage
 
+# Take the clock period and port budgets from the environment where a
+# configuration sets them.
+foreach name {CLK_PERIOD_PS MEAS_INPUT_PS GRID_OUT_OUTPUT_PS} {
+    if {[info exists ::env($name)]} { set ::$name $::env($name) }
+}
+
 # Read the layout's constraints and stop on any object that matches nothing.
 # The reader only warns about those, and the command then constrains less
 # than it says or nothing at all.

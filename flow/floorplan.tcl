@@ -62,6 +62,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set spare_area [expr {$clusters * $cluster_area}]
 }
 
+# The LPDDR5X-8533 grade keeps the base's core (CORE_ROWS, CORE_SITES), so
+# that either grade fits the same slot at the top.
+if {[info exists ::env(CORE_ROWS)]} {
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+    set clusters [expr {round($sites * $site_width / $spare_pitch) * round($rows * $row_height / $spare_pitch) + $spare_channels}]
+    set spare_area [expr {$clusters * $cluster_area}]
+}
+
 puts [format "floorplan: cells %.0f um2 (scan twins), hold buffers %.0f um2, macros %.0f um2, %d spare clusters %.0f um2" \
     $cell_area $hold_area $macro_area $clusters $spare_area]
 puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, %.1f%% utilization" [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \

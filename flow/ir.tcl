@@ -24,7 +24,7 @@ set design $build/3_4_place.def
 if {[info exists ::env(IR_DESIGN)]} { set design $::env(IR_DESIGN) }
 read_def $design
 source flow/settings.tcl
-read_sdc constraints/jerez_ogf_layout.sdc
+source flow/constraints.tcl
 
 # Give M8 and M9 the sheet resistance of M7, 0.401 ohm a square at their
 # 40 nm minimum width, which is the figure that sign-off takes for them.

@@ -21,7 +21,7 @@ set design $build/3_4_place.odb
 if {[info exists ::env(IR_DESIGN)]} { set design $::env(IR_DESIGN) }
 read_db $design
 source flow/settings.tcl
-read_sdc constraints/jerez_ogf_layout.sdc
+source flow/constraints.tcl
 
 set out $build/ir
 if {[info exists ::env(IR_DIR)]} { set out $::env(IR_DIR) }
@@ -86,8 +86,11 @@ foreach inst [get_cells *] {
 
 # Add the specification's rating of each macro to its Liberty power on the
 # workload. Neither figure alone can be shown to bound the macro, so the
-# sum is taken, as sign-off does.
-set rating {fakeregfile_128x64 2.5e-3 fakeram7_256x32 0.8e-3}
+# sum is taken, as sign-off does. A configuration at another clock gives
+# its own ratings in mW (IR_BANK_MW, IR_TABLE_MW).
+set bank_mw [expr {[info exists ::env(IR_BANK_MW)] ? $::env(IR_BANK_MW) : 2.5}]
+set table_mw [expr {[info exists ::env(IR_TABLE_MW)] ? $::env(IR_TABLE_MW) : 0.8}]
+set rating [list fakeregfile_128x64 [expr {$bank_mw * 1e-3}] fakeram7_256x32 [expr {$table_mw * 1e-3}]]
 set macros [get_cells -filter "ref_name =~ fake*"]
 set macro_total 0.0
 foreach inst $macros {

@@ -56,6 +56,11 @@ puts [format "check: note  placed utilization %.1f%% of the core (cells %.0f, ma
 # that adds the spare cells (START_DEF): scan-twin cells, spare cells and
 # macros, without taps, and the hold buffers that the floorplan stage
 # estimates, at BUFx2 size.
+# The base sizes its core for 52% +-0.5; the LPDDR5X-8533 grade keeps that
+# core and holds its start within 51% to 53% (START_UTILIZATION_RANGE).
+set start_min 51.5
+set start_max 52.5
+if {[info exists ::env(START_UTILIZATION_RANGE)]} { lassign $::env(START_UTILIZATION_RANGE) start_min start_max }
 set start_def [expr {[info exists ::env(START_DEF)] ? $::env(START_DEF) : "[file dirname $def]/3_3_spare_cells.def"}]
 set hold_buffers ""
 regexp -line {^set hold_buffers (\d+)} [read [open flow/floorplan.tcl]] -> hold_buffers
@@ -79,9 +84,9 @@ if {$hold_buffers eq "" || $components == 0 || [llength $unknown]} {
 } else {
     set start_area [expr {$start_area + $hold_buffers * [um [$buffer getWidth]] * [um [$buffer getHeight]]}]
     set start [expr {100 * $start_area / ($core_w * $core_h)}]
-    verdict "starting utilization" [expr {abs($start - 52.0) <= 0.5}] \
-        [format "%.1f%% of the core at the start (%.0f um2: %d components of %s and %d estimated hold buffers); 52%% +-0.5 wanted" \
-            $start $start_area $components [file tail $start_def] $hold_buffers]
+    verdict "starting utilization" [expr {$start >= $start_min && $start <= $start_max}] \
+        [format "%.2f%% of the core at the start (%.0f um2: %d components of %s and %d estimated hold buffers); %.1f%% to %.1f%% wanted" \
+            $start $start_area $components [file tail $start_def] $hold_buffers $start_min $start_max]
 }
 
 # spare cells: every one of the start kept, unchanged in type
