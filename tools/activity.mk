@@ -12,6 +12,12 @@ ACTIVITY_DB ?= $(FLOW_BUILD)/3_4_place.odb
 ACTIVITY_DIR ?= $(FLOW_BUILD)/ir
 ACTIVITY_SEED ?= 1
 ACTIVITY_PERIOD_NS ?= 1
+# The frame's first and last edge: the bench's figures, or with
+# ACTIVITY_EDGES=printed the times that the run prints at the frame's start
+# and completion. The figures count edges at the nominal period, but the
+# bench's clock runs at its half period rounded to 1 ps (0.938 ns for
+# 0.9375), so at such a period only the printed times are the run's own.
+ACTIVITY_EDGES ?= figures
 RTL = $(RTL_DIR)/ogf_pkg.sv $(filter-out $(RTL_DIR)/ogf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CLOCK_GATE_MODEL = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
@@ -31,7 +37,12 @@ $(ACTIVITY_DIR)/frame.txt: $(RTL) $(BENCH) $(MACRO_MODELS)
 	@echo "activity: workload on the RTL"
 	@$(SIMULATE) $(RTL) $(CLOCK_GATE_MODEL) > $(ACTIVITY_DIR)/rtl.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/rtl.log; exit 1; }
 	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/rtl.log || { echo "activity: the RTL run did not pass"; exit 1; }
+ifeq ($(ACTIVITY_EDGES),printed)
+	@awk '/ ns frame 1 starts at edge / { print "FIGURE frame_start_ns", int($$2) } \
+	    / ns frame 1 complete at edge / { print "FIGURE frame_end_ns", int($$2) + 1 }' $(ACTIVITY_DIR)/rtl.log > $@.new
+else
 	@grep -E "^FIGURE frame_(start|end)_ns [0-9]+$$" $(ACTIVITY_DIR)/rtl.log > $@.new
+endif
 	@test $$(wc -l < $@.new) = 2 || { echo "activity: no frame edges in $(ACTIVITY_DIR)/rtl.log"; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -48,14 +59,18 @@ $(ACTIVITY_DIR)/cells.v: tests/scan/cell_models.tcl
 
 # Count the netlist's toggles from the frame's first edge to its last, in
 # ps, and stop there. The run ends on its time-out, which exits 1, so only
-# that ending passes, and the run must have sent the whole frame.
+# that ending passes, and the run must have sent the whole frame. The
+# status gives the time of the last event before the time-out, which at a
+# period of other than whole nanoseconds falls short of it by less than a
+# nanosecond.
 $(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/frame.txt $(ACTIVITY_DIR)/netlist.v $(ACTIVITY_DIR)/cells.v $(BENCH) $(MACRO_MODELS)
 	@start=$$(awk '$$2 == "frame_start_ns" { print $$3 }' $<); end=$$(awk '$$2 == "frame_end_ns" { print $$3 }' $<); \
 	echo "activity: workload on $(ACTIVITY_DB) from $$start to $$end ns"; \
 	$(SIMULATE) $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlist.v --activity $@.new \
 	    --activity-from $${start}000 -timeout $${end}000 --status $(ACTIVITY_DIR)/netlist_sim.status --status-ended \
 	    > $(ACTIVITY_DIR)/netlist_sim.log 2>&1; \
-	grep -q "^timeout $${end}000" $(ACTIVITY_DIR)/netlist_sim.status \
+	awk -v end=$${end}000 '$$1 == "timeout" && $$2 <= end && $$2 > end - 1000 { found = 1 } END { exit !found }' \
+	    $(ACTIVITY_DIR)/netlist_sim.status \
 	    || { tail -20 $(ACTIVITY_DIR)/netlist_sim.log; cat $(ACTIVITY_DIR)/netlist_sim.status; exit 1; }
 	@grep -q "frame 1 complete" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run did not finish the frame"; exit 1; }
 	@! grep -q -E "^ERROR|BENCH FAIL" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run reported an error"; exit 1; }
