@@ -11,7 +11,8 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan scan_swap pdn place_first scan_stitch spare_cells place images check_floorplan early equiv clean_flow \
-	scan_sim reset_sim reset_sim_layout ci ci_function ci_m1_bench ci_flow ci_equiv ci_early ci_check
+	scan_sim reset_sim reset_sim_layout ci ci_function ci_m1_bench ci_flow ci_equiv ci_early ci_check \
+	ci_grade_bench ci_grade_flow ci_grade_equiv ci_grade_early ci_grade_check
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -108,8 +109,8 @@ reset_sim_layout:
 # Continuous integration: the function, the flow through detailed
 # placement (past the first global placement and the scan stitch, and with
 # the placement stage's checks), equivalence, the early sign-off and the
-# floorplan check of the placement that this run built, in that order,
-# stopping at the first failure.
+# floorplan check of the placement that this run built, then the same for
+# the LPDDR5X-8533 grade, in that order, stopping at the first failure.
 CI_THREADS = 8
 CI_STAGE = 3_4_place
 CI_DIR = build/ci
@@ -143,6 +144,11 @@ ci:
 	$(call ci_step,ci_equiv)
 	$(call ci_step,ci_early)
 	$(call ci_step,ci_check)
+	$(call ci_step,ci_grade_bench)
+	$(call ci_step,ci_grade_flow)
+	$(call ci_step,ci_grade_equiv)
+	$(call ci_step,ci_grade_early)
+	$(call ci_step,ci_grade_check)
 	@echo "ci: step times"
 	@cat $(CI_DIR)/times.txt
 	@echo "ci: total $$(awk '{ total += $$3 } END { print total }' $(CI_DIR)/times.txt) s"
@@ -179,6 +185,30 @@ ci_early: $(FLOW_BUILD)/$(CI_STAGE).odb
 
 ci_check: $(FLOW_BUILD)/$(CI_STAGE).odb
 	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=$(CI_STAGE)
+
+# the held bench on the grade's RTL, its flow through detailed placement,
+# equivalence, the early sign-off and the floorplan check
+ci_grade_bench:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory grade_rtl
+	@{ $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out build/signoff/ci-grade-bench -j 8; \
+	    echo $$? > $(CI_DIR)/grade_bench.status; } 2>&1 | tee $(CI_DIR)/grade_bench.log
+	$(call signoff_verdict,grade_bench)
+
+ci_grade_flow:
+	$(MAKE) --no-print-directory grade_$(subst 3_4_,,$(CI_STAGE))
+
+ci_grade_equiv:
+	$(MAKE) --no-print-directory grade_equiv GRADE_EQUIV_STAGE=$(CI_STAGE)
+
+ci_grade_early:
+	@mkdir -p $(CI_DIR)
+	@{ $(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/$(CI_STAGE).def --out build/signoff/ci-grade-early -j 8; \
+	    echo $$? > $(CI_DIR)/grade_early.status; } 2>&1 | tee $(CI_DIR)/grade_early.log
+	$(call signoff_verdict,grade_early)
+
+ci_grade_check:
+	$(MAKE) --no-print-directory grade_check
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
@@ -241,6 +271,9 @@ clock_compare:
 include eco/eco.mk
 include eco/metal.mk
 include handoff/handoff.mk
+
+# LPDDR5X-8533 speed grade
+include speed_grade/grade.mk
 
 # Rebuild the four revisions to GDS from a clean checkout, run the sign-off
 # command on each, the project's own checks and the hand-off views, and

@@ -108,11 +108,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid: strap the M4 supply pins of the banks and the table with wide
 # M5, whose vias down to the pins take seven cuts, and lay dense M7 straps
 # over the macro rows, which draw four fifths of the block's current.
-# Signals cross the banks mostly on M6, which keeps its pitch.
+# Signals cross the banks mostly on M6, which keeps its pitch. The
+# LPDDR5X-8533 grade widens those M6 straps (PDN_MACRO_M6_WIDTH), since its
+# banks draw a fifteenth more current through the same M8 and M9 mesh.
+set macro_m6_width [expr {[info exists ::env(PDN_MACRO_M6_WIDTH)] ? $::env(PDN_MACRO_M6_WIDTH) : 0.288}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.132 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width $macro_m6_width -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

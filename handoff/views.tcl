@@ -11,6 +11,7 @@
 #                   model: write the corner's SPEF and Liberty model, and at
 #                   ss the netlist and the LEF abstract (functional mode)
 #   HANDOFF_MEAS_PS, HANDOFF_GRID_OUT_PS  the revision's port budgets (ps)
+#   HANDOFF_CLK_PS  the revision's clk period in functional mode (ps)
 
 set platform $::env(PLATFORM_DIR)
 set dir $::env(HANDOFF_DIR)
@@ -52,6 +53,7 @@ if {$step eq "report"} { file delete $spef }
 set ::clock_tree_built 1
 set ::MEAS_INPUT_PS $::env(HANDOFF_MEAS_PS)
 set ::GRID_OUT_OUTPUT_PS $::env(HANDOFF_GRID_OUT_PS)
+set ::CLK_PERIOD_PS $::env(HANDOFF_CLK_PS)
 if {$step eq "model"} {
     rename set_driving_cell handoff_set_driving_cell
     proc set_driving_cell {args} {}
@@ -65,7 +67,7 @@ set_propagated_clock [all_clocks]
 
 if {$step eq "report"} {
     set report [open $dir/reports/timing_${mode}_$corner.txt w]
-    puts $report "# $name, mode $mode, corner $corner, meas_* $::MEAS_INPUT_PS ps, grid_out_* $::GRID_OUT_OUTPUT_PS ps"
+    puts $report "# $name, mode $mode, corner $corner, clk $::CLK_PERIOD_PS ps in func, meas_* $::MEAS_INPUT_PS ps, grid_out_* $::GRID_OUT_OUTPUT_PS ps"
     puts $report "# written by handoff/views.tcl from [file tail $::env(HANDOFF_DB)], its extracted wires and the mode's constraints"
     foreach {delay check} {max setup min hold} {
         set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
