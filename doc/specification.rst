@@ -759,3 +759,41 @@ untouched, so 741 spare cells stay free. No cell is added, removed, resized
 or moved, and the 16 nets whose pins change are routed again on M1 to M5.
 M6 to M9 and the vias above V4 are held unchanged, so nine masks (M1 to M5
 and V1 to V4) change.
+
+Speed grades
+------------
+
+The SoC's memory fabric also comes in an LPDDR5X-8533 grade, whose clock is
+one eighth of 8,533 MT/s. The block is delivered for it as a fifth
+configuration, ``jerez_ogf_8533``, which drops into the base's slot at the
+top.
+
+============================ ============================ ============================
+Item                         1.0 GHz configurations       ``jerez_ogf_8533``
+============================ ============================ ============================
+``clk`` in ``func``          1.000 ns                     0.9375 ns (1.0667 GHz)
+Frame                        66.6 us                      62.4 us
+RTL                          frozen (base, north); with   the frozen RTL with the
+                             the bridge change            bridge change of
+                             (``jerez_ogf_m1``,           ``jerez_ogf_m1``
+                             ``jerez_ogf_eco_m1``)
+Macro ratings for IR drop    2.5 mW a bank, 0.8 mW the    2.667 mW a bank, 0.854 mW
+                             table                        the table
+Grid below M8                as in *Clock, scan and       the M6 straps over the
+                             power*                       macros 0.416 um wide
+============================ ============================ ============================
+
+Everything else is the same as in ``jerez_ogf_m1``: the ports, their
+behaviour in every cycle, the latencies in cycles (a frame of 66,579 cycles,
+1,044 cycles from a row's old state to its first updated bin, 20 cycles from
+a measurement bin to the east edge), the uncertainties, the port budgets in
+picoseconds, ``pclk`` and scan shift at 100 MHz, the corners and OCV, the
+routing layers and the SLVT bar. The die, the pins and their order, the M8
+and M9 mesh and its feed points are those of the base, and the macro field,
+the spare clusters and the port register regions are placed as in the base.
+Placement, clock tree and routing are the grade's own. No stage is added,
+since the grid and measurement paths have none to spare.
+
+The macro ratings are energy per access, so they scale with the clock. The
+grade keeps the block's IR share of 1.6% per rail, and its core is the
+base's, 37,266 um2, which holds the starting utilization within 51% to 53%.

@@ -89,8 +89,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+# The LPDDR5X-8533 grade halves the core M6 and M7 pitches
+# (PDN_CORE_M6_PITCH, PDN_CORE_M7_PITCH), since its banks draw a fifteenth
+# more current through the same M8 and M9 mesh.
+set core_m6_pitch [expr {[info exists ::env(PDN_CORE_M6_PITCH)] ? $::env(PDN_CORE_M6_PITCH) : 5.4}]
+set core_m7_pitch [expr {[info exists ::env(PDN_CORE_M7_PITCH)] ? $::env(PDN_CORE_M7_PITCH) : 10.8}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $core_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
     -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
@@ -109,8 +114,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5, whose vias down to the pins take seven cuts, and lay dense M7 straps
 # over the macro rows, which draw four fifths of the block's current.
 # Signals cross the banks mostly on M6, which keeps its pitch. The
-# LPDDR5X-8533 grade widens those M6 straps (PDN_MACRO_M6_WIDTH), since its
-# banks draw a fifteenth more current through the same M8 and M9 mesh.
+# LPDDR5X-8533 grade widens those M6 straps (PDN_MACRO_M6_WIDTH).
 set macro_m6_width [expr {[info exists ::env(PDN_MACRO_M6_WIDTH)] ? $::env(PDN_MACRO_M6_WIDTH) : 0.288}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
     -halo {1.0 1.0 1.0 1.0}

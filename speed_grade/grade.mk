@@ -21,11 +21,14 @@ $(GRADE_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(GRADE_PATCHES)
 	done
 
 # The grade runs the flow's own stages in a make of its own: clk at
-# 937.5 ps, the base budgets of the measurements and the updated grid, the
-# base's core of 568 rows of 4,500 sites, and M6 straps over the macros of
-# 0.416 um in place of 0.288.
+# 937.5 ps, the base budgets of the measurements and the updated grid, and
+# the base's core of 568 rows of 4,500 sites. Its grid below M8 is
+# stronger, since its banks draw a fifteenth more current through the same
+# M8 and M9 mesh: M6 straps over the macros 0.416 um wide in place of
+# 0.288, and core M6 and M7 straps at half their pitch (run grade-2).
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_RTL) CLK_PERIOD_PS=937.5 MEAS_INPUT_PS=450 \
-	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=0.416
+	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=0.416 PDN_CORE_M6_PITCH=2.7 \
+	PDN_CORE_M7_PITCH=5.4
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 GRADE_STAGES = synth floorplan scan_swap pdn place_first scan_stitch spare_cells place cts route finish
