@@ -234,3 +234,48 @@ already fix in each case. The table gives each with its outcome.
      - low
      - The specification states the range error and names both residuals.
      - ``model/probe_column_clip.py`` (lane-1), listed in ``tb/pending``.
+
+Review of the LPDDR5X-8533 speed grade
+--------------------------------------
+
+The plan for the grade ``jerez_ogf_8533`` (clk at 937.5 ps) was reviewed
+once, from the requirements, the whole plan and both grades' limits, with
+the released figures for facts. The review recomputed the timing, port,
+latency, power, IR and area budgets, found the timing arithmetic right, and
+found five faults elsewhere, each fixed in the plan and the grade's limits
+before the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SG-1
+     - The macro ratings are ratings at 1.0 GHz. With the cells' power and the ratings both scaled by 1.0667, the released layout carries about 224.5 mW in the IR analysis and reads about 1.61% on VDD, over the block's 1.6% share; with the ratings held it reads 1.59% and hides that. The grade's limits held only the 2% bar.
+     - high
+     - The grade's limits scale the ratings to 2.667 and 0.854 mW and set the bar to the 1.6% share. The grid below M8 is strengthened in the grade's first full run: M6 straps over the macros 0.416 um wide, and the core M6 and M7 straps at half their pitch.
+     - The project's IR check at 937.5 ps read 1.61% on the base grid and 1.54% (VDD), 1.43% (VSS) on the stronger one (grade-1, grade-2); the grade's sign-off IR check (signoff-10).
+   * - SG-2
+     - A fifth configuration inside ``make signoff`` that stays open after three attempts would leave the whole run, the 1.0 GHz configurations included, not signed off.
+     - high
+     - The grade is signed off by its own target, ``make grade_signoff``, until it first passes, and joins ``make signoff`` only then; release 1.3 is tagged only from a clean run in which all five pass.
+     - ``make grade_signoff`` (signoff-10).
+   * - SG-3
+     - The top's M8 and M9 mesh and feed points were held by nothing: an added M8 strap, or feed points at half the top's pitch, would lower the IR figure, pass every limit and short against the top's own M8.
+     - medium
+     - The grade's ``[frozen]`` table holds ``M8``, ``V8`` and ``M9`` against the 1.0 GHz base's final DEF, with the ports, outline, pins and pin order; its feed points are the base configuration's.
+     - Sign-off's frozen check on the grade's layouts (grade-1, grade-2, signoff-10).
+   * - SG-4
+     - At the fixed die the die-area goal no longer measures the starting utilization: 3% more cell area after synthesis at 937.5 ps and resizing gives a 53.2% start and passes every limit.
+     - medium
+     - The grade's floorplan check holds the start within 51% to 53% of the base's core (cells and macros may grow by 372 um2 at most); SLVT swaps are preferred to upsizing.
+     - ``make grade_check`` in CI (51.85% in grade-1), seen to fail at 53.80% and 43.05% (check-2).
+   * - SG-5
+     - A grade built from the frozen RTL brings DR-18 back for an integrator who moves from ``jerez_ogf_m1`` to the faster grade.
+     - low
+     - The grade's RTL is the frozen RTL with the patch of ``jerez_ogf_m1``, and the bench runs it with the changed revisions' outcome.
+     - The held bench on the grade's RTL in CI (``ci_grade_bench``, 16 of 16 runs) and in the grade's sign-off.

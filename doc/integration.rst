@@ -329,3 +329,37 @@ change's extracted wires; the rest are sign-off's or the own checks'.
 signoff-9, the clean run of release 1.2, gave each of them again.
 Every other figure of the sections above holds for the changed revisions
 as for their start.
+
+LPDDR5X-8533 grade
+------------------
+
+``jerez_ogf_8533`` is the block for the LPDDR5X-8533 grade of the memory
+fabric, with ``clk`` at 937.5 ps (1.0667 GHz). You place it in the same slot
+as the base: its die, LEF outline, pins, pin order, M8 and M9 mesh and feed
+points are the base's, and sign-off's frozen check holds the ports, outline,
+pins, pin order and the layers M8, V8 and M9 against the 1.0 GHz base's
+final DEF. Its ports behave in every cycle as those of ``jerez_ogf_m1``, so
+it carries the bridge change of DR-18, and a frame takes 66,579 cycles, or
+62.4 us.
+
+============================== ============================== ==============================
+Item                           Base                           ``jerez_ogf_8533``
+============================== ============================== ==============================
+``clk`` in ``func``            1.000 ns                       0.9375 ns
+APB bridge                     releases 1.0 and 1.1           as ``jerez_ogf_m1``
+Port budgets                   450 / 400 / 400 ps, APB 4 ns   the same
+Placement, tree, routing       route-5                        its own (grade-2)
+Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M6
+                                                              at 2.7 um and M7 at 5.4 um
+Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
+Power on the workload, TT      167.4 mW (IR check, route-5's  178.5 mW (IR check, grade-2's
+                               tree)                          tree)
+IR drop, VDD / VSS             1.50% / 1.44% (IR check)       1.54% / 1.43% (IR check)
+============================== ============================== ==============================
+
+The power figures are the project's IR check on the design after the
+clock tree, each on its own workload run, with the macros at their Liberty
+power plus the rating, so they are estimates. Against ``jerez_ogf_m1`` the
+grade differs only in its period, its layout below M8 and its ratings. The
+timing views in ``build/handoff/grade_8533/`` are written at 937.5 ps; the
+top must clock the block at that period or slower.

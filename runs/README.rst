@@ -22,6 +22,7 @@ synth-2     64,127    14,228      14,149.1         place-2 to place-5
 synth-3     65,225    14,228      14,320.1         place-6, place-7
 synth-4     64,896    14,228      14,291.1         place-8
 synth-5     87,713    19,389      17,715.0         place-10, route-3
+grade-1     87,359    19,389      17,653.8         grade-1, grade-2
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -47,6 +48,8 @@ ir-4     placement     +17.3     0           -4.4      47       none  16,218    
 place-10 placement     +18.8     0           -1.8      96       none  19,840      98,682
 place-11 placement     +17.9     0           -4.1      14       none  19,929      100,021
 place-12 placement     +19.4     0           -7.8      19       none  19,957      100,714
+grade-1  placement     +19.3     0           -4.3      4        none  19,937      100,608
+grade-2  placement     +19.6     0           -4.7      15       none  19,950      100,668
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -57,6 +60,9 @@ ir-4. place-11 and place-12 lay synth-5 in the core sized again for 52%;
 place-12, with the macro rows 6.48 um inside the core edges, is the
 placement of route-4; route-5, the current layout, also flips the north
 row north to south.
+
+grade-1 and grade-2 are the LPDDR5X-8533 grade, timed at 937.5 ps with the
+base's budgets of 450 ps on ``meas_*`` and 400 ps on ``grid_out_*``.
 
 Static IR drop
 --------------
@@ -71,6 +77,8 @@ ir-4        ir-4 flow    1.52           1.56           1.56, 1.60        feed ro
 ir-5        place-11     1.60           1.51                             as ir-4, on the 52% die
 ir-6        place-12     1.48           1.40           1.75, 1.63        macro rows 6.48 um inside
 ir-7        route-5 tree 1.50           1.44           1.51, 1.48        north row flipped
+grade-1     tree         1.61           1.51                             as ir-7, at 937.5 ps
+grade-2     tree         1.54           1.43                             core M6 and M7 at half pitch
 =========== ============ ============== ============== ================= =================================
 
 ir-1 and ir-2 read the placed design at SS 0.63 V with a default activity.
@@ -79,6 +87,8 @@ sign-off does, and the sign-off column gives sign-off's figures for the
 routed design of the same grid (VDD, then VSS). Every run feeds each rail
 only at the top's points on M9, 15 a rail on a 50 um lattice. The block's
 share of the specification's 2% is 1.6%, which the IR check holds.
+The grade's runs take the macro ratings scaled to 937.5 ps and its
+workload at that period.
 
 Clock tree and routing
 ----------------------
@@ -101,6 +111,8 @@ route-3  GDS           +15.4     0         +8.8      159      0     20,121      
 place-11 GDS           +19.5     0         +9.4      82       0     20,238      103,014
 route-4  GDS           +8.2      0         +9.4      88       0     20,271      104,092
 route-5  GDS           +5.9      0         +8.6      101      0     20,230      103,599
+grade-1  GDS           +11.7     0         +8.9      14       0     20,173      104,125
+grade-2  GDS           +12.9     0         +9.0      34       0     20,180      104,018
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -205,6 +217,13 @@ signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check  fc90bd6
 Records
 -------
 
+- ``grade-1.rst``: the LPDDR5X-8533 grade at 937.5 ps on the base's
+  floorplan: failing endpoints by unit, timing closed by the flow's own
+  repair, and the IR check over the share.
+- ``grade-2.rst``: the grid below M8 strengthened for the grade, with the
+  candidates judged after the clock tree.
+- ``check-2.rst``: the grade's floorplan check failing on a start outside
+  51% to 53%.
 - ``signoff-9.rst``: the clean ``make signoff`` of release 1.2 (commit
   fc90bd6): four SIGNOFF PASS and every own check passing, with the frozen
   check's lines and the worst paths.

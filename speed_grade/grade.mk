@@ -118,3 +118,8 @@ grade_own_checks:
 	        echo "own check $$check: FAIL" >> $(CI_DIR)/own_grade.txt; \
 	    fi; \
 	done
+
+# pictures of the grade's routed layout and clock tree
+.PHONY: grade_images
+grade_images:
+	$(GRADE_MAKE) images_route
