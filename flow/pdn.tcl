@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 set pair_starts [lsort -real -unique $pair_starts]
 set pair_pitch [expr {([lindex $pair_starts end] - [lindex $pair_starts 0]) / ([llength $pair_starts] - 1)}]
 set m5_pitch [expr {$pair_pitch / round($pair_pitch / 2.7)}]
-set m5_width 0.12
+set m5_width [expr {[info exists ::env(PDN_CORE_M5_WIDTH)] ? $::env(PDN_CORE_M5_WIDTH) : 0.12}]
 set m5_spacing 0.072
 set core_x [expr {[$core xMin] / double($dbu)}]
 set m5_offset 0.0

@@ -26,9 +26,14 @@ $(GRADE_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(GRADE_PATCHES)
 # stronger, since its banks draw a fifteenth more current through the same
 # M8 and M9 mesh: M6 straps over the macros 0.416 um wide in place of
 # 0.288, and core M6 and M7 straps at half their pitch (run grade-2).
+GRADE_MACRO_M6_WIDTH ?= 0.416
+GRADE_CORE_M5_WIDTH ?= 0.12
+GRADE_CORE_M6_PITCH ?= 2.7
+GRADE_CORE_M7_PITCH ?= 5.4
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_RTL) CLK_PERIOD_PS=937.5 MEAS_INPUT_PS=450 \
-	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=0.416 PDN_CORE_M6_PITCH=2.7 \
-	PDN_CORE_M7_PITCH=5.4
+	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=$(GRADE_MACRO_M6_WIDTH) \
+	PDN_CORE_M5_WIDTH=$(GRADE_CORE_M5_WIDTH) PDN_CORE_M6_PITCH=$(GRADE_CORE_M6_PITCH) \
+	PDN_CORE_M7_PITCH=$(GRADE_CORE_M7_PITCH)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 GRADE_STAGES = synth floorplan scan_swap pdn place_first scan_stitch spare_cells place cts route finish
