@@ -78,7 +78,9 @@ ir-5        place-11     1.60           1.51                             as ir-4
 ir-6        place-12     1.48           1.40           1.75, 1.63        macro rows 6.48 um inside
 ir-7        route-5 tree 1.50           1.44           1.51, 1.48        north row flipped
 grade-1     tree         1.61           1.51                             as ir-7, at 937.5 ps
-grade-2     tree         1.54           1.43                             core M6 and M7 at half pitch
+grade-2     tree         1.54           1.43           1.54, 1.45        core M6 and M7 at half pitch
+grade-3     tree         1.56           1.49                             macro M6 0.544, core M6 half
+grade-3     tree         1.55           1.46                             macro M6 0.416, core M6 half, core M5 0.216
 =========== ============ ============== ============== ================= =================================
 
 ir-1 and ir-2 read the placed design at SS 0.63 V with a default activity.
@@ -212,6 +214,8 @@ signoff-8   as signoff-7 SIGNOFF PASS on all four; own checks pass    8223b25
                          (no answer with 3 threads beside sign-off)
 signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check  fc90bd6
                          passes (release 1.2)
+signoff-10  grade-2      FAIL (grade): frozen, 2 new M7 to M8 vias;   84c9958
+                         every other check and own check passes
 =========== ============ ============================================ ==========
 
 Records
@@ -224,6 +228,10 @@ Records
   candidates judged after the clock tree.
 - ``check-2.rst``: the grade's floorplan check failing on a start outside
   51% to 53%.
+- ``signoff-10.rst``: the grade's first own sign-off, failing only the
+  frozen M8 layer.
+- ``grade-3.rst``: grids that keep the base's M7 to M8 vias, judged after
+  the clock tree.
 - ``signoff-9.rst``: the clean ``make signoff`` of release 1.2 (commit
   fc90bd6): four SIGNOFF PASS and every own check passing, with the frozen
   check's lines and the worst paths.
