@@ -212,7 +212,7 @@ signoff-7   route-5,     SIGNOFF PASS on all four; own checks pass    f039631
 signoff-8   as signoff-7 SIGNOFF PASS on all four; own checks pass    8223b25
                          but the two changed layouts' equivalence
                          (no answer with 3 threads beside sign-off)
-signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check  fc90bd6
+signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check     fc90bd6
                          passes (release 1.2)
 signoff-10  grade-2      FAIL (grade): frozen, 2 new M7 to M8 vias;   84c9958
                          every other check and own check passes
