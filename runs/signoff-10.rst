@@ -6,7 +6,14 @@ folder of that session, rebuilt to GDS by the target first) ran the sign-off
 command on ``signoff/jerez_ogf_8533.toml`` with 6 jobs beside the grade's own
 checks with 3 threads.
 
-Sign-off's checks, as far as this record was written::
+It took 49 minutes and ended::
+
+    SIGNOFF FAIL jerez_ogf_8533 (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for jerez_ogf_8533: run once with --record, and commit it
+
+The record item fails because this run was not made with ``--record``;
+the first run with it writes the grade's row. Sign-off's checks in order::
 
     PASS  bench        16 of 16 items passed, 202 s
     PASS  coverage     3 of 3 items passed, 322 s
@@ -24,6 +31,11 @@ Sign-off's checks, as far as this record was written::
     PASS  rtl          7 of 7 items passed, 1893 s
     PASS  macros       11 of 11 items passed, 2036 s
     PASS  ir           2 of 2 items passed, 2260 s
+    PASS  drc          3 of 3 items passed, 2375 s
+    PASS  routing      6 of 6 items passed, 2684 s
+    PASS  sdc          21 of 21 items passed, 2846 s
+    PASS  mutants      2 of 2 items passed, 2922 s
+    PASS  goals        7 of 7 items passed, 0 s
 
 The grade's own checks all passed: ``grade_equiv`` (the final netlist
 equals the grade's RTL, 36 s), ``grade_check`` (start 51.85%),
@@ -48,7 +60,12 @@ The worst ``func`` setup path at SS is
 ``u_front.lane.angle_high_p4[0]`` (+8.9), and the worst ``shift`` setup
 path the crossing from ``u_apb_bridge.hold_address[6]`` to
 ``u_regfile.access_data_q[2]`` against its 1 ns bound (+221.7). Sign-off's
-IR drop is 10.8 mV (1.54%) on VDD and 10.2 mV (1.45%) on VSS.
+IR drop is 10.8 mV (1.54%) on VDD and 10.2 mV (1.45%) on VSS, at
+181.0 mW on the workload at TT (140.4 mW in the macros, with the scaled
+ratings). Coverage of the grade's RTL is 100% of lines and 99.4% of
+branches, and 90% of the mutants are caught in all and in control, with the
+survivors of the released RTL (``mutant_frame_count_alias``,
+``mutant_tangential_gain_low``, ``mutant_clear_order``) among them.
 
 The frozen miss is analysed in grade-3. The grade stays outside ``make
 signoff``, and the miss stands in ``tb/pending``.

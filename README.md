@@ -59,7 +59,7 @@ own checks, where the column names no other run.
 
 | Target | Specification | Base | ECO | Changed revisions | 8533 grade | Run |
 |---|---|---|---|---|---|---|
-| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) on each; every own check passes | not yet in `make signoff`; `make grade_signoff` fails on frozen (M8) | signoff-9, commit fc90bd6 |
+| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) on each; every own check passes | not yet in `make signoff`; `make grade_signoff`: SIGNOFF FAIL, 28 passed, frozen (M8) and record failing; every own check passes | signoff-9, commit fc90bd6 |
 | Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | same | 66,579 cycles (62.4 us) | signoff-9 (bench) |
 | Row latency | at most 1,049 cycles | 1,044 cycles | same | same | 1,044 cycles | signoff-9 |
 | Measurement latency | at most 20 cycles | 20 cycles | same | same | 20 cycles | signoff-9 |
@@ -83,9 +83,9 @@ own checks, where the column names no other run.
 | Starting utilization | 52% | 52.0%; 54.3% routed in sign-off's count | same | same | 51.85%, held to 51% to 53% (check-2) | route-5, signoff-9 |
 | Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | same | as the base | signoff-9, check_floorplan |
 | SLVT share | at most 35% of cells | 6.5% | same cells | same cells | 12.1% (plan at most 15%) | signoff-9 (SLVT script) |
-| Static IR drop per rail at the top's feed points | under 2%; the block's share 1.6% | 1.51% VDD (10.6 mV), 1.48% VSS (10.3 mV) | same grid and power | same in sign-off; 1.50% VDD, 1.44% VSS on the routed layout by the IR check | 1.54% VDD (10.8 mV), 1.43% VSS (10.0 mV) by the IR check; sign-off's in signoff-10 | signoff-9 |
-| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | same | 178.5 mW in the IR check (140.4 mW macros) | signoff-9 |
-| Router violations, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0 router violations (grade-2) | signoff-9 |
+| Static IR drop per rail at the top's feed points | under 2%; the block's share 1.6% | 1.51% VDD (10.6 mV), 1.48% VSS (10.3 mV) | same grid and power | same in sign-off; 1.50% VDD, 1.44% VSS on the routed layout by the IR check | 1.54% VDD (10.8 mV), 1.45% VSS (10.2 mV); 1.54%, 1.43% by the IR check | signoff-9 |
+| Power on the workload, TT | none | 169.8 mW (131.8 mW macros) | same | same | 181.0 mW (140.4 mW macros) | signoff-9 |
+| Router violations, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0 router violations (grade-2); DRC passes | signoff-9 |
 | Instances | about 50,000 planned | 87,713 synthesized (synth-5); 98,130 placed cells in sign-off's count; 103,599 routed instances with taps, 748 of them spare cells | same | same instances, 7 spare cells taken | 87,359 synthesized (grade-1); 104,018 routed instances (grade-2) | synth-5, signoff-9, route-5 |
 | ECO instances added, resized or moved | at most 1,500 | | 0 | | | eco-3 |
 | ECO clock tree, insertion delay change | within 5 ps at SS and FF | | +0.14 ps (SS), +0.08 ps (FF), 551 tree cells unchanged | | | eco-3 |
@@ -93,8 +93,8 @@ own checks, where the column names no other run.
 | Metal-only change: masks changed | every metal and via layer that the change does not use held | | | M1 to M5 and V1 to V4 (16 nets); M6 to M9 and V5 to V8 unchanged | | metal-4, signoff-9 (frozen) |
 | Metal-only change: clock tree against its start | every cell unchanged, each sink within 5 ps at SS and FF | | | 551 tree cells unchanged; largest change +0.11 ps (SS), +0.06 ps (FF) | | signoff-9 (own check) |
 | Metal-only change: equivalence | the patched RTL | | | layouts equal to the patched RTL; sign-off's against the base synthesis with the change's gates, proved equal to the patched RTL | | signoff-6, signoff-9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | 27 of 30, 18 of 20 on the patched RTL, none left in the bridge | see signoff-10 | signoff-9 |
-| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | 100%, 99.4% on the patched RTL | sign-off's coverage passes (signoff-10) | signoff-9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | 27 of 30, 18 of 20 on the patched RTL, none left in the bridge | 90% of mutants, 90% in control | signoff-9 |
+| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | 100%, 99.4% on the patched RTL | 100%, 99.4% on the grade's RTL | signoff-9 |
 
 ## Status
 
