@@ -24,6 +24,9 @@ macro M6 0.416 um, core M6 at 2.7 um, core M5      10.85 (1.55)   10.23 (1.46)  
 
 Both stay under the 1.6% share with about 0.3 mV to spare, against the
 0.2 to 0.3 mV by which sign-off has read above the IR check (ir-4); grade-2
-read 1.54% and 1.45% in sign-off. Neither has been routed or signed off
-yet, so the grade's make file still sets grade-2's grid, and the frozen
-miss stands in ``tb/pending``.
+read 1.54% and 1.45% in sign-off. The second was routed in its trial
+folder (``make grade_finish GRADE_BUILD=build/grade_d2
+GRADE_CORE_M7_PITCH=10.8 GRADE_CORE_M5_WIDTH=0.216``, 3 threads): +13.0 ps
+setup and +9.9 ps hold on the layout tool's extraction, with no router
+violation. Neither has been signed off yet, so the grade's make file still
+sets grade-2's grid, and the frozen miss stands in ``tb/pending``.
