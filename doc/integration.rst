@@ -361,5 +361,6 @@ The power figures are the project's IR check on the design after the
 clock tree, each on its own workload run, with the macros at their Liberty
 power plus the rating, so they are estimates. Against ``jerez_ogf_m1`` the
 grade differs only in its period, its layout below M8 and its ratings. The
-timing views in ``build/handoff/grade_8533/`` are written at 937.5 ps; the
-top must clock the block at that period or slower.
+timing views, which ``make grade_handoff`` writes into
+``build/handoff/grade_8533/``, are at 937.5 ps; the top must clock the block
+at that period or slower.

@@ -184,7 +184,7 @@ stops at the first failure.
 | `make ir` | static IR drop with the top's feed points |
 | `make scan_sim`, `make reset_sim` | scan shift through every chain, four-state reset simulation |
 | `make slvt_share`, `make clock_report`, `make clock_snapshot`, `make clock_compare` | SLVT share, skew and insertion delay, the clock-tree snapshot and its compare |
-| `make grade`, `make grade_signoff`, `make grade_ir` ... `make grade_clock_report`, `make grade_failing`, `make grade_images` | the LPDDR5X-8533 grade: its flow (each stage as `make grade_STAGE`), its sign-off run with its own checks, each own check alone, failing endpoints by unit, and its pictures |
+| `make grade`, `make grade_signoff`, `make grade_ir` ... `make grade_clock_report`, `make grade_failing`, `make grade_images`, `make grade_handoff` | the LPDDR5X-8533 grade: its flow (each stage as `make grade_STAGE`), its sign-off run with its own checks, each own check alone, failing endpoints by unit, its pictures and its hand-off views |
 | `make signoff` | the four revisions rebuilt to GDS, their sign-off runs two side by side, every own check (the changed layouts' equivalence proofs last, alone, 6 threads each) and the hand-off views |
 | `make reset_sim_layout` | four-state reset simulation of the netlist that the scan simulation last traced |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode, pin order and reports of the four revisions, in `build/handoff/` |
