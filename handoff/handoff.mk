@@ -79,7 +79,7 @@ grade_handoff: grade_finish
 	    > $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt || { cat $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt; exit 1; }
 	grep -h "^clock:" $(GRADE_BUILD)/6_final_clock_report.log > $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
 	grep -q "^clock: PASS" $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
-	python3 handoff/manifest.py $(HANDOFF_BUILD)
+	python3 handoff/manifest.py $(HANDOFF_BUILD) grade_8533
 
 handoff_views: $(HANDOFF_STAMPS)
 

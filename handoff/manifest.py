@@ -3,7 +3,10 @@
 every view and report that the integration notes list, none of them empty,
 and writes MANIFEST.txt with each file's size and SHA-256.
 
-    manifest.py HANDOFF_BUILD
+    manifest.py HANDOFF_BUILD [REVISION ...]
+
+With no revision named, the four revisions of make handoff go into
+MANIFEST.txt; named revisions go into MANIFEST_REVISION.txt.
 """
 
 import hashlib
@@ -19,7 +22,8 @@ REPORTS = [f"reports/timing_{mode}_{corner}.txt" for mode in ("func", "shift") f
     + ["reports/signoff.txt", "reports/signoff_report.json", "reports/buses.txt"]
 METAL = ["reports/clock_comparison.txt", "reports/metal_change.txt", "reports/route_changes.txt"]
 EXTRA = {"base": ["reports/clock_tree.txt"], "eco": ["reports/clock_comparison.txt", "reports/pin_comparison.txt"],
-         "m1": METAL, "eco_m1": METAL}
+         "m1": METAL, "eco_m1": METAL, "grade_8533": ["reports/clock_tree.txt", "reports/pin_comparison.txt"]}
+RELEASED = ["base", "eco", "m1", "eco_m1"]
 
 
 def digest(path):
@@ -31,12 +35,14 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) < 2 or any(name not in EXTRA for name in sys.argv[2:]):
         raise SystemExit(__doc__)
     root = sys.argv[1]
+    revisions = sys.argv[2:] or RELEASED
+    manifest = "MANIFEST.txt" if revisions == RELEASED else f"MANIFEST_{'_'.join(revisions)}.txt"
     lines = [f"# hand-off views in {root}, written by handoff/manifest.py", "revision\tfile\tbytes\tsha256"]
     missing = []
-    for revision in EXTRA:
+    for revision in revisions:
         for name in VIEWS + REPORTS + EXTRA[revision]:
             path = os.path.join(root, revision, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -45,9 +51,9 @@ def main():
             lines.append(f"{revision}\t{name}\t{os.path.getsize(path)}\t{digest(path)}")
     if missing:
         raise SystemExit(f"manifest: {len(missing)} views or reports missing or empty: {', '.join(missing)}")
-    with open(os.path.join(root, "MANIFEST.txt"), "w") as out:
+    with open(os.path.join(root, manifest), "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"manifest: {len(lines) - 2} files of the four revisions in {root}/MANIFEST.txt")
+    print(f"manifest: {len(lines) - 2} files of {', '.join(revisions)} in {root}/{manifest}")
 
 
 if __name__ == "__main__":
