@@ -89,9 +89,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-# The LPDDR5X-8533 grade halves the core M6 and M7 pitches
-# (PDN_CORE_M6_PITCH, PDN_CORE_M7_PITCH), since its banks draw a fifteenth
-# more current through the same M8 and M9 mesh.
+# The core M6 and M7 pitches can be set (PDN_CORE_M6_PITCH,
+# PDN_CORE_M7_PITCH). The LPDDR5X-8533 grade halves the M6 pitch, since its
+# banks draw a fifteenth more current through the same M8 and M9 mesh, and
+# keeps the M7 pitch, under which the M7 to M8 vias stay the base's.
 set core_m6_pitch [expr {[info exists ::env(PDN_CORE_M6_PITCH)] ? $::env(PDN_CORE_M6_PITCH) : 5.4}]
 set core_m7_pitch [expr {[info exists ::env(PDN_CORE_M7_PITCH)] ? $::env(PDN_CORE_M7_PITCH) : 10.8}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset 0.513

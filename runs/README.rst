@@ -50,6 +50,7 @@ place-11 placement     +17.9     0           -4.1      14       none  19,929    
 place-12 placement     +19.4     0           -7.8      19       none  19,957      100,714
 grade-1  placement     +19.3     0           -4.3      4        none  19,937      100,608
 grade-2  placement     +19.6     0           -4.7      15       none  19,950      100,668
+grade-3  placement     +16.7     0           -4.4      17       none  19,917      100,631
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -61,7 +62,7 @@ place-12, with the macro rows 6.48 um inside the core edges, is the
 placement of route-4; route-5, the current layout, also flips the north
 row north to south.
 
-grade-1 and grade-2 are the LPDDR5X-8533 grade, timed at 937.5 ps with the
+grade-1 to grade-3 are the LPDDR5X-8533 grade, timed at 937.5 ps with the
 base's budgets of 450 ps on ``meas_*`` and 400 ps on ``grid_out_*``.
 
 Static IR drop
@@ -115,6 +116,7 @@ route-4  GDS           +8.2      0         +9.4      88       0     20,271      
 route-5  GDS           +5.9      0         +8.6      101      0     20,230      103,599
 grade-1  GDS           +11.7     0         +8.9      14       0     20,173      104,125
 grade-2  GDS           +12.9     0         +9.0      34       0     20,180      104,018
+grade-3  GDS           +13.0     0         +9.9      49       0     20,127      103,846
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence

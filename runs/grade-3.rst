@@ -28,5 +28,24 @@ read 1.54% and 1.45% in sign-off. The second was routed in its trial
 folder (``make grade_finish GRADE_BUILD=build/grade_d2
 GRADE_CORE_M7_PITCH=10.8 GRADE_CORE_M5_WIDTH=0.216``, 3 threads): +13.0 ps
 setup and +9.9 ps hold on the layout tool's extraction, with no router
-violation. Neither has been signed off yet, so the grade's make file still
-sets grade-2's grid, and the frozen miss stands in ``tb/pending``.
+violation.
+
+The second grid is the grade's: its VSS drop is lower, its placement and
+routing meet timing, and it widens straps that already exist rather than
+the macro straps a second time. The grade's make file sets it (macro M6
+0.416 um, core M5 0.216 um, core M6 at 2.7 um, core M7 at the base's
+10.8 um). ``make grade_finish`` at the default 8 threads, from synthesis in
+an empty grade folder, gave the same DEF at every stage from placement to
+the final layout as the 3-thread trial.
+
+======================== ========= ========= ========= ======== ===== =========== ==========
+Stage                    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  Instances
+======================== ========= ========= ========= ======== ===== =========== ==========
+placement                +16.7     0         -4.4      17 [1]_  none  19,917      100,631
+GDS                      +13.0     0         +9.9      49       0     20,127      103,846
+======================== ========= ========= ========= ======== ===== =========== ==========
+
+.. [1] congested gcells after placement, as in the run table.
+
+Its sign-off runs are signoff-11 (``make grade_signoff``) and the clean
+run of release 1.3.

@@ -22,14 +22,17 @@ $(GRADE_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(GRADE_PATCHES)
 
 # The grade runs the flow's own stages in a make of its own: clk at
 # 937.5 ps, the base budgets of the measurements and the updated grid, and
-# the base's core of 568 rows of 4,500 sites. Its grid below M8 is
+# the base's core of 568 rows of 4,500 sites. Its grid below M7 is
 # stronger, since its banks draw a fifteenth more current through the same
 # M8 and M9 mesh: M6 straps over the macros 0.416 um wide in place of
-# 0.288, and core M6 and M7 straps at half their pitch (run grade-2).
+# 0.288, core M6 straps at half their pitch and core M5 straps 0.216 um
+# wide in place of 0.12 (run grade-3). The core M7 straps keep the base's
+# pitch, so that the M7 to M8 vias under the held M8 mesh are the base's
+# (signoff-10).
 GRADE_MACRO_M6_WIDTH ?= 0.416
-GRADE_CORE_M5_WIDTH ?= 0.12
+GRADE_CORE_M5_WIDTH ?= 0.216
 GRADE_CORE_M6_PITCH ?= 2.7
-GRADE_CORE_M7_PITCH ?= 5.4
+GRADE_CORE_M7_PITCH ?= 10.8
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_RTL) CLK_PERIOD_PS=937.5 MEAS_INPUT_PS=450 \
 	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=$(GRADE_MACRO_M6_WIDTH) \
 	PDN_CORE_M5_WIDTH=$(GRADE_CORE_M5_WIDTH) PDN_CORE_M6_PITCH=$(GRADE_CORE_M6_PITCH) \
