@@ -218,6 +218,8 @@ signoff-9   as signoff-7 SIGNOFF PASS on all four; every own check     fc90bd6
                          passes (release 1.2)
 signoff-10  grade-2      FAIL (grade): frozen, 2 new M7 to M8 vias;   84c9958
                          every other check and own check passes
+signoff-11  grade-3      SIGNOFF PASS (grade, record run); every own  99e614a
+                         check passes
 =========== ============ ============================================ ==========
 
 Records
@@ -233,7 +235,9 @@ Records
 - ``signoff-10.rst``: the grade's first own sign-off, failing only the
   frozen M8 layer.
 - ``grade-3.rst``: grids that keep the base's M7 to M8 vias, judged after
-  the clock tree.
+  the clock tree, and the one chosen, placed and routed.
+- ``signoff-11.rst``: the grade's first passing own sign-off, with
+  ``--record``.
 - ``signoff-9.rst``: the clean ``make signoff`` of release 1.2 (commit
   fc90bd6): four SIGNOFF PASS and every own check passing, with the frozen
   check's lines and the worst paths.

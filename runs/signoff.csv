@@ -18,6 +18,25 @@ jerez_ogf,setup_slack_ns,0.014688
 jerez_ogf,synth_cells,87696
 jerez_ogf,timed_endpoints,80236
 jerez_ogf,wire_length_um,772514
+jerez_ogf_8533,bench_frame_cycles,66579
+jerez_ogf_8533,bench_frame_end_ns,90568
+jerez_ogf_8533,bench_frame_start_ns,28150
+jerez_ogf_8533,bench_meas_latency_cycles,20
+jerez_ogf_8533,bench_row_latency_cycles,1044
+jerez_ogf_8533,cell_area_um2,15228.6
+jerez_ogf_8533,core_area_um2,37266.5
+jerez_ogf_8533,die_area_um2,38997.4
+jerez_ogf_8533,die_aspect,1.56849
+jerez_ogf_8533,excepted_endpoints,1020
+jerez_ogf_8533,exceptions,10
+jerez_ogf_8533,hold_slack_ns,0.006026
+jerez_ogf_8533,max_delays_ns,1
+jerez_ogf_8533,period_ns,0.9375
+jerez_ogf_8533,power_mw,180.858
+jerez_ogf_8533,setup_slack_ns,0.019982
+jerez_ogf_8533,synth_cells,87342
+jerez_ogf_8533,timed_endpoints,80236
+jerez_ogf_8533,wire_length_um,800477
 jerez_ogf_eco,bench_frame_cycles,66579
 jerez_ogf_eco,bench_frame_end_ns,94745
 jerez_ogf_eco,bench_frame_start_ns,28166
