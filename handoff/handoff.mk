@@ -1,14 +1,14 @@
 # Jerez-OGF hand-off views
 #
 # make handoff writes, for the base (build/flow/6_final), the ECO
-# (build/eco/6_eco) and their metal-only changes (build/m1/6_m1 and
-# build/eco_m1/6_m1), into $(HANDOFF_BUILD)/base, /eco, /m1 and /eco_m1, and
-# make grade_handoff for the LPDDR5X-8533 grade (build/grade_8533/6_final)
-# into $(HANDOFF_BUILD)/grade_8533: the GDS, the LEF
-# abstract, the Liberty model at SS, TT and FF, the netlist, the SPEF at
-# each corner, the SDC of each mode, the pin order, and the timing, IR and
-# clock reports. The sign-off reports come from make signoff, which runs
-# this target last; without them the target fails.
+# (build/eco/6_eco), their metal-only changes (build/m1/6_m1 and
+# build/eco_m1/6_m1) and the LPDDR5X-8533 grade (build/grade_8533/6_final),
+# into $(HANDOFF_BUILD)/base, /eco, /m1, /eco_m1 and /grade_8533: the GDS,
+# the LEF abstract, the Liberty model at SS, TT and FF, the netlist, the
+# SPEF at each corner, the SDC of each mode, the pin order, and the timing,
+# IR and clock reports. The sign-off reports come from make signoff, which
+# runs this target last; without them the target fails. make grade_handoff
+# writes the grade's views alone, after make grade_signoff.
 
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_JOBS ?= 4
@@ -21,7 +21,7 @@ HANDOFF_eco = $(ECO_BUILD)/6_eco 550 500 $(SIGNOFF_ECO_OUT) 1000
 HANDOFF_m1 = $(M1_BUILD)/6_m1 450 400 $(SIGNOFF_M1_OUT) 1000
 HANDOFF_eco_m1 = $(ECO_M1_BUILD)/6_m1 550 500 $(SIGNOFF_ECO_M1_OUT) 1000
 HANDOFF_grade_8533 = $(GRADE_BUILD)/6_final 450 400 $(GRADE_SIGNOFF_OUT) 937.5
-HANDOFF_REVISIONS = base eco m1 eco_m1
+HANDOFF_REVISIONS = base eco m1 eco_m1 grade_8533
 
 # sessions of handoff/views.tcl: MODE_CORNER_STEP
 HANDOFF_SESSIONS = func_ss_model func_tt_model func_ff_model func_ss_report func_tt_report func_ff_report \
@@ -30,7 +30,7 @@ HANDOFF_STAMPS = $(foreach rev,$(HANDOFF_REVISIONS),$(foreach session,$(HANDOFF_
 
 .PHONY: handoff handoff_views
 
-handoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $(ECO_M1_BUILD)/6_m1.odb
+handoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $(ECO_M1_BUILD)/6_m1.odb grade_finish
 	rm -rf $(HANDOFF_BUILD)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff_views THREADS=2
 	@for rev in $(HANDOFF_REVISIONS); do \
@@ -59,11 +59,22 @@ handoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $
 	    grep -h "^metal:\|^derive:" $$dir/6_m1.log $$dir/derive_changed.log > $(HANDOFF_BUILD)/$$rev/reports/metal_change.txt || exit 1; \
 	    cp $$dir/route_changes.txt $(HANDOFF_BUILD)/$$rev/reports/route_changes.txt || exit 1; \
 	done
+	$(grade_handoff_reports)
 	python3 handoff/manifest.py $(HANDOFF_BUILD)
 
-# The LPDDR5X-8533 grade's views, beside the others, kept apart from make
-# handoff until the grade joins make signoff. Its sign-off report comes from
-# make grade_signoff.
+# The LPDDR5X-8533 grade's reports beside its views: the pin comparison
+# with the base's final DEF, which must show no pin changed, and the clock
+# tree report of make grade_clock_report.
+define grade_handoff_reports
+python3 handoff/pin_order.py $(GRADE_BUILD)/6_final.def $(HANDOFF_BUILD)/grade_8533/pin_order.tsv \
+    --summary $(HANDOFF_BUILD)/grade_8533/reports/buses.txt --base $(FLOW_BUILD)/6_final.def \
+    > $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt || { cat $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt; exit 1; }
+grep -h "^clock:" $(GRADE_BUILD)/6_final_clock_report.log > $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
+grep -q "^clock: PASS" $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
+endef
+
+# The grade's views alone, after make grade_signoff, with a manifest of
+# their own.
 GRADE_HANDOFF_STAMPS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_BUILD)/grade_8533/logs/$(session).done)
 .PHONY: grade_handoff
 grade_handoff: grade_finish
@@ -74,11 +85,7 @@ grade_handoff: grade_finish
 	python3 handoff/signoff_excerpt.py $$4/report.json $$dir/reports/signoff.txt && \
 	python3 handoff/worst_paths.py $$4 $$dir/reports/worst_paths.txt && \
 	cp $$4/report.json $$dir/reports/signoff_report.json
-	python3 handoff/pin_order.py $(GRADE_BUILD)/6_final.def $(HANDOFF_BUILD)/grade_8533/pin_order.tsv \
-	    --summary $(HANDOFF_BUILD)/grade_8533/reports/buses.txt --base $(FLOW_BUILD)/6_final.def \
-	    > $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt || { cat $(HANDOFF_BUILD)/grade_8533/reports/pin_comparison.txt; exit 1; }
-	grep -h "^clock:" $(GRADE_BUILD)/6_final_clock_report.log > $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
-	grep -q "^clock: PASS" $(HANDOFF_BUILD)/grade_8533/reports/clock_tree.txt
+	$(grade_handoff_reports)
 	python3 handoff/manifest.py $(HANDOFF_BUILD) grade_8533
 
 handoff_views: $(HANDOFF_STAMPS)

@@ -5,7 +5,7 @@ and writes MANIFEST.txt with each file's size and SHA-256.
 
     manifest.py HANDOFF_BUILD [REVISION ...]
 
-With no revision named, the four revisions of make handoff go into
+With no revision named, the five configurations of make handoff go into
 MANIFEST.txt; named revisions go into MANIFEST_REVISION.txt.
 """
 
@@ -23,7 +23,7 @@ REPORTS = [f"reports/timing_{mode}_{corner}.txt" for mode in ("func", "shift") f
 METAL = ["reports/clock_comparison.txt", "reports/metal_change.txt", "reports/route_changes.txt"]
 EXTRA = {"base": ["reports/clock_tree.txt"], "eco": ["reports/clock_comparison.txt", "reports/pin_comparison.txt"],
          "m1": METAL, "eco_m1": METAL, "grade_8533": ["reports/clock_tree.txt", "reports/pin_comparison.txt"]}
-RELEASED = ["base", "eco", "m1", "eco_m1"]
+CONFIGURATIONS = ["base", "eco", "m1", "eco_m1", "grade_8533"]
 
 
 def digest(path):
@@ -38,8 +38,8 @@ def main():
     if len(sys.argv) < 2 or any(name not in EXTRA for name in sys.argv[2:]):
         raise SystemExit(__doc__)
     root = sys.argv[1]
-    revisions = sys.argv[2:] or RELEASED
-    manifest = "MANIFEST.txt" if revisions == RELEASED else f"MANIFEST_{'_'.join(revisions)}.txt"
+    revisions = sys.argv[2:] or CONFIGURATIONS
+    manifest = "MANIFEST.txt" if revisions == CONFIGURATIONS else f"MANIFEST_{'_'.join(revisions)}.txt"
     lines = [f"# hand-off views in {root}, written by handoff/manifest.py", "revision\tfile\tbytes\tsha256"]
     missing = []
     for revision in revisions:
