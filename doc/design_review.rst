@@ -257,18 +257,18 @@ before the grade was built.
    * - SG-1
      - The macro ratings are ratings at 1.0 GHz. With the cells' power and the ratings both scaled by 1.0667, the released layout carries about 224.5 mW in the IR analysis and reads about 1.61% on VDD, over the block's 1.6% share; with the ratings held it reads 1.59% and hides that. The grade's limits held only the 2% bar.
      - high
-     - The grade's limits scale the ratings to 2.667 and 0.854 mW and set the bar to the 1.6% share. The grid below M8 is strengthened in the grade's first full run: M6 straps over the macros 0.416 um wide, and the core M6 and M7 straps at half their pitch.
-     - The project's IR check at 937.5 ps read 1.61% on the base grid and 1.54% (VDD), 1.43% (VSS) on the stronger one (grade-1, grade-2); the grade's sign-off IR check read 1.54% and 1.45% on grade-2 (signoff-10).
+     - The grade's limits scale the ratings to 2.667 and 0.854 mW and set the bar to the 1.6% share. The grid below M8 is strengthened in the grade's first full run: M6 straps over the macros 0.416 um wide, and the core M6 and M7 straps at half their pitch (grade-2). Since the core M7 straps at half pitch failed the frozen M8 layer (SG-3), the grade's grid from grade-3 on keeps the base's M7 pitch and widens the core M5 straps to 0.216 um instead.
+     - The project's IR check at 937.5 ps read 1.61% on the base grid (grade-1), 1.54% (VDD) and 1.43% (VSS) on grade-2's grid, and 1.55% and 1.46% on grade-3's; the grade's sign-off IR check read 1.54% and 1.45% on grade-2 (signoff-10) and 1.56% and 1.50% on grade-3 (signoff-11).
    * - SG-2
      - A fifth configuration inside ``make signoff`` that stays open after three attempts would leave the whole run, the 1.0 GHz configurations included, not signed off.
      - high
      - The grade is signed off by its own target, ``make grade_signoff``, until it first passes, and joins ``make signoff`` only then; release 1.3 is tagged only from a clean run in which all five pass.
-     - ``make grade_signoff``; its first run failed on the frozen M8 layer (signoff-10), so the grade stays outside ``make signoff``.
+     - ``make grade_signoff``: its first run failed on the frozen M8 layer (signoff-10), its second, on grade-3's grid, passed (signoff-11), and the grade then joined ``make signoff``; the clean run signoff-12 passed all five configurations.
    * - SG-3
      - The top's M8 and M9 mesh and feed points were held by nothing: an added M8 strap, or feed points at half the top's pitch, would lower the IR figure, pass every limit and short against the top's own M8.
      - medium
      - The grade's ``[frozen]`` table holds ``M8``, ``V8`` and ``M9`` against the 1.0 GHz base's final DEF, with the ports, outline, pins and pin order; its feed points are the base configuration's.
-     - Sign-off's frozen check on the grade's layouts. It passed on grade-1, and on grade-2 it failed (signoff-10): the core M7 straps at half pitch added two M7 to M8 vias under the base's M8 straps, so the grade's grid keeps the core M7 pitch from grade-3 on (open, ``tb/pending``).
+     - Sign-off's frozen check on the grade's layouts. It passed on grade-1, and on grade-2 it failed (signoff-10): the core M7 straps at half pitch added two M7 to M8 vias under the base's M8 straps, so the grade's grid keeps the core M7 pitch from grade-3 on; on grade-3 all seven items read 0 changes (signoff-11).
    * - SG-4
      - At the fixed die the die-area goal no longer measures the starting utilization: 3% more cell area after synthesis at 937.5 ps and resizing gives a 53.2% start and passes every limit.
      - medium

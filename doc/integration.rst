@@ -159,10 +159,11 @@ spare cells free.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the four revisions from the block's
-own checkout, the base into ``build/handoff/base/``, the ECO into
-``build/handoff/eco/`` and the changed revisions into ``build/handoff/m1/``
-and ``build/handoff/eco_m1/``, and ``make signoff`` runs it last, after the
+``make handoff`` writes the views of the four revisions and the
+LPDDR5X-8533 grade from the block's own checkout, the base into
+``build/handoff/base/``, the ECO into ``build/handoff/eco/``, the changed
+revisions into ``build/handoff/m1/`` and ``build/handoff/eco_m1/`` and the
+grade into ``build/handoff/grade_8533/``, and ``make signoff`` runs it last, after the
 sign-off runs whose reports go with the views. Generated files stay out of
 the repository; ``build/handoff/MANIFEST.txt`` lists each one with its size
 and SHA-256. Each corner's views are written in a layout session of their
@@ -348,19 +349,38 @@ Item                           Base                           ``jerez_ogf_8533``
 ``clk`` in ``func``            1.000 ns                       0.9375 ns
 APB bridge                     releases 1.0 and 1.1           as ``jerez_ogf_m1``
 Port budgets                   450 / 400 / 400 ps, APB 4 ns   the same
-Placement, tree, routing       route-5                        its own (grade-2)
-Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M6
-                                                              at 2.7 um and M7 at 5.4 um
+Placement, tree, routing       route-5                        its own (grade-3)
+Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M5
+                                                              0.216 um wide, core M6 at
+                                                              2.7 um; core M7 as the base
+M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen check, 0
+                                                              changes)
 Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
-Power on the workload, TT      167.4 mW (IR check, route-5's  178.5 mW (IR check, grade-2's
-                               tree)                          tree)
-IR drop, VDD / VSS             1.50% / 1.44% (IR check)       1.54% / 1.43% (IR check)
+Power on the workload, TT,     169.8 mW (131.8 mW macros,     180.9 mW (140.4 mW macros,
+sign-off                       signoff-9)                     signoff-11)
+Power on the workload, TT, IR  167.4 mW (route-5's tree)      178.2 mW (grade-3's tree)
+check
+IR drop, VDD / VSS, sign-off   1.51% / 1.48% (signoff-9)      1.56% / 1.50% (signoff-11)
+IR drop, VDD / VSS, IR check   1.50% / 1.44%                  1.55% / 1.46%
+Setup / hold slack, SS / FF    +14.7 / +8.2 ps (signoff-9)    +20.0 / +6.0 ps (signoff-11)
 ============================== ============================== ==============================
 
-The power figures are the project's IR check on the design after the
-clock tree, each on its own workload run, with the macros at their Liberty
-power plus the rating, so they are estimates. Against ``jerez_ogf_m1`` the
-grade differs only in its period, its layout below M8 and its ratings. The
-timing views, which ``make grade_handoff`` writes into
-``build/handoff/grade_8533/``, are at 937.5 ps; the top must clock the block
-at that period or slower.
+The power figures are sign-off's and the project's IR check, each on its
+grade's own workload run at TT, with the macros at their Liberty power plus
+the rating, so they are estimates; the IR check reads the design after the
+clock tree. The grade draws 6.5% more than the base: its clock is 6.7%
+faster, and its cells and macros do the same work a frame. Against
+``jerez_ogf_m1`` the grade differs only in its period, its layout below M8
+and its ratings.
+
+The LEF outline, the pins and their order, and the M8 and M9 mesh with its
+feed points are the base's: sign-off's frozen check of the grade
+(signoff-11) reads 0 changes in each of ports, outline, pins, pin_order,
+layer/M8, layer/V8 and layer/M9 against the base's final DEF, and the
+hand-off's pin comparison reads "0 pins differ". ``make handoff`` writes the
+grade's views into ``build/handoff/grade_8533/`` beside the others, in one
+manifest: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the
+reports. Each Liberty view is written in a session of its own corner, from
+the SDC without the driving cells, so that the fast view holds only fast
+delays. The timing views are at 937.5 ps; the top must clock the block at
+that period or slower.

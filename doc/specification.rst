@@ -780,7 +780,11 @@ RTL                          frozen (base, north); with   the frozen RTL with th
 Macro ratings for IR drop    2.5 mW a bank, 0.8 mW the    2.667 mW a bank, 0.854 mW
                              table                        the table
 Grid below M8                as in *Clock, scan and       the M6 straps over the
-                             power*                       macros 0.416 um wide
+                             power*                       macros 0.416 um wide, the
+                                                          core M5 straps 0.216 um
+                                                          wide and the core M6
+                                                          straps at 2.7 um; the core
+                                                          M7 straps as in the base
 ============================ ============================ ============================
 
 Everything else is the same as in ``jerez_ogf_m1``: the ports, their

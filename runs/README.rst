@@ -220,6 +220,8 @@ signoff-10  grade-2      FAIL (grade): frozen, 2 new M7 to M8 vias;   84c9958
                          every other check and own check passes
 signoff-11  grade-3      SIGNOFF PASS (grade, record run); every own  99e614a
                          check passes
+signoff-12  as signoff-9 SIGNOFF PASS on all five; every own check     268a857
+            and grade-3  passes (release 1.3)
 =========== ============ ============================================ ==========
 
 Records
@@ -238,6 +240,9 @@ Records
   the clock tree, and the one chosen, placed and routed.
 - ``signoff-11.rst``: the grade's first passing own sign-off, with
   ``--record``.
+- ``signoff-12.rst``: the clean ``make signoff`` of release 1.3 (commit
+  268a857): five SIGNOFF PASS and every own check passing, with the grade's
+  check lines and worst paths.
 - ``signoff-9.rst``: the clean ``make signoff`` of release 1.2 (commit
   fc90bd6): four SIGNOFF PASS and every own check passing, with the frozen
   check's lines and the worst paths.
