@@ -28,8 +28,19 @@ BENCH = $(BENCH_REVISION) tb/ogf_tb_apb.sv tb/jerez_ogf_tb.sv
 SIMULATE = poppy sim $(MACRO_MODELS) $(BENCH) --top jerez_ogf_tb --seed $(ACTIVITY_SEED) -nospecify \
 	--timescale 1ns/1ps --threads $(THREADS) +test=workload +period_ns=$(ACTIVITY_PERIOD_NS)
 
+# The window counted: the workload's frame, or with ACTIVITY_WINDOW=idle
+# the time after it, from a margin past the frame's completion, by which
+# the gates between bursts have closed, to the bench's own end. The idle
+# window must last at least ACTIVITY_IDLE_MIN_NS.
+ACTIVITY_WINDOW ?= workload
+ACTIVITY_IDLE_MARGIN_NS ?= 100
+ACTIVITY_IDLE_MIN_NS ?= 3000
+ifeq ($(filter $(ACTIVITY_WINDOW),workload idle),)
+$(error activity: ACTIVITY_WINDOW is workload or idle, not $(ACTIVITY_WINDOW))
+endif
+
 .PHONY: activity
-activity: $(ACTIVITY_DIR)/workload.saif
+activity: $(ACTIVITY_DIR)/$(ACTIVITY_WINDOW).saif
 
 # frame edges from the RTL
 $(ACTIVITY_DIR)/frame.txt: $(RTL) $(BENCH) $(MACRO_MODELS)
@@ -74,5 +85,51 @@ $(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/frame.txt $(ACTIVITY_DIR)/netlist
 	    || { tail -20 $(ACTIVITY_DIR)/netlist_sim.log; cat $(ACTIVITY_DIR)/netlist_sim.status; exit 1; }
 	@grep -q "frame 1 complete" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run did not finish the frame"; exit 1; }
 	@! grep -q -E "^ERROR|BENCH FAIL" $(ACTIVITY_DIR)/netlist_sim.log || { echo "activity: the netlist run reported an error"; exit 1; }
+	@mv $@.new $@
+	@echo "activity: $@"
+
+# Count the netlist's toggles from the idle window's start to the run's
+# end. The run must pass and end on its finish, and the window must be
+# long enough. Every clock gate's enable must then have stayed low, and
+# its gated clock still, over the whole window.
+$(ACTIVITY_DIR)/idle.saif: $(ACTIVITY_DIR)/frame.txt $(ACTIVITY_DIR)/netlist.v $(ACTIVITY_DIR)/cells.v $(BENCH) $(MACRO_MODELS)
+	@start=$$(( $$(awk '$$2 == "frame_end_ns" { print $$3 }' $<) + $(ACTIVITY_IDLE_MARGIN_NS) )); \
+	echo "activity: idle on $(ACTIVITY_DB) from $$start ns to the bench's end"; \
+	$(SIMULATE) $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlist.v --activity $@.new \
+	    --activity-from $${start}000 --status $(ACTIVITY_DIR)/idle_sim.status --status-ended \
+	    > $(ACTIVITY_DIR)/idle_sim.log 2>&1 \
+	    || { tail -20 $(ACTIVITY_DIR)/idle_sim.log; cat $(ACTIVITY_DIR)/idle_sim.status; exit 1; }; \
+	end=$$(awk '$$1 == "finish" { print $$2 }' $(ACTIVITY_DIR)/idle_sim.status); \
+	test -n "$$end" || { echo "activity: the idle run did not end on its finish"; cat $(ACTIVITY_DIR)/idle_sim.status; exit 1; }; \
+	length=$$(( end - start * 1000 )); \
+	test $$length -ge $$(( $(ACTIVITY_IDLE_MIN_NS) * 1000 )) \
+	    || { echo "activity: the idle window from $$start ns to the run's end at $$end ps is $$length ps, under $(ACTIVITY_IDLE_MIN_NS) ns"; exit 1; }; \
+	grep -q "^(DURATION $$length)$$" $@.new || { echo "activity: $@.new does not cover the $$length ps of the window"; exit 1; }; \
+	awk -v start=$$start -v end=$$end -v period=$(ACTIVITY_PERIOD_NS) 'BEGIN { \
+	    printf "FIGURE idle_start_ns %d\nFIGURE idle_end_ns %.1f\nFIGURE idle_cycles %d\n", start, end / 1000, (end / 1000 - start) / period }' \
+	    > $(ACTIVITY_DIR)/idle.txt
+	@cat $(ACTIVITY_DIR)/idle.txt
+	@grep -q "frame 1 complete" $(ACTIVITY_DIR)/idle_sim.log || { echo "activity: the idle run did not finish the frame"; exit 1; }
+	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/idle_sim.log || { echo "activity: the idle run did not pass"; exit 1; }
+	@echo "activity: clock gates over the idle window"
+	@awk 'FNR == NR { \
+	        if ($$1 ~ /^ICG/) { gate = $$2; sub(/^\\/, "", gate) } \
+	        if (gate != "" && match($$0, /\.ENA\([^)]*\)/)) enable[gate] = substr($$0, RSTART + 5, RLENGTH - 6); \
+	        if (gate != "" && match($$0, /\.GCLK\([^)]*\)/)) gated[gate] = substr($$0, RSTART + 6, RLENGTH - 7); \
+	        if (gate != "" && $$0 ~ /\);$$/) gate = ""; \
+	        next } \
+	    /^\(INSTANCE / { scope = $$2; next } \
+	    scope == "dut" && /^\([^ ]+ \(T0 [0-9]+\) \(T1 [0-9]+\) \(TX [0-9]+\) \(TC [0-9]+\)\)$$/ { \
+	        name = substr($$1, 2); gsub(/\\/, "", name); gsub(/[()]/, " "); high[name] = $$5; toggles[name] = $$9 } \
+	    END { \
+	        for (gate in enable) { \
+	            count++; \
+	            if (!(enable[gate] in high) || !(gated[gate] in toggles)) { print "activity: no activity for the nets of " gate; failed = 1; continue } \
+	            printf "activity: %s enable %s high %d ps, %d toggles, gated clock %s %d toggles\n", gate, enable[gate], \
+	                high[enable[gate]], toggles[enable[gate]], gated[gate], toggles[gated[gate]]; \
+	            if (high[enable[gate]] != 0 || toggles[enable[gate]] != 0 || toggles[gated[gate]] != 0) failed = 1 } \
+	        if (count == 0) { print "activity: no clock gates in the netlist"; failed = 1 } \
+	        exit failed }' $(ACTIVITY_DIR)/netlist.v $@.new \
+	    || { echo "activity: a clock gate was open in the idle window"; exit 1; }
 	@mv $@.new $@
 	@echo "activity: $@"

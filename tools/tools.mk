@@ -23,6 +23,9 @@ RESET_SIM = $(MAKE) --no-print-directory -f tools/reset.mk
 # workload activity of a layout netlist: poppy, by its own make file
 ACTIVITY = $(MAKE) --no-print-directory -f tools/activity.mk
 
+# register load rates of the RTL on the workload: poppy, by its own make file
+LOAD_RATES = $(MAKE) --no-print-directory -f tools/load_rates.mk
+
 # static IR drop: OpenROAD's own solver, the one that sign-off runs, since
 # laypnr's solver reads about a fifth more drop on the same grid and power
 IR_SOLVER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
