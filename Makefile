@@ -223,7 +223,7 @@ IR_DIR ?= $(FLOW_BUILD)/ir
 IR_RTL_DIR ?= $(RTL_DIR)
 
 .PHONY: ir
-ir: flow/ir.tcl flow/ir_power.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON) signoff/jerez_ogf.toml
+ir: flow/ir.tcl flow/ir_power.tcl flow/activity.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMMON) signoff/jerez_ogf.toml
 	$(ACTIVITY) ACTIVITY_DB=$(IR_DESIGN).odb ACTIVITY_DIR=$(IR_DIR) RTL_DIR=$(IR_RTL_DIR)
 	IR_DESIGN=$(IR_DESIGN).odb IR_DIR=$(IR_DIR) $(PNR) -log $(IR_DIR)/ir_power.log flow/ir_power.tcl > /dev/null \
 	    || { tail -20 $(IR_DIR)/ir_power.log; exit 1; }
@@ -231,6 +231,44 @@ ir: flow/ir.tcl flow/ir_power.tcl $(IR_DESIGN).odb $(IR_DESIGN).def $(STAGE_COMM
 	rm -f $(IR_DIR)/*.png
 	IR_DESIGN=$(IR_DESIGN).def IR_DIR=$(IR_DIR) $(IR_SOLVER) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_summary.txt; tail -1 $(IR_DIR)/ir.log; exit $$status
+
+# Power of a routed design (POWER_DB, a database or DEF, with POWER_SPEF)
+# split by group and by unit, on an activity (POWER_ACTIVITY, a SAIF file
+# of the simulator or a Tcl file of activity settings per pin), into
+# POWER_DIR. POWER_SIGNOFF names a sign-off report whose total is set
+# beside the split's, and POWER_MACRO_LIBS other macro views.
+POWER_DB ?= $(FLOW_BUILD)/6_final.odb
+POWER_SPEF ?= $(FLOW_BUILD)/5_1_route.spef
+POWER_DIR ?= $(FLOW_BUILD)/power
+POWER_ACTIVITY ?=
+POWER_SIGNOFF ?=
+POWER_MACRO_LIBS ?=
+POWER_RUN = POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_SIGNOFF=$(POWER_SIGNOFF) \
+	POWER_MACRO_LIBS="$(POWER_MACRO_LIBS)" $(PNR)
+
+.PHONY: power_split power_burst power_idle
+power_split:
+	@mkdir -p $(POWER_DIR)
+	POWER_ACTIVITY=$(POWER_ACTIVITY) $(POWER_RUN) -log $(POWER_DIR)/power_split.log scripts/power_split.tcl > /dev/null \
+	    || { tail -20 $(POWER_DIR)/power_split.log; exit 1; }
+	@grep -e "^power split" -e "^  " $(POWER_DIR)/power_split.log
+
+# Burst power: the split of the layout that a sign-off run timed, on its
+# own parasitics, workload activity and macro views, beside its total. The
+# run's database is read as its DEF, since the layout tool does not read
+# the database schema that sign-off writes.
+POWER_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+power_burst:
+	$(MAKE) --no-print-directory power_split POWER_DIR=$(POWER_DIR)/burst POWER_DB=$(POWER_SIGNOFF_RUN)/layout/final.def \
+	    POWER_SPEF=$(POWER_SIGNOFF_RUN)/parasitics/TT.spef POWER_ACTIVITY=$(POWER_SIGNOFF_RUN)/activity/activity.tcl \
+	    POWER_MACRO_LIBS="$(wildcard $(POWER_SIGNOFF_RUN)/power/macro*.lib)" POWER_SIGNOFF=$(POWER_SIGNOFF_RUN)/report.json
+
+# Idle power: the simulator's activity of the database's netlist after the
+# workload's frame, once the gates between bursts have closed, split on
+# the routing's parasitics.
+power_idle:
+	$(ACTIVITY) ACTIVITY_WINDOW=idle ACTIVITY_DB=$(POWER_DB) ACTIVITY_DIR=$(POWER_DIR)/idle RTL_DIR=$(RTL_DIR)
+	$(MAKE) --no-print-directory power_split POWER_DIR=$(POWER_DIR)/idle POWER_ACTIVITY=$(POWER_DIR)/idle/idle.saif
 
 # Checks of a built stage. The database is no prerequisite of these, so
 # that a check never starts the flow; a missing database fails the check.
@@ -274,6 +312,16 @@ include handoff/handoff.mk
 
 # LPDDR5X-8533 speed grade
 include speed_grade/grade.mk
+
+# Load rate of each register group on the workload, the share of its clocked
+# cycles in the frame in which any of its bits takes a new value, written to
+# build/loadrate/load_rates.tsv. The RTL is jerez_ogf_m1's unless
+# LOAD_RTL_DIR names another copy, whose table then belongs in its own
+# LOAD_DIR.
+LOAD_RTL_DIR ?= $(M1_RTL)
+.PHONY: load_rates
+load_rates: $(LOAD_RTL_DIR)/jerez_ogf.sv
+	$(LOAD_RATES) LOAD_RTL_DIR=$(LOAD_RTL_DIR)
 
 # Rebuild the four revisions and the LPDDR5X-8533 grade to GDS from a clean
 # checkout, run the sign-off command on each, the project's own checks and

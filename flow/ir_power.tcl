@@ -31,46 +31,13 @@ puts "ir power: $design into $out"
 # Hold the test inputs in functional mode.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Give every pin of each net the toggle rate and duty of that net in the
-# sustained workload, counted over one frame in a simulation of this
-# netlist. The timer's own SAIF reader takes only pins of leaf instances,
-# which the simulator does not write for library cells.
-proc annotate_activity {path scope} {
-    set file [open $path r]
-    set text [read $file]
-    close $file
-    if {![regexp {\(TIMESCALE 1 ps\)} $text] || ![regexp {\(DURATION ([0-9]+)\)} $text -> duration]} {
-        error "ir power: $path has no duration in ps"
-    }
-    set seconds [expr {$duration * 1e-12}]
-    set time_unit [sta::unit_scale time]
-    set start [string first "(INSTANCE $scope\n" $text]
-    if {$start < 0} { error "ir power: no instance $scope in $path" }
-    set nets 0
-    set pins 0
-    set missed 0
-    foreach line [split [string range $text $start end] "\n"] {
-        if {[string match "(INSTANCE *" $line] && $nets > 0} break
-        if {![regexp {^\((\S+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX [0-9]+\) \(TC ([0-9]+)\)\)$} $line -> name low high toggles]} continue
-        incr nets
-        set net [get_nets -quiet $name]
-        if {$net eq ""} {
-            incr missed
-            continue
-        }
-        set net_pins [get_pins -quiet -of_objects $net]
-        if {[llength $net_pins] == 0} continue
-        set_power_activity -pins $net_pins -density [expr {$toggles / $seconds * $time_unit}] -duty [expr {$high / double($duration)}]
-        incr pins [llength $net_pins]
-    }
-    if {$nets == 0} { error "ir power: no nets under $scope in $path" }
-    puts [format "ir power: activity of %d nets on %d pins over %.1f us, %d nets not in the design" $nets $pins [expr {$seconds * 1e6}] $missed]
-}
-
+# Annotate the workload's activity
+source flow/activity.tcl
 set activity $out/workload.saif
 if {[info exists ::env(IR_ACTIVITY)]} { set activity $::env(IR_ACTIVITY) }
 if {![file exists $activity]} { error "ir power: no workload activity in $activity" }
-annotate_activity $activity dut
+lassign [annotate_activity $activity dut] nets pins seconds missed
+puts [format "ir power: activity of %d nets on %d pins over %.1f us, %d nets not in the design" $nets $pins [expr {$seconds * 1e6}] $missed]
 
 # Report the power at the typical corner.
 estimate_parasitics -placement
