@@ -313,6 +313,9 @@ include handoff/handoff.mk
 # LPDDR5X-8533 speed grade
 include speed_grade/grade.mk
 
+# low-power revision at 1.0 GHz
+include low_power/low_power.mk
+
 # Load rate of each register group on the workload, the share of its clocked
 # cycles in the frame in which any of its bits takes a new value, written to
 # build/loadrate/load_rates.tsv. The RTL is jerez_ogf_m1's unless

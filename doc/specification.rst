@@ -798,6 +798,61 @@ the spare clusters and the port register regions are placed as in the base.
 Placement, clock tree and routing are the grade's own. No stage is added,
 since the grid and measurement paths have none to spare.
 
+Low-power revision
+------------------
+
+``jerez_ogf_lp`` is the block at 1.0 GHz with the window's two widest
+stores clocked only in the cycles that load them. During a frame every other
+configuration clocks all 19,385 scan flip-flops on every edge, because the
+window, lane and table gates open for the whole burst, yet each of the tail
+store's 96 entries (6,912 flip-flops in all) loads in at most 0.07% of a
+frame's cycles and each self slot (67 flip-flops) in 1.3% to 2.5% (run
+power-1). The revision is the RTL
+of ``jerez_ogf_m1`` with the patch ``low_power/clock_gating.patch``, and its
+ports behave in every cycle as those of ``jerez_ogf_m1``. It drops into the
+base's slot at the top: the die, the pins and their order, the M8 and M9
+mesh and its feed points are the base's, and so are the clock, the
+budgets, the latencies and the macros' clock pins on the window and table
+clocks. Placement, clock tree and routing are its own.
+
+=============================== ====== ====== ==========================================
+Registers                       Bits   Gates  Gate enable
+=============================== ====== ====== ==========================================
+tail entry 0 to 10 of pair p,   71     88     ``write_pair`` = p, ``append``, not
+column and word                               ``full``, ``write_index`` = e
+tail entry 11 of pair p,        7      8      the same with e = 11
+column
+tail entry 11 of pair p, word   64     8      the same, or ``write_pair`` = p,
+                                              ``append`` and ``full`` (the merge of a
+                                              sum beyond the last entry)
+self slot i, word and tag       67     32     ``entry_select[0][i]`` or
+                                              ``entry_select[1][i]``
+=============================== ====== ====== ==========================================
+
+Each gate is the project's clock-gate wrapper, below the window's own gate,
+with its test enable on ``scan_en``, so that every gate is open in shift
+mode. A gated register takes its input at every edge that its gate passes
+and has no recirculating multiplexer, so each enable is exactly the load
+condition of its registers in ``jerez_ogf_m1``: it is high in every cycle
+in which the ungated register would change and low in every cycle in which
+the ungated register would hold a value other than its input. The enables
+are formed from registers (``transfer_pair``, ``transfer_pick_q`` and
+``entry_count`` for the tail, ``entry_select`` for the slots) through a few
+gates, so that they meet setup at the gate, whose clock comes earlier than
+its registers'. No gate lies in the lane's cone.
+
+Two checks hold the rule. Each gated unit (``ogf_window_tail``,
+``ogf_window_self``) is proved to have the same outputs and next state as
+its ``jerez_ogf_m1`` form from every state in which its registers agree,
+for every input, with the registers paired by name and each gate read as
+the enable of the registers that it clocks (``make lp_gate_proofs``). The
+patched units also carry assertions that check every gate against the
+ungated next state in both directions, in every run of the bench.
+
+The placement moves each clock gate that clocks only flip-flops, 128 at
+most, to the median of its registers before legalization, and the tree
+builder balances the leaves below the gates with the others.
+
 The macro ratings are energy per access, so they scale with the clock. The
 grade keeps the block's IR share of 1.6% per rail, and its core is the
 base's, 37,266 um2, which holds the starting utilization within 51% to 53%.

@@ -12,6 +12,35 @@ set dbu [$block getDbUnitsPerMicron]
 # against the clock tree still to come.
 global_placement -timing_driven -virtual_cts -density 0.65
 
+# Move every clock gate that clocks only flip-flops, 128 at most, to the
+# median of its registers, so that the tree below it starts beside them.
+# The window's own gates clock thousands of cells and the table's gate
+# clocks a macro, so they stay where the placer put them.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set others 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isOutputSignal]} continue
+            set cell [$sink getInst]
+            if {[[$cell getMaster] isBlock] || ![[$cell getMaster] isSequential]} { incr others; continue }
+            lassign [$cell getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {$others || ![llength $xs] || [llength $xs] > 128} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation $x $y
+    incr gates_moved
+}
+puts "place: $gates_moved clock gates moved to the median of their registers"
+
 # Put a buffer between every port and the logic behind it, so that the
 # top's driver and load see one cell.
 buffer_ports -inputs -outputs
