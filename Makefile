@@ -109,23 +109,17 @@ reset_sim_layout:
 # Continuous integration: the function, the flow through detailed
 # placement (past the first global placement and the scan stitch, and with
 # the placement stage's checks), equivalence, the early sign-off and the
-# floorplan check of the placement that this run built, then the same for
-# the LPDDR5X-8533 grade, in that order, stopping at the first failure.
-CI_THREADS = 8
+# floorplan check of the placement that this run built, for the base, the
+# LPDDR5X-8533 grade and the low-power revision. The three run side by side
+# as lanes of CI_THREADS threads each, every lane in its own order and
+# stopping at its first failure; CI fails if any lane did.
+CI_THREADS = 5
 CI_STAGE = 3_4_place
 CI_DIR = build/ci
-
-# Run one step in a make of its own, timed.
-define ci_step
-	@start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; \
-	if $(MAKE) --no-print-directory $(1) THREADS=$(CI_THREADS); then \
-	    seconds=$$(($$(date +%s) - start)); \
-	    printf 'ci:   %-13s %5d s\n' $(1) $$seconds >> $(CI_DIR)/times.txt; \
-	    echo "ci: $(1) passed in $$seconds s"; \
-	else \
-	    echo "ci: $(1) FAILED after $$(($$(date +%s) - start)) s"; exit 1; \
-	fi
-endef
+CI_LANES = base grade lp
+CI_LANE_base = ci_function ci_flow ci_equiv ci_early ci_check
+CI_LANE_grade = ci_m1_bench ci_grade_bench ci_grade_flow ci_grade_equiv ci_grade_early ci_grade_check
+CI_LANE_lp = ci_lp_bench ci_lp_flow ci_lp_equiv ci_lp_early ci_lp_check
 
 # Pass a sign-off run only on exit 0 and a last line of PASS, OPEN or PARTIAL.
 define signoff_verdict
@@ -134,38 +128,50 @@ define signoff_verdict
 	if [ "$$status" != 0 ]; then echo "ci: $(1) sign-off failed (exit $$(cat $(CI_DIR)/$(1).status)): $$verdict"; exit 1; fi
 endef
 
+.PHONY: $(addprefix ci_lane_,$(CI_LANES)) ci_lp_bench ci_lp_flow ci_lp_equiv ci_lp_early ci_lp_check
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/times.txt
-	@echo "ci: started at $$(date +%T), $(CI_THREADS) threads"
-	$(call ci_step,ci_function)
-	$(call ci_step,ci_m1_bench)
-	$(call ci_step,ci_flow)
-	$(call ci_step,ci_equiv)
-	$(call ci_step,ci_early)
-	$(call ci_step,ci_check)
-	$(call ci_step,ci_grade_bench)
-	$(call ci_step,ci_grade_flow)
-	$(call ci_step,ci_grade_equiv)
-	$(call ci_step,ci_grade_early)
-	$(call ci_step,ci_grade_check)
-	@echo "ci: step times"
-	@cat $(CI_DIR)/times.txt
-	@echo "ci: total $$(awk '{ total += $$3 } END { print total }' $(CI_DIR)/times.txt) s"
-	@echo "ci: PASS"
+	@rm -f $(CI_DIR)/times_*.txt $(CI_DIR)/lane_*.log $(CI_DIR)/lane_*.status
+	@echo "ci: started at $$(date +%T), lanes $(CI_LANES) side by side, $(CI_THREADS) threads each"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci_lane_,$(CI_LANES)); \
+	echo "ci: lanes ended after $$(($$(date +%s) - start)) s"
+	@failed=0; for lane in $(CI_LANES); do \
+	    status=$$(cat $(CI_DIR)/lane_$$lane.status 2>/dev/null || echo MISSING); \
+	    echo "ci: lane $$lane: $$status"; cat $(CI_DIR)/times_$$lane.txt 2>/dev/null; \
+	    [ "$$status" = PASS ] || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; exit 1; fi
+
+# Run one lane's steps in order, each in a make of its own and timed, the
+# output in $(CI_DIR)/lane_LANE.log, and stop at the first failure.
+ci_lane_%:
+	@rm -f $(CI_DIR)/times_$*.txt; echo FAIL > $(CI_DIR)/lane_$*.status
+	@echo "ci: lane $* started at $$(date +%T): $(CI_LANE_$*)"
+	@for step in $(CI_LANE_$*); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j 1 $$step THREADS=$(CI_THREADS) >> $(CI_DIR)/lane_$*.log 2>&1; then \
+	        seconds=$$(($$(date +%s) - start)); \
+	        printf 'ci:   %-15s %5d s\n' $$step $$seconds >> $(CI_DIR)/times_$*.txt; \
+	        echo "ci: $$step passed in $$seconds s"; \
+	    else \
+	        echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s; the end of $(CI_DIR)/lane_$*.log:"; \
+	        tail -n 40 $(CI_DIR)/lane_$*.log; exit 0; \
+	    fi; \
+	done; echo PASS > $(CI_DIR)/lane_$*.status
 
 # testbench, coverage (from the RTL freeze on) and mutants on the RTL
 ci_function:
 	@mkdir -p $(CI_DIR)
-	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8; \
-	    echo $$? > $(CI_DIR)/function.status; } 2>&1 | tee $(CI_DIR)/function.log
+	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+	    -j $(CI_THREADS); echo $$? > $(CI_DIR)/function.status; } 2>&1 | tee $(CI_DIR)/function.log
 	$(call signoff_verdict,function)
 
 # the bench on the patched RTL, with the changed revisions' outcome
 ci_m1_bench:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory m1_rtl
-	@{ $(SIGNOFF) run signoff/jerez_ogf_m1.toml --only design,bench --out build/signoff/ci-m1-bench -j 8; \
+	@{ $(SIGNOFF) run signoff/jerez_ogf_m1.toml --only design,bench --out build/signoff/ci-m1-bench -j $(CI_THREADS); \
 	    echo $$? > $(CI_DIR)/m1_bench.status; } 2>&1 | tee $(CI_DIR)/m1_bench.log
 	$(call signoff_verdict,m1_bench)
 
@@ -179,8 +185,8 @@ ci_equiv:
 # constraints and taps on the placement
 ci_early: $(FLOW_BUILD)/$(CI_STAGE).odb
 	@mkdir -p $(CI_DIR)
-	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/$(CI_STAGE).def --out build/signoff/ci-early -j 8; \
-	    echo $$? > $(CI_DIR)/early.status; } 2>&1 | tee $(CI_DIR)/early.log
+	@{ $(SIGNOFF) run signoff/jerez_ogf.toml --early $(FLOW_BUILD)/$(CI_STAGE).def --out build/signoff/ci-early \
+	    -j $(CI_THREADS); echo $$? > $(CI_DIR)/early.status; } 2>&1 | tee $(CI_DIR)/early.log
 	$(call signoff_verdict,early)
 
 ci_check: $(FLOW_BUILD)/$(CI_STAGE).odb
@@ -191,7 +197,7 @@ ci_check: $(FLOW_BUILD)/$(CI_STAGE).odb
 ci_grade_bench:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory grade_rtl
-	@{ $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out build/signoff/ci-grade-bench -j 8; \
+	@{ $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out build/signoff/ci-grade-bench -j $(CI_THREADS); \
 	    echo $$? > $(CI_DIR)/grade_bench.status; } 2>&1 | tee $(CI_DIR)/grade_bench.log
 	$(call signoff_verdict,grade_bench)
 
@@ -203,12 +209,36 @@ ci_grade_equiv:
 
 ci_grade_early:
 	@mkdir -p $(CI_DIR)
-	@{ $(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/$(CI_STAGE).def --out build/signoff/ci-grade-early -j 8; \
-	    echo $$? > $(CI_DIR)/grade_early.status; } 2>&1 | tee $(CI_DIR)/grade_early.log
+	@{ $(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/$(CI_STAGE).def --out build/signoff/ci-grade-early \
+	    -j $(CI_THREADS); echo $$? > $(CI_DIR)/grade_early.status; } 2>&1 | tee $(CI_DIR)/grade_early.log
 	$(call signoff_verdict,grade_early)
 
 ci_grade_check:
 	$(MAKE) --no-print-directory grade_check
+
+# the same for the low-power revision, whose bench run also checks every
+# clock gate of the patch against the ungated registers
+ci_lp_bench:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory lp_rtl
+	@{ $(SIGNOFF) run $(LP_CONFIG) --only design,bench --out build/signoff/ci-lp-bench -j $(CI_THREADS); \
+	    echo $$? > $(CI_DIR)/lp_bench.status; } 2>&1 | tee $(CI_DIR)/lp_bench.log
+	$(call signoff_verdict,lp_bench)
+
+ci_lp_flow:
+	$(MAKE) --no-print-directory lp_$(subst 3_4_,,$(CI_STAGE))
+
+ci_lp_equiv:
+	$(MAKE) --no-print-directory lp_equiv LP_EQUIV_STAGE=$(CI_STAGE)
+
+ci_lp_early:
+	@mkdir -p $(CI_DIR)
+	@{ $(SIGNOFF) run $(LP_CONFIG) --early $(LP_BUILD)/$(CI_STAGE).def --out build/signoff/ci-lp-early \
+	    -j $(CI_THREADS); echo $$? > $(CI_DIR)/lp_early.status; } 2>&1 | tee $(CI_DIR)/lp_early.log
+	$(call signoff_verdict,lp_early)
+
+ci_lp_check:
+	$(MAKE) --no-print-directory lp_check
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
