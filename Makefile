@@ -64,7 +64,9 @@ $(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_4_place.odb flow/reports
 $(FLOW_BUILD)/5_1_route.odb: flow/route.tcl $(FLOW_BUILD)/4_1_cts.odb flow/reports.tcl $(STAGE_COMMON)
 	$(RUN_STAGE)
 
-$(FLOW_BUILD)/6_final.odb: flow/finish.tcl flow/merge_gds.py $(FLOW_BUILD)/5_1_route.odb $(STAGE_COMMON)
+FINISH_FROM ?= 5_1_route
+export FINISH_FROM
+$(FLOW_BUILD)/6_final.odb: flow/finish.tcl flow/merge_gds.py $(FLOW_BUILD)/$(FINISH_FROM).odb $(STAGE_COMMON)
 	$(RUN_STAGE)
 
 images: $(FLOW_BUILD)/3_4_place.odb

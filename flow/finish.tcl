@@ -1,7 +1,12 @@
 # Jerez-OGF fill and final views
 
 source flow/libraries.tcl
-read_db $build/5_1_route.odb
+
+# Start from the routed database, or from the stage that FINISH_FROM names
+# where a configuration adds one after routing.
+set start 5_1_route
+if {[info exists ::env(FINISH_FROM)]} { set start $::env(FINISH_FROM) }
+read_db $build/$start.odb
 source flow/settings.tcl
 
 set block [ord::get_db_block]

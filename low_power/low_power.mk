@@ -21,12 +21,24 @@ $(LP_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(LP_PATCHES)
 	done
 
 # The revision runs the flow's own stages in a make of its own, with the
-# base's clock, budgets, core of 568 rows of 4,500 sites and power grid.
+# base's clock, budgets, core of 568 rows of 4,500 sites and power grid,
+# and one stage more between routing and the final views: threshold
+# recovery (5_2_recover).
 LP_VARS = FLOW_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL) MEAS_INPUT_PS=450 GRID_OUT_OUTPUT_PS=400 \
-	CORE_ROWS=568 CORE_SITES=4500
+	CORE_ROWS=568 CORE_SITES=4500 FINISH_FROM=5_2_recover
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
-LP_STAGES = synth floorplan scan_swap pdn place_first scan_stitch spare_cells place cts route finish
+# Swap SLVT cells back to LVT on the routed database wherever the setup
+# slack at SS stays 20 ps or more on the extracted wires. The repair before
+# routing had taken 11,630 cells to SLVT, twice the base's share, and their
+# leakage had put the revision's idle power above the base's (signoff-13).
+RECOVER_MARGIN_PS ?= 20
+$(LP_BUILD)/5_2_recover.odb: low_power/recover.tcl low_power/low_power.mk $(LP_BUILD)/5_1_route.odb $(STAGE_COMMON)
+	FLOW_BUILD=$(LP_BUILD) RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(PNR) -log $(@:.odb=.log) $< > /dev/null \
+	    || (tail -30 $(@:.odb=.log); exit 1)
+	grep "^recover: [0-9]\|^recover: worst" $(@:.odb=.log)
+
+LP_STAGES = synth floorplan scan_swap pdn place_first scan_stitch spare_cells place cts route recover finish
 .PHONY: $(addprefix lp_,$(LP_STAGES)) lp
 $(addprefix lp_,$(LP_STAGES)): lp_%: $(LP_RTL)/jerez_ogf.sv
 	$(LP_MAKE) $*
@@ -46,7 +58,7 @@ lp_failing:
 # the base's ratings and share of the drop.
 LP_IR_VARS = IR_LIMIT_PCT=$(IR_SHARE_PCT) IR_CONFIG=$(LP_CONFIG) BENCH_REVISION=tb/ogf_tb_revision_m1.sv \
 	IR_RTL_DIR=$(LP_RTL)
-LP_CHECKS = lp_gate_proofs lp_equiv lp_check lp_scan_sim lp_reset_sim lp_reset_sim_layout lp_slvt_share lp_clock_report lp_ir
+LP_CHECKS = lp_gate_proofs lp_idle lp_equiv lp_check lp_scan_sim lp_reset_sim lp_reset_sim_layout lp_slvt_share lp_clock_report lp_ir
 .PHONY: $(LP_CHECKS) lp_early lp_bench lp_signoff lp_own_checks
 
 # equivalence of the netlist of a stage (LP_EQUIV_STAGE) and the revision's RTL
@@ -103,6 +115,22 @@ $(addprefix lp_gate_proof_,$(LP_GATED_UNITS)): lp_gate_proof_%: low_power/prove_
 	    echo "gate proof $*: FAIL (exit $$status after $$(($$(date +%s) - start)) s)"; exit 1; fi; \
 	grep -q "PASS" $(LP_BUILD)/gate_proofs/$*.log || { echo "gate proof $*: FAIL, no verdict"; exit 1; }; \
 	echo "gate proof $*: $$(($$(date +%s) - start)) s"
+
+# Idle power of the revision and of the base, each on its final layout and
+# routing parasitics, after the frame with the gates between bursts closed:
+# the revision's standard cells must not draw more than the base's.
+LP_IDLE_DIR = $(LP_BUILD)/power
+BASE_IDLE_DIR = $(FLOW_BUILD)/power
+.PHONY: lp_idle
+lp_idle: $(LP_RTL)/jerez_ogf.sv
+	$(MAKE) --no-print-directory power_idle POWER_DB=$(FLOW_BUILD)/6_final.odb POWER_SPEF=$(FLOW_BUILD)/5_1_route.spef \
+	    POWER_DIR=$(BASE_IDLE_DIR)
+	$(LP_MAKE) power_idle POWER_DB=$(LP_BUILD)/6_final.odb POWER_SPEF=$(LP_BUILD)/5_1_route.spef \
+	    POWER_DIR=$(LP_IDLE_DIR) BENCH_REVISION=tb/ogf_tb_revision_m1.sv
+	@awk -F '\t' 'FNR == 1 { file++ } $$1 == "Standard cells" { cells[file] = $$2 } \
+	    END { if (!(1 in cells) || !(2 in cells)) { print "idle power: no standard-cell figure"; exit 1 } \
+	        printf "idle power: standard cells %.3f mW, base %.3f mW\n", cells[2], cells[1]; exit !(cells[2] <= cells[1]) }' \
+	    $(BASE_IDLE_DIR)/idle/groups.tsv $(LP_IDLE_DIR)/idle/groups.tsv
 
 # constraints and taps on the revision's placement
 lp_early: $(LP_RTL)/jerez_ogf.sv

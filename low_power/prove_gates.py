@@ -99,6 +99,10 @@ if not gates:
     fail("no clock gate in the gated unit")
 print(f"gate proof {unit}: {len(gates)} gates read as the enables of {registers} registers", flush=True)
 
+# Hide the names inside the gate wrappers, so that every register keeps
+# its own name where the two designs are matched.
+ys.run_pass("rename -hide w:*_gate.*", design)
+
 # Hold the test enable low, as in functional mode, and drop it as a port,
 # since the ungated unit has none.
 scan_en = module.wire(ys.IdString("\\scan_en"))

@@ -10,7 +10,7 @@ set spef $::env(POWER_SPEF)
 set activity $::env(POWER_ACTIVITY)
 set out $::env(POWER_DIR)
 foreach path [list $design $spef $activity] {
-    if {![file exists $path]} { error "power split: no file $path" }
+    if {$path ne "estimate" && ![file exists $path]} { error "power split: no file $path" }
 }
 file mkdir $out
 puts "power split: $design with $spef and $activity into $out"
@@ -38,7 +38,14 @@ if {[file extension $design] eq ".def"} {
 } else {
     read_db $design
 }
-read_spef $spef
+# An unrouted stage (POWER_SPEF=estimate) takes wires estimated from the
+# placement, as the flow's stages do.
+if {$spef eq "estimate"} {
+    source flow/settings.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 
 # Time the clocks through the routed tree, so that every clock pin sees the
 # slew of its own leaf net. Ideal clocks would give the sinks a zero slew.
