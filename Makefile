@@ -147,7 +147,7 @@ ci:
 
 # Run one lane's steps in order, each in a make of its own and timed, the
 # output in $(CI_DIR)/lane_LANE.log, and stop at the first failure.
-ci_lane_%:
+$(addprefix ci_lane_,$(CI_LANES)): ci_lane_%:
 	@rm -f $(CI_DIR)/times_$*.txt; echo FAIL > $(CI_DIR)/lane_$*.status
 	@echo "ci: lane $* started at $$(date +%T): $(CI_LANE_$*)"
 	@for step in $(CI_LANE_$*); do \
