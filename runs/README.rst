@@ -23,6 +23,7 @@ synth-3     65,225    14,228      14,320.1         place-6, place-7
 synth-4     64,896    14,228      14,291.1         place-8
 synth-5     87,713    19,389      17,715.0         place-10, route-3
 grade-1     87,359    19,389      17,653.8         grade-1, grade-2
+lp-1        72,269    19,389      16,371.0         lp-1
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -51,6 +52,7 @@ place-12 placement     +19.4     0           -7.8      19       none  19,957    
 grade-1  placement     +19.3     0           -4.3      4        none  19,937      100,608
 grade-2  placement     +19.6     0           -4.7      15       none  19,950      100,668
 grade-3  placement     +16.7     0           -4.4      17       none  19,917      100,631
+lp-1     placement     +19.3     0           -6.5      no trial none  18,538      84,203
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -117,6 +119,8 @@ route-5  GDS           +5.9      0         +8.6      101      0     20,230      
 grade-1  GDS           +11.7     0         +8.9      14       0     20,173      104,125
 grade-2  GDS           +12.9     0         +9.0      34       0     20,180      104,018
 grade-3  GDS           +13.0     0         +9.9      49       0     20,127      103,846
+lp-1     routing       +43.9     0         +9.0      48       0     19,327      93,001
+lp-1     recovery      +20.0     0         +9.0      48       0     19,327      93,001
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -222,11 +226,28 @@ signoff-11  grade-3      SIGNOFF PASS (grade, record run); every own  99e614a
                          check passes
 signoff-12  as signoff-9 SIGNOFF PASS on all five; every own check     268a857
             and grade-3  passes (release 1.3)
+signoff-13  lp-1         FAIL (low-power revision): record only; the  bcfd66a
+                         idle check, run after, 1.419 against 1.327
+                         mW
+signoff-14  lp-1,        SIGNOFF PASS (low-power revision, record     af63bcd
+            recovered    run); every own check passes
 =========== ============ ============================================ ==========
 
 Records
 -------
 
+- ``power-1.rst``: the base's power by group and unit, in burst and idle,
+  the register groups' load rates, and the groups chosen for clock gates.
+- ``lp-1.rst``: the low-power revision's first layout, judged after the
+  clock tree: cells, the tree below the new gates and power by group.
+- ``gate-1.rst``: the proofs of the gated units against their ungated form,
+  and the assertions and proofs on a wrong enable.
+- ``signoff-13.rst``: the revision's first own sign-off, and its idle power
+  above the base's, fixed by threshold recovery after routing.
+- ``signoff-14.rst``: the revision's first passing own sign-off, with
+  ``--record``.
+- ``power-2.rst``: the revision against the base in burst, idle and
+  average, by group.
 - ``grade-1.rst``: the LPDDR5X-8533 grade at 937.5 ps on the base's
   floorplan: failing endpoints by unit, timing closed by the flow's own
   repair, and the IR check over the share.

@@ -78,6 +78,26 @@ jerez_ogf_eco_m1,setup_slack_ns,0.014688
 jerez_ogf_eco_m1,synth_cells,87703
 jerez_ogf_eco_m1,timed_endpoints,80236
 jerez_ogf_eco_m1,wire_length_um,773024
+jerez_ogf_lp,bench_frame_cycles,66579
+jerez_ogf_lp,bench_frame_end_ns,94745
+jerez_ogf_lp,bench_frame_start_ns,28166
+jerez_ogf_lp,bench_meas_latency_cycles,20
+jerez_ogf_lp,bench_row_latency_cycles,1044
+jerez_ogf_lp,cell_area_um2,14322.6
+jerez_ogf_lp,cell_power_mw,24.1179
+jerez_ogf_lp,core_area_um2,37266.5
+jerez_ogf_lp,die_area_um2,38997.4
+jerez_ogf_lp,die_aspect,1.56849
+jerez_ogf_lp,excepted_endpoints,1020
+jerez_ogf_lp,exceptions,10
+jerez_ogf_lp,hold_slack_ns,0.008866
+jerez_ogf_lp,max_delays_ns,1
+jerez_ogf_lp,period_ns,1
+jerez_ogf_lp,power_mw,155.949
+jerez_ogf_lp,setup_slack_ns,0.022107
+jerez_ogf_lp,synth_cells,72252
+jerez_ogf_lp,timed_endpoints,80508
+jerez_ogf_lp,wire_length_um,716382
 jerez_ogf_m1,bench_frame_cycles,66579
 jerez_ogf_m1,bench_frame_end_ns,94745
 jerez_ogf_m1,bench_frame_start_ns,28166
