@@ -358,8 +358,8 @@ LOAD_RTL_DIR ?= $(M1_RTL)
 load_rates: $(LOAD_RTL_DIR)/jerez_ogf.sv
 	$(LOAD_RATES) LOAD_RTL_DIR=$(LOAD_RTL_DIR)
 
-# Rebuild the four revisions and the LPDDR5X-8533 grade to GDS from a clean
-# checkout, run the sign-off command on each, the project's own checks and
+# Rebuild the four revisions, the LPDDR5X-8533 grade and the low-power
+# revision to GDS from a clean checkout, run the sign-off command on each, the project's own checks and
 # the hand-off views, and report each one's result. Every check runs even
 # when one before it fails; the target fails if any did. The sign-off runs
 # go two side by side, each with SIGNOFF_JOBS jobs, the released revisions
@@ -368,9 +368,10 @@ load_rates: $(LOAD_RTL_DIR)/jerez_ogf.sv
 # layouts come next, side by side with CHANGED_EQUIV_THREADS threads each
 # and a budget of CHANGED_EQUIV_WALL seconds: with 3 threads beside the
 # sign-off runs they ended without an answer in 600 s (signoff-7,
-# signoff-8). The grade's sign-off run and its own checks come last, since
-# the grade is the largest layout and one sign-off run at its size takes
-# most of the machine's memory.
+# signoff-8). The grade's sign-off run and its own checks come next, alone,
+# since the grade is the largest layout and one sign-off run at its size
+# takes most of the machine's memory, and the low-power revision's last,
+# also alone, with its gate proofs and idle check among its own checks.
 SIGNOFF_OUT ?= build/signoff/jerez_ogf
 SIGNOFF_M1_OUT ?= build/signoff/jerez_ogf_m1
 SIGNOFF_ECO_M1_OUT ?= build/signoff/jerez_ogf_eco_m1
@@ -379,7 +380,7 @@ OWN_CHECK_THREADS ?= 3
 CHANGED_EQUIV_THREADS ?= 6
 CHANGED_EQUIV_WALL ?= 1200
 CHANGED_EQUIVS = m1_equiv eco_m1_equiv
-SIGNOFF_RUNS = base eco m1 eco_m1 grade
+SIGNOFF_RUNS = base eco m1 eco_m1 grade lp
 OWN_CHECKS = check_floorplan scan_sim reset_sim reset_sim_layout slvt_share clock_report clock_snapshot ir
 ECO_CHECKS = eco_equiv eco_clock
 
@@ -395,20 +396,22 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff signoff_base signoff_eco signoff_m1 signoff_eco_m1 own_checks_released own_checks_changed \
 	$(addprefix own_,$(CHANGED_EQUIVS))
 signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $(ECO_M1_BUILD)/6_m1.odb $(M1_SYNTH)/1_synth.v \
-	grade_finish
+	grade_finish lp_finish
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff_results.txt $(foreach run,$(SIGNOFF_RUNS),$(CI_DIR)/signoff_$(run).txt) \
-	    $(CI_DIR)/own_released.txt $(CI_DIR)/own_changed.txt $(CI_DIR)/own_grade.txt $(CI_DIR)/own_handoff.txt \
+	    $(CI_DIR)/own_released.txt $(CI_DIR)/own_changed.txt $(CI_DIR)/own_grade.txt $(CI_DIR)/own_lp.txt \
+	    $(CI_DIR)/own_handoff.txt \
 	    $(foreach check,$(CHANGED_EQUIVS),$(CI_DIR)/own_$(check).txt)
 	@$(MAKE) --no-print-directory -j 3 signoff_base signoff_eco own_checks_released
 	@$(MAKE) --no-print-directory -j 3 signoff_m1 signoff_eco_m1 own_checks_changed
 	@$(MAKE) --no-print-directory -j 2 $(addprefix own_,$(CHANGED_EQUIVS))
 	@$(MAKE) --no-print-directory -j 2 signoff_grade grade_own_checks
+	@$(MAKE) --no-print-directory -j 2 signoff_lp lp_own_checks
 	@if $(MAKE) --no-print-directory handoff; then echo "own check handoff: PASS"; else echo "own check handoff: FAIL"; fi \
 	    > $(CI_DIR)/own_handoff.txt
 	@cat $(foreach run,$(SIGNOFF_RUNS),$(CI_DIR)/signoff_$(run).txt) $(CI_DIR)/own_released.txt \
 	    $(CI_DIR)/own_changed.txt $(foreach check,$(CHANGED_EQUIVS),$(CI_DIR)/own_$(check).txt) \
-	    $(CI_DIR)/own_grade.txt $(CI_DIR)/own_handoff.txt > $(CI_DIR)/signoff_results.txt
+	    $(CI_DIR)/own_grade.txt $(CI_DIR)/own_lp.txt $(CI_DIR)/own_handoff.txt > $(CI_DIR)/signoff_results.txt
 	@cat $(CI_DIR)/signoff_results.txt
 	@! grep -q -e "FAIL" -e "SIGNOFF OPEN" -e "SIGNOFF ERROR" -e "SIGNOFF PARTIAL" $(CI_DIR)/signoff_results.txt
 

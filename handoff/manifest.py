@@ -22,8 +22,9 @@ REPORTS = [f"reports/timing_{mode}_{corner}.txt" for mode in ("func", "shift") f
     + ["reports/signoff.txt", "reports/signoff_report.json", "reports/buses.txt"]
 METAL = ["reports/clock_comparison.txt", "reports/metal_change.txt", "reports/route_changes.txt"]
 EXTRA = {"base": ["reports/clock_tree.txt"], "eco": ["reports/clock_comparison.txt", "reports/pin_comparison.txt"],
-         "m1": METAL, "eco_m1": METAL, "grade_8533": ["reports/clock_tree.txt", "reports/pin_comparison.txt"]}
-CONFIGURATIONS = ["base", "eco", "m1", "eco_m1", "grade_8533"]
+         "m1": METAL, "eco_m1": METAL, "grade_8533": ["reports/clock_tree.txt", "reports/pin_comparison.txt"],
+         "lp": ["reports/clock_tree.txt", "reports/pin_comparison.txt"]}
+CONFIGURATIONS = ["base", "eco", "m1", "eco_m1", "grade_8533", "lp"]
 
 
 def digest(path):
