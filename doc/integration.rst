@@ -159,11 +159,12 @@ spare cells free.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the four revisions and the
-LPDDR5X-8533 grade from the block's own checkout, the base into
-``build/handoff/base/``, the ECO into ``build/handoff/eco/``, the changed
-revisions into ``build/handoff/m1/`` and ``build/handoff/eco_m1/`` and the
-grade into ``build/handoff/grade_8533/``, and ``make signoff`` runs it last, after the
+``make handoff`` writes the views of the four revisions, the
+LPDDR5X-8533 grade and the low-power revision from the block's own
+checkout, the base into ``build/handoff/base/``, the ECO into
+``build/handoff/eco/``, the changed revisions into ``build/handoff/m1/``
+and ``build/handoff/eco_m1/``, the grade into ``build/handoff/grade_8533/``
+and the low-power revision into ``build/handoff/lp/``, and ``make signoff`` runs it last, after the
 sign-off runs whose reports go with the views. Generated files stay out of
 the repository; ``build/handoff/MANIFEST.txt`` lists each one with its size
 and SHA-256. Each corner's views are written in a layout session of their
@@ -384,3 +385,60 @@ reports. Each Liberty view is written in a session of its own corner, from
 the SDC without the driving cells, so that the fast view holds only fast
 delays. The timing views are at 937.5 ps; the top must clock the block at
 that period or slower.
+
+Low-power revision
+------------------
+
+``jerez_ogf_lp`` is the block at 1.0 GHz with the window's tail store and
+self slots clocked only in the cycles that load them (136 clock gates
+inside the window). You place it in the same slot as the base: its die,
+LEF outline, pins, pin order, M8 and M9 mesh and feed points are the
+base's, and sign-off's frozen check holds ports, outline, pins, pin order
+and the layers M8, V8 and M9 against the base's final DEF. Its ports
+behave in every cycle as those of ``jerez_ogf_m1`` (the bridge change of
+DR-18 included), with the same clock, budgets and latencies, and its
+macros' clock pins stay on the window and table clocks.
+
+=============================== ============================ ============================
+Item                            Base                         ``jerez_ogf_lp``
+=============================== ============================ ============================
+Standard cells in burst, TT     37.94 mW                     24.12 mW
+Whole block in burst, TT        169.8 mW                     155.9 mW
+Standard cells between frames   1.327 mW                     1.309 mW
+Whole block between frames      3.518 mW                     3.500 mW
+Average, 0.8% streaming         4.846 mW (cells 1.620 mW)    4.718 mW (cells 1.491 mW)
+IR drop, VDD / VSS, sign-off    1.51% / 1.48% (signoff-9)    1.49% / 1.43% (signoff-14)
+Setup / hold slack, SS / FF     +14.7 / +8.2 ps              +22.1 / +8.9 ps
+``clk`` insertion delay, SS     340.4 to 361.9 ps            390.5 to 417.8 ps
+(register skew)                 (21.5 ps)                    (27.3 ps)
+``clk`` insertion delay, FF     194.7 to 210.8 ps            216.6 to 234.2 ps
+(register skew)                 (16.1 ps)                    (17.6 ps)
+SLVT share                      6.5%                         4.4%
+=============================== ============================ ============================
+
+Burst power is sign-off's on the sustained workload, idle power the
+project's own run of the same timer after the frame, once the gates
+between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
+``clk`` and ``pclk`` running and the bench's closing APB reads), and the
+average weights burst by 0.80%, six sensors at 20 frames a second of
+66,579 cycles (runs power-1 and power-2). The macros are taken at their
+Liberty power plus the specification's rating, so every figure is an
+estimate. Burst power sets the peak current, the IR drop and the energy of
+a frame (10.4 uJ against 11.3 uJ); idle power sets most of the average.
+
+The clock tree below the new gates is the tree builder's own. Each gate
+stands at the median of its registers and drives a small tree of its own,
+and every leaf, gated or not, is balanced to the gated ones, so the
+insertion delay is about 50 ps longer than the base's at SS. The figures
+above are over all 19,301 registers, the 9,056 behind the unit gates
+among them, from the project's clock report of the final layout. The top
+sees the block's clock latency through the timing views, as for the base.
+
+Choose the revision by what the top is held to. The base and
+``jerez_ogf_m1`` have the longest sign-off record and the shortest clock
+latency. ``jerez_ogf_lp`` draws 13.8 mW less while a frame streams, which
+lowers the peak current and takes each frame's energy from 11.3 to
+10.4 uJ, and it is no worse between frames; take it where
+the SoC's power budget, heat or supply current at the block binds. Its
+views are in ``build/handoff/lp/`` beside the others, with the pin
+comparison against the base ("0 pins differ") and its clock report.

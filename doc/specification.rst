@@ -851,7 +851,12 @@ ungated next state in both directions, in every run of the bench.
 
 The placement moves each clock gate that clocks only flip-flops, 128 at
 most, to the median of its registers before legalization, and the tree
-builder balances the leaves below the gates with the others.
+builder balances the leaves below the gates with the others. After
+routing, one more stage swaps SLVT logic cells back to LVT wherever the
+setup slack at SS stays 20 ps or more, because the later clock of the
+balanced tree makes the repair before routing choose SLVT for about twice
+the base's share of cells, and their leakage would otherwise raise the
+revision's power between frames above the base's.
 
 The macro ratings are energy per access, so they scale with the clock. The
 grade keeps the block's IR share of 1.6% per rail, and its core is the

@@ -68,7 +68,15 @@ The changed revisions carry a metal-only change of the APB bridge that
 fixes design review DR-18, made of seven spare gates and routed on M1 to M5
 alone. The LPDDR5X-8533 grade runs `clk` at 937.5 ps on the RTL of
 `jerez_ogf_m1`, with its own layout on the base's die, pins and feed
-points. Setup slack is the worst at SS and hold slack the worst at FF, each
+points. The low-power revision is the RTL of `jerez_ogf_m1` at 1.0 GHz with
+136 clock gates in the window, each enabled by its registers' exact load
+condition, laid out on the same slot; its standard cells draw 24.12 mW in
+burst against the goal of 30.4 mW and the base's 37.94 mW, 1.309 mW
+between frames against the base's 1.327 mW, and 1.491 mW on average at
+0.8% streaming against 1.620 mW (power-2). It starts at 48.41% of the
+core, has 4.4% SLVT cells, passes the held bench (16 of 16 runs, frame
+66,579, row 1,044 and measurement 20 cycles), and its gated units are
+proved against their ungated form (gate-1, signoff-14). Setup slack is the worst at SS and hold slack the worst at FF, each
 at the configuration's own clock. The integration notes describe each
 configuration, and *Jerez-OGF releases* gives the rest of their figures.
 
@@ -77,6 +85,7 @@ configuration, and *Jerez-OGF releases* gives the rest of their figures.
 | `jerez_ogf_m1` | the base (route-5) and the change (metal-4) | SIGNOFF PASS (29 passed) | +14.7 ps | +8.2 ps | 1.51% / 1.48% | 169.8 mW | signoff-12 |
 | `jerez_ogf_eco_m1` | the ECO (eco-3) and the change (metal-4) | SIGNOFF PASS (29 passed) | +14.7 ps | +8.2 ps | 1.51% / 1.48% | 169.8 mW | signoff-12 |
 | `jerez_ogf_8533` | its own layout (grade-3) | SIGNOFF PASS (29 passed) | +20.0 ps at 937.5 ps | +6.0 ps | 1.56% / 1.50% | 180.9 mW | signoff-12 |
+| `jerez_ogf_lp` | its own layout (lp-1, threshold recovery) | SIGNOFF PASS (29 passed), own target | +22.1 ps | +8.9 ps | 1.49% / 1.43% | 155.9 mW (cells 24.12 mW) | signoff-14 |
 
 ## Status
 
@@ -85,8 +94,16 @@ fresh clone of commit 268a857 into an empty build folder (run signoff-12,
 9,580 s) rebuilt the two revisions and the three further configurations to
 GDS and ended with SIGNOFF PASS on each of the five and every own check
 passing. The sign-off figures in both tables come from that run on that
-commit, and the others from the runs that the tables name. Later commits
-change no RTL, script or limit of these five configurations.
+commit, and the others from the runs that the tables name.
+
+The low-power revision `jerez_ogf_lp` passed its own sign-off
+(`make lp_signoff`, run signoff-14 on commit af63bcd) with every own check,
+and has joined `make signoff`. It is not part of a release yet: release 1.4
+waits for a clean `make signoff` in which all six configurations pass,
+which has not been run. The commits after 268a857 leave the five released
+configurations' layouts unchanged: their RTL and limits are as released,
+and with the changed placement and finishing scripts the base's and the
+grade's placement and final DEF rebuilt byte for byte (signoff-14).
 
 The RTL is frozen at commit edfd638, after the self-row window change of
 design review DR-13. The changed revisions carry the patch
@@ -107,10 +124,13 @@ These items stay open, each a row of `tb/pending` with its figure:
 - `apb_presetn_by_bus_phase`, `apb_cut_write_never_dropped`,
   `apb_repeat_edges_unchecked`, `apb_port_check_relaxed` and
   `apb_wait_ack_second_cycle`, weaknesses of the DR-18 cases (bench-1).
-- Six surviving mutants, each analysed in its row.
+- Seven surviving mutants, each analysed in its row, one of them
+  (`mutant_window_gate_open`) drawn only on the low-power revision's RTL.
 - `bench_period_rounding` and `pair_exact_period`, weaknesses of the bench
   at the grade's period. It clocks at 0.938 ns at the bench's 1 ps
-  precision and fails one pair case at 10 fs.
+  precision, and at 10 fs one pair case fails because the bench counts its
+  offsets from a pclk edge whose phase differs between its two sweeps; the
+  design does what the interface states.
 
 ## Using the repository
 
@@ -119,8 +139,8 @@ command, from a fresh clone:
 
     git clone <this repository> jerez_ogf && cd jerez_ogf
     make ci          # function, flow through placement, equivalence, early sign-off
-    make signoff     # five configurations to GDS, their sign-off runs, own checks, hand-off views
-    ls build/handoff/base build/handoff/eco build/handoff/m1 build/handoff/eco_m1 build/handoff/grade_8533
+    make signoff     # six configurations to GDS, their sign-off runs, own checks, hand-off views
+    ls build/handoff/base build/handoff/eco build/handoff/m1 build/handoff/eco_m1 build/handoff/grade_8533 build/handoff/lp
 
 The repository must sit beside the folder that the sign-off command's lock
 check compares it with. `make signoff` ends with one line per sign-off run
@@ -159,8 +179,8 @@ for that revision.
 | `make grade`, `make grade_signoff`, `make grade_ir` ... `make grade_clock_report`, `make grade_failing`, `make grade_images`, `make grade_handoff` | the LPDDR5X-8533 grade: its flow (each stage as `make grade_STAGE`), its sign-off run with its own checks, each own check alone, failing endpoints by unit, its pictures and its hand-off views alone |
 | `make lp`, `make lp_signoff`, `make lp_gate_proofs`, `make lp_idle`, `make lp_ir` ... `make lp_clock_report`, `make lp_failing`, `make lp_images` | the low-power revision: its flow (each stage as `make lp_STAGE`, threshold recovery as `make lp_recover`), its sign-off run with its own checks, the proofs of its gated units, its idle power against the base's, each own check alone, failing endpoints by unit and its pictures |
 | `make power_burst`, `make power_idle`, `make power_split`, `make load_rates` | power by group and unit of a sign-off run's layout on its activity, the same between frames, on any database and activity, and each register group's load rate on the workload |
-| `make signoff` | the four revisions and the grade rebuilt to GDS, the four revisions' sign-off runs two side by side, every own check (the changed layouts' equivalence proofs next, alone, 6 threads each), the grade's sign-off run with its own checks last, and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode, pin order and reports of the four revisions and the grade, in `build/handoff/` |
+| `make signoff` | the four revisions, the grade and the low-power revision rebuilt to GDS, the four revisions' sign-off runs two side by side, every own check (the changed layouts' equivalence proofs next, alone, 6 threads each), the grade's and then the low-power revision's sign-off run with its own checks, and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode, pin order and reports of the four revisions, the grade and the low-power revision, in `build/handoff/` |
 
 The model and its cases: `python3 model/test_model.py` and
 `python3 model/gen_cases.py`. The self-row window study and the column
@@ -174,7 +194,8 @@ The project needs the `signoff` command, which is its sign-off. Only SIGNOFF
 PASS from `signoff run signoff/jerez_ogf.toml` and `signoff run
 signoff/jerez_ogf_eco.toml` signs the block off, and for the further
 configurations from `signoff/jerez_ogf_m1.toml`,
-`signoff/jerez_ogf_eco_m1.toml` and `signoff/jerez_ogf_8533.toml`. The
+`signoff/jerez_ogf_eco_m1.toml`, `signoff/jerez_ogf_8533.toml` and
+`signoff/jerez_ogf_lp.toml`. The
 synthesis, layout, simulation and equivalence tools, their versions and the
 step that each runs are in `tools/README.rst`, and everything that names
 them stays in `tools/`. Constraints and layout scripts use SDC and OpenROAD
