@@ -416,6 +416,12 @@ Setup / hold slack, SS / FF     +14.7 / +8.2 ps              +22.1 / +8.9 ps
 SLVT share                      6.5%                         4.4%
 =============================== ============================ ============================
 
+.. figure:: images/lp_layout.png
+   :width: 100%
+
+   The low-power revision's routed layout as signed off in signoff-14
+   (``make lp_images``, scaled down to 900 pixels).
+
 Burst power is sign-off's on the sustained workload, idle power the
 project's own run of the same timer after the frame, once the gates
 between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
