@@ -301,7 +301,7 @@ fixed in the plan before the revision was built.
      - A gated register takes its input on every edge that its gate passes, but the plan asked only that an enable cover every load, and its assertion checked only that. A tail-store gate left open one cycle too long takes the next word on the bus while the ungated RTL holds, and nothing fires. A gate on a configuration copy that misses a rare term, such as a commit that meets a start of frame (``commit_same_cycle``), is never reached by the bench, and the netlist is then proved equal to the wrong RTL.
      - high
      - Each enable is exactly the load condition of its registers, open and closed both ways. Each gated unit is proved to have the same outputs and next state as its ``jerez_ogf_m1`` form from every state, with the registers paired and each gate read as its load enable; a proof without an answer is a miss. Assertions in the gated units check the rule both ways in every bench run. No configuration copy is gated.
-     - ``make lp_gate_proofs``: both units proved (gate-1, signoff-13); on a tail gate also open in a clear cycle the proof gave no answer within its budget and the target failed. The assertions: every run of the held bench on the revision's RTL (``ci_lp_bench`` and sign-off, 16 of 16), and on that wrong gate the simulator's workload run exited on 84 assertion errors while its bench passed, and sign-off's bench failed 9 of 16 runs (gate-1).
+     - ``make lp_gate_proofs``: both units proved (gate-1, signoff-13, signoff-14); a self slot gate that ignores its second entry fails the proof on every slot bit, and on a tail gate also open in a clear cycle the proof gave no answer within its budget, so the target failed. The assertions: every run of the held bench on the revision's RTL (``ci_lp_bench`` and sign-off, 16 of 16), and on that wrong gate the simulator's workload run exited on 84 assertion errors while its bench passed, and sign-off's bench failed 9 of 16 runs (gate-1).
    * - LP-2
      - The plan put the saving from holding the macros' write data and addresses still with the macros. Sign-off gives a net's switching power to the cell that drives it, so the loop registers, hold buffers and write-data nets in front of the banks are standard cells, and that saving would land in the goal's own figure while the plan said it did not count.
      - medium

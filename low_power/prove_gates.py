@@ -126,6 +126,10 @@ ys.run_pass(f"opt_clean; rename {unit} gate; design -stash gate", design)
 # pairs agree, outputs and next states agree for every input.
 ys.run_pass("design -copy-from gold -as gold gold; design -copy-from gate -as gate gate", design)
 ys.run_pass("equiv_make gold gate equiv; hierarchy -top equiv", design)
+
+# Merge the logic that is built alike in both designs first, which leaves
+# the solver the gated registers' cones.
+ys.run_pass("equiv_struct", design)
 ys.run_pass("equiv_simple -undef", design)
 ys.run_pass("equiv_induct -undef", design)
 ys.run_pass("tee -o " + os.environ.get("GATE_STATUS", "/dev/null") + " equiv_status", design)

@@ -16,22 +16,23 @@ Proofs
 SystemVerilog front end, flattens them, reads every ICG cell of the gated
 unit as the enable (with its test enable held low) of the flip-flops that
 its output clocks, pairs the registers bit by bit by name, refusing the
-proof where the two sets differ, and proves by induction that from every
-state in which the pairs agree, every output and every register's next
-state agree for every input. The assertions are dropped first, since they
+proof where the two sets differ, merges the logic that is built alike in
+both designs, and proves by induction that from every state in which the
+pairs agree, every output and every register's next state agree for every
+input. The assertions are dropped first, since they
 hold no logic.
 
-=================== ====== ================= ============= ================
+=================== ====== ================= ============= ==================
 Unit                Gates  Register bits     Result        Wall time
                            paired
-=================== ====== ================= ============= ================
-``ogf_window_tail`` 104    7,106             PASS, 7,606   1,299 s (in
-                                             points        signoff-13's own
-                                                           checks); 1,407 s
-                                                           alone
-``ogf_window_self`` 32     2,584             PASS, 4,347   652 s; 654 s
-                                             points        alone
-=================== ====== ================= ============= ================
+=================== ====== ================= ============= ==================
+``ogf_window_tail`` 104    7,106             PASS, 7,440   1,204 s; 1,299 s
+                                             points        before the logic
+                                                           was merged first
+                                                           (signoff-13)
+``ogf_window_self`` 32     2,584             PASS, 3,682   481 s; 652 s
+                                             points        before
+=================== ====== ================= ============= ==================
 
 The equivalence checker was tried first on the tail store, against the
 gated unit synthesized in a wrapper that ties ``scan_en`` low. With paired
@@ -56,11 +57,14 @@ holds.
   failed 9 of its 16 runs on the same assertion (the bench check's log of
   that run: ``fail run/test=workload: %Error: ogf_window_tail.sv:142:
   Assertion failed ... column gate open while the entry holds``).
-- The proof gave no answer on it within the target's budget of 3,600 s
-  (exit 124), which the target reports as FAIL. A second wrong enable, a
-  self slot gate that ignores its second entry, was not run to its end.
-- The equivalence checker's replace mode on the wrong copy ended without an
-  answer after 502 s.
+- The proof gave no answer on it within 3,600 s before the logic was
+  merged first, nor within 2,400 s after (exit 124), which the target
+  reports as FAIL.
+- A second wrong enable, a self slot gate that ignores its second entry
+  (``entry_select[0][i]`` alone), fails the proof outright: 2,144 points
+  unproven, every bit of the slots' words and tags, in 1,725 s.
+- The equivalence checker's replace mode on the wrong tail copy ended
+  without an answer after 502 s.
 
 The unchanged patch passes the bench on the simulator with no assertion
 error, and sign-off's bench on it passes 16 of 16 runs (signoff-13).
