@@ -301,7 +301,7 @@ fixed in the plan before the revision was built.
      - A gated register takes its input on every edge that its gate passes, but the plan asked only that an enable cover every load, and its assertion checked only that. A tail-store gate left open one cycle too long takes the next word on the bus while the ungated RTL holds, and nothing fires. A gate on a configuration copy that misses a rare term, such as a commit that meets a start of frame (``commit_same_cycle``), is never reached by the bench, and the netlist is then proved equal to the wrong RTL.
      - high
      - Each enable is exactly the load condition of its registers, open and closed both ways. Each gated unit is proved to have the same outputs and next state as its ``jerez_ogf_m1`` form from every state, with the registers paired and each gate read as its load enable; a proof without an answer is a miss. Assertions in the gated units check the rule both ways in every bench run. No configuration copy is gated.
-     - ``make lp_gate_proofs``: both units proved (gate-1, signoff-13, signoff-14); a self slot gate that ignores its second entry fails the proof on every slot bit, and on a tail gate also open in a clear cycle the proof gave no answer within its budget, so the target failed. The assertions: every run of the held bench on the revision's RTL (``ci_lp_bench`` and sign-off, 16 of 16), and on that wrong gate the simulator's workload run exited on 84 assertion errors while its bench passed, and sign-off's bench failed 9 of 16 runs (gate-1).
+     - ``make lp_gate_proofs``: both units proved (gate-1, signoff-13, signoff-14, signoff-15); a self slot gate that ignores its second entry fails the proof on every slot bit, and on a tail gate also open in a clear cycle the proof gave no answer within its budget, so the target failed. The assertions: every run of the held bench on the revision's RTL (``ci_lp_bench`` and sign-off, 16 of 16), and on that wrong gate the simulator's workload run exited on 84 assertion errors while its bench passed, and sign-off's bench failed 9 of 16 runs (gate-1).
    * - LP-2
      - The plan put the saving from holding the macros' write data and addresses still with the macros. Sign-off gives a net's switching power to the cell that drives it, so the loop registers, hold buffers and write-data nets in front of the banks are standard cells, and that saving would land in the goal's own figure while the plan said it did not count.
      - medium
@@ -311,4 +311,4 @@ fixed in the plan before the revision was built.
      - The goal measures only the sustained workload. With six sensors at 20 frames a second the block streams about 0.8% of the time, so 7.6 mW saved in burst moves the average by about 0.06 mW, and idle power, which sets most of the average, was neither measured nor held.
      - medium
      - The goal is named burst power. Idle power is measured for the base and the revision after the gates between bursts have closed, the duty-weighted average is given beside both, and the revision's idle power must not exceed the base's.
-     - ``make lp_idle`` among the revision's own checks, which failed on the first layout (1.419 mW against 1.327 mW, signoff-13) and passed after the threshold recovery (power-2); the figures in the integration notes.
+     - ``make lp_idle`` among the revision's own checks, which failed on the first layout (1.419 mW against 1.327 mW, signoff-13) and passed after the threshold recovery (power-2, signoff-14, signoff-15); the figures in the integration notes.

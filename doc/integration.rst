@@ -407,7 +407,7 @@ Whole block in burst, TT        169.8 mW                     155.9 mW
 Standard cells between frames   1.327 mW                     1.309 mW
 Whole block between frames      3.518 mW                     3.500 mW
 Average, 0.8% streaming         4.846 mW (cells 1.620 mW)    4.718 mW (cells 1.491 mW)
-IR drop, VDD / VSS, sign-off    1.51% / 1.48% (signoff-9)    1.49% / 1.43% (signoff-14)
+IR drop, VDD / VSS, sign-off    1.51% / 1.48% (signoff-9)    1.49% / 1.43% (signoff-15)
 Setup / hold slack, SS / FF     +14.7 / +8.2 ps              +22.1 / +8.9 ps
 ``clk`` insertion delay, SS     340.4 to 361.9 ps            390.5 to 417.8 ps
 (register skew)                 (21.5 ps)                    (27.3 ps)
@@ -419,8 +419,8 @@ SLVT share                      6.5%                         4.4%
 .. figure:: images/lp_layout.png
    :width: 100%
 
-   The low-power revision's routed layout as signed off in signoff-14
-   (``make lp_images``, scaled down to 900 pixels).
+   The low-power revision's routed layout as signed off in signoff-14 and
+   again in signoff-15 (``make lp_images``, scaled down to 900 pixels).
 
 Burst power is sign-off's on the sustained workload, idle power the
 project's own run of the same timer after the frame, once the gates

@@ -2,11 +2,143 @@ Jerez-OGF releases
 ==================
 
 Every release of Jerez-OGF is built from the RTL frozen at commit edfd638,
-which the changed revisions and the grade take with the bridge patch of
-DR-18 on top. Each release is a git tag (``v1.0`` to ``v1.3``) that you can
-check out and build as the README describes. Releases 1.2 and 1.3 keep the two layouts of
-release 1.1 as they were and add configurations beside them. The figures
-below come from the runs that they name, whose records are in ``runs/``.
+which the changed revisions, the grade and the low-power revision take
+with the bridge patch of DR-18 on top. Each release is a git tag
+(``v1.0`` to ``v1.4``) that you can check out and build as the README
+describes. Releases 1.2 to 1.4 keep the two layouts of release 1.1 as they
+were and add configurations beside them. The figures below come from the
+runs that they name, whose records are in ``runs/``.
+
+Release 1.4: the low-power revision
+-----------------------------------
+
+Release 1.4 is tagged ``v1.4``. It adds a sixth configuration,
+``jerez_ogf_lp``, the block at 1.0 GHz with the window's tail store and
+self slots clocked only in the cycles that load them. It takes the RTL of
+``jerez_ogf_m1`` with the power patch ``low_power/clock_gating.patch`` on
+top (136 clock gates, each enabled by its registers' exact load condition),
+and is laid out on the base's die, pins, pin order, M8 and M9 mesh and feed
+points (specification, section *Low-power revision*). A stage after
+routing swaps SLVT cells back to LVT wherever setup slack at SS stays 20 ps
+or more. You build it with ``make lp``, and ``make lp_signoff`` runs its
+sign-off and own checks alone. ``make signoff`` signs it off beside the
+five configurations of release 1.3, which are built and signed off as
+before and rebuild to the same DEF. The integration notes (section
+*Low-power revision*) give what differs from the base, its power in burst,
+between frames and on average, its clock tree and how to choose between it
+and the base, with its layout picture, and ``make handoff`` writes its
+views beside the others.
+
+The way there is in the run records. power-1 split the base's power by
+group and by unit and counted each register group's load rate before any
+RTL change. lp-1 laid out the gated RTL, gate-1 proved both gated units
+against their ungated form and showed the proofs and the bench's
+assertions failing on wrong enables, signoff-13 passed every sign-off
+check but ``record`` and showed idle power above the base's, which the
+threshold recovery stage fixed, and signoff-14 was the revision's first
+SIGNOFF PASS. power-2 compares burst, idle and average power with the
+base's.
+
+Release 1.4 was signed off by signoff-15. ``make signoff
+SIGNOFF_RECORD=--record`` ran from a fresh clone of commit 6994d1d into an
+empty build folder, took 11,667 s, and ended with SIGNOFF PASS on each of
+the six configurations and every own check passing, the revision's two
+gate proofs and its idle check among them. The figures that it wrote to
+``runs/signoff.csv`` are the same, figure for figure, as those of
+signoff-12 for the five released configurations and of signoff-14 for
+the revision, and every layout is the same DEF as those runs'. The tag
+``v1.4`` stands on the commit that records the run, which changes only the
+README, ``doc/`` and ``runs/`` from 6994d1d.
+
+The revision's figures are on its layout as signed off, from signoff-15 and
+its own checks where the row names no other run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``jerez_ogf_lp``
+     - Run
+   * - ``make signoff`` from a fresh clone
+     - SIGNOFF PASS on all six configurations, every own check passing
+     - SIGNOFF PASS (29 passed), every own check passes
+     - signoff-15, commit 6994d1d
+   * - Standard-cell burst power, TT, sustained workload (``power_mw - macro_power_mw``)
+     - at most 30.4 mW; base 37.94 mW
+     - 24.12 mW
+     - signoff-15, power-2
+   * - Idle power, ``clk`` and ``pclk`` running, gates closed
+     - not above the base's (1.327 mW of standard cells)
+     - 1.309 mW of standard cells, 3.500 mW with the macros
+     - signoff-15 (idle check), power-2
+   * - Average power at 0.8% streaming
+     - given beside the base's (4.846 mW, cells 1.620 mW)
+     - 4.718 mW, cells 1.491 mW
+     - power-2
+   * - ``clk`` 1.0 GHz, setup slack ``func`` SS / TT / FF
+     - at least 0
+     - +22.1 / +225.0 / +336.4 ps
+     - signoff-15
+   * - Hold slack ``func`` SS / TT / FF, 8 ps uncertainty
+     - at least 0
+     - +21.7 / +14.3 / +8.9 ps
+     - signoff-15
+   * - Scan shift 100 MHz, setup slack ``shift`` SS / TT / FF
+     - at least 0
+     - +279.7 / +517.9 / +647.6 ps
+     - signoff-15
+   * - Hold slack ``shift`` SS / TT / FF
+     - at least 0
+     - +21.7 / +14.3 / +8.9 ps
+     - signoff-15
+   * - Port budgets at SS: ``meas_*`` 450 ps, ``grid_in_*`` and ``grid_out_*`` 400 ps, APB 4.0 ns each way
+     - setup slack at least 0
+     - +222.7, +261.8, +332.8 ps; APB in +5154.1, out +5491.6 ps
+     - handoff of signoff-15
+   * - Clock skew and insertion delay, ``clk`` at SS / FF
+     - none (the tree builder is held to 30 ps)
+     - skew 27.3 / 17.6 ps, insertion 390.5 to 417.8 / 216.6 to 234.2 ps
+     - signoff-15 (clock report)
+   * - Die, pins, pin order, M8, V8 and M9
+     - the base's
+     - the base's (frozen, 7 of 7)
+     - signoff-15
+   * - Static IR drop per rail
+     - under the block's share of 1.6%
+     - 1.49% VDD, 1.43% VSS
+     - signoff-15
+   * - Starting utilization
+     - at most 53% at the fixed core
+     - 48.41%
+     - lp-1, signoff-15 (floorplan check)
+   * - SLVT share
+     - at most 35% of cells
+     - 4.4% (3,865 cells)
+     - signoff-15 (SLVT script)
+   * - Frame, row and measurement latency
+     - 66,579, 1,044 and 20 cycles, no stage added
+     - 66,579, 1,044 and 20 cycles
+     - signoff-15 (bench)
+   * - Held bench with the ``jerez_ogf_m1`` outcome
+     - passes unchanged on the RTL and netlists
+     - 16 of 16 runs
+     - signoff-15
+   * - Coverage, lines and branches
+     - sign-off's bars
+     - 100%, 99.5%
+     - signoff-15
+   * - Mutants caught
+     - sign-off's bars, each new survivor analysed
+     - 26 of 30, 18 of 20 in control; one new survivor, analysed in ``tb/pending``
+     - signoff-15
+   * - Gated units against their ungated form (LP-1)
+     - proved for every state and input
+     - tail store and self slots proved (1,229 s and 587 s); a wrong tail enable fails the bench's assertions, and a wrong slot enable fails the proof outright (a wrong tail enable leaves the proof undecided within its budget, which also fails it)
+     - signoff-15, gate-1
+
+The power figures take the macros at their Liberty power plus the
+specification's rating, so they are estimates.
 
 Release 1.3: the LPDDR5X-8533 grade
 -----------------------------------

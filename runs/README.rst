@@ -231,6 +231,10 @@ signoff-13  lp-1         FAIL (low-power revision): record only; the  bcfd66a
                          mW
 signoff-14  lp-1,        SIGNOFF PASS (low-power revision, record     af63bcd
             recovered    run); every own check passes
+signoff-15  as in        SIGNOFF PASS on all six; every own check     6994d1d
+            signoff-12   passes (release 1.4)
+            and
+            signoff-14
 =========== ============ ============================================ ==========
 
 Records
@@ -261,6 +265,9 @@ Records
   the clock tree, and the one chosen, placed and routed.
 - ``signoff-11.rst``: the grade's first passing own sign-off, with
   ``--record``.
+- ``signoff-15.rst``: the clean ``make signoff`` of release 1.4 (commit
+  6994d1d): six SIGNOFF PASS and every own check passing in 11,667 s, with
+  every figure and layout equal to signoff-12's and signoff-14's.
 - ``signoff-12.rst``: the clean ``make signoff`` of release 1.3 (commit
   268a857): five SIGNOFF PASS and every own check passing, with the grade's
   check lines and worst paths.
