@@ -46,18 +46,25 @@ the block through its own synchronizers. Hold ``rst_n`` low for at least 16
 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both
 clocks running. At power-up, assert both, and release
 ``presetn`` no later than ``rst_n``, since a ``pclk`` domain that was never
-reset can start a transfer from its power-up state. The first start of frame is accepted at the 160th ``clk``
-edge after release. *Jerez-OGF interface*, section *Resets*, states what a
-reset of one domain alone does.
+reset can start a transfer from its power-up state. The first start of frame
+is accepted at the 160th ``clk`` edge after ``rst_n`` rises.
+*Jerez-OGF interface*, section *Resets*, states what a reset of one domain
+alone does.
 
 Port budgets
 ------------
 
 Every input is registered in the block's first flip-flop and every output
 comes straight from a flip-flop. The budgets below are the share of the
-period that you take outside the block, measured from the clock at the pin.
-The block assumes that each input is driven by a ``BUFx2_ASAP7_75t_R`` and
-that each output drives 8 fF.
+period that you take outside the block, measured from the mean arrival of
+``clk`` (or ``pclk``) at the block's registers, not from the clock pin. The
+minimum delay outside the block is 0 from the same point. The timing views
+carry the block's clock latency (the ``clk`` insertion delay is in the clock
+report of each hand-off), so time the top with them. Seen from the clock pin,
+an output leaves up to that latency later than its budget implies, and an
+input must be held that much longer. The block
+assumes that each input is driven by a ``BUFx2_ASAP7_75t_R`` and that each
+output drives 8 fF.
 
 ================ ========= ============= ============= ===========
 Ports            Clock     Direction     Base (ps)     ECO (ps)

@@ -95,17 +95,24 @@ Cause Name             Case
                        cycles earlier, on a valid bin
 ===== ================ ===========================================================
 
+Causes that arise in the same cycle make one error, with the lowest cause
+number. Causes 5 and 6 are not checked in the first 1,024 cycles of the
+first frame accepted after ``rst_n`` or an error, because the grid bins that
+those measurements would be compared with were ignored.
+
 On an error the block sets ``STATUS.PROTOCOL_ERROR``, records the cause if it
 is the first since the bit was last cleared, and counts it in
 ``ERROR_COUNT``. It abandons every frame in flight: if the offending input is
 sampled at edge ``t``, no output bin is valid from edge ``t + 2`` on until the
 first bin of the next accepted frame. The window is then cleared (128 cycles),
 and the block ignores both streams without further error until it samples a
-start of frame after the clear. That frame is accepted as normal, and its
-output starts 1,044 cycles after its first bin. The block starts in the same
-way after ``rst_n`` is released: bins that arrive before the first accepted
-start of frame, with or without a start flag, are ignored without an error,
-because the DMA and the DSP may still be in the middle of a frame.
+start of frame at edge ``t + 130`` or later. An earlier start of frame is
+ignored with its frame. The first one at ``t + 130`` or later is accepted as
+normal, and its output starts 1,044 cycles after its first bin. The block
+starts in the same way after ``rst_n`` is released: bins that arrive before
+the first accepted start of frame, with or without a start flag, are ignored
+without an error, because the DMA and the DSP may still be in the middle of
+a frame.
 
 Registers
 ---------
@@ -122,7 +129,8 @@ Offset  Name                 Access Reset        Fields
 0x004   ``STATUS``           RO/W1C 0x00000002   0 ``PROTOCOL_ERROR`` (W1C), 1 ``CORE_RESET``
                                                  (W1C), 2 ``FRAME_ACTIVE``, 3 ``READY``,
                                                  10:8 ``ERROR_CAUSE``
-0x008   ``COMMIT``           WO     0            0: write 1 to commit the staged set
+0x008   ``COMMIT``           WO     0            0: write 1 to commit the staged set,
+                                                 reads as 0
 0x010   ``EGO_X``            RW     0            15:0 ``ego_x``
 0x014   ``EGO_Y``            RW     0            15:0 ``ego_y``
 0x018   ``YAW``              RW     0            15:0 ``yaw``
@@ -216,9 +224,12 @@ The counters stop at 0xFFFF and are cleared only by ``rst_n``.
 ``ERROR_CAUSE`` holds the cause of the first error since ``PROTOCOL_ERROR``
 was last cleared, and is 0 when the bit is 0. ``CORE_RESET`` is set by every
 reset of the ``clk`` domain, so software can see that it must load the
-configuration again. ``FRAME_ACTIVE`` is 1 from the cycle that samples a start
-of frame to the cycle that samples the frame's last grid bin. ``READY`` is 1
-when the window is cleared and the block waits for, or is in, a frame.
+configuration again. ``FRAME_ACTIVE`` is 1 from the cycle that samples an
+accepted start of frame to the cycle that samples the frame's last grid bin.
+A start of frame that the block ignores leaves it at 0, and one sampled
+between frames in the same cycle as a protocol error (an ``EARLY`` start, for
+example) sets it for that cycle only. ``READY`` is 1 when the window is
+cleared and the block waits for, or is in, a frame.
 
 An access to an offset that is not listed ends at once with ``apb_pslverr`` at
 1. A write to a read-only register has no effect and no error.
@@ -237,12 +248,14 @@ Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``TABLE_DATA`` writes the entry at ``TABLE_ADDR``, and a read
-returns it. The lane reads the table in every cycle of a frame, so a table
-access is refused with ``apb_pslverr`` at 1, and without effect, when it
-reaches the ``clk`` domain while ``FRAME_ACTIVE`` is 1. An access and a start
-of frame in the same ``clk`` cycle: the start of frame wins and the access is
-refused. Between frames, and in the drain that follows the last frame of a
-burst, table accesses are served.
+returns it. The lane reads the table in every cycle of a frame, so a
+``TABLE_DATA`` access is refused with ``apb_pslverr`` at 1, and without
+effect, when it reaches the ``clk`` domain while ``FRAME_ACTIVE`` is 1. A
+``TABLE_DATA`` access and an accepted start of frame in the same ``clk``
+cycle: the start of frame wins and the access is refused. Between frames, in
+the drain that follows the last frame of a burst, and while a frame that the
+block ignores streams, ``TABLE_DATA`` accesses are served. ``TABLE_ADDR`` is
+served at any time.
 
 Where requests meet
 -------------------
@@ -265,7 +278,9 @@ a row's end                                  to the twelfth, each counted in
                                              ``FALLBACK_COUNT``
 Commit against a start of frame, same cycle  the frame takes the set committed
                                              before that cycle
-Table access against a frame                 refused with ``apb_pslverr``, no effect
+``TABLE_DATA`` access against a frame        refused with ``apb_pslverr``, no effect
+``TABLE_DATA`` write just after a frame's    served, and that frame uses the old
+last bin                                     entry
 Two APB transfers                            served in order; APB has one at a time
 Reset of one domain during a crossing        see *Resets*
 ============================================ ======================================
@@ -291,7 +306,12 @@ What it leaves                         table contents, bank contents   every ``c
                                        (cleared after release)
 Ports while in reset                   both streams ignored,           ``apb_pready`` at 0,
                                        ``grid_out_*`` at 0             transfers held
-Earliest start of frame after release  at the 160th ``clk`` edge       not affected
+Earliest start of frame after release  at the 160th ``clk`` edge,      not affected
+                                       counting the first edge after
+                                       ``rst_n`` rises as the first.
+                                       An edge within the recovery or
+                                       removal time of the rise may
+                                       count or not.
 Earliest APB transfer after release    any time (see below)            any time: held until
                                                                        4 ``pclk`` edges pass
 ====================================== =============================== =========================

@@ -64,7 +64,11 @@ Bits      Field    Format       Meaning
 A measurement with ``zo + zf > 256`` is invalid. Its evidence is taken as
 vacuous (``zo = zf = 0``, ``zv`` and ``zu`` kept) and it is counted in
 ``INVALID_COUNT``. A bin whose grid word and measurement are both invalid
-counts twice.
+counts twice. Only bins of accepted frames are counted, never those of a
+frame that the block ignores. When a protocol error abandons a frame and its
+offending input is sampled at edge ``t``, grid bins sampled up to edge
+``t - 5`` and measurements sampled up to edge ``t - 11`` are counted, and
+later ones are not (*Jerez-OGF interface*, section *Protocol errors*).
 
 Window word
 ~~~~~~~~~~~
