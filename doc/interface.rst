@@ -170,8 +170,8 @@ A transfer lasts from the edge that samples its setup phase to the edge that
 samples ``apb_pready`` at 1, both counted. ``ID`` is answered by the bridge
 itself, also while the ``clk`` domain is in reset. A refusal is a transfer
 to an offset that is not listed, or a transfer to any other register while
-the ``clk`` domain is in reset. Every other transfer crosses to the ``clk``
-domain. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz the
+the bridge sees the ``clk`` domain in reset. Every other transfer crosses to
+the ``clk`` domain, where a reset can still refuse it (section *Resets*). With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz the
 lengths in ``pclk`` cycles are:
 
 ============== ============= ================================= =================================
@@ -317,17 +317,43 @@ Earliest APB transfer after release    any time (see below)            any time:
 ====================================== =============================== =========================
 
 ``rst_n`` alone aborts every frame in flight, returns the committed and staged
-sets and the counters to their reset values, sets ``CORE_RESET``, and leaves
-the ``pclk`` domain running. An APB transfer that starts while the ``clk``
-domain is in reset ends with ``apb_pslverr`` at 1 and no effect, except a
-transfer to ``ID``, which the bridge answers itself. One that is
-in flight when ``rst_n`` is asserted always completes. Its write takes effect
-either before the reset, which then clears it, or after the release, and its
-read returns either the value from before the reset or the reset value, never
-a mixture. The register file serves no transfer for 31 ``clk`` cycles after
-the release, so a transfer already served is never served twice. After
-release the window is cleared; a start of frame sampled before the 160th
-``clk`` edge is ignored with its frame.
+sets, ``TABLE_ADDR`` and the counters to their reset values, sets
+``CORE_RESET``, and leaves the ``pclk`` domain running. After release the
+window is cleared, and a start of frame sampled before the 160th ``clk`` edge
+is ignored with its frame.
+
+A transfer to ``ID`` is answered by the bridge and never meets the reset.
+Every other transfer that meets a reset of the ``clk`` domain is either
+served or refused, and it is never served twice or served at the reset's
+values:
+
+- Served, it ends with ``apb_pslverr`` at 0 and takes effect before the
+  reset. The reset then clears a register's new value but keeps a table
+  entry's, and a read returns the value from before the reset.
+- Refused, it ends with ``apb_pslverr`` at 1, ``apb_prdata`` at 0 and no
+  effect.
+
+The outcome depends on the ``pclk`` edge that samples the transfer's setup
+phase:
+
+============================================== ==================
+Setup phase sampled                            Outcome
+============================================== ==================
+two or more edges before ``rst_n`` falls       served
+at the last edge before ``rst_n`` falls        served or refused
+while ``rst_n`` is low                         refused
+at the first to fourth edge after ``rst_n``    served or refused
+rises
+from the fifth edge after ``rst_n`` rises on   served
+============================================== ==================
+
+The first row assumes that the bridge takes the transfer at once, not after
+waiting for the acknowledge of the transfer before it to fall (section
+*APB transfers*). A transfer refused in this way can end only after the
+release, once the register file sees its request again. The minimum low time
+of 16 ``clk`` cycles covers the handshake, since the register file keeps an
+acknowledge that it gave before the reset and refuses every request that is
+still raised when the reset ends.
 
 At power-up both domains start in an unknown state, and each reset alone is
 defined only once the other domain has been reset since power-up. Assert

@@ -48,16 +48,10 @@ module ogf_regfile
   input  logic [31:0] tbl_rdata
 );
 
-  // A transfer that the bridge completed just before a reset can still show
-  // its request for about 25 ns after the release. Serving waits 31 cycles,
-  // so that such a transfer is not served again while the bridge captures
-  // its response.
-  localparam int SETTLE_CYCLES = 31;
-
   logic        request_sync;
-  logic [4:0]  settle_count_q;
-  logic        settled;
+  logic        armed_q;
   logic        serve;
+  logic        refuse;
   logic        table_access;
   logic        register_write;
   logic        table_issue_q;
@@ -96,38 +90,47 @@ module ogf_regfile
     .q   (request_sync)
   );
 
-  // Count the settling time after reset
-  assign settled = settle_count_q == 5'(SETTLE_CYCLES);
-
+  // Arm after reset once the request is seen low
+  // A request that is high when the reset ends was raised before or during
+  // the reset. It is refused, never served at the reset's values, and a
+  // transfer served before the reset keeps its acknowledge through it.
   always_ff @(posedge clk) begin
     if (rst)
-      settle_count_q <= '0;
-    else if (!settled)
-      settle_count_q <= settle_count_q + 5'd1;
+      armed_q <= 1'b0;
+    else if (!request_sync)
+      armed_q <= 1'b1;
   end
 
-  // Serve a new request
-  assign serve = request_sync && !acknowledge && !table_issue_q && !table_read_q && settled;
+  // Serve a new request, or refuse one left over from a reset
+  assign serve = request_sync && !acknowledge && !table_issue_q && !table_read_q && armed_q && !rst;
+  assign refuse = request_sync && !acknowledge && !armed_q && !rst;
   assign table_access = hold_address == REG_TABLE_DATA;
   assign register_write = serve && hold_write && !table_access;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= 1'b0;
       table_issue_q <= 1'b0;
       table_read_q <= 1'b0;
     end else begin
       table_issue_q <= serve && table_access;
       table_read_q <= table_issue_q && !frame_active && !table_write_q;
+    end
+  end
 
-      if (serve && !table_access)
-        acknowledge <= 1'b1;
-      else if (table_issue_q && (frame_active || table_write_q))
-        acknowledge <= 1'b1;
-      else if (table_read_q)
-        acknowledge <= 1'b1;
-      else if (!request_sync)
+  // The acknowledge has no reset. In reset it only falls, once the request
+  // has.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (!request_sync)
         acknowledge <= 1'b0;
+    end else if ((serve && !table_access) || refuse) begin
+      acknowledge <= 1'b1;
+    end else if (table_issue_q && (frame_active || table_write_q)) begin
+      acknowledge <= 1'b1;
+    end else if (table_read_q) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
     end
   end
 
@@ -137,7 +140,7 @@ module ogf_regfile
       table_write_q <= hold_write;
       access_data_q <= hold_write ? hold_wdata : read_value;
       response_error <= 1'b0;
-    end else if (table_issue_q && frame_active) begin
+    end else if (refuse || (table_issue_q && frame_active)) begin
       access_data_q <= '0;
       response_error <= 1'b1;
     end else if (table_read_q) begin
@@ -149,7 +152,7 @@ module ogf_regfile
 
   // Drive the table, refused while a frame is active
   assign table_busy = table_issue_q;
-  assign tbl_en = table_issue_q && !frame_active;
+  assign tbl_en = table_issue_q && !frame_active && !rst;
   assign tbl_we = table_write_q;
   assign tbl_addr = table_address_q;
   assign tbl_wdata = access_data_q;
