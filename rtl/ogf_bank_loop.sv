@@ -91,11 +91,6 @@ module ogf_bank_loop (
     access_source <= read_source;
   end
 
-  // hand the drained word straight from the macro to the drain
-  // A drain read never meets a result in flight. The last contributions to row x come from old row x + 7,
-  // and the three bins that precede the drain's first read land on columns 119 to 127 only.
-  assign drain_word = access_drained ? read_data : '0;
-
   // find results that the macro does not hold yet
   assign access_after_merge = merge_valid && merge_address == access_address;
   assign access_after_write = write_valid && write_address == access_address;
@@ -136,6 +131,11 @@ module ogf_bank_loop (
       merge_base <= read_data;
     end
   end
+
+  // hand the drained word to the drain (P11)
+  // The word is taken after the forwarding, because a share from the bins just before the drain's first
+  // read of a row can still be in flight there.
+  assign drain_word = merge_drain ? merge_base : '0;
 
   // add
   ogf_window_add u_add (

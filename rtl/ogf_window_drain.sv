@@ -31,7 +31,6 @@ module ogf_window_drain (
   logic [DEPTH-1:0][8:0] stage_row;
   logic [DEPTH-1:0][6:0] stage_col;
 
-  logic [63:0] gathered_word;
   logic [63:0] drained_word;
   logic [63:0] merged_word;
   logic        merged_saturated;
@@ -67,17 +66,12 @@ module ogf_window_drain (
   assign tail_col = stage_col[TAIL_STAGE];
 
   // gather the drained word from the one bank that holds it (P11)
-  // The gather runs from the macro outputs, so the long wire from the pairs to the drain stays out of the
-  // stage of the tail merge. Banks that do not drain give zero.
+  // Banks that do not drain give zero.
   always_comb begin
-    gathered_word = '0;
+    drained_word = '0;
     for (int b = 0; b < 16; b++) begin
-      gathered_word = gathered_word | bank_word[b];
+      drained_word = drained_word | bank_word[b];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    drained_word <= gathered_word;
   end
 
   // add the tail entry (P12)
