@@ -397,7 +397,7 @@ Low-power revision
 ------------------
 
 ``jerez_ogf_lp`` is the block at 1.0 GHz with the window's tail store and
-self slots clocked only in the cycles that load them (136 clock gates
+self slots clocked only in the cycles that load them (128 clock gates
 inside the window). You place it in the same slot as the base: its die,
 LEF outline, pins, pin order, M8 and M9 mesh and feed points are the
 base's, and sign-off's frozen check holds ports, outline, pins, pin order

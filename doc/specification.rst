@@ -265,8 +265,8 @@ that pair serves two jobs:
   tail store and is added when the row is drained.
 
 Each bank's read, add and write-back is a loop. Results still in flight are
-forwarded to a later read of the same word, so back-to-back contributions to
-one word give the sum in stream order.
+forwarded to a later read of the same word, the drain's included, so
+back-to-back contributions to one word give the sum in stream order.
 
 Self-row window
 ~~~~~~~~~~~~~~~
@@ -294,8 +294,8 @@ row ``i``, at stage ``P8``:
 2. The bin then adds its shares for columns ``k`` and ``k + 1`` into their
    slots. A share whose slot is empty, or emptied by this cycle's flush,
    starts a new partial sum. A share whose slot holds another column
-   (16 or more columns apart) is added to that column's sum and counted in
-   ``FALLBACK_COUNT``.
+   (16 or more columns apart) is dropped and counted in ``FALLBACK_COUNT``,
+   and the slot keeps its own column's sum.
 3. ``L`` becomes the bin's lowest target column. A bin without self shares
    takes the previous ``L`` plus one, as if it moved like its neighbour, so
    that sums that a sparse row leaves behind are flushed. ``L`` starts at 0 at
@@ -314,11 +314,12 @@ bit. The move clears all of the pair's entries at the fourth edge after the
 edge that loads the row's last bin into ``P8``, one edge after the drain of
 the same pair has taken its last entry, and then writes one sum every other
 cycle, so it ends within 40 cycles. A row with nothing pending leaves its
-pair's entries cleared. A sum beyond the twelfth is added to the twelfth
-entry and counted in ``FALLBACK_COUNT``, once for each sum. When the row is
-drained eight row times later, the valid entry whose column matches the
-drained column is added to the word. Both fallbacks keep the mass, so mass is
-only ever lost where it leaves the grid or where a mass field saturates. A
+pair's entries cleared. A sum beyond the twelfth is dropped and counted in
+``FALLBACK_COUNT``, once for each sum. When the row is drained eight row
+times later, the valid entry whose column matches the drained column is
+added to the word. A share never reaches another column's sum, so mass is
+lost only where it leaves the grid, where a mass field saturates, and where
+the window drops a share or a sum. A
 protocol error and ``rst_n`` empty both slot sets, every tail entry and any
 move in progress, and set ``L`` to 0.
 
@@ -467,9 +468,10 @@ motion lane      P2 to P5    table read and ego products (P2, P3), range
 splat            P4 to P7    moments (P3), row split (P5), column split (P6),
                              azimuth moments and suppression (P7)
 window           P8 to P12   crossbar (P8, P9), banks (P10), drained word
-                             gathered (P11), tail merge (P12); self-row
-                             window (P8), flush lane (P8), tail store, drain
-                             and clear
+                             retimed with the results in flight (P11),
+                             gather and tail merge (P12); self-row window
+                             (P8), flush lane (P8), tail store, drain and
+                             clear
 update unit      P2 to P20   measurement delay (P2 to P12), combination
                              (P13 to P17), alpha-beta (P18, P19), output
                              register (P20)
@@ -822,13 +824,8 @@ clocks. Placement, clock tree and routing are its own.
 =============================== ====== ====== ==========================================
 Registers                       Bits   Gates  Gate enable
 =============================== ====== ====== ==========================================
-tail entry 0 to 10 of pair p,   71     88     ``write_pair`` = p, ``append``, not
+tail entry e of pair p,         71     96     ``write_pair`` = p, ``append``, not
 column and word                               ``full``, ``write_index`` = e
-tail entry 11 of pair p,        7      8      the same with e = 11
-column
-tail entry 11 of pair p, word   64     8      the same, or ``write_pair`` = p,
-                                              ``append`` and ``full`` (the merge of a
-                                              sum beyond the last entry)
 self slot i, word and tag       67     32     ``entry_select[0][i]`` or
                                               ``entry_select[1][i]``
 =============================== ====== ====== ==========================================

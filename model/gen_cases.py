@@ -59,6 +59,27 @@ def make_wide_table():
     return entries
 
 
+def make_uniform_table():
+    """Both layouts uniform in sine, as layout 0 of the usual table."""
+    entries = make_table()
+    entries[COLUMNS:] = entries[:COLUMNS]
+    return entries
+
+
+def make_drain_table():
+    """Cosine near one in the last columns, and minus one in the first of layout 1.
+
+    Layout 0 holds sine 0 and cosine 0.99994 in entries 120 to 127. Layout 1
+    holds sine 0 and cosine 1 exactly there, so that whole-column moves are
+    reachable at every weight width, and cosine -1 in entries 0 to 7.
+    """
+    entries = make_table()
+    entries[120:128] = 0x00003FFF
+    entries[COLUMNS + 120:] = 0x00004000
+    entries[COLUMNS:COLUMNS + 8] = 0x0000C000
+    return entries
+
+
 # File writing and reading
 
 def write_sparse(path, words, digits):
@@ -193,6 +214,45 @@ def wrapped_output(table, config, grid, meas, weight_bits, field, sign):
 
     with patched("saturating_sums", sums):
         return model.process_frame(table, config, grid, meas, weight_bits).output
+
+
+def fallbacks_added(table, config, grid, meas, weight_bits):
+    """Process a frame with every window fallback added instead of dropped."""
+    model.FAULT = "fallback-add"
+    try:
+        return model.process_frame(table, config, grid, meas, weight_bits)
+    finally:
+        model.FAULT = ""
+
+
+def fallback_rows(result):
+    """Return the rows whose self-row window falls back."""
+    kept = result.window.kept
+    self_row = np.flatnonzero(kept.target_row == kept.source_row)
+    stream = kept.source_row * COLUMNS + kept.source_column
+    self_row = self_row[np.lexsort((kept.target_column[self_row], stream[self_row]))]
+    rows = []
+    for row in np.unique(kept.source_row[self_row]):
+        chosen = self_row[kept.source_row[self_row] == row]
+        window = model.self_row_window(kept.source_row[chosen], kept.source_column[chosen],
+                                       kept.target_column[chosen], kept.values[chosen])
+        if window.fallback_count:
+            rows.append(int(row))
+    return rows
+
+
+def row_list(rows):
+    """Write rows as ranges, for example 0 to 11, 13."""
+    ranges = []
+    for row in rows:
+        if ranges and row == ranges[-1][-1] + 1 and len(ranges[-1]) < 3:
+            ranges[-1].append(row)
+        elif ranges and row == ranges[-1][-1] + 1:
+            ranges[-1][-1] = row
+        else:
+            ranges.append([row])
+    return ", ".join(f"{group[0]} to {group[-1]}" if len(group) == 3
+                     else ", ".join(map(str, group)) for group in ranges)
 
 
 def bank_of(row, column):
@@ -788,8 +848,8 @@ def case_crossing(rng, table, weight_bits):
         "self-row shares moved more than 6 columns": int(wide.sum()),
         "largest self-row column motion": int(motion[self_row].max()),
         "rows with such shares": len(set(kept.source_row[wide].tolist())),
-        "shares taken by another column's slot": result.window.alias_count,
-        "sums merged into the last tail entry": result.window.merge_count,
+        "shares dropped for another column's slot": result.window.alias_count,
+        "sums dropped beyond the last tail entry": result.window.merge_count,
     }
     checks = [(figures["self-row shares moved more than 6 columns"] > 0,
                "no self-row share beyond 6 columns"),
@@ -802,7 +862,8 @@ def case_crossing(rng, table, weight_bits):
 
     # Frame 1: bins crossing the beam in row 3, which overflow pair 3's tail
     # store, bins of every velocity in rows 8 to 11, whose shares reach
-    # slots of other columns, and wide convergence on four targets
+    # slots of other columns and are dropped, and wide convergence on four
+    # targets
     config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x40, beta=0x20,
                                gamma=0x80, det_min=0x80, sensor=2)
     scene = Scene(rng, table, config)
@@ -827,8 +888,12 @@ def case_crossing(rng, table, weight_bits):
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     window = result.window
+    added = fallbacks_added(table, config, scene.grid, scene.meas, weight_bits)
     second = {
-        "shares taken by another column's slot, frame 1": window.alias_count,
+        "shares dropped for another column's slot, frame 1": window.alias_count,
+        "occupied mass dropped, frame 1": window.dropped_occupied,
+        "bins that differ with fallbacks added, frame 1": int(
+            (added.output != result.output).sum()),
         "bins at the occupied mass limit": int((window.wo == 65535).sum()),
         "banks with a bin at the free mass limit": len(set(
             bank_of(*np.nonzero(window.wf == 65535)).tolist())),
@@ -855,13 +920,232 @@ def case_crossing(rng, table, weight_bits):
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     pairs = {row % 8 for row in frames[1][4].window.merge_rows + result.window.merge_rows}
-    third = {"sums merged into the last tail entry, frame 2": result.window.merge_count,
+    added = fallbacks_added(table, config, scene.grid, scene.meas, weight_bits)
+    third = {"sums dropped beyond the last tail entry, frame 2": result.window.merge_count,
+             "occupied mass dropped, frame 2": result.window.dropped_occupied,
+             "bins that differ with fallbacks added, frame 2": int(
+                 (added.output != result.output).sum()),
              "pairs whose tail store overflows, frames 1 and 2": len(pairs)}
     print("  tail frame")
     require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()]
                 + [(len(pairs) == 8, "not every pair's tail store overflows")])
     figures.update(third)
     frames.append(("frame2", config, scene.grid, scene.meas, result))
+    return frames, figures
+
+
+def drain_moves():
+    """Return the moves from columns 125 to 127 onto columns 0 to 2 only.
+
+    Each move is (source column, kc, zero fraction). Shares that leave the
+    grid on the left are allowed, as long as one share stays inside.
+    """
+    moves = []
+    for column in range(125, 128):
+        for kc in range(-128, -124):
+            for zero in (True, False):
+                targets = {column + kc} if zero else {column + kc, column + kc + 1}
+                inside = {target for target in targets if target >= 0}
+                if inside and inside <= {0, 1, 2}:
+                    moves.append((column, kc, zero))
+    return moves
+
+
+def move_test(kc, zero, weight_bits):
+    """dc test for a whole-column move kc with a zero fraction, or a fraction of 1/8 to 7/8."""
+    steps = 1 << weight_bits
+
+    def test(dc):
+        part = fraction(dc, weight_bits)
+        if zero:
+            return ((dc >> 10) == kc) & (part == 0)
+        return ((dc >> 10) == kc) & (part >= steps // 8) & (part <= steps - steps // 8)
+    return test
+
+
+def case_drain(rng, table, weight_bits):
+    # Frame 0: one bin moves 7 rows back and 126 columns left, two cycles
+    # before the drain reads its target's row
+    config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0x7FFF, layout=0, det_min=300)
+    grid = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    grid[20, 126] = model.pack_grid(256, 0, -128, 11, 0)
+    result = model.process_frame(table, config, grid, meas, weight_bits)
+    names = ("mo", "mf", "vr", "vt", "u")
+    first = [int(fields_of(result.output[13, 0])[name]) for name in names]
+    second = [int(fields_of(result.output[13, 1])[name]) for name in names]
+    nonzero = [tuple(place) for place in np.argwhere(result.output != 0).tolist()]
+    motion = [int(result.dr[20, 126]), int(result.dc[20, 126])]
+    figures = {
+        "frame 0 dr and dc of (20, 126)": ", ".join(map(str, motion)),
+        "frame 0 output (13, 0) mo, mf, vr, vt, u": ", ".join(map(str, first)),
+        "frame 0 output (13, 1) mo, mf, vr, vt, u": ", ".join(map(str, second)),
+        "frame 0 output bins": len(nonzero),
+    }
+    checks = [(motion == [-7168, -128865], "frame 0 does not move (20, 126) by -7168, -128865"),
+              (nonzero == [(13, 0), (13, 1)], "frame 0 output is not (13, 0) and (13, 1)"),
+              (first[0] + second[0] == 256, "frame 0 mass is not conserved")]
+
+    # The figures of the shares hold at a weight width of 8 bits
+    if weight_bits == 8:
+        checks.append((first == [217, 0, -128, 10, 8] and second[0] == 39,
+                       "frame 0 output is not 217, 0, -128, 10, 8 and 39"))
+    print("  frame 0")
+    require_all(figures, checks)
+    frames = [("frame0", config, grid, meas, result)]
+
+    # Frame 1: sources in columns 125 to 127 move exactly 7 rows back onto
+    # columns 0 to 2 by every such move, in rows of every window slot
+    config = dataclasses.replace(config, layout=1)
+    scene = Scene(rng, table, config)
+    moves = drain_moves()
+    options = {}
+    for row in range(7, ROWS):
+        for column in range(125, 128):
+            _, dc = lane_choices(table, config, row, column)
+            options[row, column] = [move for move in moves if move[0] == column
+                                    and move_test(*move[1:], weight_bits)(dc).any()]
+
+    # Take one row for each move, then three rows of every slot
+    chosen = {}
+    for move in moves:
+        rows = [row for row in range(7, ROWS) if move in options[row, move[0]]]
+        require(rows, f"no row reaches move {move}")
+        chosen[int(rng.choice(rows)), move[0]] = move
+    rows = {row for row, _ in chosen}
+    for slot in range(16):
+        while sum(row % 16 == slot for row in rows) < 3:
+            rows.add(int(rng.choice(np.arange(7 + (slot - 7) % 16, ROWS, 16))))
+    used = {move: 0 for move in moves}
+    sources = []
+    for row in sorted(rows):
+        for column in range(125, 128):
+            move = chosen.get((row, column))
+            if move is None:
+                if not options[row, column]:
+                    continue
+                fewest = min(used[option] for option in options[row, column])
+                candidates = [option for option in options[row, column] if used[option] == fewest]
+                move = candidates[int(rng.integers(len(candidates)))]
+            used[move] += 1
+            placed = scene.place(row, column, lambda dr: dr == -7168,
+                                 move_test(*move[1:], weight_bits),
+                                 mo=int(rng.integers(24, 73)), mf=int(rng.integers(0, 13)))
+            require(placed, f"({row}, {column}) can't make move {move}")
+            sources.append((row, column))
+
+    # Move some bins 7 rows on and about 127 columns right
+    def right_edge(column):
+        return lambda dc: ((dc >> 10) >= 126) & (column + (dc >> 10) <= 127)
+
+    forward = []
+    for row in np.linspace(0, ROWS - 8, 16).astype(int).tolist():
+        column = row % 2
+        require(scene.place(row, column, lambda dr: dr == 7168, right_edge(column),
+                            mo=int(rng.integers(24, 73)), mf=int(rng.integers(0, 13))),
+                f"({row}, {column}) can't move 7 rows and 126 columns")
+        forward.append((row, column))
+    result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
+
+    # Check that every share lands on columns 0 to 2 of row i - 7
+    kept = result.window.kept
+    source = kept.source_row * COLUMNS + kept.source_column
+    hazard = np.isin(source, [row * COLUMNS + column for row, column in sources])
+    ahead = np.isin(source, [row * COLUMNS + column for row, column in forward])
+    dc = np.array([int(result.dc[place]) for place in sources])
+    hazard_rows = sorted({row for row, _ in sources})
+    quarters = {4 * row // ROWS for row in hazard_rows}
+    targets = kept.target_column[hazard]
+
+    # Remove each share from its target word and see the output change
+    words = np.stack([getattr(result.window, name)[kept.target_row[hazard],
+                                                   kept.target_column[hazard]]
+                      for name in ("wo", "wf", "wr", "wt", "wu")], axis=1) - kept.values[hazard]
+    window = dict(zip(("wo", "wf", "wr", "wt", "wu"), words.T))
+    evidence = model.unpack_meas(scene.meas[kept.target_row[hazard], kept.target_column[hazard]])
+    missing, _ = model.update(window, evidence, config, kept.target_row[hazard])
+    shown = model.pack_grid(*(missing[name] for name in names)) != result.output[
+        kept.target_row[hazard], kept.target_column[hazard]]
+    dense = {
+        "frame 1 sources in columns 125 to 127": len(sources),
+        "frame 1 rows": len(hazard_rows),
+        "frame 1 window slots (row mod 16)": len({row % 16 for row in hazard_rows}),
+        "frame 1 quarters of the frame": len(quarters),
+        "frame 1 moves (source column, kc, zero fraction) made": sum(map(bool, used.values())),
+        "frame 1 moves possible": len(moves),
+        "frame 1 kc values": " ".join(str(k) for k in sorted({int(k) for k in dc >> 10})),
+        "frame 1 sources with zero fraction": int((fraction(dc, weight_bits) == 0).sum()),
+        "frame 1 sources with nonzero fraction": int((fraction(dc, weight_bits) != 0).sum()),
+        "frame 1 shares on columns 0, 1, 2": ", ".join(str(int((targets == k).sum()))
+                                                      for k in range(3)),
+        "frame 1 shares": len(shown),
+        "frame 1 shares whose loss changes the output": int(shown.sum()),
+        "frame 1 bins moving +7 rows and +126 or +127 columns": len(forward),
+        "frame 1 saturating additions": result.saturation_count,
+    }
+    checks = [(len(hazard_rows) >= 20, "fewer than 20 rows"),
+              (dense["frame 1 window slots (row mod 16)"] == 16, "not every window slot"),
+              (len(quarters) == 4, "rows not spread over the frame"),
+              (all(used.values()), "not every move is made"),
+              (all(int(result.dr[place]) == -7168 for place in sources), "a source is not -7168"),
+              (((dc >> 10) >= -128).all() and ((dc >> 10) <= -125).all(),
+               "kc outside -128 to -125"),
+              ((kept.target_row[hazard] == kept.source_row[hazard] - 7).all(),
+               "a share does not land on row i - 7"),
+              (((targets >= 0) & (targets <= 2)).all(), "a share lands outside columns 0 to 2"),
+              (set(targets.tolist()) == {0, 1, 2}, "not every column 0 to 2 is reached"),
+              (shown.all(), "a lost share would not show in the output"),
+              (all(int(result.dr[place]) == 7168 for place in forward),
+               "a forward bin is not +7168"),
+              ((kept.target_row[ahead] == kept.source_row[ahead] + 7).all()
+               and (kept.target_column[ahead] >= 126).all(), "a forward share misses its target"),
+              (result.saturation_count == 0, "frame 1 saturates")]
+    print("  frame 1")
+    require_all(dense, checks)
+    figures.update(dense)
+    frames.append(("frame1", config, scene.grid, scene.meas, result))
+    return frames, figures
+
+
+def case_close(rng, table, weight_bits):
+    # A fully occupied static grid under rigid ego motion at close range,
+    # where the self-row window runs out of slots and tail entries
+    motions = ((36, 68, 0), (53, 214, 0), (53, 504, 0), (-2486, 1322, 704))
+    expected = ((1, [0]), (25, [0, 1]), (66, [0, 1, 2, 3]), (78, list(range(12)) + [13]))
+    grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
+    meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    frames = []
+    figures = {}
+    for number, ((ego_x, ego_y, yaw), (count, rows)) in enumerate(zip(motions, expected)):
+        config = model.FrameConfig(ego_x=ego_x, ego_y=ego_y, yaw=yaw, layout=0, sensor=number)
+        result = model.process_frame(table, config, grid, meas, weight_bits)
+        window = result.window
+        added = fallbacks_added(table, config, grid, meas, weight_bits)
+        falling = fallback_rows(result)
+        frame = {
+            f"frame {number} fallbacks": result.fallback_count,
+            f"frame {number} rows that fall back": row_list(falling),
+            f"frame {number} occupied mass dropped (1/256)": window.dropped_occupied,
+            f"frame {number} occupied mass that leaves the grid (1/256)": window.lost_occupied,
+            f"frame {number} bins that differ with fallbacks added": int(
+                (added.output != result.output).sum()),
+        }
+        checks = [(window.wo.sum() + window.lost_occupied + window.dropped_occupied
+                   == 256 * model.BINS, "occupied mass is not conserved"),
+                  (window.wf.sum() + window.lost_free + window.dropped_free == 0,
+                   "free mass appears"),
+                  (window.dropped_occupied > 0, "no mass dropped"),
+                  (frame[f"frame {number} bins that differ with fallbacks added"] > 0,
+                   "the dropped mass does not show in the output")]
+        # The figures of the fallbacks hold at a weight width of 8 bits
+        if weight_bits == 8:
+            checks += [(result.fallback_count == count,
+                        f"frame {number} fallbacks are not {count}"),
+                       (falling == rows,
+                        f"frame {number} rows that fall back are not {row_list(rows)}")]
+        require_all(frame, checks)
+        figures.update(frame)
+        frames.append((f"frame{number}", config, grid, meas, result))
     return frames, figures
 
 
@@ -915,7 +1199,7 @@ def case_random(rng, table, weight_bits):
     return [("frame0", config, grid, meas, result)], figures
 
 
-TABLES = {"edges": make_wide_table}
+TABLES = {"edges": make_wide_table, "drain": make_drain_table, "close": make_uniform_table}
 
 CASES = {
     "workload": (case_workload, 101),
@@ -925,6 +1209,8 @@ CASES = {
     "impulse": (case_impulse, 505),
     "crossing": (case_crossing, 707),
     "random": (case_random, 606),
+    "drain": (case_drain, 808),
+    "close": (case_close, 909),
 }
 
 

@@ -69,7 +69,8 @@ def check_mass_interior():
 
 
 def check_mass_edges():
-    # Whole random grid: the window plus what left the grid equals the input
+    # Whole random grid: the window plus what left the grid and what the
+    # self-row window dropped equals the input
     rng = np.random.default_rng(12)
     grid = random_grid(rng)
     _, meas = empty_frame()
@@ -79,8 +80,10 @@ def check_mass_edges():
     window = result.window
     if window.lost_occupied == 0 or window.lost_free == 0:
         raise CheckFailed("no mass left the grid")
-    expect("occupied mass", window.wo.sum() + window.lost_occupied, fields["mo"].sum())
-    expect("free mass", window.wf.sum() + window.lost_free, fields["mf"].sum())
+    expect("occupied mass", window.wo.sum() + window.lost_occupied + window.dropped_occupied,
+           fields["mo"].sum())
+    expect("free mass", window.wf.sum() + window.lost_free + window.dropped_free,
+           fields["mf"].sum())
 
 
 def check_mass_leaving():
@@ -217,6 +220,60 @@ def check_order():
     expect("wo", window.wo.sum(), len(entries) - 1)
 
 
+def aimed_row(moves, masses):
+    """Process row 3 with each bin moved a whole number of columns.
+
+    Every bin has vt = -128 and the yaw is 1, so the lane's angle th - yaw is
+    exactly -32,768 in row 3 and dc is -8 times the column's cosine.
+    """
+    table = plain_table()
+    grid, meas = empty_frame()
+    for column, move in moves.items():
+        table[column] = (-128 * move) & 0xFFFF
+        mo, mf = masses(column)
+        grid[3, column] = model.pack_grid(mo, mf, 0, -128, 0)
+    result = model.process_frame(table, model.FrameConfig(yaw=1), grid, meas)
+    columns = list(moves)
+    expect("dc", result.dc[3, columns], [1024 * moves[column] for column in columns])
+    return result
+
+
+def check_fallbacks_dropped():
+    def masses(column):
+        return 10 + column % 50, column % 7
+
+    def word(column):
+        mo, mf = masses(column)
+        return np.array([mo, mf, 0, (mo * -128) >> 6, 0])
+
+    # Bin 21 moves onto column 36, whose slot 4 column 20 holds, and bin 22
+    # adds to column 20 after it
+    result = aimed_row({20: 0, 21: 15, 22: -2}, masses)
+    window = result.window
+    expect("(3, 20)", window_word(window, 3, 20), word(20) + word(22))
+    expect("(3, 36)", window_word(window, 3, 36), [0] * 5)
+    expect("fallbacks", result.fallback_count, 1)
+    expect("dropped mass", [window.dropped_occupied, window.dropped_free], word(21)[:2])
+
+    # Bins 0 to 12 move onto columns 127 down to 115 and the rest onto
+    # column 0, which leaves 14 sums pending, so columns 126 and 127 are dropped
+    moves = {column: 127 - 2 * column if column < 13 else -column for column in range(COLUMNS)}
+    result = aimed_row(moves, masses)
+    window = result.window
+    expect("(3, 0) masses", window_word(window, 3, 0)[:2],
+           sum(word(column) for column in range(13, COLUMNS))[:2])
+    for column in range(2, 13):
+        expect(f"(3, {127 - column})", window_word(window, 3, 127 - column), word(column))
+    expect("(3, 126) and (3, 127)", window_word(window, 3, 126) + window_word(window, 3, 127),
+           [0] * 10)
+    expect("fallbacks", result.fallback_count, 2)
+    expect("dropped mass", [window.dropped_occupied, window.dropped_free],
+           word(0)[:2] + word(1)[:2])
+    total = sum(word(column) for column in range(COLUMNS))
+    expect("mass kept and dropped", [window.wo.sum() + window.dropped_occupied,
+                                     window.wf.sum() + window.dropped_free], total[:2])
+
+
 def stream_frame(table, config, grid, meas, weight_bits=8):
     """Process a frame bin by bin in stream order, with plain integers."""
     def signed_field(word, low, bits):
@@ -301,27 +358,23 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
             elif j > 0:
                 lowest = min(lowest + 1, 127)
 
-            # Add the shares, into the column that holds the slot if it is another
+            # Add the shares, and drop one whose slot holds another column
             new_slots = set()
             for k, contribution in self_shares:
                 if k % 16 not in slots:
                     new_slots.add(k % 16)
                 column, total = slots.get(k % 16, (k, [0] * 5))
-                fallbacks += column != k
+                if column != k:
+                    fallbacks += 1
+                    continue
                 total, saturated = add(total, contribution)
                 saturations += saturated
                 slots[k % 16] = (column, total)
 
         # Keep what is pending for the drain, twelve entries at most
-        stored = []
-        for column, total in sorted(slots.values()):
-            if len(stored) < 12:
-                stored.append([column, total])
-                continue
-            stored[-1][1], saturated = add(stored[-1][1], total)
-            saturations += saturated
-            fallbacks += 1
-        tail[i] = stored
+        stored = sorted(slots.values())
+        fallbacks += max(0, len(stored) - 12)
+        tail[i] = stored[:12]
 
         # Drain the row that is now complete
         if i >= 7:
@@ -387,6 +440,9 @@ def check_stream_order():
     for row in range(200, 215):
         grid[row, 60:73] = model.pack_grid(256, 0, (207 - row) * 16, 0, 31)
     grid[::97, ::13] = model.pack_grid(300, 10, 5, 5, 5)
+
+    # Move rows 2 and 3 alike, which leaves more than 12 sums pending at their ends
+    grid[2:4] = model.pack_grid(180, 20, 0, 8, 0)
     config = model.FrameConfig(ego_x=-700, ego_y=900, yaw=-60, det_min=0x50)
     result = model.process_frame(plain_table(), config, grid, meas, 7)
     output, counts = stream_frame(plain_table(), config, grid, meas, 7)
@@ -395,6 +451,8 @@ def check_stream_order():
     print(f"  counts (saturation, conflict, invalid, fallback) {counts}")
     if min(counts) == 0:
         raise CheckFailed("the scene leaves a count at zero")
+    if result.window.alias_count == 0 or result.window.merge_count == 0:
+        raise CheckFailed("the scene drops no share or no pending sum")
 
 
 def check_half_column_offsets():
@@ -428,6 +486,7 @@ CHECKS = [
     ("evidence combination and alpha-beta", check_combination),
     ("invalid bins", check_invalid_bins),
     ("accumulation order", check_order),
+    ("window fallbacks drop their share", check_fallbacks_dropped),
     ("half-column offsets", check_half_column_offsets),
     ("whole frames against a bin-by-bin stream", check_stream_order),
 ]

@@ -42,7 +42,6 @@ module ogf_window
   logic [6:0]               tail_col;
   logic [63:0]              tail_entry;
   logic [63:0]              tail_word;
-  logic                     tail_saturated;
   logic                     tail_fallback;
   logic [1:0]               self_fallback;
 
@@ -108,7 +107,6 @@ module ogf_window
     .read_pair(tail_read_pair),
     .read_col(tail_read_col),
     .tail_word(tail_word),
-    .saturated(tail_saturated),
     .fallback(tail_fallback)
   );
 
@@ -183,7 +181,7 @@ module ogf_window
 
   // count the saturating additions of this cycle
   always_comb begin
-    saturated_count = 5'(merge_saturated) + 5'(tail_saturated);
+    saturated_count = 5'(merge_saturated);
     for (int n = 0; n < 2; n++) begin
       saturated_count = saturated_count + 5'(self_saturated[n]);
     end

@@ -68,7 +68,7 @@ The changed revisions `jerez_ogf_m1` and `jerez_ogf_eco_m1` carry a
 metal-only change of the APB bridge that fixes design review DR-18. The
 LPDDR5X-8533 grade `jerez_ogf_8533` runs `clk` at 937.5 ps on their RTL,
 laid out on the base's die, pins and feed points. The low-power revision
-`jerez_ogf_lp` is their RTL at 1.0 GHz with 136 clock gates in the window,
+`jerez_ogf_lp` is their RTL at 1.0 GHz with 128 clock gates in the window,
 each enabled by its registers' exact load condition, on the same slot.
 Setup slack is the worst at SS and hold slack the worst at FF, each at the
 configuration's own clock.
