@@ -150,11 +150,21 @@ Run            Drives                                   Checks                  
                targets in all sixteen banks and tail    ``CONFLICT_COUNT``, ``INVALID_COUNT`` past 128   DR-13,
                targets, and more than 256 invalid grid  and 256; then, after a new reset, every bin of   DR-15,
                bins and 256 invalid measurements; then  the three crossing frames exact,                 DR-19
-               the three crossing frames: self-row      ``SATURATION_COUNT`` and ``FALLBACK_COUNT``
-               shares moved up to 59 columns, slots
-               shared by columns 16 apart, the tail
-               store overflowing in every pair, and
-               both mass fields at their limit
+               the three crossing frames: self-row      ``SATURATION_COUNT`` and ``FALLBACK_COUNT``;     DR-22
+               shares moved up to 59 columns, slots     every bin of the drain and close frames exact,
+               shared by columns 16 apart, the tail     the counters after each close frame,
+               store overflowing in every pair, and     ``FALLBACK_COUNT`` at 1, 26, 92 and 170
+               both mass fields at their limit; then,
+               after a new reset, the two drain frames,
+               whose shares land on columns 0 to 2 of a
+               row in the last cycles before the drain
+               reads them (moves of 7 rows back and 125
+               or more columns left, and 7 rows on and
+               126 or 127 columns right); then the four
+               close frames, a fully occupied static
+               grid under one rigid ego motion each, at
+               which the self-row window falls back in
+               rows 0 to 13
 ``impulse``    the impulse frame                        every bin exact; each impulse leaves at its own  DR-6
                                                         column exactly 20 cycles after its measurement
 ``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1    DR-18
@@ -164,9 +174,17 @@ Run            Drives                                   Checks                  
                transfer's length plus 2 ``pclk`` cycles release (held 4 edges) gets its own data;
                after it; ``presetn`` (4 cycles) in each ``READY`` at 0 in the clear after ``rst_n``;
                ``pclk`` cycle of the transfer; both     every iteration ends with a transfer that works
-               resets together in each ``pclk`` cycle
-               of a write; then the DR-18 cases below   the DR-18 cases with the outcome of the
-                                                        revision under test (below)
+               resets together in each ``pclk`` cycle   the DR-18 cases with the outcome of the revision
+               of a write; then the DR-18 cases below;  under test (below); each pulsed transfer against
+               then, with ``TABLE_ADDR`` at 0x15 and    the outcome that *Jerez-OGF interface*,
+               entries 0 and 0x15 known, one ``STATUS`` *Resets*, gives for its setup edge: served with
+               write, ``TABLE_DATA`` write or           its effect in entry 0x15 alone (entry 0 when set
+               ``TABLE_DATA`` read against each of      up after the rise) or refused with
+               1,554 ``rst_n`` pulses of 16 or 100      ``apb_prdata`` 0 and no effect, never served
+               cycles, the fall swept from 30 ns after  twice or at the reset's values; ``CORE_RESET`` 1
+               the setup edge to 25 ns before it, then  and ``EGO_X`` 0 after every pulse
+               the setup edge from 20 ns before the
+               rise to 80 ns after it
 ``counters``   two frames built in the testbench, each  every bin exact; ``CONFLICT_COUNT`` 65,408 after DR-5
                bin wholly occupied and moved exactly    the first frame; ``CONFLICT_COUNT`` and
                one row down, against wholly free        ``INVALID_COUNT`` at 0xFFFF after 65,920 and
@@ -175,9 +193,16 @@ Run            Drives                                   Checks                  
                511 are invalid                          ``FRAME_COUNT`` 2
 ============== ======================================== ================================================ =========
 
-The ``cdc`` run ends with the bridge cases of design review DR-18, which it
-runs on each revision with the outcome that the revision's design file
-names: ``tb/ogf_tb_revision.sv`` (``HOLDS_ENDED_ACCESS`` 0) for the
+The ``cdc`` run places its 1,554 pulsed transfers each against an ``rst_n``
+pulse of its own, and restores the setup after each pulse. A ``[tb]`` line
+gives each outcome with the setup edge's distance from the fall and from the
+rise of ``rst_n`` and the row of the interface's table that applies, and each
+sweep ends with the number of transfers served and refused. A transfer set up
+after the rise finds ``TABLE_ADDR`` at its reset value, so a ``TABLE_DATA``
+write served there lands in entry 0 and a read returns entry 0.
+
+The ``cdc`` run's bridge cases of design review DR-18 run on each revision
+with the outcome that the revision's design file names: ``tb/ogf_tb_revision.sv`` (``HOLDS_ENDED_ACCESS`` 0) for the
 released revisions, ``tb/ogf_tb_revision_m1.sv`` (1) for the changed ones.
 The APB master can hold ``apb_psel`` and ``apb_penable`` for a number of
 cycles after ``apb_pready``, run a plan of transfers with each setup phase in
@@ -269,6 +294,10 @@ Where the interface leaves a point open, the testbench takes it as follows.
   those bits.
 - A transfer in flight when ``presetn`` falls is abandoned by the master, as a
   master in the same reset domain would abandon it.
+- The table of outcomes around the edges of ``rst_n`` counts the first
+  ``pclk`` edge after an edge of ``rst_n`` as the first. The last edge before
+  the fall is the one with no ``pclk`` edge between it and the fall. A setup
+  phase sampled within 10 ps of an edge of ``rst_n`` may be served or refused.
 - A register read and a register write that are set up at the same ``pclk``
   edge reach the ``clk`` domain in the same cycle, because both take the same
   handshake. A ``STATUS`` read therefore marks the cycle of a ``COMMIT``
@@ -294,6 +323,12 @@ Not checked
   readings above describe.
 - Metastability in the synchronizers, which a cycle-based simulation does not
   model.
+- A second service of a ``TABLE_DATA`` read across an ``rst_n`` pulse, and the
+  effect of a ``STATUS`` write served before the pulse. The read changes
+  nothing and the reset sets ``CORE_RESET`` again, so only the response shows
+  how such a transfer ended. A write served a second time after the release
+  would be seen, because it finds ``TABLE_ADDR`` and ``CORE_RESET`` at their
+  reset values.
 - Scan shift and ``test_mode``, which have their own shift simulation.
 - An angle between 32,752 and 32,766 taken as 32,767 by the lane. With a
   cosine small enough that ``dc`` is not clipped, the change in ``dc`` stays
@@ -360,9 +395,8 @@ RTL.
 Status
 ------
 
-Sign-off's bench and mutant checks (``signoff run signoff/jerez_ogf.toml --only
-bench,mutants -j 4``, run mut3) pass all twelve runs on the RTL of this
-checkout. The mutant check catches 27 of 30 mutants drawn over the whole
-design and 18 of 20 in its control logic (one more proved equivalent), and
-leaves five of the survivors of the section above.
+All twelve runs pass on the RTL of this checkout and on the changed
+revisions' patched RTL, in a build made as *Running the testbench* describes.
+The mutant check of the clean sign-off run (signoff-16) gives the figures of
+the README, and its survivors are those of the section above.
 ``tb/pending`` lists them and the weaknesses above as the project's own rows.

@@ -862,12 +862,12 @@ module jerez_ogf_tb;
 
   // counters against the sum of the frames' expected increments
   task automatic counters_expect(int error_count, int frame_count, int slot_a, int slot_b, int slot_c,
-                                 bit counts_required = 1);
+                                 bit counts_required = 1, int slot_d = -1);
     logic [31:0] c [6];
-    int          slots [3];
+    int          slots [4];
     logic [31:0] want [4];
     bit          known;
-    slots = '{slot_a, slot_b, slot_c};
+    slots = '{slot_a, slot_b, slot_c, slot_d};
     want = '{0, 0, 0, 0};
     known = 1;
     foreach (slots[n]) begin
@@ -1966,12 +1966,13 @@ module jerez_ogf_tb;
     table_expect(128 * l1 + 1, table_mem[1][128 * l1 + 1], "entry after the sweep");
   endtask
 
-  // every frame of a case in turn, each with its own committed set
-  task automatic run_case(string name);
+  // every frame of a case in turn, each with its own committed set, and
+  // the counters after each frame when counts_each_frame is set
+  task automatic run_case(string name, bit counts_each_frame = 0);
     frame_t f;
     int     frames;
     frames = 0;
-    while (frames < 3 && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, frames))) begin
+    while (frames < SLOTS && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, frames))) begin
       load_frame(frames, name, $sformatf("%0d", frames), 1);
       frames++;
     end
@@ -1986,9 +1987,11 @@ module jerez_ogf_tb;
       frame_queue.push_back(f);
       wait_idle(300);
       $display("[tb] %0t frame %0d of case %s done", $time, n, name);
+      if (counts_each_frame && n < frames - 1)
+        counters_expect(0, n + 1, 0, n > 0 ? 1 : -1, n > 1 ? 2 : -1, 1, n > 2 ? 3 : -1);
     end
     status_expect(0, 0, 0, 1, 0, "after the frames");
-    counters_expect(0, frames, 0, frames > 1 ? 1 : -1, frames > 2 ? 2 : -1);
+    counters_expect(0, frames, 0, frames > 1 ? 1 : -1, frames > 2 ? 2 : -1, 1, frames > 3 ? 3 : -1);
   endtask
 
   task automatic run_impulse();
@@ -2783,6 +2786,267 @@ module jerez_ogf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Transfers against an rst_n pulse
+
+  localparam logic [31:0] PULSE_ENTRY = 32'h0000_0015;
+  localparam logic [31:0] PULSE_ENTRY_ZERO_VALUE = 32'h3C3C_0000;
+  localparam logic [31:0] PULSE_ENTRY_VALUE = 32'h5A5A_0015;
+  localparam logic [31:0] PULSE_EGO_X = 32'h0000_1234;
+
+  localparam int PULSE_STATUS_WRITE = 0;
+  localparam int PULSE_TABLE_WRITE = 1;
+  localparam int PULSE_TABLE_READ = 2;
+
+  localparam int RULE_EITHER = 0;
+  localparam int RULE_SERVED = 1;
+  localparam int RULE_REFUSED = 2;
+
+  localparam int PULSE_LOW_CYCLES [2] = '{16, 100};
+
+  int pulse_count = 0;
+  int pulse_served [4][3];
+  int pulse_refused [4][3];
+
+  function automatic string pulse_kind_name(int kind);
+    case (kind)
+      PULSE_STATUS_WRITE: return "STATUS write";
+      PULSE_TABLE_WRITE: return "TABLE_DATA write";
+      default: return "TABLE_DATA read";
+    endcase
+  endfunction
+
+  // No frame, CORE_RESET cleared, EGO_X and table entries 0 and 0x15 known,
+  // TABLE_ADDR at 0x15
+  task automatic pulse_setup();
+    reg_write(A_STATUS, 32'h0000_0002);
+    reg_write(A_EGO_X, PULSE_EGO_X);
+    reg_write(A_TABLE_ADDR, 0);
+    reg_write(A_TABLE_DATA, PULSE_ENTRY_ZERO_VALUE);
+    reg_write(A_TABLE_ADDR, PULSE_ENTRY);
+    reg_write(A_TABLE_DATA, PULSE_ENTRY_VALUE);
+  endtask
+
+  // The outcome that the interface allows for a setup phase sampled at
+  // setup_ns, with rst_n falling at fall_ns and rising at rise_ns. A pclk
+  // edge within 10 ps of an edge of rst_n may go either way.
+  function automatic int pulse_rule(real setup_ns, real fall_ns, real rise_ns, output string where);
+    real pclk_ns;
+    int  n;
+    pclk_ns = 2.0 * pclk_half_ns;
+    if (setup_ns < fall_ns - 0.01) begin
+      if (setup_ns + pclk_ns < fall_ns - 0.01) begin
+        where = "two or more pclk edges before the fall";
+        return RULE_SERVED;
+      end
+      where = "last pclk edge before the fall";
+      return RULE_EITHER;
+    end
+    if (setup_ns <= fall_ns + 0.01 || (setup_ns >= rise_ns - 0.01 && setup_ns <= rise_ns + 0.01)) begin
+      where = "on an edge of rst_n";
+      return RULE_EITHER;
+    end
+    if (setup_ns < rise_ns) begin
+      where = "while rst_n is low";
+      return RULE_REFUSED;
+    end
+    n = int'($ceil((setup_ns - rise_ns - 0.01) / pclk_ns));
+    where = $sformatf("pclk edge %0d after the rise", n);
+    if (n <= 4)
+      return RULE_EITHER;
+    return RULE_SERVED;
+  endfunction
+
+  // Place one transfer against one rst_n pulse, which falls fall_offset ns
+  // after the pclk edge that samples the setup phase (before it when
+  // negative) and stays low for low_cycles clk cycles. Then check the
+  // outcome and restore the setup.
+  task automatic pulse_place(int kind, real fall_offset, int low_cycles, int sweep);
+    logic [31:0] data;
+    logic [31:0] wdata;
+    logic [31:0] status;
+    logic [31:0] ego_x;
+    logic [31:0] entry_zero;
+    logic [31:0] entry_value;
+    logic [31:0] want_zero;
+    logic [31:0] want_value;
+    bit          slverr;
+    bit          aborted;
+    bit          served;
+    bit          before_fall;
+    bit          after_rise;
+    int          lead;
+    int          rule;
+    longint      reference;
+    longint      rise_edge;
+    real         setup_ns;
+    real         fall_ns;
+    real         rise_ns;
+    string       where;
+    string       what;
+
+    pulse_count++;
+    wdata = kind == PULSE_STATUS_WRITE ? 32'h0000_0002 : 32'hD000_0000 | 32'(pulse_count);
+    lead = 4;
+    if (fall_offset < 0.0)
+      lead += int'($ceil(-fall_offset / (2.0 * pclk_half_ns)));
+
+    // the setup edge is the lead-th pclk edge after the reference edge
+    @(posedge pclk);
+    #1;
+    reference = apb.edge_count;
+    setup_ns = $realtime - 1.0 + real'(lead) * 2.0 * pclk_half_ns;
+    fork
+      begin
+        repeat (lead - 1) @(posedge pclk);
+        #1;
+        apb_transfer(kind != PULSE_TABLE_READ, kind == PULSE_STATUS_WRITE ? A_STATUS : A_TABLE_DATA, wdata, data,
+                     slverr, aborted);
+      end
+      begin
+        #(setup_ns + fall_offset - $realtime);
+        rst_n = 0;
+        fall_ns = $realtime;
+        #(real'(low_cycles) * period_ns);
+        rst_n = 1;
+        rise_ns = $realtime;
+        rise_edge = apb.edge_count;
+      end
+    join
+
+    // five pclk edges after the rise, transfers are served again
+    while (apb.edge_count < rise_edge + 5)
+      @(posedge pclk);
+
+    served = !slverr;
+    before_fall = setup_ns < fall_ns;
+    after_rise = setup_ns > rise_ns;
+    rule = pulse_rule(setup_ns, fall_ns, rise_ns, where);
+    what = $sformatf("%s, rst_n low %0d cycles, setup edge %0.2f ns from the fall and %0.2f ns from the rise (%s)",
+                     pulse_kind_name(kind), low_cycles, setup_ns - fall_ns, setup_ns - rise_ns, where);
+    $display("[tb] %s: %s", what, pick(served, "served", "refused"));
+    if (served)
+      pulse_served[sweep][kind]++;
+    else
+      pulse_refused[sweep][kind]++;
+
+    // the transfer's own response
+    if (aborted)
+      fail($sformatf("%s: transfer abandoned", what));
+    if (apb.setup_edge != reference + lead)
+      fail($sformatf("%s: setup edge %0d, placed at %0d", what, apb.setup_edge, reference + lead));
+    if (rule == RULE_SERVED && !served)
+      fail($sformatf("%s: refused, the interface requires it served", what));
+    if (rule == RULE_REFUSED && served)
+      fail($sformatf("%s: served, the interface requires it refused", what));
+    if (kind == PULSE_TABLE_READ && served && before_fall && data !== PULSE_ENTRY_VALUE)
+      fail($sformatf("%s: read returned %h, expected entry 0x%0h (%h)", what, data, PULSE_ENTRY, PULSE_ENTRY_VALUE));
+    if (kind == PULSE_TABLE_READ && served && after_rise && data !== PULSE_ENTRY_ZERO_VALUE)
+      fail($sformatf("%s: read returned %h, expected entry 0 (%h)", what, data, PULSE_ENTRY_ZERO_VALUE));
+    if (kind == PULSE_TABLE_READ && !served && data !== 0)
+      fail($sformatf("%s: refused read returned %h", what, data));
+
+    // STATUS, EGO_X and both entries after the pulse
+    reg_read(A_STATUS, status);
+    reg_read(A_EGO_X, ego_x);
+    reg_write(A_TABLE_ADDR, 0);
+    reg_read(A_TABLE_DATA, entry_zero);
+    reg_write(A_TABLE_ADDR, PULSE_ENTRY);
+    reg_read(A_TABLE_DATA, entry_value);
+
+    if (status[S_CORE_RESET] !== !(kind == PULSE_STATUS_WRITE && served && after_rise))
+      fail($sformatf("%s: STATUS %h after the pulse, CORE_RESET %0d", what, status, status[S_CORE_RESET]));
+    if (ego_x !== 0)
+      fail($sformatf("%s: EGO_X %h after the pulse, not its reset value", what, ego_x));
+
+    // A write served after the rise finds TABLE_ADDR at its reset value.
+    // One set up while rst_n is low must not be served, so it may change
+    // neither entry.
+    want_zero = PULSE_ENTRY_ZERO_VALUE;
+    want_value = PULSE_ENTRY_VALUE;
+    if (kind == PULSE_TABLE_WRITE && served && after_rise)
+      want_zero = wdata;
+    if (kind == PULSE_TABLE_WRITE && served && before_fall)
+      want_value = wdata;
+    if (entry_zero !== want_zero && entry_zero === wdata && entry_value === wdata)
+      fail($sformatf("%s: served twice, in entry 0x%0h before the reset and in entry 0 after it", what,
+                     PULSE_ENTRY));
+    else if (entry_zero !== want_zero && entry_zero === wdata)
+      fail($sformatf("%s: written into entry 0, where TABLE_ADDR's reset value points", what));
+    else if (entry_zero !== want_zero)
+      fail($sformatf("%s: entry 0 is %h, expected %h", what, entry_zero, want_zero));
+    if (entry_value !== want_value)
+      fail($sformatf("%s: entry 0x%0h is %h, expected %h", what, PULSE_ENTRY, entry_value, want_value));
+
+    // restore the setup
+    reg_write(A_STATUS, 32'h0000_0002);
+    reg_write(A_EGO_X, PULSE_EGO_X);
+    if (entry_zero !== PULSE_ENTRY_ZERO_VALUE) begin
+      reg_write(A_TABLE_ADDR, 0);
+      reg_write(A_TABLE_DATA, PULSE_ENTRY_ZERO_VALUE);
+      reg_write(A_TABLE_ADDR, PULSE_ENTRY);
+    end
+    if (entry_value !== PULSE_ENTRY_VALUE)
+      reg_write(A_TABLE_DATA, PULSE_ENTRY_VALUE);
+  endtask
+
+  task automatic pulse_summary(int sweep, string what);
+    for (int kind = 0; kind < 3; kind++)
+      $display("[tb] %s, %s, rst_n low %0d cycles: %0d served, %0d refused", what, pulse_kind_name(kind),
+               PULSE_LOW_CYCLES[sweep % 2], pulse_served[sweep][kind], pulse_refused[sweep][kind]);
+  endtask
+
+  task automatic run_reset_transfer();
+    start_up();
+    clear_core_reset();
+    pulse_setup();
+    status_expect(0, 0, 0, 1, 0, "setup before the pulses");
+    reg_expect(A_EGO_X, 32'hFFFF_FFFF, PULSE_EGO_X, "EGO_X before the pulses");
+    table_expect(0, PULSE_ENTRY_ZERO_VALUE, "entry 0 before the pulses");
+    table_expect(PULSE_ENTRY, PULSE_ENTRY_VALUE, "entry 0x15 before the pulses");
+    for (int sweep = 0; sweep < 4; sweep++)
+      for (int kind = 0; kind < 3; kind++) begin
+        pulse_served[sweep][kind] = 0;
+        pulse_refused[sweep][kind] = 0;
+      end
+
+    // The fall swept from 30 ns after the setup edge to 25 ns before it,
+    // in steps of 0.25 ns within 12 ns of the edge and 1 ns beyond
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      $display("[tb] %0t rst_n low %0d cycles, its fall swept across the setup edge", $time,
+               PULSE_LOW_CYCLES[sweep]);
+      for (int quarter = 120; quarter >= -100; quarter--) begin
+        if ((quarter < -48 || quarter > 48) && quarter % 4 != 0)
+          continue;
+        for (int kind = 0; kind < 3; kind++)
+          pulse_place(kind, real'(quarter) * 0.25, PULSE_LOW_CYCLES[sweep], sweep);
+      end
+      pulse_summary(sweep, "fall swept");
+    end
+
+    // The setup swept from 20 ns before the rise to 80 ns after it, in
+    // steps of 1 ns, and of 0.25 ns within 0.75 ns of the rise and of the
+    // ends of the four pclk periods after it
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      $display("[tb] %0t rst_n low %0d cycles, the setup edge swept across its rise", $time,
+               PULSE_LOW_CYCLES[sweep]);
+      for (int quarter = -80; quarter <= 320; quarter++) begin
+        int nearest;
+        nearest = (quarter + 20) / 40 * 40;
+        if (quarter % 4 != 0 && (nearest < 0 || nearest > 160 || quarter - nearest > 3 || nearest - quarter > 3))
+          continue;
+        for (int kind = 0; kind < 3; kind++)
+          pulse_place(kind, -real'(quarter) * 0.25 - real'(PULSE_LOW_CYCLES[sweep]) * period_ns,
+                      PULSE_LOW_CYCLES[sweep], 2 + sweep);
+      end
+      pulse_summary(2 + sweep, "rise swept");
+    end
+
+    $display("[tb] %0d transfers placed against rst_n pulses", pulse_count);
+    wait_ready();
+    status_expect(0, 0, 0, 1, 0, "after the pulses");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2815,10 +3079,18 @@ module jerez_ogf_tb;
       "window": begin
         run_case("converge");
         run_case("crossing");
+        run_case("drain");
+        run_case("close", 1);
       end
       "impulse": run_impulse();
-      "cdc": run_cdc();
+      "cdc": begin
+        run_cdc();
+        run_reset_transfer();
+      end
       "counters": run_counters();
+      "reset_transfer": run_reset_transfer();
+      "drain": run_case("drain");
+      "close": run_case("close", 1);
       default: fail({"unknown test ", test_name});
     endcase
 
