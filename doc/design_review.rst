@@ -99,7 +99,7 @@ held for the plan as first written.
    * - DR-13
      - The six-column azimuth clip mispredicts fast crossing motion at close range. A stationary object on boresight with the car moving six range bins across the beam in one frame moves 9.6 columns at row 40 and 19 columns at row 20, and the plan moves it 6.
      - high
-     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair is exact from row 13 on at every speed (9,088 flip-flops), and was built; its limit is the tail store, which overflows closer in (exact below 2.5 bins a frame at row 12, 1.75 at row 10, 1.0 at rows 8 and 9, 0.25 at rows 0 to 2; at most 163 fallbacks a frame), and slots 16 columns apart. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
+     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair was built (9,088 flip-flops). Its limit is the tail store, which overflows closer in, and slots 16 columns apart, and each such fallback drops its share or sum and counts it: on a fine sweep (window-2) it is exact from row 14 on at every speed up to 7 bins a frame with yaw 0 or +-0.043 rad a frame, and falls back from 0.05 bins a frame at row 0, 0.93 at row 9 and 2.64 at row 13, at most 184 fallbacks a frame. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
      - Bench ``window`` (``crossing`` case: self-row shares moved up to 59 columns, slot and tail fallbacks counted in ``FALLBACK_COUNT``). The probe ``model/probe_column_clip.py`` still fails at rows 10 and 20 on the lane's geometry (4.98 and 0.81 columns), listed in ``tb/pending`` with the window's residual rows.
    * - DR-14
      - The sub-bin azimuth moment was split like mass, so a target moving exactly half a column gets offset 0 in both target columns instead of +0.5 and -0.5, and the alpha-beta update corrects a velocity that was right.
@@ -202,8 +202,8 @@ already fix in each case. The table gives each with its outcome.
    * - DR-22
      - The stated residual (exact at row 11 and from row 13) was too kind: row 11 misses at 2 bins a frame with a yaw of +0.043 rad, row 10 at 1.75.
      - medium
-     - The window study was rerun on a finer sweep (0.25 bins, 10 degrees, three yaws) and the specification gives the exact speeds by row; fallbacks are counted once for each share and each merged sum.
-     - ``model/window_study.py`` (window-1); ``tb/pending`` row ``dr13_column_clip``.
+     - The window study was rerun on a fine sweep (0.005 bins a frame and 2 degrees, searched down to 0.001 around each threshold, three yaws) and the specification gives the lowest speed with a fallback by row; a fallback drops its share or sum, counted once for each.
+     - ``model/window_study.py`` (window-2); bench ``window`` (``close`` case); ``tb/pending`` row ``dr13_column_clip``.
    * - DR-23
      - Own velocities that spread targets by one to three columns a bin over 32 bins give 20 fallbacks at row 13, which the statement on own velocities left out.
      - low

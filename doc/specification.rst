@@ -324,28 +324,39 @@ protocol error and ``rst_n`` empty both slot sets, every tail entry and any
 move in progress, and set ``L`` to 0.
 
 Under rigid ego motion of up to 7 bins a frame in any direction, with a yaw
-of up to 0.043 radians a frame (49 degrees a second) either way, the window
-is exact from row 13 on, on a fully occupied grid. Closer in, it is exact
-only below these speeds (``model/window_study.py``, run window-1), and above
-them some partial sums fall back, at most 163 in one frame of the study:
+of 0 or 0.043 radians a frame (49 degrees a second) either way, the window
+is exact from row 14 on, on a fully occupied grid. Closer in, a fallback
+occurs from the speeds below, the lowest found in any direction
+(``model/window_study.py``, run window-2), and the study saw at most 184
+fallbacks in one frame:
 
-========== ===========================
-Rows       Exact below (bins a frame)
-========== ===========================
-0 to 2     0.25
-3 and 4    0.5
-5 to 7     0.75
-8 and 9    1.0
-10         1.75
-11         2.25
-12         2.5
-13 on      every speed up to 7
-========== ===========================
+===== ========== ========== ==========
+Row   No yaw     +0.043 rad -0.043 rad
+===== ========== ========== ==========
+0     0.071      0.050      0.080
+1     0.212      0.147      0.240
+2     0.353      0.245      0.400
+3     0.493      0.343      0.561
+4     0.634      0.441      0.721
+5     0.774      0.538      0.881
+6     0.915      0.636      1.058
+7     1.072      0.733      1.756
+8     1.306      0.831      2.327
+9     2.061      0.929      2.800
+10    2.421      1.034      none
+11    3.089      1.205      none
+12    none       2.151      none
+13    none       2.641      none
+===== ========== ========== ==========
 
-These rows and speeds, and the lane's geometry above, are where the
-prediction is still wrong. Bins with velocities of their own also fall back
-wherever the targets of neighbouring bins lie 16 or more columns apart, or
-spread by more than one column a bin over about 16 bins. Under ordinary
+Speeds are in bins a frame, and none means no fallback up to 7. Above about
+one bin a frame the fallbacks occur only in narrow ranges of direction.
+
+These rows and speeds, where the dropped shares lose mass, and the lane's
+geometry above are where the prediction is still wrong. Bins with velocities
+of their own also fall back wherever the targets of neighbouring bins lie 16
+or more columns apart, or spread by more than one column a bin over about 16
+bins. Under ordinary
 motion at close range the moment fields can saturate too: a fully occupied
 grid moving 5.1 bins a frame at 138 degrees with the largest yaw gives 61
 saturating additions in one frame of the reference model, each counted in

@@ -34,7 +34,7 @@ specification's rating, so they are estimates.
 | Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-15 (bench) |
 | Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-15 |
 | Measurement latency | at most 20 cycles | 20 cycles | same | signoff-15 |
-| Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 13 at every speed up to 7 bins a frame, closer in see the specification | same | window-1 |
+| Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 14 at every speed up to 7 bins a frame; closer in a share that does not fit is dropped and counted (specification, *Self-row window*) | same | window-2 |
 | APB master holding `apb_psel` and `apb_penable` after `apb_pready` (DR-18) | stated for each revision in the interface | the transfer is repeated | same | bench-1, bench-2 |
 | Back-to-back APB transfers, no idle cycle | the interface's lengths | ID 2, refusal 2, crossing 5 or 6 cycles | same | bench-1 |
 | `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +14.7 / +241.2 / +352.6 ps | +14.7 / +193.3 / +258.8 ps | signoff-15 |
