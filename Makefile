@@ -6,6 +6,13 @@ FLOW_BUILD ?= build/flow
 RTL_DIR ?= rtl
 export FLOW_BUILD
 
+# The outline is frozen with the RTL: every configuration takes the core of
+# 568 rows of 4,500 sites that the floorplan sized for 52% on the netlist of
+# release 1.1, so that each fits the same slot at the top.
+CORE_ROWS ?= 568
+CORE_SITES ?= 4500
+export CORE_ROWS CORE_SITES
+
 RTL = $(wildcard $(RTL_DIR)/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_COMMON = flow/libraries.tcl flow/settings.tcl flow/constraints.tcl $(CONSTRAINTS)

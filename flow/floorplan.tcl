@@ -62,8 +62,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set spare_area [expr {$clusters * $cluster_area}]
 }
 
-# The LPDDR5X-8533 grade keeps the base's core (CORE_ROWS, CORE_SITES), so
-# that either grade fits the same slot at the top.
+# A frozen core (CORE_ROWS, CORE_SITES) is kept as it is, so that every
+# configuration fits the same slot at the top.
 if {[info exists ::env(CORE_ROWS)]} {
     set rows $::env(CORE_ROWS)
     set sites $::env(CORE_SITES)

@@ -56,10 +56,11 @@ puts [format "check: note  placed utilization %.1f%% of the core (cells %.0f, ma
 # that adds the spare cells (START_DEF): scan-twin cells, spare cells and
 # macros, without taps, and the hold buffers that the floorplan stage
 # estimates, at BUFx2 size.
-# The base sizes its core for 52% +-0.5; the LPDDR5X-8533 grade keeps that
-# core and holds its start within 51% to 53% (START_UTILIZATION_RANGE).
-set start_min 51.5
-set start_max 52.5
+# The core is frozen, so the start is held within 51% to 53%, the range
+# that the outline's limits take for 52%; a configuration may set its own
+# range (START_UTILIZATION_RANGE).
+set start_min 51.0
+set start_max 53.0
 if {[info exists ::env(START_UTILIZATION_RANGE)]} { lassign $::env(START_UTILIZATION_RANGE) start_min start_max }
 set start_def [expr {[info exists ::env(START_DEF)] ? $::env(START_DEF) : "[file dirname $def]/3_3_spare_cells.def"}]
 set hold_buffers ""
