@@ -48,7 +48,14 @@ module ogf_regfile
   input  logic [31:0] tbl_rdata
 );
 
+  // Nothing is served or refused for 31 cycles after the release, so that
+  // the pclk domain's reset, asserted with rst_n, clears the bridge's
+  // request before the first one is taken.
+  localparam int SETTLE_CYCLES = 31;
+
   logic        request_sync;
+  logic [4:0]  settle_count_q;
+  logic        settled;
   logic        armed_q;
   logic        serve;
   logic        refuse;
@@ -90,6 +97,16 @@ module ogf_regfile
     .q   (request_sync)
   );
 
+  // Count the settling time after reset
+  assign settled = settle_count_q == 5'(SETTLE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      settle_count_q <= '0;
+    else if (!settled)
+      settle_count_q <= settle_count_q + 5'd1;
+  end
+
   // Arm after reset once the request is seen low
   // A request that is high when the reset ends was raised before or during
   // the reset. It is refused, never served at the reset's values, and a
@@ -102,8 +119,8 @@ module ogf_regfile
   end
 
   // Serve a new request, or refuse one left over from a reset
-  assign serve = request_sync && !acknowledge && !table_issue_q && !table_read_q && armed_q && !rst;
-  assign refuse = request_sync && !acknowledge && !armed_q && !rst;
+  assign serve = request_sync && !acknowledge && !table_issue_q && !table_read_q && armed_q && settled && !rst;
+  assign refuse = request_sync && !acknowledge && !armed_q && settled && !rst;
   assign table_access = hold_address == REG_TABLE_DATA;
   assign register_write = serve && hold_write && !table_access;
 
