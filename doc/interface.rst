@@ -349,11 +349,12 @@ from the fifth edge after ``rst_n`` rises on   served
 
 The first row assumes that the bridge takes the transfer at once, not after
 waiting for the acknowledge of the transfer before it to fall (section
-*APB transfers*). A transfer refused in this way can end only after the
-release, once the register file sees its request again. The minimum low time
-of 16 ``clk`` cycles covers the handshake, since the register file keeps an
-acknowledge that it gave before the reset and refuses every request that is
-still raised when the reset ends.
+*APB transfers*). The register file serves and refuses nothing for 31 ``clk``
+cycles after the release, so that a ``presetn`` asserted with ``rst_n`` has
+cleared the bridge's request first, and a transfer refused by it ends only
+after that. The minimum low time of 16 ``clk`` cycles covers the handshake,
+since the register file keeps an acknowledge that it gave before the reset
+and refuses every request that is still raised when the reset ends.
 
 At power-up both domains start in an unknown state, and each reset alone is
 defined only once the other domain has been reset since power-up. Assert

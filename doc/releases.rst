@@ -9,6 +9,24 @@ describes. Releases 1.2 to 1.4 keep the two layouts of release 1.1 as they
 were and add configurations beside them. The figures below come from the
 runs that they name, whose records are in ``runs/``.
 
+Faults of releases 1.0 to 1.4
+------------------------------
+
+The RTL of commit edfd638, and so every release, has three faults that the
+RTL of commit b449e3e mends. No release carries the mend yet.
+
+- An APB transfer that meets a reset of the ``clk`` domain can be served
+  after the release at the reset's values, and one cut by the reset just
+  after its service can be served twice. A ``TABLE_DATA`` write then lands
+  in entry 0, or a ``STATUS`` write clears the ``CORE_RESET`` that the reset
+  has just set (*Jerez-OGF interface*, section *Resets*).
+- A share that lands on columns 0 to 2 of a row from the last bins of the
+  row seven rows below, just before the drain reads it, is lost without a
+  count. Only a move of 7 rows back and 125 or more columns left does this.
+- Where the self-row window runs out of slots or tail entries, the share
+  or sum is added to another column's sum instead of being dropped. Both
+  are counted in ``FALLBACK_COUNT``.
+
 Release 1.4: the low-power revision
 -----------------------------------
 

@@ -586,13 +586,14 @@ value that brings the design nearest 50,000 instances, and the outline is
 recomputed and frozen with the RTL. The floorplan document
 (*Jerez-OGF floorplan*) gives the counts and the outline from the named runs.
 
-The outline follows the netlist. The floorplan stage sizes the core for 52%
-starting utilization at 1.6:1 from the standard cells as their scan twins,
-the estimated macro hold buffers, the spare cells and the macros. For the
-netlist of synth-5 that gives a core of 243.000 x 153.360 um (568 rows of
-4,500 sites) and a die of 247.320 x 157.680 um (38,998 um2), and the
+The outline was sized from the netlist and is frozen with the RTL. The
+floorplan stage sizes the core for 52% starting utilization at 1.6:1 from
+the standard cells as their scan twins, the estimated macro hold buffers,
+the spare cells and the macros. For the netlist of synth-5 that gave a core
+of 243.000 x 153.360 um (568 rows of 4,500 sites) and a die of 247.320 x
+157.680 um (38,998 um2), which every configuration keeps, and the
 specification's limits hold the die to 38,100 to 39,700 um2 and 1.55 to
-1.65 times as wide as tall.
+1.65 times as wide as tall. The mended RTL starts at 51.5% in that core.
 
 The plan's size of about 50,000 instances was an estimate, and the first
 synthesis corrects it. That synthesis (run synth-1) gave 67,887 cells and

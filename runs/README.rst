@@ -24,9 +24,9 @@ synth-4     64,896    14,228      14,291.1         place-8
 synth-5     87,713    19,389      17,715.0         place-10, route-3
 grade-1     87,359    19,389      17,653.8         grade-1, grade-2
 lp-1        72,269    19,389      16,371.0         lp-1
-synth-6     86,158    19,320      17,511.9         route-6
-grade-4     86,069    19,320      17,516.2         grade-4
-lp-2        72,214    19,320      16,340.4         lp-2
+synth-6     87,364    19,325      17,673.0         route-6
+grade-4     86,239    19,325      17,541.4         grade-4
+lp-2        72,266    19,325      16,349.6         lp-2
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -56,9 +56,9 @@ grade-1  placement     +19.3     0           -4.3      4        none  19,937    
 grade-2  placement     +19.6     0           -4.7      15       none  19,950      100,668
 grade-3  placement     +16.7     0           -4.4      17       none  19,917      100,631
 lp-1     placement     +19.3     0           -6.5      no trial none  18,538      84,203
-route-6  placement     +23.0     0           -3.6      13       none  19,775      99,402
-grade-4  placement     +19.8     0           -3.7      28       none  19,793      99,476
-lp-2     placement     +19.6     0           -4.0      2        none  18,465      84,015
+route-6  placement     +25.6     0           -3.4      7        none  19,947      100,544
+grade-4  placement     +21.1     0           -3.7      62       none  19,818      99,540
+lp-2     placement     +19.3     0           -3.8      13       none  18,505      84,151
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -128,10 +128,10 @@ grade-2  GDS           +12.9     0         +9.0      34       0     20,180      
 grade-3  GDS           +13.0     0         +9.9      49       0     20,127      103,846
 lp-1     routing       +43.9     0         +9.0      48       0     19,327      93,001
 lp-1     recovery      +20.0     0         +9.0      48       0     19,327      93,001
-route-6  GDS           +7.8      0         +9.5      36       0     20,149      102,713
-grade-4  GDS           +12.0     0         +7.9      99       0     20,121      102,955
-lp-2     routing       +20.8     0         +9.4      4        0     19,257      93,713
-lp-2     recovery      +20.1     0         +9.4      4        0     19,257      93,713
+route-6  GDS           +21.1     0         +10.3     24       0     20,255      103,836
+grade-4  GDS           +14.0     0         +8.6      132      0     20,099      102,699
+lp-2     routing       +18.0     0         +8.5      44       0     19,194      91,955
+lp-2     recovery      +18.3     0         +8.5      44       0     19,194      91,955
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -278,9 +278,12 @@ Records
   ``--record``.
 - ``window-2.rst``: the self-row window study on a fine sweep, exact from
   row 14 on, with the lowest speed with a fallback by row and yaw.
-- ``route-6.rst``: the mended RTL laid out again, base (route-6), grade
-  (grade-4) and low-power revision (lp-2), the ECO and the metal-only
-  change on them, and a first sign-off run of route-6's layout and timing.
+- ``route-6.rst``: the mended RTL laid out again on the released outline,
+  base (route-6), grade (grade-4) and low-power revision (lp-2), the ECO
+  and the metal-only change on them, and a first build whose resized core
+  and four-state reset run were corrected.
+- ``bench-3.rst``: the bench's tests of the three mends, failing on the RTL
+  before them and passing after.
 - ``signoff-15.rst``: the clean ``make signoff`` of release 1.4 (commit
   6994d1d): six SIGNOFF PASS and every own check passing in 11,667 s, with
   every figure and layout equal to signoff-12's and signoff-14's.

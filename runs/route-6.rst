@@ -1,64 +1,72 @@
 route-6: the mended RTL laid out again
 ======================================
 
-The RTL mends of commits 59cab94 (APB transfers that meet a reset of the
-``clk`` domain), df1ca70 (forwarding to the drain) and b449e3e (the
-self-row window's drops) change every configuration, so each was built
-again from its RTL with unchanged scripts and settings: the base
-(route-6), the LPDDR5X-8533 grade (grade-4) and the low-power revision
-(lp-2) through the whole flow, then the ECO revision on route-6 and the
-metal-only change of the APB bridge on route-6 and on that ECO. Each flow
-ran at 4 or 5 threads, three side by side, in about 10 minutes.
+The mends of the RTL (commits 59cab94 and 725f4bf for APB transfers that
+meet a reset of the ``clk`` domain, df1ca70 for the forwarding to the
+drain, b449e3e for the self-row window's drops) change every
+configuration, so each was built again from its RTL with the scripts and
+settings of route-5, grade-3 and lp-1: the base (route-6), the
+LPDDR5X-8533 grade (grade-4) and the low-power revision (lp-2) through the
+whole flow, then the ECO revision on route-6 and the metal-only change of
+the APB bridge on route-6 and on that ECO. The figures below are those of
+the build of signoff-16, a fresh clone of commit 725f4bf at the default 8
+threads.
 
-Synthesis of the base gives 86,158 cells with 19,320 registers (synth-5:
-87,713 and 19,389). The drain's 64 gather registers, the settle counter's
-five bits and the tail store's merge adder are gone, and the register
-file's arming flip-flop is new. The low-power revision has 128 window
-clock gates, eight fewer, since the tail store's last entry no longer
-loads a merge.
+A first build of commit b449e3e, at 4 and 5 threads, sized the base's
+core again for 52% from the smaller netlist and gave 560 rows of 4,516
+sites (die 248.184 x 155.520 um). The grade and the low-power revision
+keep the released core of 568 rows of 4,500 sites, and their frozen
+outline, pins and mesh are checked against the base's final DEF, so that
+core would have failed them, and the top's slot would have moved. The
+flow now gives every configuration the released core (commit 36e3661),
+where the base starts at 51.9%. That first build passed 21 sign-off checks
+of the base's logic, layout, decks and timing, and the slack of the grade
+and the revision, and the ECO and the metal-only change ran on it
+unchanged. Its four-state reset run of the base's netlist failed with
+both resets together from the unknown state (``STATUS`` read as
+0000000X), which brought back the register file's settle time (725f4bf).
 
 Base, routed and extracted::
 
-   worst slack max 23.0       (placement)
-   [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
-   cts: setup repair added 620 cells, hold repair 1062
-   route: repair on global routes added 1069 cells
+   floorplan: core 243.000 x 153.360 um, 568 rows of 4500 sites, 51.9% utilization
+   worst slack max 25.6       (placement)
+   [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+   cts: setup repair added 68 cells, hold repair 1624
    route: 0 router violations
-   worst slack max 7.8
-   worst slack min 9.5
-   route: ss clk latency over 19232 registers 348.1 to 379.9 ps, mean 360.0 ps, skew 31.8 ps
-   instances: 102713
+   worst slack max 21.1
+   worst slack min 10.3
+   route: ss clk latency over 19237 registers 324.8 to 350.2 ps, mean 338.4 ps, skew 25.3 ps
+   instances: 103836
 
-The worst setup path is the lane's range term (``range_low_p3``), as in
-route-5, and no path of the drain's new stage is among the worst: the
-gather of the 16 banks and the tail merge now share one stage and meet it.
-The ECO on route-6 again changes no instance::
+Synthesis gives 87,364 cells with 19,325 registers (synth-5: 87,713 and
+19,389). The drain's 64 gather registers and the tail store's merge adder
+are gone, and the register file's arming flip-flop is new. The low-power
+revision has 128 window clock gates, eight fewer, since the tail store's
+last entry no longer loads a merge. The worst setup paths are the lane's,
+as in route-5, and none of the drain's new stage, where the gather of the
+16 banks and the tail merge now share one cycle. The ECO on route-6 again
+changes no instance::
 
-   eco: routed     meas     ss  setup  +129.4 ps  hold   +53.7 ps
-   eco: routed     grid_out ss  setup  +239.8 ps  hold  +108.4 ps
+   eco: routed     meas     ss  setup  +114.5 ps  hold   +78.0 ps
+   eco: routed     grid_out ss  setup  +234.6 ps  hold   +98.4 ps
    eco: 0 instances added, resized or moved, fillers apart, of the 1500 allowed
 
 The metal-only change finds the bridge's state register and its spare
-cluster on the new layout by itself and proves the changed next state
-(``derive: PASS``) on both the base and the ECO. Both gate proofs of the
-low-power revision pass against the changed revisions' RTL
-(``ogf_window_tail`` 96 gates, 7,105 bits, 538 s; ``ogf_window_self`` 32
-gates, 2,584 bits, 461 s).
-
-A first sign-off run of route-6 on its logic, layout, decks and timing
-groups (``--only logic,layout,decks,timing``, 4 jobs) passed all 21
-checks it ran, slack among them, in 2,204 s.
+cluster on the new layouts by itself and proves the changed next state
+(``derive: PASS``) on both. The low-power revision's threshold recovery
+moved 7,157 cells from SLVT to LVT (18.0 ps worst setup slack before,
+18.3 ps after).
 
 ================= ========== ========== ========== ==========
 Figure            route-5    route-6    grade-4    lp-2
 ================= ========== ========== ========== ==========
-Setup WNS, placed +18.1      +23.0      +19.8      +19.6
-Setup WNS, routed +5.9       +7.8       +12.0      +20.1
-Hold WNS, routed  +8.6       +9.5       +7.9       +9.4
+Starting util.    52.0%      51.9%      51.5%      48.3%
+Setup WNS, placed +18.1      +25.6      +21.1      +19.3
+Setup WNS, routed +5.9       +21.1      +14.0      +18.3
+Hold WNS, routed  +8.6       +10.3      +8.6       +8.5
 Router violations 0          0          0          0
-Instances, routed 103,599    102,713    102,955    93,713
+Instances, routed 103,599    103,836    102,699    91,955
 ================= ========== ========== ========== ==========
 
 The grade is timed at 937.5 ps, and lp-2's routed figure is after its
-threshold recovery (4,192 cells from SLVT to LVT). Sign-off of every
-configuration is signoff-16.
+threshold recovery. Sign-off of every configuration is signoff-16.

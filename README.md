@@ -108,18 +108,24 @@ passing. The sign-off figures in the tables come from that run on that
 commit, and the others from the runs that the tables name. Its figures
 and layouts are those of signoff-12 (release 1.3) and signoff-14.
 
-The RTL is frozen at commit edfd638, after the self-row window change of
-design review DR-13. The changed revisions, the grade and the low-power
-revision carry the patch `eco/apb_held_access.patch` on top of it, and the
-low-power revision also `low_power/clock_gating.patch`; make applies them
-to copies in `build/`.
+The RTL is frozen at commit b449e3e, which mends three faults of
+the RTL of releases 1.0 to 1.4 (commit edfd638): APB transfers that meet a
+reset of the `clk` domain, a share lost to the drain, and self-row shares
+added to another column's sum. Every configuration was laid out again from
+it on the released outline (runs route-6, grade-4 and lp-2). The changed
+revisions, the grade and the low-power revision carry the patch
+`eco/apb_held_access.patch` on top of it, and the low-power revision also
+`low_power/clock_gating.patch`; make applies them to copies in `build/`.
+Each tagged release (`v1.0` to `v1.4`) still builds from its own commit,
+with the faults that *Jerez-OGF releases* describes.
 
 These items stay open, each a row of `tb/pending` with its figure and
 cause: `dr13_column_clip` (the lane is first order in the displacement, so
-the column probe fails at rows 10 and 20), `reset_layout_clk_unknown` (a
+the column probe fails at rows 10 and 20, and the self-row window drops
+shares closer in than row 14), `reset_layout_clk_unknown` (a
 four-state run outside the interface's power-up rule), the bench
 weaknesses `counter_saturation`, `commit_same_cycle`,
-`bench_period_rounding` and `pair_exact_period`, five weaknesses of the
+`bench_period_rounding`, `pair_exact_period` and `reset_transfer_unseen`, five weaknesses of the
 DR-18 cases (`apb_*`), and seven surviving mutants, each analysed in its
 row.
 
