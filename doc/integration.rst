@@ -129,11 +129,11 @@ levels add. The block takes 1.6% from its feed points down to its cells,
 and leaves 0.4% (2.8 mV at 0.70 V) for your path from the bumps to the feed
 points. The share was set before the layout of release 1.1 was built, and
 the project's IR check holds the placed design to it. The block's sign-off
-figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.48% (10.3 mV) on VSS, with a single via stack
-2 um square at each point (run signoff-4). Both revisions draw the same
+figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.46% (10.2 mV) on VSS, with a single via stack
+2 um square at each point (run signoff-16). Both revisions draw the same
 power on the same grid, and the ECO's sign-off reads the same drop.
 
-The block draws 169.8 mW on the workload at TT (signoff-5), 131.8 mW of it
+The block draws 169.4 mW on the workload at TT (signoff-16), 131.8 mW of it
 in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
@@ -251,20 +251,20 @@ Pin                 Centre, x from the die's west edge (um)
 =================== =========================================
 
 The port budgets are the ECO column of the table in section *Port budgets*
-above. On the signed-off base (route-5) the ECO changed no instance: it
+above. On the signed-off base (route-6) the ECO changed no instance: it
 routed again only the moved nets, and timing met on the new routes, so no
-cell was sized, buffered or moved (run record eco-3). The clock tree kept
-every cell, and every sink's insertion delay within 0.1 ps of the base:
+cell was sized, buffered or moved (signoff-16). The clock tree kept every
+cell, and every sink's insertion delay within 0.2 ps of the base:
 
 ==================================== =============== ===============
-Figure (eco-3, functional mode)      Base            ECO
+Figure (signoff-16, functional mode) Base            ECO
 ==================================== =============== ===============
-``meas_*`` setup slack, SS (ps)      +171.3 at 450   +57.7 at 550
-``grid_out_*`` setup slack, SS (ps)  +299.6 at 400   +199.6 at 500
-``meas_*`` hold slack, FF (ps)       +39.2           +36.2
-``grid_out_*`` hold slack, FF (ps)   +44.4           +44.4
+``meas_*`` setup slack, SS (ps)      +235.9 at 450   +118.2 at 550
+``grid_out_*`` setup slack, SS (ps)  +341.5 at 400   +241.5 at 500
+``meas_*`` hold slack, FF (ps)       +22.6           +20.0
+``grid_out_*`` hold slack, FF (ps)   +42.5           +42.5
 Instances added, resized or moved                    0 (limit 1,500)
-Largest insertion delay change (ps)                  0.14 at SS
+Largest insertion delay change (ps)                  0.19 at SS
 Sign-off                             SIGNOFF PASS    SIGNOFF PASS
 ==================================== =============== ===============
 
@@ -355,35 +355,35 @@ it carries the bridge change of DR-18, and a frame takes 66,579 cycles, or
 Item                           Base                           ``jerez_ogf_8533``
 ============================== ============================== ==============================
 ``clk`` in ``func``            1.000 ns                       0.9375 ns
-APB bridge                     releases 1.0 and 1.1           as ``jerez_ogf_m1``
+APB bridge                     the released one               as ``jerez_ogf_m1``
 Port budgets                   450 / 400 / 400 ps, APB 4 ns   the same
-Placement, tree, routing       route-5                        its own (grade-3)
+Placement, tree, routing       route-6                        its own (grade-4)
 Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M5
                                                               0.216 um wide, core M6 at
                                                               2.7 um; core M7 as the base
 M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen check, 0
                                                               changes)
 Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
-Power on the workload, TT,     169.8 mW (131.8 mW macros,     180.9 mW (140.4 mW macros,
-sign-off                       signoff-9)                     signoff-11)
-Power on the workload, TT, IR  167.4 mW (route-5's tree)      178.2 mW (grade-3's tree)
+Power on the workload, TT,     169.4 mW (131.8 mW macros,     180.6 mW (140.4 mW macros,
+sign-off                       signoff-16)                    signoff-16)
+Power on the workload, TT, IR  167.0 mW (route-6's tree)      178.2 mW (grade-4's tree)
 check
-IR drop, VDD / VSS, sign-off   1.51% / 1.48% (signoff-9)      1.56% / 1.50% (signoff-11)
-IR drop, VDD / VSS, IR check   1.50% / 1.44%                  1.55% / 1.46%
-Setup / hold slack, SS / FF    +14.7 / +8.2 ps (signoff-9)    +20.0 / +6.0 ps (signoff-11)
+IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-16)     1.58% / 1.50% (signoff-16)
+IR drop, VDD / VSS, IR check   1.50% / 1.42%                  1.57% / 1.46%
+Setup / hold slack, SS / FF    +27.0 / +10.0 ps (signoff-16)  +17.5 / +8.4 ps (signoff-16)
 ============================== ============================== ==============================
 
 The power figures are sign-off's and the project's IR check, each on its
 grade's own workload run at TT, with the macros at their Liberty power plus
 the rating, so they are estimates; the IR check reads the design after the
-clock tree. The grade draws 6.5% more than the base: its clock is 6.7%
+clock tree. The grade draws 6.6% more than the base: its clock is 6.7%
 faster, and its cells and macros do the same work a frame. Against
 ``jerez_ogf_m1`` the grade differs only in its period, its layout below M8
 and its ratings.
 
 The LEF outline, the pins and their order, and the M8 and M9 mesh with its
 feed points are the base's: sign-off's frozen check of the grade
-(signoff-11) reads 0 changes in each of ports, outline, pins, pin_order,
+(signoff-16) reads 0 changes in each of ports, outline, pins, pin_order,
 layer/M8, layer/V8 and layer/M9 against the base's final DEF, and the
 hand-off's pin comparison reads "0 pins differ". ``make handoff`` writes the
 grade's views into ``build/handoff/grade_8533/`` beside the others, in one
@@ -409,32 +409,32 @@ macros' clock pins stay on the window and table clocks.
 =============================== ============================ ============================
 Item                            Base                         ``jerez_ogf_lp``
 =============================== ============================ ============================
-Standard cells in burst, TT     37.94 mW                     24.12 mW
-Whole block in burst, TT        169.8 mW                     155.9 mW
-Standard cells between frames   1.327 mW                     1.309 mW
-Whole block between frames      3.518 mW                     3.500 mW
-Average, 0.8% streaming         4.846 mW (cells 1.620 mW)    4.718 mW (cells 1.491 mW)
-IR drop, VDD / VSS, sign-off    1.51% / 1.48% (signoff-9)    1.49% / 1.43% (signoff-15)
-Setup / hold slack, SS / FF     +14.7 / +8.2 ps              +22.1 / +8.9 ps
-``clk`` insertion delay, SS     340.4 to 361.9 ps            390.5 to 417.8 ps
-(register skew)                 (21.5 ps)                    (27.3 ps)
-``clk`` insertion delay, FF     194.7 to 210.8 ps            216.6 to 234.2 ps
-(register skew)                 (16.1 ps)                    (17.6 ps)
-SLVT share                      6.5%                         4.4%
+Standard cells in burst, TT     37.57 mW                     23.88 mW
+Whole block in burst, TT        169.4 mW                     155.7 mW
+Standard cells between frames   1.388 mW                     1.286 mW
+Whole block between frames      3.579 mW                     3.477 mW
+Average, 0.8% streaming         4.905 mW (cells 1.677 mW)    4.695 mW (cells 1.467 mW)
+IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-16)   1.49% / 1.40% (signoff-16)
+Setup / hold slack, SS / FF     +27.0 / +10.0 ps             +22.1 / +8.0 ps
+``clk`` insertion delay, SS     324.8 to 350.2 ps            350.7 to 380.6 ps
+(register skew)                 (25.3 ps)                    (29.9 ps)
+``clk`` insertion delay, FF     185.9 to 200.8 ps            198.6 to 217.9 ps
+(register skew)                 (15.0 ps)                    (19.4 ps)
+SLVT share                      8.5%                         3.8%
 =============================== ============================ ============================
 
 .. figure:: images/lp_layout.png
    :width: 100%
 
-   The low-power revision's routed layout as signed off in signoff-14 and
-   again in signoff-15 (``make lp_images``, scaled down to 900 pixels).
+   The low-power revision's routed layout as signed off in signoff-16
+   (``make lp_images``, scaled down to 900 pixels).
 
 Burst power is sign-off's on the sustained workload, idle power the
 project's own run of the same timer after the frame, once the gates
 between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
 ``clk`` and ``pclk`` running and the bench's closing APB reads), and the
 average weights burst by 0.80%, six sensors at 20 frames a second of
-66,579 cycles (runs power-1 and power-2). The macros are taken at their
+66,579 cycles (signoff-16 and its idle check). The macros are taken at their
 Liberty power plus the specification's rating, so every figure is an
 estimate. Burst power sets the peak current, the IR drop and the energy of
 a frame (10.4 uJ against 11.3 uJ); idle power sets most of the average.
@@ -442,14 +442,14 @@ a frame (10.4 uJ against 11.3 uJ); idle power sets most of the average.
 The clock tree below the new gates is the tree builder's own. Each gate
 stands at the median of its registers and drives a small tree of its own,
 and every leaf, gated or not, is balanced to the gated ones, so the
-insertion delay is about 50 ps longer than the base's at SS. The figures
-above are over all 19,301 registers, the 9,056 behind the unit gates
-among them, from the project's clock report of the final layout. The top
+insertion delay is about 26 ps longer than the base's at SS. The figures
+above are over all 19,237 registers, from the project's clock report of
+the final layout. The top
 sees the block's clock latency through the timing views, as for the base.
 
 Choose the revision by what the top is held to. The base and
 ``jerez_ogf_m1`` have the longest sign-off record and the shortest clock
-latency. ``jerez_ogf_lp`` draws 13.8 mW less while a frame streams, which
+latency. ``jerez_ogf_lp`` draws 13.7 mW less while a frame streams, which
 lowers the peak current and takes each frame's energy from 11.3 to
 10.4 uJ, and it is no worse between frames; take it where
 the SoC's power budget, heat or supply current at the block binds. Its

@@ -13,7 +13,7 @@ Faults of releases 1.0 to 1.4
 ------------------------------
 
 The RTL of commit edfd638, and so every release, has three faults that the
-RTL of commit b449e3e mends. No release carries the mend yet.
+RTL of commit 725f4bf mends. No release carries the mend yet.
 
 - An APB transfer that meets a reset of the ``clk`` domain can be served
   after the release at the reset's values, and one cut by the reset just

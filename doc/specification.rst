@@ -593,7 +593,7 @@ the spare cells and the macros. For the netlist of synth-5 that gave a core
 of 243.000 x 153.360 um (568 rows of 4,500 sites) and a die of 247.320 x
 157.680 um (38,998 um2), which every configuration keeps, and the
 specification's limits hold the die to 38,100 to 39,700 um2 and 1.55 to
-1.65 times as wide as tall. The mended RTL starts at 51.5% in that core.
+1.65 times as wide as tall. The mended RTL starts at 51.9% in that core.
 
 The plan's size of about 50,000 instances was an estimate, and the first
 synthesis corrects it. That synthesis (run synth-1) gave 67,887 cells and

@@ -266,8 +266,6 @@ Readings of the interface
 
 Where the interface leaves a point open, the testbench takes it as follows.
 
-- A start of frame at "the 160th ``clk`` edge" counts the first edge after
-  ``rst_n`` rises as the first.
 - "No output bin is valid from edge ``t + 2`` on" refers to the edge that loads
   the output register, so the receiver samples no valid bin from ``t + 3``.
 - A frame ignored after ``rst_n`` is ignored with its measurements, and a
@@ -284,10 +282,8 @@ Where the interface leaves a point open, the testbench takes it as follows.
 - The clear after ``rst_n`` or a protocol error lasts at least 128 cycles from
   the release or from the offending edge, so a ``STATUS`` read that completes
   within that time must see ``READY`` at 0.
-- A table access means an access to ``TABLE_DATA``. ``TABLE_ADDR`` is written
-  only between frames.
+- ``TABLE_ADDR`` is written only between frames.
 - An unlisted offset "ends at once" within two access cycles.
-- A read of the write-only ``COMMIT`` returns 0 without error.
 - A refused read returns 0 on ``apb_prdata``, as in every other cycle that is
   not the last of a served read. An offset counts as listed by
   ``paddr[11:2]`` alone, so an alias differs from a listed offset in one of

@@ -207,6 +207,8 @@ reset-4     route-5 final netlist        5 of 6 pass, 1 listed    not repeated
 bench-1     both bridge revisions, RTL   12 runs pass on each     bench-2
 bench-2     released RTL, changed        ``cdc`` fails, 28 errors the bad input
             outcome
+bench-3     mended RTL, base and         12 runs pass on each     RTL before the mends
+            changed revisions                                     (844 errors in ``cdc``)
 =========== ============================ ======================== =====================
 
 Sign-off
@@ -246,6 +248,10 @@ signoff-15  as in        SIGNOFF PASS on all six; every own check     6994d1d
             signoff-12   passes (release 1.4)
             and
             signoff-14
+signoff-16  route-6,     SIGNOFF PASS on all six; every own check     725f4bf
+            grade-4,     passes; two sign-off runs repeated in the
+            lp-2         same build after being killed for lack of
+                         memory
 =========== ============ ============================================ ==========
 
 Records
@@ -276,6 +282,9 @@ Records
   the clock tree, and the one chosen, placed and routed.
 - ``signoff-11.rst``: the grade's first passing own sign-off, with
   ``--record``.
+- ``signoff-16.rst``: the clean ``make signoff`` of the mended RTL (commit
+  725f4bf): six SIGNOFF PASS and every own check passing, two sign-off runs
+  repeated after the kernel killed them for lack of memory.
 - ``window-2.rst``: the self-row window study on a fine sweep, exact from
   row 14 on, with the lowest speed with a fallback by row and yaw.
 - ``route-6.rst``: the mended RTL laid out again on the released outline,

@@ -34,11 +34,10 @@ too::
    ERROR: 32785.0 ns frame 1 bin (0,126) at edge 32786: got mo 256 ..., expected mo 254 ...
 
 On the mended RTL every run passes, on the base RTL and on the changed
-revisions' RTL with ``tb/ogf_tb_revision_m1.sv``. Sign-off's bench check
-passes its 16 items on the RTL of commit 725f4bf for the base, and on
-that of b449e3e for the changed revisions, the grade and the low-power
-revision, whose bench run also checks every clock gate against its
-ungated registers.
+revisions' RTL with ``tb/ogf_tb_revision_m1.sv``. In signoff-16, on the RTL
+of commit 725f4bf and its patched copies, sign-off's bench check passes its
+16 items on every configuration, and the low-power revision's bench run
+also checks every clock gate against its ungated registers.
 
 The reference model's self-test has a new check, "window fallbacks drop
 their share", which fails on the model's earlier rule (``OGF_MODEL_FAULT=
