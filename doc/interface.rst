@@ -334,27 +334,35 @@ values:
   effect.
 
 The outcome depends on the ``pclk`` edge that samples the transfer's setup
-phase:
+phase, and on whether the bridge takes the transfer at that edge or one edge
+later (section *APB transfers*). It takes it one edge later when the transfer
+follows a crossing transfer without an idle cycle, and in the changed
+revisions also when it follows ``ID`` or a refusal without an idle cycle:
 
-============================================== ==================
-Setup phase sampled                            Outcome
-============================================== ==================
-two or more edges before ``rst_n`` falls       served
-at the last edge before ``rst_n`` falls        served or refused
-while ``rst_n`` is low                         refused
-at the first to fourth edge after ``rst_n``    served or refused
+============================================== ================== ==================
+Setup phase sampled                            Taken at once      Taken one edge
+                                                                  later
+============================================== ================== ==================
+three or more edges before ``rst_n`` falls     served             served
+at the second edge before ``rst_n`` falls      served             served or refused
+at the last edge before ``rst_n`` falls        served or refused  served or refused
+while ``rst_n`` is low                         refused            refused
+at the first to fourth edge after ``rst_n``    served or refused  served or refused
 rises
-from the fifth edge after ``rst_n`` rises on   served
-============================================== ==================
+from the fifth edge after ``rst_n`` rises on   served             served
+============================================== ================== ==================
 
-The first row assumes that the bridge takes the transfer at once, not after
-waiting for the acknowledge of the transfer before it to fall (section
-*APB transfers*). The register file serves and refuses nothing for 31 ``clk``
-cycles after the release, so that a ``presetn`` asserted with ``rst_n`` has
-cleared the bridge's request first, and a transfer refused by it ends only
-after that. The minimum low time of 16 ``clk`` cycles covers the handshake,
-since the register file keeps an acknowledge that it gave before the reset
-and refuses every request that is still raised when the reset ends.
+The register file serves and refuses nothing for 31 ``clk`` cycles after the
+release, so that a ``presetn`` asserted with ``rst_n`` has cleared the
+bridge's request first. It serves a request only if it has seen the request
+low at the end of that time, and refuses one that is still raised then. The
+bridge sees the ``clk`` domain's reset two ``pclk`` edges late, so the
+request of a transfer set up while ``rst_n`` is low can rise as late as the
+first edge after ``rst_n`` rises, well inside the 31 cycles. A transfer that
+waits for the acknowledge of the one before it is refused by the bridge once
+it sees the ``clk`` domain in reset. The minimum low time of 16 ``clk``
+cycles covers the handshake, since the register file keeps an acknowledge
+that it gave before the reset.
 
 At power-up both domains start in an unknown state, and each reset alone is
 defined only once the other domain has been reset since power-up. Assert

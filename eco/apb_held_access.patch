@@ -29,7 +29,7 @@
    assign start = state_q == IDLE && apb_psel;
  
    // Hold the transfer for the crossing. These registers have no reset, so a
-@@ -141,8 +144,11 @@
+@@ -147,8 +150,11 @@
            end
          end
  

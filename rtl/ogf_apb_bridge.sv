@@ -124,8 +124,14 @@ module ogf_apb_bridge
           end
         end
 
+        // Refuse a transfer that is still waiting when the clk domain is
+        // seen in reset, since its setup phase may have met the reset
         WAIT_ACK_LOW: begin
-          if (!acknowledge_sync) begin
+          if (core_in_reset) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            state_q <= DONE;
+          end else if (!acknowledge_sync) begin
             request <= 1'b1;
             state_q <= REQUEST;
           end

@@ -107,14 +107,16 @@ module ogf_regfile
       settle_count_q <= settle_count_q + 5'd1;
   end
 
-  // Arm after reset once the request is seen low
-  // A request that is high when the reset ends was raised before or during
-  // the reset. It is refused, never served at the reset's values, and a
-  // transfer served before the reset keeps its acknowledge through it.
+  // Arm after reset once the settle time has ended with the request low
+  // The bridge can raise the request of a transfer set up during the reset
+  // up to two pclk cycles after it has ended. Such a request is still high
+  // when the settle time ends, so it is refused, never served at the reset's
+  // values. A transfer served before the reset keeps its acknowledge
+  // through it.
   always_ff @(posedge clk) begin
     if (rst)
       armed_q <= 1'b0;
-    else if (!request_sync)
+    else if (settled && !request_sync)
       armed_q <= 1'b1;
   end
 
