@@ -145,7 +145,7 @@ Offset  Name                 Access Reset        Fields
 0x048   ``CONFLICT_COUNT``   RO     0            15:0 bins with total conflict
 0x04C   ``INVALID_COUNT``    RO     0            15:0 invalid grid and measurement bins
 0x050   ``FRAME_COUNT``      RO     0            15:0 frames sent in full
-0x054   ``FALLBACK_COUNT``   RO     0            15:0 self-row shares and sums dropped
+0x054   ``FALLBACK_COUNT``   RO     0            15:0 self-row shares and sums moved
 ======= ==================== ====== ============ ==========================================
 
 APB transfers
@@ -271,11 +271,11 @@ Self-row partial sums against later rows'    a sum flushed while its row streams
 contributions                                is added before the next row's
                                              contributions, a sum still pending at
                                              the row's end is added at the drain
-A self share against a slot that holds       the share is dropped and counted in
-another column                               ``FALLBACK_COUNT``
-More than twelve partial sums pending at     the sums beyond the twelfth are
-a row's end                                  dropped, each counted in
-                                             ``FALLBACK_COUNT``
+A self share against a slot that holds       the share is added to that column's
+another column                               sum and counted in ``FALLBACK_COUNT``
+More than thirteen partial sums pending at   the sums beyond the thirteenth are
+a row's end                                  added into the thirteenth, each
+                                             counted in ``FALLBACK_COUNT``
 Commit against a start of frame, same cycle  the frame takes the set committed
                                              before that cycle
 ``TABLE_DATA`` access against a frame        refused with ``apb_pslverr``, no effect

@@ -33,9 +33,9 @@ Function                Job
 ``process_frame`` returns a ``FrameResult``. Besides the output words and
 the counts it holds the lane's displacements, every contribution and the
 window (``wo``, ``wf``, ``wr``, ``wt`` and ``wu`` before the update, with the
-mass that left the grid and the mass that the self-row window dropped), so
-that you can compare the RTL's internal state when a case fails.
-``SPLAT_WEIGHT_BITS`` is the ``weight_bits`` argument (default 8).
+mass that left the grid), so that you can compare the RTL's internal state
+when a case fails. ``SPLAT_WEIGHT_BITS`` is the ``weight_bits`` argument
+(default 8).
 
 The sums depend on order once a field saturates, so ``accumulate`` does not
 add them with one vector operation. It first runs each row's contributions to
@@ -46,17 +46,16 @@ its cycle inside its own row's stream positions and each tail entry last, and
 steps through the sorted addends: step n adds the n-th addend of every target
 at once and saturates it. An addition is counted once in the saturation
 count when it saturates any of the five fields, and the additions into a
-partial sum count in the same way.
+partial sum or into the last tail entry count in the same way.
 
-When the self-row window runs out of room, the model drops mass rather than
-adding it to another column. A share whose slot holds another column is
-dropped whole, and the slot keeps its own column's sum. When a row ends with
-more than 12 sums pending, the sums beyond the twelfth in column order are
-dropped whole. Each dropped share or sum counts once in ``FALLBACK_COUNT``.
-The window reports the occupied and free mass dropped (``dropped_occupied``
-and ``dropped_free``). The input mass therefore equals the window's mass plus
-the mass that left the grid and the mass that was dropped, unless a mass
-field saturates.
+When the self-row window runs out of room, it keeps the mass on another
+column's sum. A share whose slot holds another column is added into that
+slot's sum, and the slot keeps its own column. When a row ends with more than
+13 sums pending, the first 13 in column order take the 13 tail entries, and
+each sum beyond them is added into the 13th entry. Each such share or sum
+counts once in ``FALLBACK_COUNT``. The input mass therefore equals the
+window's mass plus the mass that left the grid, unless a mass field
+saturates.
 
 Self-test
 ---------
@@ -65,36 +64,36 @@ Run the self-test from the top of the checkout. It takes under ten seconds::
 
     python3 model/test_model.py
 
-It checks mass conservation inside the grid for weight widths 6, 8 and 10,
-mass that leaves the grid or is dropped by the self-row window, one bin
-worked by hand through the lane and the splat, the evidence combination
-worked by hand (total conflict both ways and predicted masses above one
-included), invalid bins, and the accumulation order on a small saturating
-example. It also works both fallbacks of the self-row window by hand, using
-bins of row 3 whose cosines move them a whole number of columns. One bin's
-share meets a slot that another column holds, and 14 sums are pending at
-the row's end. The check expects those shares and sums to be dropped and
-every other word to be unchanged. Last, it runs a whole random frame
-through a second, bin-by-bin description that streams the grid in order with
-plain integers, runs the self-row window's rules with its own code, adds the
-pending sums at the drain, and compares every output word and count. It
-prints each check with PASS or FAIL, ends with a line of passed and failed
-counts, and exits non-zero on a failure.
+It checks mass conservation inside the grid for weight widths 6, 8 and 10, and
+on a whole random grid from which mass leaves and in which the self-row window
+falls back. It checks mass that leaves the grid, one bin worked by hand
+through the lane and the splat, the evidence combination worked by hand (total
+conflict both ways and predicted masses above one included), invalid bins, and
+the accumulation order on a small saturating example. It also works both
+fallbacks of the self-row window by hand, using bins of row 3 whose cosines
+move them a whole number of columns. One bin's share meets a slot that another
+column holds, and 15 sums are pending at the row's end. The check expects the
+share in the word of the slot's column, the two sums beyond the 13th entry in
+the word of that entry's column, the exact fallback count, and no mass lost.
+Last, it runs a whole random frame through a second, bin-by-bin description
+that streams the grid in order with plain integers, runs the self-row window's
+rules with its own code, adds the pending sums at the drain, and compares
+every output word and count. It prints each check with PASS or FAIL, ends with
+a line of passed and failed counts, and exits non-zero on a failure.
 
 To see that the self-test can fail, set ``OGF_MODEL_FAULT`` to break the model
 on purpose. ``near-floor`` drops the rounding of the splat weights,
 ``self-last`` adds every flushed partial sum last, ``tail-early`` adds the
 tail entries at the end of their own row, ``pq-floor`` rounds the predicted
 velocities toward minus infinity, ``flush-parity`` flushes the drain's
-parity, and ``fallback-add`` adds each share that falls back to the sum of
-the column that holds its slot and each sum beyond the twelfth tail entry to
-the twelfth::
+parity, and ``fallback-drop`` drops each share that falls back and each sum
+beyond the 13th tail entry::
 
     OGF_MODEL_FAULT=near-floor python3 model/test_model.py
 
 The case generator refuses to run while the variable is set. It runs some
-frames of ``crossing`` and ``close`` a second time with ``fallback-add``, to
-check that the dropped mass shows in the output words.
+frames of ``crossing`` and ``close`` a second time with ``fallback-drop``, to
+check that the shares and sums that fall back show in the output words.
 
 Test cases
 ----------

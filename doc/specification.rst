@@ -294,8 +294,8 @@ row ``i``, at stage ``P8``:
 2. The bin then adds its shares for columns ``k`` and ``k + 1`` into their
    slots. A share whose slot is empty, or emptied by this cycle's flush,
    starts a new partial sum. A share whose slot holds another column
-   (16 or more columns apart) is dropped and counted in ``FALLBACK_COUNT``,
-   and the slot keeps its own column's sum.
+   (16 or more columns apart) is added to that column's sum and counted in
+   ``FALLBACK_COUNT``, so its mass is kept 16 or more columns away.
 3. ``L`` becomes the bin's lowest target column. A bin without self shares
    takes the previous ``L`` plus one, as if it moved like its neighbour, so
    that sums that a sparse row leaves behind are flushed. ``L`` starts at 0 at
@@ -309,51 +309,60 @@ the two use banks of opposite parity at the read port and at the write port
 alike.
 
 When the row has ended, its pending sums move to the tail store in column
-order. The store holds 12 entries a pair, each a sum, its column and a valid
+order. The store holds 13 entries a pair, each a sum, its column and a valid
 bit. The move clears all of the pair's entries at the fourth edge after the
 edge that loads the row's last bin into ``P8``, one edge after the drain of
 the same pair has taken its last entry, and then writes one sum every other
 cycle, so it ends within 40 cycles. A row with nothing pending leaves its
-pair's entries cleared. A sum beyond the twelfth is dropped and counted in
-``FALLBACK_COUNT``, once for each sum. When the row is drained eight row
-times later, the valid entry whose column matches the drained column is
-added to the word. A share never reaches another column's sum, so mass is
-lost only where it leaves the grid, where a mass field saturates, and where
-the window drops a share or a sum. A
+pair's entries cleared. A sum beyond the thirteenth is added into the
+thirteenth entry, with saturation, and counted in ``FALLBACK_COUNT``, once
+for each sum. When the row is drained eight row times later, the valid
+entry whose column matches the drained column is added to the word. Both
+fallbacks move mass to another column of the same row but keep it, so mass
+is lost only where it leaves the grid and where a mass field saturates. A
 protocol error and ``rst_n`` empty both slot sets, every tail entry and any
 move in progress, and set ``L`` to 0.
 
 Under rigid ego motion of up to 7 bins a frame in any direction, with a yaw
 of 0 or 0.043 radians a frame (49 degrees a second) either way, the window
-is exact from row 14 on, on a fully occupied grid. Closer in, a fallback
+is exact from row 13 on, on a fully occupied grid. Closer in, a fallback
 occurs from the speeds below, the lowest found in any direction
-(``model/window_study.py``, run window-2), and the study saw at most 184
+(``model/window_study.py``, run window-3), and the study saw at most 184
 fallbacks in one frame:
 
 ===== ========== ========== ==========
 Row   No yaw     +0.043 rad -0.043 rad
 ===== ========== ========== ==========
-0     0.071      0.050      0.080
-1     0.212      0.147      0.240
-2     0.353      0.245      0.400
-3     0.493      0.343      0.561
-4     0.634      0.441      0.721
-5     0.774      0.538      0.881
-6     0.915      0.636      1.058
-7     1.072      0.733      1.756
-8     1.306      0.831      2.327
-9     2.061      0.929      2.800
-10    2.421      1.034      none
-11    3.089      1.205      none
-12    none       2.151      none
-13    none       2.641      none
+0     0.087      0.065      0.080
+1     0.259      0.194      0.240
+2     0.431      0.323      0.400
+3     0.603      0.452      0.561
+4     0.774      0.581      0.721
+5     0.946      0.710      0.881
+6     1.170      0.839      1.058
+7     1.468      0.968      1.756
+8     1.759      1.146      2.331
+9     2.063      1.389      none
+10    none       1.626      none
+11    none       1.874      none
+12    none       2.166      none
 ===== ========== ========== ==========
 
 Speeds are in bins a frame, and none means no fallback up to 7. Above about
 one bin a frame the fallbacks occur only in narrow ranges of direction.
 
-These rows and speeds, where the dropped shares lose mass, and the lane's
-geometry above are where the prediction is still wrong. Bins with velocities
+The shortfall is one of capacity. The pair's two banks serve the drain and
+one flush a cycle, so a row whose columns become final faster than one a
+cycle leaves its surplus pending at the row's end. At row 13 with the
+largest yaw that surplus reaches 13 sums. Closer in, the column motion
+across the row is uneven: below 0.25 bins a frame, row 0 leaves up to 37
+sums pending over a span of up to 63 columns, and rows 1 to 12 below the
+speeds of the table leave up to 15. Exactness there would take about twice
+the slots and tail entries, some 9,000 more flip-flops, which the frozen
+outline can't hold.
+
+These rows and speeds, where mass moves to another column of the row, and
+the lane's geometry above are where the prediction is still wrong. Bins with velocities
 of their own also fall back wherever the targets of neighbouring bins lie 16
 or more columns apart, or spread by more than one column a bin over about 16
 bins. Under ordinary

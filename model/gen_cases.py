@@ -216,29 +216,61 @@ def wrapped_output(table, config, grid, meas, weight_bits, field, sign):
         return model.process_frame(table, config, grid, meas, weight_bits).output
 
 
-def fallbacks_added(table, config, grid, meas, weight_bits):
-    """Process a frame with every window fallback added instead of dropped."""
-    model.FAULT = "fallback-add"
+def fallbacks_dropped(table, config, grid, meas, weight_bits):
+    """Process a frame with every window fallback dropped instead of added."""
+    previous = model.FAULT
+    model.FAULT = "fallback-drop"
     try:
         return model.process_frame(table, config, grid, meas, weight_bits)
     finally:
-        model.FAULT = ""
+        model.FAULT = previous
+
+
+def self_row_shares(result):
+    """Return the index of every self-row contribution of a frame, in stream order."""
+    kept = result.window.kept
+    self_row = np.flatnonzero(kept.target_row == kept.source_row)
+    stream = kept.source_row * COLUMNS + kept.source_column
+    return self_row[np.lexsort((kept.target_column[self_row], stream[self_row]))]
+
+
+def run_self_row(result, chosen):
+    kept = result.window.kept
+    return model.self_row_window(kept.source_row[chosen], kept.source_column[chosen],
+                                 kept.target_column[chosen], kept.values[chosen])
 
 
 def fallback_rows(result):
     """Return the rows whose self-row window falls back."""
     kept = result.window.kept
-    self_row = np.flatnonzero(kept.target_row == kept.source_row)
-    stream = kept.source_row * COLUMNS + kept.source_column
-    self_row = self_row[np.lexsort((kept.target_column[self_row], stream[self_row]))]
+    self_row = self_row_shares(result)
     rows = []
     for row in np.unique(kept.source_row[self_row]):
         chosen = self_row[kept.source_row[self_row] == row]
-        window = model.self_row_window(kept.source_row[chosen], kept.source_column[chosen],
-                                       kept.target_column[chosen], kept.values[chosen])
-        if window.fallback_count:
+        if run_self_row(result, chosen).fallback_count:
             rows.append(int(row))
     return rows
+
+
+def self_row_balance(result):
+    """Return the occupied and free mass that the self-row window loses or makes.
+
+    Both are zero when the window passes on all it takes, in flushes and
+    tail entries.
+    """
+    self_row = self_row_shares(result)
+    window = run_self_row(result, self_row)
+    words = [word for *_, word in window.flushes] + [word for *_, word in window.tail]
+    passed_on = np.array(words, dtype=np.int64).reshape(-1, 5)[:, :2].sum(axis=0)
+    taken = result.window.kept.values[self_row, :2].sum(axis=0)
+    return [int(value) for value in passed_on - taken]
+
+
+def fullest_tail(result):
+    """Return the largest number of tail entries that one row takes."""
+    window = run_self_row(result, self_row_shares(result))
+    rows = [row for row, _, _ in window.tail]
+    return max((rows.count(row) for row in set(rows)), default=0)
 
 
 def row_list(rows):
@@ -848,8 +880,8 @@ def case_crossing(rng, table, weight_bits):
         "self-row shares moved more than 6 columns": int(wide.sum()),
         "largest self-row column motion": int(motion[self_row].max()),
         "rows with such shares": len(set(kept.source_row[wide].tolist())),
-        "shares dropped for another column's slot": result.window.alias_count,
-        "sums dropped beyond the last tail entry": result.window.merge_count,
+        "shares added to another column's slot": result.window.alias_count,
+        "sums added into the last tail entry": result.window.merge_count,
     }
     checks = [(figures["self-row shares moved more than 6 columns"] > 0,
                "no self-row share beyond 6 columns"),
@@ -862,8 +894,7 @@ def case_crossing(rng, table, weight_bits):
 
     # Frame 1: bins crossing the beam in row 3, which overflow pair 3's tail
     # store, bins of every velocity in rows 8 to 11, whose shares reach
-    # slots of other columns and are dropped, and wide convergence on four
-    # targets
+    # slots of other columns, and wide convergence on four targets
     config = model.FrameConfig(ego_x=0, ego_y=0, yaw=0, layout=0, alpha=0x40, beta=0x20,
                                gamma=0x80, det_min=0x80, sensor=2)
     scene = Scene(rng, table, config)
@@ -888,29 +919,29 @@ def case_crossing(rng, table, weight_bits):
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     window = result.window
-    added = fallbacks_added(table, config, scene.grid, scene.meas, weight_bits)
+    dropped = fallbacks_dropped(table, config, scene.grid, scene.meas, weight_bits)
     second = {
-        "shares dropped for another column's slot, frame 1": window.alias_count,
-        "occupied mass dropped, frame 1": window.dropped_occupied,
-        "bins that differ with fallbacks added, frame 1": int(
-            (added.output != result.output).sum()),
+        "shares added to another column's slot, frame 1": window.alias_count,
+        "bins that differ with fallbacks dropped, frame 1": int(
+            (dropped.output != result.output).sum()),
         "bins at the occupied mass limit": int((window.wo == 65535).sum()),
         "banks with a bin at the free mass limit": len(set(
             bank_of(*np.nonzero(window.wf == 65535)).tolist())),
         "saturating additions, frame 1": result.saturation_count,
     }
+    balance = self_row_balance(result)
     print("  fallback frame")
     require_all(second, [(value > 0, f"no case of {name}") for name, value in second.items()]
                 + [(second["banks with a bin at the free mass limit"] == 3,
-                    "not every free target reaches the limit")])
+                    "not every free target reaches the limit"),
+                   (balance == [0, 0], f"the self-row window changes the mass by {balance}")])
     figures.update(second)
     frames.append(("frame1", config, scene.grid, scene.meas, result))
 
-    # Frame 2: the car moves one bin across the beam while turning, past
-    # fully occupied rows 2 to 9, which leave more sums pending at the end of
-    # a row than the tail store holds in pairs 0 to 2 and 4 to 7 (row 3 of
-    # frame 1 does so in pair 3)
-    config = model.FrameConfig(ego_x=-178, ego_y=1008, yaw=704, layout=0, alpha=0x40,
+    # Frame 2: the car moves a quarter bin across the beam while turning,
+    # past fully occupied rows 2 to 9, which leave more sums pending at the
+    # end of a row than the tail store holds, in every pair
+    config = model.FrameConfig(ego_x=-178, ego_y=256, yaw=2800, layout=0, alpha=0x40,
                                beta=0x20, gamma=0x80, det_min=0x80, sensor=3)
     scene = Scene(rng, table, config)
     shape = (8, COLUMNS)
@@ -920,15 +951,16 @@ def case_crossing(rng, table, weight_bits):
     scene.measure_some(result, share=0.3, spread=0.001)
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     pairs = {row % 8 for row in frames[1][4].window.merge_rows + result.window.merge_rows}
-    added = fallbacks_added(table, config, scene.grid, scene.meas, weight_bits)
-    third = {"sums dropped beyond the last tail entry, frame 2": result.window.merge_count,
-             "occupied mass dropped, frame 2": result.window.dropped_occupied,
-             "bins that differ with fallbacks added, frame 2": int(
-                 (added.output != result.output).sum()),
+    dropped = fallbacks_dropped(table, config, scene.grid, scene.meas, weight_bits)
+    balance = self_row_balance(result)
+    third = {"sums added into the last tail entry, frame 2": result.window.merge_count,
+             "bins that differ with fallbacks dropped, frame 2": int(
+                 (dropped.output != result.output).sum()),
              "pairs whose tail store overflows, frames 1 and 2": len(pairs)}
     print("  tail frame")
     require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()]
-                + [(len(pairs) == 8, "not every pair's tail store overflows")])
+                + [(len(pairs) == 8, "not every pair's tail store overflows"),
+                   (balance == [0, 0], f"the self-row window changes the mass by {balance}")])
     figures.update(third)
     frames.append(("frame2", config, scene.grid, scene.meas, result))
     return frames, figures
@@ -1109,40 +1141,48 @@ def case_drain(rng, table, weight_bits):
 
 def case_close(rng, table, weight_bits):
     # A fully occupied static grid under rigid ego motion at close range,
-    # where the self-row window runs out of slots and tail entries
+    # where the self-row window fills its tail store and then falls back
     motions = ((36, 68, 0), (53, 214, 0), (53, 504, 0), (-2486, 1322, 704))
-    expected = ((1, [0]), (25, [0, 1]), (66, [0, 1, 2, 3]), (78, list(range(12)) + [13]))
+    expected = ((0, [], 0), (23, [0], 0), (64, [0, 1, 2], 0), (71, list(range(11)), 9))
     grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
     meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    mass_in = int(fields_of(grid)["mo"].sum())
     frames = []
     figures = {}
-    for number, ((ego_x, ego_y, yaw), (count, rows)) in enumerate(zip(motions, expected)):
+    for number, ((ego_x, ego_y, yaw), (count, rows, saturations)) in enumerate(
+            zip(motions, expected)):
         config = model.FrameConfig(ego_x=ego_x, ego_y=ego_y, yaw=yaw, layout=0, sensor=number)
         result = model.process_frame(table, config, grid, meas, weight_bits)
         window = result.window
-        added = fallbacks_added(table, config, grid, meas, weight_bits)
+        dropped = fallbacks_dropped(table, config, grid, meas, weight_bits)
+        differ = int((dropped.output != result.output).sum())
         falling = fallback_rows(result)
+        balance = self_row_balance(result)
         frame = {
             f"frame {number} fallbacks": result.fallback_count,
-            f"frame {number} rows that fall back": row_list(falling),
-            f"frame {number} occupied mass dropped (1/256)": window.dropped_occupied,
+            f"frame {number} rows that fall back": row_list(falling) or "none",
+            f"frame {number} tail entries of the fullest row": fullest_tail(result),
+            f"frame {number} saturating additions": result.saturation_count,
+            f"frame {number} occupied mass in the window (1/256)": int(window.wo.sum()),
             f"frame {number} occupied mass that leaves the grid (1/256)": window.lost_occupied,
-            f"frame {number} bins that differ with fallbacks added": int(
-                (added.output != result.output).sum()),
+            f"frame {number} bins that differ with fallbacks dropped": differ,
         }
-        checks = [(window.wo.sum() + window.lost_occupied + window.dropped_occupied
-                   == 256 * model.BINS, "occupied mass is not conserved"),
-                  (window.wf.sum() + window.lost_free + window.dropped_free == 0,
-                   "free mass appears"),
-                  (window.dropped_occupied > 0, "no mass dropped"),
-                  (frame[f"frame {number} bins that differ with fallbacks added"] > 0,
-                   "the dropped mass does not show in the output")]
+        checks = [(window.wo.sum() + window.lost_occupied == mass_in,
+                   "occupied mass is not conserved"),
+                  (window.wf.sum() + window.lost_free == 0, "free mass appears"),
+                  (balance == [0, 0], f"the self-row window changes the mass by {balance}"),
+                  ((differ > 0) == (result.fallback_count > 0),
+                   "the fallbacks do not show in the output")]
         # The figures of the fallbacks hold at a weight width of 8 bits
         if weight_bits == 8:
             checks += [(result.fallback_count == count,
                         f"frame {number} fallbacks are not {count}"),
                        (falling == rows,
-                        f"frame {number} rows that fall back are not {row_list(rows)}")]
+                        f"frame {number} rows that fall back are not {row_list(rows) or 'none'}"),
+                       (result.saturation_count == saturations,
+                        f"frame {number} saturating additions are not {saturations}"),
+                       (fullest_tail(result) == model.TAIL_ENTRIES,
+                        f"frame {number} fills no row's tail store")]
         require_all(frame, checks)
         figures.update(frame)
         frames.append((f"frame{number}", config, grid, meas, result))

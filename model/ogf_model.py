@@ -20,13 +20,13 @@ FIELD_HIGH = np.array([65535, 65535, 1023, 1023, 511], dtype=np.int64)
 
 # Self-row window: slots by column mod 16, tail entries a pair
 SELF_SLOTS = 16
-TAIL_ENTRIES = 12
+TAIL_ENTRIES = 13
 
 # A fault for the self-test to prove that it can fail. Never set it when the
 # cases are generated.
 FAULT = os.environ.get("OGF_MODEL_FAULT", "")
 FAULTS = ("near-floor", "self-last", "tail-early", "pq-floor", "flush-parity",
-          "fallback-add")
+          "fallback-drop")
 if FAULT and FAULT not in FAULTS:
     raise ValueError(f"OGF_MODEL_FAULT must be one of {', '.join(FAULTS)}")
 
@@ -262,8 +262,6 @@ class SelfRow:
     alias_count: int
     merge_count: int
     merge_rows: list
-    dropped_occupied: int
-    dropped_free: int
 
     @property
     def fallback_count(self):
@@ -279,10 +277,11 @@ def self_row_window(source_row, source_column, target_column, values):
     previous bin's shares and lies below the previous bin's lowest target,
     then adds its shares. A bin without shares takes the last lowest target
     plus one, as if it moved like its neighbour. A share whose slot (column
-    mod 16) holds another column is dropped whole and counted, and the slot
-    keeps its sum. At the end of a row the pending sums go to the tail store
-    in column order, and those beyond its last entry are dropped whole and
-    counted.
+    mod 16) holds another column is added into that slot's sum, which keeps
+    its own column, and counted. At the end of a row the pending sums go to
+    the tail store in column order, and each sum beyond its last entry is
+    added into the last entry and counted. Both additions saturate like any
+    other.
     """
     flushes = []
     tail = []
@@ -290,7 +289,6 @@ def self_row_window(source_row, source_column, target_column, values):
     aliases = 0
     merges = 0
     merge_rows = []
-    dropped = [0, 0]
     flush_parity_offset = 0 if FAULT == "flush-parity" else 1
     rows = {}
     for n in range(len(source_row)):
@@ -324,9 +322,7 @@ def self_row_window(source_row, source_column, target_column, values):
                     continue
                 if slot[0] != target:
                     aliases += 1
-                    if FAULT != "fallback-add":
-                        dropped[0] += word[0]
-                        dropped[1] += word[1]
+                    if FAULT == "fallback-drop":
                         continue
                 total, saturated = add_word(slot[1], word)
                 saturations += saturated
@@ -339,15 +335,13 @@ def self_row_window(source_row, source_column, target_column, values):
             merges += 1
             if merge_rows[-1:] != [row]:
                 merge_rows.append(row)
-            if FAULT == "fallback-add":
-                tail[-1][2], saturated = add_word(tail[-1][2], word)
-                saturations += saturated
+            if FAULT == "fallback-drop":
                 continue
-            dropped[0] += word[0]
-            dropped[1] += word[1]
+            tail[-1][2], saturated = add_word(tail[-1][2], word)
+            saturations += saturated
     return SelfRow(flushes=flushes, tail=[tuple(entry) for entry in tail],
                    saturation_count=saturations, alias_count=aliases, merge_count=merges,
-                   merge_rows=merge_rows, dropped_occupied=dropped[0], dropped_free=dropped[1])
+                   merge_rows=merge_rows)
 
 
 @dataclass
@@ -363,8 +357,6 @@ class Window:
     merge_rows: list
     lost_occupied: int
     lost_free: int
-    dropped_occupied: int
-    dropped_free: int
     kept: Contributions
 
 
@@ -417,9 +409,7 @@ def accumulate(contributions):
                   saturation_count=window.saturation_count + saturations,
                   alias_count=window.alias_count, merge_count=window.merge_count,
                   merge_rows=window.merge_rows,
-                  lost_occupied=lost_occupied, lost_free=lost_free,
-                  dropped_occupied=window.dropped_occupied, dropped_free=window.dropped_free,
-                  kept=kept)
+                  lost_occupied=lost_occupied, lost_free=lost_free, kept=kept)
 
 
 # Update unit

@@ -69,8 +69,8 @@ def check_mass_interior():
 
 
 def check_mass_edges():
-    # Whole random grid: the window plus what left the grid and what the
-    # self-row window dropped equals the input
+    # Whole random grid: the window plus what left the grid equals the input,
+    # fallbacks of the self-row window included
     rng = np.random.default_rng(12)
     grid = random_grid(rng)
     _, meas = empty_frame()
@@ -80,10 +80,10 @@ def check_mass_edges():
     window = result.window
     if window.lost_occupied == 0 or window.lost_free == 0:
         raise CheckFailed("no mass left the grid")
-    expect("occupied mass", window.wo.sum() + window.lost_occupied + window.dropped_occupied,
-           fields["mo"].sum())
-    expect("free mass", window.wf.sum() + window.lost_free + window.dropped_free,
-           fields["mf"].sum())
+    if window.alias_count + window.merge_count == 0:
+        raise CheckFailed("the self-row window never falls back")
+    expect("occupied mass", window.wo.sum() + window.lost_occupied, fields["mo"].sum())
+    expect("free mass", window.wf.sum() + window.lost_free, fields["mf"].sum())
 
 
 def check_mass_leaving():
@@ -238,7 +238,7 @@ def aimed_row(moves, masses):
     return result
 
 
-def check_fallbacks_dropped():
+def check_fallbacks_kept():
     def masses(column):
         return 10 + column % 50, column % 7
 
@@ -246,32 +246,38 @@ def check_fallbacks_dropped():
         mo, mf = masses(column)
         return np.array([mo, mf, 0, (mo * -128) >> 6, 0])
 
+    def mass_kept(result, columns):
+        total = sum(word(column) for column in columns)
+        window = result.window
+        expect("mass in the window and off the grid",
+               [window.wo.sum() + window.lost_occupied, window.wf.sum() + window.lost_free],
+               total[:2])
+
     # Bin 21 moves onto column 36, whose slot 4 column 20 holds, and bin 22
     # adds to column 20 after it
     result = aimed_row({20: 0, 21: 15, 22: -2}, masses)
     window = result.window
-    expect("(3, 20)", window_word(window, 3, 20), word(20) + word(22))
+    expect("aliases and merges", [window.alias_count, window.merge_count], [1, 0])
+    expect("(3, 20)", window_word(window, 3, 20), word(20) + word(21) + word(22))
     expect("(3, 36)", window_word(window, 3, 36), [0] * 5)
-    expect("fallbacks", result.fallback_count, 1)
-    expect("dropped mass", [window.dropped_occupied, window.dropped_free], word(21)[:2])
+    mass_kept(result, (20, 21, 22))
 
-    # Bins 0 to 12 move onto columns 127 down to 115 and the rest onto
-    # column 0, which leaves 14 sums pending, so columns 126 and 127 are dropped
-    moves = {column: 127 - 2 * column if column < 13 else -column for column in range(COLUMNS)}
+    # Bins 0 to 13 move onto columns 127 down to 114 and the rest onto
+    # column 0, which leaves 15 sums pending, so the sums of columns 126 and
+    # 127 go into the last entry, column 125
+    moves = {column: 127 - 2 * column if column < 14 else -column for column in range(COLUMNS)}
     result = aimed_row(moves, masses)
     window = result.window
+    expect("aliases and merges", [window.alias_count, window.merge_count], [0, 2])
+    expect("fallbacks", result.fallback_count, 2)
     expect("(3, 0) masses", window_word(window, 3, 0)[:2],
-           sum(word(column) for column in range(13, COLUMNS))[:2])
-    for column in range(2, 13):
+           sum(word(column) for column in range(14, COLUMNS))[:2])
+    for column in range(3, 14):
         expect(f"(3, {127 - column})", window_word(window, 3, 127 - column), word(column))
+    expect("(3, 125)", window_word(window, 3, 125), word(0) + word(1) + word(2))
     expect("(3, 126) and (3, 127)", window_word(window, 3, 126) + window_word(window, 3, 127),
            [0] * 10)
-    expect("fallbacks", result.fallback_count, 2)
-    expect("dropped mass", [window.dropped_occupied, window.dropped_free],
-           word(0)[:2] + word(1)[:2])
-    total = sum(word(column) for column in range(COLUMNS))
-    expect("mass kept and dropped", [window.wo.sum() + window.dropped_occupied,
-                                     window.wf.sum() + window.dropped_free], total[:2])
+    mass_kept(result, range(COLUMNS))
 
 
 def stream_frame(table, config, grid, meas, weight_bits=8):
@@ -358,23 +364,27 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
             elif j > 0:
                 lowest = min(lowest + 1, 127)
 
-            # Add the shares, and drop one whose slot holds another column
+            # Add the shares, into the column that holds the slot if it is another
             new_slots = set()
             for k, contribution in self_shares:
                 if k % 16 not in slots:
                     new_slots.add(k % 16)
                 column, total = slots.get(k % 16, (k, [0] * 5))
-                if column != k:
-                    fallbacks += 1
-                    continue
+                fallbacks += column != k
                 total, saturated = add(total, contribution)
                 saturations += saturated
                 slots[k % 16] = (column, total)
 
-        # Keep what is pending for the drain, twelve entries at most
-        stored = sorted(slots.values())
-        fallbacks += max(0, len(stored) - 12)
-        tail[i] = stored[:12]
+        # Keep what is pending for the drain, thirteen entries at most
+        stored = []
+        for column, total in sorted(slots.values()):
+            if len(stored) < 13:
+                stored.append([column, total])
+                continue
+            stored[-1][1], saturated = add(stored[-1][1], total)
+            saturations += saturated
+            fallbacks += 1
+        tail[i] = stored
 
         # Drain the row that is now complete
         if i >= 7:
@@ -441,7 +451,7 @@ def check_stream_order():
         grid[row, 60:73] = model.pack_grid(256, 0, (207 - row) * 16, 0, 31)
     grid[::97, ::13] = model.pack_grid(300, 10, 5, 5, 5)
 
-    # Move rows 2 and 3 alike, which leaves more than 12 sums pending at their ends
+    # Move rows 2 and 3 alike, which leaves more than 13 sums pending at their ends
     grid[2:4] = model.pack_grid(180, 20, 0, 8, 0)
     config = model.FrameConfig(ego_x=-700, ego_y=900, yaw=-60, det_min=0x50)
     result = model.process_frame(plain_table(), config, grid, meas, 7)
@@ -452,7 +462,7 @@ def check_stream_order():
     if min(counts) == 0:
         raise CheckFailed("the scene leaves a count at zero")
     if result.window.alias_count == 0 or result.window.merge_count == 0:
-        raise CheckFailed("the scene drops no share or no pending sum")
+        raise CheckFailed("the scene has no alias or no merge")
 
 
 def check_half_column_offsets():
@@ -486,7 +496,7 @@ CHECKS = [
     ("evidence combination and alpha-beta", check_combination),
     ("invalid bins", check_invalid_bins),
     ("accumulation order", check_order),
-    ("window fallbacks drop their share", check_fallbacks_dropped),
+    ("window fallbacks keep their mass", check_fallbacks_kept),
     ("half-column offsets", check_half_column_offsets),
     ("whole frames against a bin-by-bin stream", check_stream_order),
 ]

@@ -41,7 +41,7 @@ package ogf_pkg;
 
   // self-row window slots and tail entries of each pair
   localparam int SELF_SLOTS = 16;
-  localparam int TAIL_ENTRIES = 12;
+  localparam int TAIL_ENTRIES = 13;
 
   // clear of all bank words after reset and protocol errors
   localparam int CLEAR_CYCLES = 128;

@@ -42,6 +42,7 @@ module ogf_window
   logic [6:0]               tail_col;
   logic [63:0]              tail_entry;
   logic [63:0]              tail_word;
+  logic                     tail_saturated;
   logic                     tail_fallback;
   logic [1:0]               self_fallback;
 
@@ -107,6 +108,7 @@ module ogf_window
     .read_pair(tail_read_pair),
     .read_col(tail_read_col),
     .tail_word(tail_word),
+    .saturated(tail_saturated),
     .fallback(tail_fallback)
   );
 
@@ -181,7 +183,7 @@ module ogf_window
 
   // count the saturating additions of this cycle
   always_comb begin
-    saturated_count = 5'(merge_saturated);
+    saturated_count = 5'(merge_saturated) + 5'(tail_saturated);
     for (int n = 0; n < 2; n++) begin
       saturated_count = saturated_count + 5'(self_saturated[n]);
     end

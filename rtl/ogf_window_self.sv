@@ -78,7 +78,6 @@ module ogf_window_self
   logic [1:0][2:0]   entry_tag;
   logic [1:0][63:0]  entry_word;
   logic [1:0][63:0]  entry_augend;
-  logic [1:0][63:0]  entry_addend;
   logic [1:0][63:0]  entry_sum;
   logic [1:0]        entry_saturated;
 
@@ -214,10 +213,10 @@ module ogf_window_self
     flush_col_q <= flush_col;
   end
 
-  // look up each entry's slot. A share whose slot holds another column is
-  // dropped and counted as a fallback, and the slot keeps its sum. A slot
-  // that the flush of P8 empties takes the share as new; that is settled at
-  // P8, to keep the flush's choice off this path.
+  // look up each entry's slot. A slot that holds another column takes the
+  // share anyway, and the share is counted as a fallback. A slot that the
+  // flush of P8 empties takes the share as new; that is settled at P8, to
+  // keep the flush's choice off this path.
   for (genvar n = 0; n < 2; n++) begin : g_lookup
     assign entry_held_in[n] = slot_valid_next[{set_in, entry_slot_in[n]}];
     assign entry_alias_in[n] = entry_held_in[n] && slot_tag_next[{set_in, entry_slot_in[n]}] != pair_col[n][6:4];
@@ -252,8 +251,7 @@ module ogf_window_self
     end
   end
 
-  // add each entry into its slot (P8), as new where the flush empties it,
-  // and add nothing where the slot holds another column
+  // add each entry into its slot (P8), as new where the flush empties it
   for (genvar n = 0; n < 2; n++) begin : g_entry
     assign entry_flushed[n] = flush_pick_q[entry_slot[n]];
     assign entry_held[n] = entry_held_raw[n] && !entry_flushed[n];
@@ -269,11 +267,9 @@ module ogf_window_self
         entry_augend[n] = '0;
     end
 
-    assign entry_addend[n] = entry_alias[n] ? '0 : entry_word[n];
-
     ogf_window_add u_add (
       .augend(entry_augend[n]),
-      .addend(entry_addend[n]),
+      .addend(entry_word[n]),
       .sum(entry_sum[n]),
       .saturated(entry_saturated[n])
     );
@@ -433,7 +429,7 @@ module ogf_window_self
       slot_valid <= slot_valid_next;
   end
 
-  // count saturating additions and shares dropped for another column's slot
+  // count saturating additions and shares taken by another column's slot
   always_ff @(posedge clk) begin
     if (rst) begin
       saturated <= '0;

@@ -15,9 +15,11 @@ module ogf_window_tail
   input  logic [2:0]   read_pair,
   input  logic [6:0]   read_col,
   output logic [63:0]  tail_word,
+  output logic         saturated,
   output logic         fallback
 );
 
+  localparam int LAST = TAIL_ENTRIES - 1;
   localparam int COUNT_BITS = $clog2(TAIL_ENTRIES + 1);
   localparam int INDEX_BITS = $clog2(TAIL_ENTRIES);
 
@@ -28,13 +30,22 @@ module ogf_window_tail
 
   logic        full;
   logic [INDEX_BITS-1:0] write_index;
+  logic [63:0] merge_sum;
+  logic        merge_saturated;
 
   logic [7:0][TAIL_ENTRIES-1:0] read_select;
   logic [63:0] read_word;
 
-  // drop a sum beyond the last entry
+  // add a sum beyond the last entry into the last entry
   assign full = entry_count[write_pair] == COUNT_BITS'(TAIL_ENTRIES);
   assign write_index = entry_count[write_pair][INDEX_BITS-1:0];
+
+  ogf_window_add u_merge (
+    .augend(entry_word[write_pair][LAST]),
+    .addend(write_word),
+    .sum(merge_sum),
+    .saturated(merge_saturated)
+  );
 
   // store the pending sums of the row that has just streamed, in column order
   always_ff @(posedge clk) begin
@@ -61,16 +72,21 @@ module ogf_window_tail
         if (write_pair == 3'(p) && append && !full && write_index == INDEX_BITS'(e)) begin
           entry_col[p][e] <= write_col;
           entry_word[p][e] <= write_word;
+        end else if (write_pair == 3'(p) && append && full && e == LAST) begin
+          entry_word[p][e] <= merge_sum;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || kill)
+    if (rst || kill) begin
+      saturated <= 1'b0;
       fallback <= 1'b0;
-    else
+    end else begin
+      saturated <= append && full && merge_saturated;
       fallback <= append && full;
+    end
   end
 
   // find the entry of the drained bin one stage ahead (P10)
