@@ -369,9 +369,11 @@ load_rates: $(LOAD_RTL_DIR)/jerez_ogf.sv
 # revision to GDS from a clean checkout, run the sign-off command on each, the project's own checks and
 # the hand-off views, and report each one's result. Every check runs even
 # when one before it fails; the target fails if any did. The sign-off runs
-# go two side by side, each with SIGNOFF_JOBS jobs, the released revisions
-# first, and the own checks of those revisions run beside them with
-# OWN_CHECK_THREADS threads. The equivalence proofs of the two changed
+# go one at a time, each with SIGNOFF_JOBS jobs, the released revisions
+# first, with the own checks of each pair of revisions beside them on
+# OWN_CHECK_THREADS threads. A sign-off run's main process holds up to
+# 12 GB, and two side by side with the own checks were killed for lack of
+# memory (signoff-16). The equivalence proofs of the two changed
 # layouts come next, side by side with CHANGED_EQUIV_THREADS threads each
 # and a budget of CHANGED_EQUIV_WALL seconds: with 3 threads beside the
 # sign-off runs they ended without an answer in 600 s (signoff-7,
@@ -409,8 +411,10 @@ signoff: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_eco.odb $(M1_BUILD)/6_m1.odb $
 	    $(CI_DIR)/own_released.txt $(CI_DIR)/own_changed.txt $(CI_DIR)/own_grade.txt $(CI_DIR)/own_lp.txt \
 	    $(CI_DIR)/own_handoff.txt \
 	    $(foreach check,$(CHANGED_EQUIVS),$(CI_DIR)/own_$(check).txt)
-	@$(MAKE) --no-print-directory -j 3 signoff_base signoff_eco own_checks_released
-	@$(MAKE) --no-print-directory -j 3 signoff_m1 signoff_eco_m1 own_checks_changed
+	@$(MAKE) --no-print-directory -j 2 signoff_base own_checks_released
+	@$(MAKE) --no-print-directory signoff_eco
+	@$(MAKE) --no-print-directory -j 2 signoff_m1 own_checks_changed
+	@$(MAKE) --no-print-directory signoff_eco_m1
 	@$(MAKE) --no-print-directory -j 2 $(addprefix own_,$(CHANGED_EQUIVS))
 	@$(MAKE) --no-print-directory -j 2 signoff_grade grade_own_checks
 	@$(MAKE) --no-print-directory -j 2 signoff_lp lp_own_checks
