@@ -2801,6 +2801,20 @@ module jerez_ogf_tb;
   localparam int RULE_SERVED = 1;
   localparam int RULE_REFUSED = 2;
 
+  // columns of the outcome table
+  localparam bit TAKEN_AT_ONCE = 0;
+  localparam bit TAKEN_ONE_EDGE_LATER = 1;
+
+  // rows of the outcome table, with a setup edge near an edge of rst_n apart
+  localparam int ROW_THREE_BEFORE = 0;
+  localparam int ROW_SECOND_BEFORE = 1;
+  localparam int ROW_LAST_BEFORE = 2;
+  localparam int ROW_ON_EDGE = 3;
+  localparam int ROW_LOW = 4;
+  localparam int ROW_FIRST_FOUR_AFTER = 5;
+  localparam int ROW_FIFTH_AFTER = 6;
+  localparam int PULSE_ROWS = 7;
+
   localparam int PULSE_LOW_CYCLES [2] = '{16, 100};
 
   int pulse_count = 0;
@@ -2812,6 +2826,18 @@ module jerez_ogf_tb;
       PULSE_STATUS_WRITE: return "STATUS write";
       PULSE_TABLE_WRITE: return "TABLE_DATA write";
       default: return "TABLE_DATA read";
+    endcase
+  endfunction
+
+  function automatic string row_name(int row);
+    case (row)
+      ROW_THREE_BEFORE: return "three or more before the fall";
+      ROW_SECOND_BEFORE: return "second before the fall";
+      ROW_LAST_BEFORE: return "last before the fall";
+      ROW_ON_EDGE: return "on an edge of rst_n";
+      ROW_LOW: return "while low";
+      ROW_FIRST_FOUR_AFTER: return "first to fourth after the rise";
+      default: return "fifth after the rise on";
     endcase
   endfunction
 
@@ -2827,34 +2853,123 @@ module jerez_ogf_tb;
   endtask
 
   // The outcome that the interface allows for a setup phase sampled at
-  // setup_ns, with rst_n falling at fall_ns and rising at rise_ns. A pclk
-  // edge within 10 ps of an edge of rst_n may go either way.
-  function automatic int pulse_rule(real setup_ns, real fall_ns, real rise_ns, output string where);
+  // setup_ns, with rst_n falling at fall_ns and rising at rise_ns, in the
+  // column one_edge_later. A pclk edge within 10 ps of an edge of rst_n may
+  // count on either side of it, so it takes the row that allows more.
+  function automatic int pulse_rule(real setup_ns, real fall_ns, real rise_ns, bit one_edge_later,
+                                    output string where, output int row);
     real pclk_ns;
     int  n;
     pclk_ns = 2.0 * pclk_half_ns;
     if (setup_ns < fall_ns - 0.01) begin
-      if (setup_ns + pclk_ns < fall_ns - 0.01) begin
-        where = "two or more pclk edges before the fall";
-        return RULE_SERVED;
+      if (setup_ns + 2.0 * pclk_ns < fall_ns - 0.01) begin
+        row = ROW_THREE_BEFORE;
+        where = "three or more pclk edges before the fall";
       end
-      where = "last pclk edge before the fall";
-      return RULE_EITHER;
+      else if (setup_ns + pclk_ns < fall_ns - 0.01) begin
+        row = ROW_SECOND_BEFORE;
+        where = "second pclk edge before the fall";
+      end
+      else begin
+        row = ROW_LAST_BEFORE;
+        where = "last pclk edge before the fall";
+      end
     end
-    if (setup_ns <= fall_ns + 0.01 || (setup_ns >= rise_ns - 0.01 && setup_ns <= rise_ns + 0.01)) begin
-      where = "on an edge of rst_n";
-      return RULE_EITHER;
+    else if (setup_ns <= fall_ns + 0.01 || (setup_ns >= rise_ns - 0.01 && setup_ns <= rise_ns + 0.01)) begin
+      row = ROW_ON_EDGE;
+      where = row_name(row);
     end
-    if (setup_ns < rise_ns) begin
+    else if (setup_ns < rise_ns) begin
+      row = ROW_LOW;
       where = "while rst_n is low";
-      return RULE_REFUSED;
     end
-    n = int'($ceil((setup_ns - rise_ns - 0.01) / pclk_ns));
-    where = $sformatf("pclk edge %0d after the rise", n);
-    if (n <= 4)
-      return RULE_EITHER;
-    return RULE_SERVED;
+    else begin
+      n = int'($ceil((setup_ns - rise_ns - 0.01) / pclk_ns));
+      row = n <= 4 ? ROW_FIRST_FOUR_AFTER : ROW_FIFTH_AFTER;
+      where = $sformatf("pclk edge %0d after the rise", n);
+    end
+    where = {where, pick(one_edge_later, ", taken one edge later", ", taken at once")};
+
+    case (row)
+      ROW_THREE_BEFORE, ROW_FIFTH_AFTER: return RULE_SERVED;
+      ROW_SECOND_BEFORE: return one_edge_later ? RULE_EITHER : RULE_SERVED;
+      ROW_LOW: return RULE_REFUSED;
+      default: return RULE_EITHER;
+    endcase
   endfunction
+
+  // Check a measured transfer's outcome and the effects left after the
+  // pulse, then restore the setup. A transfer served from a setup edge up
+  // to 10 ps after the fall takes effect before the reset. A write served
+  // after the rise finds TABLE_ADDR at its reset value unless address_kept,
+  // and EGO_X must read want_ego_x.
+  task automatic pulse_outcome_expect(string what, int kind, int rule, bit served, logic [31:0] data,
+                                      logic [31:0] wdata, bit before_fall, bit after_rise, bit address_kept,
+                                      logic [31:0] want_ego_x);
+    logic [31:0] status;
+    logic [31:0] ego_x;
+    logic [31:0] entry_zero;
+    logic [31:0] entry_value;
+    logic [31:0] want_zero;
+    logic [31:0] want_value;
+    logic [31:0] want_read;
+
+    // the transfer's own response
+    want_read = after_rise && !address_kept ? PULSE_ENTRY_ZERO_VALUE : PULSE_ENTRY_VALUE;
+    if (rule == RULE_SERVED && !served)
+      fail($sformatf("%s: refused, the interface requires it served", what));
+    if (rule == RULE_REFUSED && served)
+      fail($sformatf("%s: served, the interface requires it refused", what));
+    if (kind == PULSE_TABLE_READ && served && before_fall && data !== PULSE_ENTRY_VALUE)
+      fail($sformatf("%s: read returned %h, expected entry 0x%0h (%h)", what, data, PULSE_ENTRY, PULSE_ENTRY_VALUE));
+    if (kind == PULSE_TABLE_READ && served && after_rise && data !== want_read)
+      fail($sformatf("%s: read returned %h, expected entry 0x%0h (%h)", what, data,
+                     address_kept ? PULSE_ENTRY : 32'h0, want_read));
+    if (kind == PULSE_TABLE_READ && !served && data !== 0)
+      fail($sformatf("%s: refused read returned %h", what, data));
+
+    // STATUS, EGO_X and both entries after the pulse
+    reg_read(A_STATUS, status);
+    reg_read(A_EGO_X, ego_x);
+    reg_write(A_TABLE_ADDR, 0);
+    reg_read(A_TABLE_DATA, entry_zero);
+    reg_write(A_TABLE_ADDR, PULSE_ENTRY);
+    reg_read(A_TABLE_DATA, entry_value);
+
+    if (status[S_CORE_RESET] !== !(kind == PULSE_STATUS_WRITE && served && after_rise))
+      fail($sformatf("%s: STATUS %h after the pulse, CORE_RESET %0d", what, status, status[S_CORE_RESET]));
+    if (ego_x !== want_ego_x)
+      fail($sformatf("%s: EGO_X %h after the pulse, expected %h", what, ego_x, want_ego_x));
+
+    // One set up while rst_n is low must not be served, so it may change
+    // neither entry.
+    want_zero = PULSE_ENTRY_ZERO_VALUE;
+    want_value = PULSE_ENTRY_VALUE;
+    if (kind == PULSE_TABLE_WRITE && served && after_rise && !address_kept)
+      want_zero = wdata;
+    if (kind == PULSE_TABLE_WRITE && served && (before_fall || after_rise && address_kept))
+      want_value = wdata;
+    if (entry_zero !== want_zero && entry_zero === wdata && entry_value === wdata)
+      fail($sformatf("%s: served twice, in entry 0x%0h before the reset and in entry 0 after it", what,
+                     PULSE_ENTRY));
+    else if (entry_zero !== want_zero && entry_zero === wdata)
+      fail($sformatf("%s: written into entry 0, where TABLE_ADDR's reset value points", what));
+    else if (entry_zero !== want_zero)
+      fail($sformatf("%s: entry 0 is %h, expected %h", what, entry_zero, want_zero));
+    if (entry_value !== want_value)
+      fail($sformatf("%s: entry 0x%0h is %h, expected %h", what, PULSE_ENTRY, entry_value, want_value));
+
+    // restore the setup
+    reg_write(A_STATUS, 32'h0000_0002);
+    reg_write(A_EGO_X, PULSE_EGO_X);
+    if (entry_zero !== PULSE_ENTRY_ZERO_VALUE) begin
+      reg_write(A_TABLE_ADDR, 0);
+      reg_write(A_TABLE_DATA, PULSE_ENTRY_ZERO_VALUE);
+      reg_write(A_TABLE_ADDR, PULSE_ENTRY);
+    end
+    if (entry_value !== PULSE_ENTRY_VALUE)
+      reg_write(A_TABLE_DATA, PULSE_ENTRY_VALUE);
+  endtask
 
   // Place one transfer against one rst_n pulse, which falls fall_offset ns
   // after the pclk edge that samples the setup phase (before it when
@@ -2863,19 +2978,12 @@ module jerez_ogf_tb;
   task automatic pulse_place(int kind, real fall_offset, int low_cycles, int sweep);
     logic [31:0] data;
     logic [31:0] wdata;
-    logic [31:0] status;
-    logic [31:0] ego_x;
-    logic [31:0] entry_zero;
-    logic [31:0] entry_value;
-    logic [31:0] want_zero;
-    logic [31:0] want_value;
     bit          slverr;
     bit          aborted;
     bit          served;
-    bit          before_fall;
-    bit          after_rise;
     int          lead;
     int          rule;
+    int          row;
     longint      reference;
     longint      rise_edge;
     real         setup_ns;
@@ -2918,9 +3026,7 @@ module jerez_ogf_tb;
       @(posedge pclk);
 
     served = !slverr;
-    before_fall = setup_ns < fall_ns;
-    after_rise = setup_ns > rise_ns;
-    rule = pulse_rule(setup_ns, fall_ns, rise_ns, where);
+    rule = pulse_rule(setup_ns, fall_ns, rise_ns, TAKEN_AT_ONCE, where, row);
     what = $sformatf("%s, rst_n low %0d cycles, setup edge %0.2f ns from the fall and %0.2f ns from the rise (%s)",
                      pulse_kind_name(kind), low_cycles, setup_ns - fall_ns, setup_ns - rise_ns, where);
     $display("[tb] %s: %s", what, pick(served, "served", "refused"));
@@ -2929,70 +3035,236 @@ module jerez_ogf_tb;
     else
       pulse_refused[sweep][kind]++;
 
-    // the transfer's own response
     if (aborted)
       fail($sformatf("%s: transfer abandoned", what));
     if (apb.setup_edge != reference + lead)
       fail($sformatf("%s: setup edge %0d, placed at %0d", what, apb.setup_edge, reference + lead));
-    if (rule == RULE_SERVED && !served)
-      fail($sformatf("%s: refused, the interface requires it served", what));
-    if (rule == RULE_REFUSED && served)
-      fail($sformatf("%s: served, the interface requires it refused", what));
-    if (kind == PULSE_TABLE_READ && served && before_fall && data !== PULSE_ENTRY_VALUE)
-      fail($sformatf("%s: read returned %h, expected entry 0x%0h (%h)", what, data, PULSE_ENTRY, PULSE_ENTRY_VALUE));
-    if (kind == PULSE_TABLE_READ && served && after_rise && data !== PULSE_ENTRY_ZERO_VALUE)
-      fail($sformatf("%s: read returned %h, expected entry 0 (%h)", what, data, PULSE_ENTRY_ZERO_VALUE));
-    if (kind == PULSE_TABLE_READ && !served && data !== 0)
-      fail($sformatf("%s: refused read returned %h", what, data));
-
-    // STATUS, EGO_X and both entries after the pulse
-    reg_read(A_STATUS, status);
-    reg_read(A_EGO_X, ego_x);
-    reg_write(A_TABLE_ADDR, 0);
-    reg_read(A_TABLE_DATA, entry_zero);
-    reg_write(A_TABLE_ADDR, PULSE_ENTRY);
-    reg_read(A_TABLE_DATA, entry_value);
-
-    if (status[S_CORE_RESET] !== !(kind == PULSE_STATUS_WRITE && served && after_rise))
-      fail($sformatf("%s: STATUS %h after the pulse, CORE_RESET %0d", what, status, status[S_CORE_RESET]));
-    if (ego_x !== 0)
-      fail($sformatf("%s: EGO_X %h after the pulse, not its reset value", what, ego_x));
-
-    // A write served after the rise finds TABLE_ADDR at its reset value.
-    // One set up while rst_n is low must not be served, so it may change
-    // neither entry.
-    want_zero = PULSE_ENTRY_ZERO_VALUE;
-    want_value = PULSE_ENTRY_VALUE;
-    if (kind == PULSE_TABLE_WRITE && served && after_rise)
-      want_zero = wdata;
-    if (kind == PULSE_TABLE_WRITE && served && before_fall)
-      want_value = wdata;
-    if (entry_zero !== want_zero && entry_zero === wdata && entry_value === wdata)
-      fail($sformatf("%s: served twice, in entry 0x%0h before the reset and in entry 0 after it", what,
-                     PULSE_ENTRY));
-    else if (entry_zero !== want_zero && entry_zero === wdata)
-      fail($sformatf("%s: written into entry 0, where TABLE_ADDR's reset value points", what));
-    else if (entry_zero !== want_zero)
-      fail($sformatf("%s: entry 0 is %h, expected %h", what, entry_zero, want_zero));
-    if (entry_value !== want_value)
-      fail($sformatf("%s: entry 0x%0h is %h, expected %h", what, PULSE_ENTRY, entry_value, want_value));
-
-    // restore the setup
-    reg_write(A_STATUS, 32'h0000_0002);
-    reg_write(A_EGO_X, PULSE_EGO_X);
-    if (entry_zero !== PULSE_ENTRY_ZERO_VALUE) begin
-      reg_write(A_TABLE_ADDR, 0);
-      reg_write(A_TABLE_DATA, PULSE_ENTRY_ZERO_VALUE);
-      reg_write(A_TABLE_ADDR, PULSE_ENTRY);
-    end
-    if (entry_value !== PULSE_ENTRY_VALUE)
-      reg_write(A_TABLE_DATA, PULSE_ENTRY_VALUE);
+    pulse_outcome_expect(what, kind, rule, served, data, wdata, setup_ns <= fall_ns + 0.01, setup_ns > rise_ns, 0,
+                         0);
   endtask
 
   task automatic pulse_summary(int sweep, string what);
     for (int kind = 0; kind < 3; kind++)
       $display("[tb] %s, %s, rst_n low %0d cycles: %0d served, %0d refused", what, pulse_kind_name(kind),
                PULSE_LOW_CYCLES[sweep % 2], pulse_served[sweep][kind], pulse_refused[sweep][kind]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back transfers against an rst_n pulse
+
+  localparam int FIRST_TABLE_ADDR = 0;
+  localparam int FIRST_EGO_X = 1;
+  localparam int FIRST_ID = 2;
+  localparam int FIRST_REFUSAL = 3;
+  localparam logic [11:0] PAIR_UNLISTED = 12'h02C;
+
+  localparam int PAIR_LOW_CYCLES [2] = '{16, 24};
+
+  int pair_count = 0;
+  int pair_served [4][2][3];
+  int pair_refused [4][2][3];
+  int pair_first_served [4][2];
+  int pair_first_refused [4][2];
+  int pair_rows [4][2][PULSE_ROWS];
+
+  function automatic string first_name(int first);
+    case (first)
+      FIRST_TABLE_ADDR: return "TABLE_ADDR write";
+      FIRST_EGO_X: return "EGO_X write";
+      FIRST_ID: return "ID read";
+      default: return "refusal";
+    endcase
+  endfunction
+
+  // Place a first transfer after an idle cycle and the measured transfer
+  // right behind it, against an rst_n pulse of PAIR_LOW_CYCLES[sweep] that
+  // falls fall_offset ns after P0, the first transfer's pready edge when no
+  // reset meets it. The measured setup phase is then sampled at P0 + 10 ns.
+  // Both outcomes are judged by the setup edges that the master saw, since
+  // a reset that meets the first transfer moves P0.
+  task automatic pair_place(int first, int kind, real fall_offset, int sweep);
+    logic [31:0] wdata;
+    logic [31:0] first_wdata;
+    logic [31:0] first_data;
+    logic [11:0] first_address;
+    bit          first_write;
+    bit          first_served;
+    bit          served;
+    bit          one_edge_later;
+    bit          address_kept;
+    int          low_cycles;
+    int          first_kind;
+    int          first_cycles;
+    int          cycles;
+    int          lead;
+    int          rule;
+    int          first_rule;
+    int          row;
+    int          first_row;
+    longint      reference;
+    longint      rise_edge;
+    real         pclk_ns;
+    real         reference_ns;
+    real         ready_ns;
+    real         first_setup_ns;
+    real         first_ready_ns;
+    real         setup_ns;
+    real         fall_ns;
+    real         rise_ns;
+    string       where;
+    string       first_where;
+    string       what;
+
+    pair_count++;
+    pclk_ns = 2.0 * pclk_half_ns;
+    low_cycles = PAIR_LOW_CYCLES[sweep];
+    wdata = kind == PULSE_STATUS_WRITE ? 32'h0000_0002 : 32'hE000_0000 | 32'(pair_count);
+    case (first)
+      FIRST_TABLE_ADDR: first_address = A_TABLE_ADDR;
+      FIRST_EGO_X: first_address = A_EGO_X;
+      FIRST_ID: first_address = A_ID;
+      default: first_address = PAIR_UNLISTED;
+    endcase
+    first_write = first == FIRST_TABLE_ADDR || first == FIRST_EGO_X;
+    first_wdata = first == FIRST_TABLE_ADDR ? PULSE_ENTRY : 32'h0000_2000 | 32'(pair_count % 4096);
+    first_kind = address_kind(first_address);
+    first_cycles = transfer_cycles(AFTER_IDLE, first_kind);
+    lead = 4;
+    if (fall_offset + real'(first_cycles - 1) * pclk_ns < 0.0)
+      lead += int'($ceil(-(fall_offset + real'(first_cycles - 1) * pclk_ns) / pclk_ns));
+
+    // both transfers, no idle cycle between them
+    apb.plan_write.push_back(first_write);
+    apb.plan_address.push_back(first_address);
+    apb.plan_wdata.push_back(first_wdata);
+    apb.plan_drop.push_back(0);
+    apb.plan_write.push_back(kind != PULSE_TABLE_READ);
+    apb.plan_address.push_back(kind == PULSE_STATUS_WRITE ? A_STATUS : A_TABLE_DATA);
+    apb.plan_wdata.push_back(wdata);
+    apb.plan_drop.push_back(0);
+
+    // the first setup edge is the lead-th pclk edge after the reference edge
+    @(posedge pclk);
+    #1;
+    reference = apb.edge_count;
+    reference_ns = $realtime - 1.0;
+    ready_ns = reference_ns + real'(lead + first_cycles - 1) * pclk_ns;
+    fork
+      begin
+        repeat (lead - 1) @(posedge pclk);
+        #1;
+        request_plan = 1;
+        request_pending = 1;
+        wait (!request_pending);
+        request_plan = 0;
+      end
+      begin
+        #(ready_ns + fall_offset - $realtime);
+        rst_n = 0;
+        fall_ns = $realtime;
+        #(real'(low_cycles) * period_ns);
+        rst_n = 1;
+        rise_ns = $realtime;
+        rise_edge = apb.edge_count;
+      end
+    join
+
+    while (apb.edge_count < rise_edge + 5)
+      @(posedge pclk);
+
+    if (apb.plan_done.size() != 2) begin
+      fail($sformatf("%s then %s, rst_n falling %0.2f ns after P0: %0d of 2 transfers completed", first_name(first),
+                     pulse_kind_name(kind), fall_offset, apb.plan_done.size()));
+      return;
+    end
+
+    first_setup_ns = reference_ns + real'(apb.plan_setup[0] - reference) * pclk_ns;
+    first_ready_ns = reference_ns + real'(apb.plan_done[0] - reference) * pclk_ns;
+    setup_ns = reference_ns + real'(apb.plan_setup[1] - reference) * pclk_ns;
+    first_data = apb.plan_rdata[0];
+    first_served = !apb.plan_slverr[0];
+    served = !apb.plan_slverr[1];
+    cycles = int'(apb.plan_done[0] - apb.plan_setup[0]) + 1;
+
+    // A crossing write refused in the cycles of a refusal was refused by
+    // the bridge, so the measured transfer follows a refusal.
+    one_edge_later = HOLDS_ENDED_ACCESS ? TAKEN_ONE_EDGE_LATER : TAKEN_AT_ONCE;
+    if (first_kind == KIND_CROSSING && (first_served || cycles != transfer_cycles(AFTER_IDLE, KIND_REFUSAL)))
+      one_edge_later = TAKEN_ONE_EDGE_LATER;
+    rule = pulse_rule(setup_ns, fall_ns, rise_ns, one_edge_later, where, row);
+    first_rule = pulse_rule(first_setup_ns, fall_ns, rise_ns, TAKEN_AT_ONCE, first_where, first_row);
+
+    what = $sformatf("%s after %s, rst_n low %0d cycles from %0.2f ns %s P0, setup edge %0.2f ns from the fall (%s)",
+                     pulse_kind_name(kind), first_name(first), low_cycles,
+                     fall_ns >= first_ready_ns ? fall_ns - first_ready_ns : first_ready_ns - fall_ns,
+                     pick(fall_ns >= first_ready_ns, "after", "before"), setup_ns - fall_ns, where);
+    $display("[tb] %s: %s, after the %s %s (%s)", what, pick(served, "served", "refused"), first_name(first),
+             pick(first_served, "served", "refused"), first_where);
+    if (served)
+      pair_served[first][sweep][kind]++;
+    else
+      pair_refused[first][sweep][kind]++;
+    if (first_served)
+      pair_first_served[first][sweep]++;
+    else
+      pair_first_refused[first][sweep]++;
+    pair_rows[first][sweep][row]++;
+
+    // placement
+    if (apb.plan_setup[0] != reference + lead)
+      fail($sformatf("%s: first setup edge %0d, placed at %0d", what, apb.plan_setup[0], reference + lead));
+    if (apb.plan_setup[1] != apb.plan_done[0] + 1)
+      fail($sformatf("%s: setup edge %0d is not the one after the first pready at %0d", what, apb.plan_setup[1],
+                     apb.plan_done[0]));
+    if ((first_kind != KIND_CROSSING || fall_ns > ready_ns + 0.01) && cycles != first_cycles)
+      fail($sformatf("%s: the %s took %0d cycles, expected %0d", what, first_name(first), cycles, first_cycles));
+
+    // the first transfer, taken at once after its idle cycle
+    case (first)
+      FIRST_ID:
+        if (!first_served || first_data !== ID_VALUE)
+          fail($sformatf("%s: ID read returned %h with apb_pslverr %0d", what, first_data, !first_served));
+      FIRST_REFUSAL:
+        if (first_served || first_data !== 0)
+          fail($sformatf("%s: read of the unlisted %h returned %h with apb_pslverr %0d", what, PAIR_UNLISTED,
+                         first_data, !first_served));
+      default: begin
+        if (first_rule == RULE_SERVED && !first_served)
+          fail($sformatf("%s: the %s was refused, the interface requires it served", what, first_name(first)));
+        if (first_rule == RULE_REFUSED && first_served)
+          fail($sformatf("%s: the %s was served, the interface requires it refused", what, first_name(first)));
+      end
+    endcase
+
+    // A first write served after the rise is not undone by the reset.
+    address_kept = first == FIRST_TABLE_ADDR && first_served && first_setup_ns > rise_ns;
+    pulse_outcome_expect(what, kind, rule, served, apb.plan_rdata[1], wdata, setup_ns <= fall_ns + 0.01,
+                         setup_ns > rise_ns, address_kept,
+                         first == FIRST_EGO_X && first_served && first_setup_ns > rise_ns ? first_wdata : 32'h0);
+  endtask
+
+  // Counts by kind and by row of the measured setup edge. Every row but the
+  // edge allowance must be reached, or the sweep misses the table.
+  task automatic pair_summary(int first, int sweep);
+    string counts;
+    string separator;
+    for (int kind = 0; kind < 3; kind++)
+      $display("[tb] %s after %s, no idle cycle, rst_n low %0d cycles: %0d served, %0d refused",
+               pulse_kind_name(kind), first_name(first), PAIR_LOW_CYCLES[sweep], pair_served[first][sweep][kind],
+               pair_refused[first][sweep][kind]);
+    $display("[tb] the %s itself: %0d served, %0d refused", first_name(first), pair_first_served[first][sweep],
+             pair_first_refused[first][sweep]);
+    counts = "";
+    separator = " ";
+    for (int row = 0; row < PULSE_ROWS; row++) begin
+      counts = {counts, separator, $sformatf("%s %0d", row_name(row), pair_rows[first][sweep][row])};
+      separator = ", ";
+    end
+    $display("[tb] measured setup edges by row:%s", counts);
+    for (int row = 0; row < PULSE_ROWS; row++)
+      if (row != ROW_ON_EDGE && pair_rows[first][sweep][row] == 0)
+        fail($sformatf("after %s, rst_n low %0d cycles: no measured setup edge %s", first_name(first),
+                       PAIR_LOW_CYCLES[sweep], row_name(row)));
   endtask
 
   task automatic run_reset_transfer();
@@ -3040,8 +3312,43 @@ module jerez_ogf_tb;
       end
       pulse_summary(2 + sweep, "rise swept");
     end
-
     $display("[tb] %0d transfers placed against rst_n pulses", pulse_count);
+
+    // Back to back: the fall swept in steps of 5 ns from 40 ns after P0 to
+    // 40 ns plus the low time before it, so that the measured setup edge at
+    // P0 + 10 ns goes from the third pclk edge before the fall to the fifth
+    // after the rise. A crossing first transfer is swept 30 ns further, so
+    // that its own setup edge passes the rise too. Up to 1.5 ns after P0,
+    // where the measured setup is sampled while rst_n is low, the fall also
+    // takes steps of 0.1 ns from 0.3 ns at 16 cycles and of 0.25 ns from
+    // 0.25 ns at 24. The 24-cycle sweep is offset by 2.5 ns from the
+    // 16-cycle one.
+    for (int first = 0; first < 4; first++)
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        int stop;
+        for (int kind = 0; kind < 3; kind++) begin
+          pair_served[first][sweep][kind] = 0;
+          pair_refused[first][sweep][kind] = 0;
+        end
+        pair_first_served[first][sweep] = 0;
+        pair_first_refused[first][sweep] = 0;
+        for (int row = 0; row < PULSE_ROWS; row++)
+          pair_rows[first][sweep][row] = 0;
+        $display("[tb] %0t %s and a transfer right behind it, rst_n low %0d cycles", $time, first_name(first),
+                 PAIR_LOW_CYCLES[sweep]);
+        stop = -4000 - 100 * PAIR_LOW_CYCLES[sweep];
+        if (first == FIRST_TABLE_ADDR || first == FIRST_EGO_X)
+          stop -= 3000;
+        for (int hundredth = 4000 + 250 * sweep; hundredth >= stop; hundredth -= 500)
+          for (int kind = 0; kind < 3; kind++)
+            pair_place(first, kind, real'(hundredth) * 0.01, sweep);
+        for (int hundredth = 150; hundredth >= 25; hundredth -= sweep == 0 ? 10 : 25)
+          for (int kind = 0; kind < 3; kind++)
+            pair_place(first, kind, real'(hundredth) * 0.01, sweep);
+        pair_summary(first, sweep);
+      end
+    $display("[tb] %0d back-to-back pairs placed against rst_n pulses", pair_count);
+
     wait_ready();
     status_expect(0, 0, 0, 1, 0, "after the pulses");
   endtask
