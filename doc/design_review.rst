@@ -312,3 +312,56 @@ fixed in the plan before the revision was built.
      - medium
      - The goal is named burst power. Idle power is measured for the base and the revision after the gates between bursts have closed, the duty-weighted average is given beside both, and the revision's idle power must not exceed the base's.
      - ``make lp_idle`` among the revision's own checks, which failed on the first layout (1.419 mW against 1.327 mW, signoff-13) and passed after the threshold recovery (power-2, signoff-14, signoff-15); the figures in the integration notes.
+
+Review of the mended reset handshake and window
+-----------------------------------------------
+
+The specification and interface of commits 90abd3c and 35860b8 (the
+register file that arms only after its settle time, the bridge's refusal of
+a waiting transfer, the two-column outcome table, the conserving fallbacks
+and the thirteenth tail entry) were reviewed once more, from the
+requirements and those two documents alone, with a cycle model of the
+handshake and a model of the window written from the text. The review
+reproduced the window study's speeds to within 0.01 bins a frame and the
+worst frame's 184 fallbacks, and every row of the outcome table for single
+resets in both revisions. It found six faults, all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-29
+     - The interface said only that the register file keeps an acknowledge that it gave before the reset. Read as kept until the settle time ends, a transfer after a refusal is taken on that old acknowledge and ends with the previous transfer's data without reaching the register file; with two pulses 61 to 63 ns apart, a transfer set up at the fifth edge after the first rise is taken two edges late and refused.
+     - high
+     - Specified: the acknowledge is kept until the register file sees the request low, in reset as out of it, so the bridge never takes a transfer on an old acknowledge. The RTL did so already; under this rule both cases come out as the table states.
+     - Bench ``cdc``: transfers back to back after a crossing transfer, ``ID`` and a refusal against ``rst_n`` pulses (bench-4).
+   * - DR-30
+     - A master that is not reset with ``presetn`` and holds a transfer in flight through it has the transfer taken again after the reset, so a ``STATUS`` write served before the reset is served twice and can clear a ``CORE_RESET`` that ``rst_n`` has just set.
+     - medium
+     - Specified as a protocol break, in both revisions, since APB3's ``presetn`` resets the master too. The RTL is not changed.
+     - No bench case: ``tb/pending`` row ``apb_presetn_in_flight``.
+   * - DR-31
+     - "Served" was defined as taking effect before the reset, which a transfer set up after ``rst_n`` rises can't do; it takes effect after the reset and finds ``TABLE_ADDR`` at 0.
+     - low
+     - Specified for both cases.
+     - Bench ``cdc`` (entry 0 written by a write set up after the rise).
+   * - DR-32
+     - The low-power revision's tail gate enable included "not full", so entry 13 would miss every merge and the revision would lose merged mass; its figures still said 96 entries and 96 gates.
+     - medium
+     - Specified: the word of entry 13 has its own gate, also open for a merge, and the figures are those of 13 entries (112 tail gates, 144 in all). The patch did so already.
+     - ``make lp_gate_proofs``; the revision's bench run of the ``close`` case.
+   * - DR-33
+     - The tail entries' load rate of at most 0.07% holds only for the sustained workload; a static, fully occupied grid loads entries 1 to 3 of each pair in 0.096% of the cycles.
+     - low
+     - Specified with its workload and the static case.
+     - Run power-1.
+   * - DR-34
+     - The window's shortfall gave row-end counts for rows 1 to 12 "below the speeds of the table", where nothing falls back, and 9,000 flip-flops where doubling the slots and tail store gives 9,664.
+     - low
+     - Specified as the counts of a window without slot or entry limits below the bound that releases 1.0 to 1.4 stated, and the figure as roughly doubling 9,664.
+     - Run window-3.

@@ -214,6 +214,10 @@ master holds ``apb_psel`` and    again after the reset               state, so a
 ``apb_penable`` after                                                of ``STATUS`` is repeated and
 ``apb_pready``                                                       clears a ``PROTOCOL_ERROR`` that
                                                                      was set in between
+``presetn`` pulsed while a       the transfer is taken again after   the same
+transfer is in flight and the    the reset, so one that the
+master holds it through the      register file served before the
+reset                            reset is served twice
 ================================ =================================== ===================================
 
 The changed revisions do not reset into the held state, because a master
@@ -327,16 +331,19 @@ Every other transfer that meets a reset of the ``clk`` domain is either
 served or refused, and it is never served twice or served at the reset's
 values:
 
-- Served, it ends with ``apb_pslverr`` at 0 and takes effect before the
-  reset. The reset then clears a register's new value but keeps a table
-  entry's, and a read returns the value from before the reset.
+- Served, it ends with ``apb_pslverr`` at 0 and takes effect once. Set up
+  before ``rst_n`` falls, it takes effect before the reset, which then
+  clears a register's new value but keeps a table entry's, and a read
+  returns the value from before the reset. Set up after ``rst_n`` rises, it
+  takes effect after the reset and finds the reset values, such as
+  ``TABLE_ADDR`` at 0.
 - Refused, it ends with ``apb_pslverr`` at 1, ``apb_prdata`` at 0 and no
   effect.
 
 The outcome depends on the ``pclk`` edge that samples the transfer's setup
 phase, and on whether the bridge takes the transfer at that edge or one edge
-later (section *APB transfers*). It takes it one edge later when the transfer
-follows a crossing transfer without an idle cycle, and in the changed
+later (section *APB transfers*). It takes a crossing transfer one edge later
+when it follows a crossing transfer without an idle cycle, and in the changed
 revisions also when it follows ``ID`` or a refusal without an idle cycle:
 
 ============================================== ================== ==================
@@ -360,9 +367,10 @@ bridge sees the ``clk`` domain's reset two ``pclk`` edges late, so the
 request of a transfer set up while ``rst_n`` is low can rise as late as the
 first edge after ``rst_n`` rises, well inside the 31 cycles. A transfer that
 waits for the acknowledge of the one before it is refused by the bridge once
-it sees the ``clk`` domain in reset. The minimum low time of 16 ``clk``
-cycles covers the handshake, since the register file keeps an acknowledge
-that it gave before the reset.
+it sees the ``clk`` domain in reset. The register file keeps an acknowledge
+that it gave before the reset until it sees the request low, in reset as
+out of it, so the bridge never takes a new transfer on an old acknowledge.
+The minimum low time of 16 ``clk`` cycles covers this handshake.
 
 At power-up both domains start in an unknown state, and each reset alone is
 defined only once the other domain has been reset since power-up. Assert

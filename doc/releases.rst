@@ -12,8 +12,9 @@ runs that they name, whose records are in ``runs/``.
 Faults of releases 1.0 to 1.4
 ------------------------------
 
-The RTL of commit edfd638, and so every release, has three faults that the
-RTL of commit 725f4bf mends. No release carries the mend yet.
+The RTL of commit edfd638, and so every release, has the faults below. The
+RTL of commit 35860b8 mends them as far as the frozen outline allows, and
+no release carries the mend yet.
 
 - An APB transfer that meets a reset of the ``clk`` domain can be served
   after the release at the reset's values, and one cut by the reset just
@@ -23,9 +24,13 @@ RTL of commit 725f4bf mends. No release carries the mend yet.
 - A share that lands on columns 0 to 2 of a row from the last bins of the
   row seven rows below, just before the drain reads it, is lost without a
   count. Only a move of 7 rows back and 125 or more columns left does this.
-- Where the self-row window runs out of slots or tail entries, the share
-  or sum is added to another column's sum instead of being dropped. Both
-  are counted in ``FALLBACK_COUNT``.
+- The self-row window is exact over a smaller range than the
+  specification of each release states. It falls back from row 13 inward
+  (at 2.64 bins a frame with the largest yaw), and at row 0 from 0.05 bins
+  a frame, where the releases state 0.25. Its fallbacks keep the mass, on
+  another column's sum of the same row. The mended RTL is exact from row 13
+  on, and closer in it still falls back below the releases' bound at rows
+  0, 1, 3, 5 and 10 to 12 (specification, section *Self-row window*).
 
 Release 1.4: the low-power revision
 -----------------------------------

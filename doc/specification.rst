@@ -355,11 +355,13 @@ The shortfall is one of capacity. The pair's two banks serve the drain and
 one flush a cycle, so a row whose columns become final faster than one a
 cycle leaves its surplus pending at the row's end. At row 13 with the
 largest yaw that surplus reaches 13 sums. Closer in, the column motion
-across the row is uneven: below 0.25 bins a frame, row 0 leaves up to 37
-sums pending over a span of up to 63 columns, and rows 1 to 12 below the
-speeds of the table leave up to 15. Exactness there would take about twice
-the slots and tail entries, some 9,000 more flip-flops, which the frozen
-outline can't hold.
+across the row is uneven. Below the speeds that releases 1.0 to 1.4 stated
+as exact, a window without slot or entry limits would hold up to 37 sums at
+the end of row 0, over a span of up to 63 columns, and up to 15 at the end
+of rows 1 to 12. Exactness there would take slots keyed by column mod 64 and
+37 tail entries at row 0, and mod-32 slots and 15 entries at rows 1 to 12,
+roughly doubling the 9,664 flip-flops of the slots and the tail store, which
+the frozen outline can't hold.
 
 These rows and speeds, where mass moves to another column of the row, and
 the lane's geometry above are where the prediction is still wrong. Bins with velocities
@@ -830,11 +832,13 @@ Low-power revision
 
 ``jerez_ogf_lp`` is the block at 1.0 GHz with the window's two widest
 stores clocked only in the cycles that load them. During a frame every other
-configuration clocks all 19,385 scan flip-flops on every edge, because the
-window, lane and table gates open for the whole burst, yet each of the tail
-store's 96 entries (6,912 flip-flops in all) loads in at most 0.07% of a
+configuration clocks all 19,906 scan flip-flops on every edge, because the
+window, lane and table gates open for the whole burst, yet on the sustained
+workload each of the tail store's entries loaded in at most 0.07% of a
 frame's cycles and each self slot (67 flip-flops) in 1.3% to 2.5% (run
-power-1). The revision is the RTL
+power-1, with 12 entries a pair). A static, fully occupied grid loads the
+first three entries of each pair in 0.096% of the cycles. The store now
+has 104 entries, 7,488 flip-flops in all. The revision is the RTL
 of ``jerez_ogf_m1`` with the patch ``low_power/clock_gating.patch``, and its
 ports behave in every cycle as those of ``jerez_ogf_m1``. It drops into the
 base's slot at the top: the die, the pins and their order, the M8 and M9
@@ -845,8 +849,11 @@ clocks. Placement, clock tree and routing are its own.
 =============================== ====== ====== ==========================================
 Registers                       Bits   Gates  Gate enable
 =============================== ====== ====== ==========================================
-tail entry e of pair p,         71     96     ``write_pair`` = p, ``append``, not
-column and word                               ``full``, ``write_index`` = e
+tail entry e of pair p, column  71     104    ``write_pair`` = p, ``append``, not
+and word (word of e < 13)                     ``full``, ``write_index`` = e
+word of entry 13 of pair p      64     8      the same for e = 13, or
+                                              ``write_pair`` = p, ``append`` and
+                                              ``full`` (a merge)
 self slot i, word and tag       67     32     ``entry_select[0][i]`` or
                                               ``entry_select[1][i]``
 =============================== ====== ====== ==========================================

@@ -153,7 +153,7 @@ Run            Drives                                   Checks                  
                the three crossing frames: self-row      ``SATURATION_COUNT`` and ``FALLBACK_COUNT``;     DR-22
                shares moved up to 59 columns, slots     every bin of the drain and close frames exact,
                shared by columns 16 apart, the tail     the counters after each close frame,
-               store overflowing in every pair, and     ``FALLBACK_COUNT`` at 1, 26, 92 and 170
+               store overflowing in every pair, and     ``FALLBACK_COUNT`` at 0, 23, 87 and 158
                both mass fields at their limit; then,
                after a new reset, the two drain frames,
                whose shares land on columns 0 to 2 of a
@@ -164,7 +164,7 @@ Run            Drives                                   Checks                  
                close frames, a fully occupied static
                grid under one rigid ego motion each, at
                which the self-row window falls back in
-               rows 0 to 13
+               rows 0 to 10
 ``impulse``    the impulse frame                        every bin exact; each impulse leaves at its own  DR-6
                                                         column exactly 20 cycles after its measurement
 ``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1    DR-18

@@ -63,8 +63,8 @@ below that bound in steps of 0.01 (rows 0 to 12) or 0.05 (rows 13 to 39 and
 six deeper rows), 180 directions and the yaws 0, +-352 and +-704. Meeting
 the bound needs up to 37 tail entries and slots keyed by column mod 64 at
 row 0 (a row that leaves up to 37 sums pending over 63 columns), and 15
-entries with mod-32 slots at rows 1 to 12. That is about 9,000 more
-flip-flops, while the base's start on the frozen outline went from 51.9%
+entries with mod-32 slots at rows 1 to 12. That roughly doubles the 9,664
+flip-flops of the slots and the tail store, while the base's start on the frozen outline went from 51.9%
 to 52.9% with the thirteenth entry alone (route-7). The shortfall stays
 listed in ``tb/pending`` (``dr13_column_clip``).
 
