@@ -184,7 +184,15 @@ Run            Drives                                   Checks                  
                cycles, the fall swept from 30 ns after  twice or at the reset's values; ``CORE_RESET`` 1
                the setup edge to 25 ns before it, then  and ``EGO_X`` 0 after every pulse
                the setup edge from 20 ns before the
-               rise to 80 ns after it
+               rise to 80 ns after it; then 804 pairs,
+               a ``TABLE_ADDR`` write, ``EGO_X``
+               write, ``ID`` read or refusal followed
+               without an idle cycle by one of those
+               three, against pulses of 16 or 24
+               cycles whose fall is swept in 5 ns
+               steps around the first transfer's
+               ``apb_pready`` edge, and in 0.1 ns
+               steps from 0.3 to 1.5 ns after it
 ``counters``   two frames built in the testbench, each  every bin exact; ``CONFLICT_COUNT`` 65,408 after DR-5
                bin wholly occupied and moved exactly    the first frame; ``CONFLICT_COUNT`` and
                one row down, against wholly free        ``INVALID_COUNT`` at 0xFFFF after 65,920 and
@@ -199,7 +207,11 @@ gives each outcome with the setup edge's distance from the fall and from the
 rise of ``rst_n`` and the row of the interface's table that applies, and each
 sweep ends with the number of transfers served and refused. A transfer set up
 after the rise finds ``TABLE_ADDR`` at its reset value, so a ``TABLE_DATA``
-write served there lands in entry 0 and a read returns entry 0.
+write served there lands in entry 0 and a read returns entry 0. In the pairs
+both transfers are judged, each from its own setup edge, the second in the
+table's column that the first one's kind selects, and each group ends with
+the number of measured setup edges in each row of the table. A group in
+which a row other than the edges of ``rst_n`` is never reached fails.
 
 The ``cdc`` run's bridge cases of design review DR-18 run on each revision
 with the outcome that the revision's design file names: ``tb/ogf_tb_revision.sv`` (``HOLDS_ENDED_ACCESS`` 0) for the
