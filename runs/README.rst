@@ -27,6 +27,9 @@ lp-1        72,269    19,389      16,371.0         lp-1
 synth-6     87,364    19,325      17,673.0         route-6
 grade-4     86,239    19,325      17,541.4         grade-4
 lp-2        72,266    19,325      16,349.6         lp-2
+synth-7     89,501    19,910      18,009.0         route-7
+grade-5     88,381    19,910      18,031.3         grade-5
+lp-3        73,651    19,910      16,628.7         lp-3
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -59,6 +62,9 @@ lp-1     placement     +19.3     0           -6.5      no trial none  18,538    
 route-6  placement     +25.6     0           -3.4      7        none  19,947      100,544
 grade-4  placement     +21.1     0           -3.7      62       none  19,818      99,540
 lp-2     placement     +19.3     0           -3.8      13       none  18,505      84,151
+route-7  placement     +18.0     0           -3.9      18       none  20,341      103,135
+grade-5  placement     +18.3     0           -4.4      113      none  20,375      102,209
+lp-3     placement     +21.2     0           -3.2      13       none  18,867      85,828
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -69,7 +75,8 @@ ir-4. place-11 and place-12 lay synth-5 in the core sized again for 52%;
 place-12, with the macro rows 6.48 um inside the core edges, is the
 placement of route-4; route-5 also flips the north
 row north to south. route-6, grade-4 and lp-2 lay out the mended RTL
-with the scripts of route-5, grade-3 and lp-1.
+with the scripts of route-5, grade-3 and lp-1, and route-7, grade-5 and
+lp-3 the RTL with 13 tail entries with the same scripts, at 4 threads.
 
 grade-1 to grade-3 are the LPDDR5X-8533 grade, timed at 937.5 ps with the
 base's budgets of 450 ps on ``meas_*`` and 400 ps on ``grid_out_*``.
@@ -132,6 +139,10 @@ route-6  GDS           +21.1     0         +10.3     24       0     20,255      
 grade-4  GDS           +14.0     0         +8.6      132      0     20,099      102,699
 lp-2     routing       +18.0     0         +8.5      44       0     19,194      91,955
 lp-2     recovery      +18.3     0         +8.5      44       0     19,194      91,955
+route-7  GDS           +16.8     0         +9.1      34       0     20,658      106,537
+grade-5  GDS           +13.0     0         +7.8      238      0     20,731      105,955
+lp-3     routing       +25.2     0         +8.7      24       0     19,615      94,345
+lp-3     recovery      +20.0     0         +8.7      24       0     19,615      94,345
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -209,6 +220,9 @@ bench-2     released RTL, changed        ``cdc`` fails, 28 errors the bad input
             outcome
 bench-3     mended RTL, base and         12 runs pass on each     RTL before the mends
             changed revisions                                     (844 errors in ``cdc``)
+bench-4     RTL of 90abd3c and 35860b8,  ``reset_transfer`` and   RTL of 725f4bf (160 and
+            both revisions               ``window`` pass          280 errors, 60 in
+                                                                  ``window``)
 =========== ============================ ======================== =====================
 
 Sign-off
@@ -252,6 +266,9 @@ signoff-16  route-6,     SIGNOFF PASS on all six; every own check     725f4bf
             grade-4,     passes; two sign-off runs repeated in the
             lp-2         same build after being killed for lack of
                          memory
+signoff-17  route-7,     record fails on all six, every other check   35860b8
+            grade-5,     passes; own checks pass; not a clean make
+            lp-3         signoff
 =========== ============ ============================================ ==========
 
 Records
@@ -293,6 +310,14 @@ Records
   and four-state reset run were corrected.
 - ``bench-3.rst``: the bench's tests of the three mends, failing on the RTL
   before them and passing after.
+- ``window-3.rst``: the self-row window study with 13 tail entries, exact
+  from row 13 on, and what the bound of releases 1.0 to 1.4 would take.
+- ``route-7.rst``: the RTL of commit 35860b8 laid out again, base
+  (route-7), grade (grade-5) and low-power revision (lp-3), with the ECO and
+  the metal-only change on them.
+- ``bench-4.rst``: the bench's tests of the second mends, failing on the RTL
+  of commit 725f4bf and passing after.
+- ``signoff-17.rst``: the sign-off runs and own checks of route-7's build.
 - ``signoff-15.rst``: the clean ``make signoff`` of release 1.4 (commit
   6994d1d): six SIGNOFF PASS and every own check passing in 11,667 s, with
   every figure and layout equal to signoff-12's and signoff-14's.
