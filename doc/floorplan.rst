@@ -39,8 +39,8 @@ margin on each side the die is 1.57 times as wide as it is tall.
 ``make check_floorplan`` counts the start again on the spare cell stage's
 DEF and holds it within 51% to 53%; it failed on the outline of release
 1.0, at 63.2% (place-12). The outline is frozen with the RTL, so the
-mended RTL's smaller netlist (synth-6) keeps this core and starts at 51.9%
-(route-6). Placement adds port and repair buffers
+mended RTL's netlist keeps this core and starts at 51.9% (route-6), and with
+the thirteenth tail entry (synth-7) at 52.9% (route-7). Placement adds port and repair buffers
 and taps, so the placed core is 54% full, and with the clock tree and
 every hold buffer the routed core is 54.3% full in sign-off's count (signoff-5).
 

@@ -130,10 +130,10 @@ and leaves 0.4% (2.8 mV at 0.70 V) for your path from the bumps to the feed
 points. The share was set before the layout of release 1.1 was built, and
 the project's IR check holds the placed design to it. The block's sign-off
 figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.46% (10.2 mV) on VSS, with a single via stack
-2 um square at each point (run signoff-16). Both revisions draw the same
+2 um square at each point (run signoff-17). Both revisions draw the same
 power on the same grid, and the ECO's sign-off reads the same drop.
 
-The block draws 169.4 mW on the workload at TT (signoff-16), 131.8 mW of it
+The block draws 170.6 mW on the workload at TT (signoff-17), 131.8 mW of it
 in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
@@ -251,22 +251,27 @@ Pin                 Centre, x from the die's west edge (um)
 =================== =========================================
 
 The port budgets are the ECO column of the table in section *Port budgets*
-above. On the signed-off base (route-6) the ECO changed no instance: it
-routed again only the moved nets, and timing met on the new routes, so no
-cell was sized, buffered or moved (signoff-16). The clock tree kept every
-cell, and every sink's insertion delay within 0.2 ps of the base:
+above. On the base of route-7 the ECO changed no instance: it routed again
+only the moved nets, and timing met on the new routes, so no cell was
+sized, buffered or moved. The clock tree kept every cell, and every sink's
+insertion delay within 0.05 ps of the base:
 
 ==================================== =============== ===============
-Figure (signoff-16, functional mode) Base            ECO
+Figure (route-7, functional mode)    Base            ECO
 ==================================== =============== ===============
-``meas_*`` setup slack, SS (ps)      +235.9 at 450   +118.2 at 550
-``grid_out_*`` setup slack, SS (ps)  +341.5 at 400   +241.5 at 500
-``meas_*`` hold slack, FF (ps)       +22.6           +20.0
-``grid_out_*`` hold slack, FF (ps)   +42.5           +42.5
+``meas_*`` setup slack, SS (ps)      +210.2 at 450   +113.0 at 550
+``grid_out_*`` setup slack, SS (ps)  +324.2 at 400   +224.2 at 500
+``meas_*`` hold slack, FF (ps)       +18.1           +21.2
+``grid_out_*`` hold slack, FF (ps)   +42.3           +42.3
 Instances added, resized or moved                    0 (limit 1,500)
-Largest insertion delay change (ps)                  0.19 at SS
-Sign-off                             SIGNOFF PASS    SIGNOFF PASS
+Largest insertion delay change (ps)                  0.04 at SS
+Sign-off (signoff-17)                28 pass, record 29 pass, record
+                                     fails           fails
 ==================================== =============== ===============
+
+The port slacks are those of the hand-off views. Sign-off's record check
+fails until a clean ``make signoff`` renews the recorded figures, since
+those are still the layouts' of commit 725f4bf.
 
 Both revisions have the same netlist, cells, grid and power, so the drop,
 the power and every figure of sections *Power feed* and *Clocks and resets*
@@ -357,33 +362,33 @@ Item                           Base                           ``jerez_ogf_8533``
 ``clk`` in ``func``            1.000 ns                       0.9375 ns
 APB bridge                     the released one               as ``jerez_ogf_m1``
 Port budgets                   450 / 400 / 400 ps, APB 4 ns   the same
-Placement, tree, routing       route-6                        its own (grade-4)
+Placement, tree, routing       route-7                        its own (grade-5)
 Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M5
                                                               0.216 um wide, core M6 at
                                                               2.7 um; core M7 as the base
 M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen check, 0
                                                               changes)
 Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
-Power on the workload, TT,     169.4 mW (131.8 mW macros,     180.6 mW (140.4 mW macros,
-sign-off                       signoff-16)                    signoff-16)
-Power on the workload, TT, IR  167.0 mW (route-6's tree)      178.2 mW (grade-4's tree)
+Power on the workload, TT,     170.6 mW (131.8 mW macros,     182.2 mW (140.4 mW macros,
+sign-off                       signoff-17)                    signoff-17)
+Power on the workload, TT, IR  168.1 mW (route-7's tree)      179.3 mW (grade-5's tree)
 check
-IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-16)     1.58% / 1.50% (signoff-16)
-IR drop, VDD / VSS, IR check   1.50% / 1.42%                  1.57% / 1.46%
-Setup / hold slack, SS / FF    +27.0 / +10.0 ps (signoff-16)  +17.5 / +8.4 ps (signoff-16)
+IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-17)     1.55% / 1.50% (signoff-17)
+IR drop, VDD / VSS, IR check   1.50% / 1.43%                  1.54% / 1.46%
+Setup / hold slack, SS / FF    +20.4 / +8.7 ps (signoff-17)   +18.1 / +7.8 ps (signoff-17)
 ============================== ============================== ==============================
 
 The power figures are sign-off's and the project's IR check, each on its
 grade's own workload run at TT, with the macros at their Liberty power plus
 the rating, so they are estimates; the IR check reads the design after the
-clock tree. The grade draws 6.6% more than the base: its clock is 6.7%
+clock tree. The grade draws 6.8% more than the base: its clock is 6.7%
 faster, and its cells and macros do the same work a frame. Against
 ``jerez_ogf_m1`` the grade differs only in its period, its layout below M8
 and its ratings.
 
 The LEF outline, the pins and their order, and the M8 and M9 mesh with its
 feed points are the base's: sign-off's frozen check of the grade
-(signoff-16) reads 0 changes in each of ports, outline, pins, pin_order,
+(signoff-17) reads 0 changes in each of ports, outline, pins, pin_order,
 layer/M8, layer/V8 and layer/M9 against the base's final DEF, and the
 hand-off's pin comparison reads "0 pins differ". ``make handoff`` writes the
 grade's views into ``build/handoff/grade_8533/`` beside the others, in one
@@ -397,7 +402,7 @@ Low-power revision
 ------------------
 
 ``jerez_ogf_lp`` is the block at 1.0 GHz with the window's tail store and
-self slots clocked only in the cycles that load them (128 clock gates
+self slots clocked only in the cycles that load them (144 clock gates
 inside the window). You place it in the same slot as the base: its die,
 LEF outline, pins, pin order, M8 and M9 mesh and feed points are the
 base's, and sign-off's frozen check holds ports, outline, pins, pin order
@@ -409,24 +414,24 @@ macros' clock pins stay on the window and table clocks.
 =============================== ============================ ============================
 Item                            Base                         ``jerez_ogf_lp``
 =============================== ============================ ============================
-Standard cells in burst, TT     37.57 mW                     23.88 mW
-Whole block in burst, TT        169.4 mW                     155.7 mW
-Standard cells between frames   1.388 mW                     1.286 mW
-Whole block between frames      3.579 mW                     3.477 mW
-Average, 0.8% streaming         4.905 mW (cells 1.677 mW)    4.695 mW (cells 1.467 mW)
-IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-16)   1.49% / 1.40% (signoff-16)
-Setup / hold slack, SS / FF     +27.0 / +10.0 ps             +22.1 / +8.0 ps
-``clk`` insertion delay, SS     324.8 to 350.2 ps            350.7 to 380.6 ps
-(register skew)                 (25.3 ps)                    (29.9 ps)
-``clk`` insertion delay, FF     185.9 to 200.8 ps            198.6 to 217.9 ps
-(register skew)                 (15.0 ps)                    (19.4 ps)
-SLVT share                      8.5%                         3.8%
+Standard cells in burst, TT     38.79 mW                     25.64 mW
+Whole block in burst, TT        170.6 mW                     157.5 mW
+Standard cells between frames   1.355 mW                     1.288 mW
+Whole block between frames      3.547 mW                     3.479 mW
+Average, 0.8% streaming         4.883 mW (cells 1.655 mW)    4.711 mW (cells 1.483 mW)
+IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-17)   1.48% / 1.40% (signoff-17)
+Setup / hold slack, SS / FF     +20.4 / +8.7 ps              +19.6 / +8.4 ps
+``clk`` insertion delay, SS     343.9 to 360.3 ps            354.9 to 382.8 ps
+(register skew)                 (16.4 ps)                    (27.8 ps)
+``clk`` insertion delay, FF     192.6 to 207.0 ps            196.7 to 217.5 ps
+(register skew)                 (14.4 ps)                    (20.8 ps)
+SLVT share                      9.1%                         4.6%
 =============================== ============================ ============================
 
 .. figure:: images/lp_layout.png
    :width: 100%
 
-   The low-power revision's routed layout as signed off in signoff-16
+   The low-power revision's routed layout of run lp-3 (signoff-17)
    (``make lp_images``, scaled down to 900 pixels).
 
 Burst power is sign-off's on the sustained workload, idle power the
@@ -434,16 +439,16 @@ project's own run of the same timer after the frame, once the gates
 between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
 ``clk`` and ``pclk`` running and the bench's closing APB reads), and the
 average weights burst by 0.80%, six sensors at 20 frames a second of
-66,579 cycles (signoff-16 and its idle check). The macros are taken at their
+66,579 cycles (signoff-17 and its idle check). The macros are taken at their
 Liberty power plus the specification's rating, so every figure is an
 estimate. Burst power sets the peak current, the IR drop and the energy of
-a frame (10.4 uJ against 11.3 uJ); idle power sets most of the average.
+a frame (10.5 uJ against 11.4 uJ); idle power sets most of the average.
 
 The clock tree below the new gates is the tree builder's own. Each gate
 stands at the median of its registers and drives a small tree of its own,
 and every leaf, gated or not, is balanced to the gated ones, so the
-insertion delay is about 26 ps longer than the base's at SS. The figures
-above are over all 19,237 registers, from the project's clock report of
+insertion delay is about 18 ps longer than the base's at SS. The figures
+above are over all 19,822 registers, from the project's clock report of
 the final layout. The top
 sees the block's clock latency through the timing views, as for the base.
 
