@@ -267,8 +267,8 @@ signoff-16  route-6,     SIGNOFF PASS on all six; every own check     725f4bf
             lp-2         same build after being killed for lack of
                          memory
 signoff-17  route-7,     record fails on all six, every other check   35860b8
-            grade-5,     passes; own checks pass; not a clean make
-            lp-3         signoff
+            grade-5,     passes; 41 of 42 own checks pass, handoff
+            lp-3         not run; not a clean make signoff
 =========== ============ ============================================ ==========
 
 Records

@@ -9,19 +9,20 @@ update, and sends the updated grid on, one bin per cycle at 1.0 GHz. It is a
 flat ASAP7 block with 16 `fakeregfile_128x64` window banks and one
 `fakeram7_256x32` sine and cosine table, configured over APB.
 
-![Routed layout, run route-6](doc/images/layout_small.png)
+![Routed layout, run route-7](doc/images/layout_small.png)
 
 The block is delivered in the two revisions that the requirements ask for.
 The base, `jerez_ogf`, takes the measurements on the west edge. The ECO
 revision, `jerez_ogf_eco`, moves the measurement bus to the western quarter
 of the north edge and meets the revised top-level budget with no instance
-changed (run route-6). Four further configurations stand beside them
+changed (run route-7). Four further configurations stand beside them
 (section *Further configurations*).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit 725f4bf, the base layout of route-6 and its ECO.
+on the RTL of commit 35860b8, the base layout of route-7 and its ECO. That
+RTL is not yet signed off by a clean `make signoff` (section *Status*).
 Sign-off timing is at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
 with 5% OCV (10% on the typical-only macros), on extracted wires. The ECO
 column gives the ECO's own figure where it differs from the base's. Power
@@ -30,38 +31,38 @@ specification's rating, so they are estimates.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | signoff-16, commit 725f4bf |
-| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-16 (bench) |
-| Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-16 |
-| Measurement latency | at most 20 cycles | 20 cycles | same | signoff-16 |
-| Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 14 at every speed up to 7 bins a frame; closer in a share that does not fit is dropped and counted (specification, *Self-row window*) | same | window-2 |
-| APB transfers that meet a reset of the `clk` domain | no transfer served at the reset's values or twice | served or refused by the `pclk` edge of the setup phase, as the interface states | same | bench-3 |
+| `make signoff` from a fresh clone | SIGNOFF PASS on every revision, every own check passing | not yet run on this RTL; on route-7's build 28 checks pass and `record` fails | 29 pass and `record` fails | signoff-17 |
+| Frame, first bin in to last bin out | at most 66,584 cycles | 66,579 cycles | same netlist | signoff-17 (bench) |
+| Row latency | at most 1,049 cycles | 1,044 cycles | same | signoff-17 |
+| Measurement latency | at most 20 cycles | 20 cycles | same | signoff-17 |
+| Column motion at close range (DR-13) | no clip beyond the 7-bin top speed | window exact from row 13 at every speed up to 7 bins a frame; closer in a share or sum that does not fit is added to another column of its row and counted, short of the bound that releases 1.0 to 1.4 stated (specification, *Self-row window*) | same | window-3 |
+| APB transfers that meet a reset of the `clk` domain | no transfer served at the reset's values or twice | served or refused by the `pclk` edge of the setup phase and the transfer before it, as the interface states | same | bench-4 |
 | APB master holding `apb_psel` and `apb_penable` after `apb_pready` (DR-18) | stated for each revision in the interface | the transfer is repeated | same | bench-1, bench-2 |
 | Back-to-back APB transfers, no idle cycle | the interface's lengths | ID 2, refusal 2, crossing 5 or 6 cycles | same | bench-1 |
-| `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +27.0 / +244.0 / +354.2 ps | +27.0 / +230.0 / +285.3 ps | signoff-16 |
-| Hold slack `func` SS / TT / FF, 8 ps uncertainty | at least 0 | +20.6 / +13.9 / +10.0 ps | same | signoff-16 |
-| Scan shift 100 MHz, setup slack `shift` SS / TT / FF | at least 0 | +188.1 / +464.3 / +615.8 ps | same | signoff-16 |
-| Hold slack `shift` SS / TT / FF | at least 0 | +20.6 / +13.9 / +10.0 ps | same | signoff-16 |
-| `pclk` 100 MHz asynchronous, 300 ps uncertainty, APB setup slack at SS, in / out | at least 0 at 4.0 ns each way | +5121.3 / +5479.0 ps | same | handoff of signoff-16 |
-| `grid_in_*` input delay, setup slack at SS | at least 0 at 400 ps | +279.8 ps | same | handoff of signoff-16 |
-| `meas_*` input delay, setup slack at SS | at least 0 at 450 / 550 ps | +235.9 ps at 450 ps | +118.2 ps at 550 ps | handoff of signoff-16 |
-| `grid_out_*` output delay, setup slack at SS | at least 0 at 400 / 500 ps | +341.5 ps at 400 ps | +241.5 ps at 500 ps | handoff of signoff-16 |
-| Clock skew and insertion delay, `clk` at SS / FF | none (the tree builder is held to 30 ps) | skew 25.3 / 15.0 ps, insertion 324.8 to 350.2 / 185.9 to 200.8 ps | unchanged, see below | signoff-16 (clock report) |
-| Clock skew and insertion delay, `pclk` at SS / FF | none | skew 0.9 / 1.2 ps, insertion 114.2 to 115.1 / 57.5 to 58.7 ps | unchanged | signoff-16 (clock report) |
-| Modes | functional and scan shift | both signed off | both | signoff-16 |
-| Full scan and clock gating | every flop on a chain | 19,316 scan flops on 8 chains, the 4 reset synchronizer flops apart, 8 chains shift | same | signoff-16 (scan simulation) |
-| Outline | 1.6:1 west to east, die 38,100 to 39,700 um2 and 1.55 to 1.65:1 | die 247.320 x 157.680 um (38,998 um2), 1.57:1, core 243.000 x 153.360 um, frozen since release 1.1 | same | signoff-16 |
-| Starting utilization | 52% | 51.9%, and 54.4% routed in sign-off's count | same | route-6, signoff-16 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | signoff-16, check_floorplan |
-| SLVT share | at most 35% of cells | 8.5% | same cells | signoff-16 (SLVT script) |
-| Static IR drop per rail at the top's feed points | under 2%, the block's share 1.6% | 1.51% VDD (10.6 mV), 1.46% VSS (10.2 mV) | same grid and power | signoff-16 |
-| Power on the workload, TT | none | 169.4 mW (131.8 mW macros) | same | signoff-16 |
-| Router violations, DRC | none | 0, 0 | 0, 0 | signoff-16 |
-| Instances | about 50,000 planned | 87,364 synthesized (synth-6), 98,367 placed cells in sign-off's count, 103,836 routed instances with taps, 748 of them spare cells | same | synth-6, signoff-16, route-6 |
-| ECO instances added, resized or moved | at most 1,500 | | 0 | signoff-16 (ECO stage) |
-| ECO clock tree, insertion delay change | within 5 ps at SS and FF | | +0.19 ps (SS), +0.10 ps (FF), 653 tree cells unchanged | signoff-16 (clock comparison) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | same | signoff-16 |
-| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | signoff-16 |
+| `clk` 1.0 GHz, setup slack `func` SS / TT / FF | at least 0 | +20.4 / +227.4 / +332.6 ps | +20.4 / +227.4 / +285.3 ps | signoff-17 |
+| Hold slack `func` SS / TT / FF, 8 ps uncertainty | at least 0 | +26.3 / +15.8 / +8.7 ps | same | signoff-17 |
+| Scan shift 100 MHz, setup slack `shift` SS / TT / FF | at least 0 | +249.3 / +496.6 / +632.2 ps | same | signoff-17 |
+| Hold slack `shift` SS / TT / FF | at least 0 | +26.3 / +15.8 / +8.7 ps | same | signoff-17 |
+| `pclk` 100 MHz asynchronous, 300 ps uncertainty, APB setup slack at SS, in / out | at least 0 at 4.0 ns each way | +5168.3 / +5493.1 ps | same | hand-off views of route-7 |
+| `grid_in_*` input delay, setup slack at SS | at least 0 at 400 ps | +270.6 ps | same | hand-off views of route-7 |
+| `meas_*` input delay, setup slack at SS | at least 0 at 450 / 550 ps | +210.2 ps at 450 ps | +113.0 ps at 550 ps | hand-off views of route-7 |
+| `grid_out_*` output delay, setup slack at SS | at least 0 at 400 / 500 ps | +324.2 ps at 400 ps | +224.2 ps at 500 ps | hand-off views of route-7 |
+| Clock skew and insertion delay, `clk` at SS / FF | none (the tree builder is held to 30 ps) | skew 16.4 / 14.4 ps, insertion 343.9 to 360.3 / 192.6 to 207.0 ps | unchanged, see below | clock report of route-7 |
+| Clock skew and insertion delay, `pclk` at SS / FF | none | skew 0.7 / 0.8 ps, insertion 117.4 to 118.1 / 58.8 to 59.6 ps | unchanged | clock report of route-7 |
+| Modes | functional and scan shift | both pass sign-off's timing | both | signoff-17 |
+| Full scan and clock gating | every flop on a chain | 19,906 scan flops on 8 chains, the 4 reset synchronizer flops apart, 8 chains shift | same | scan simulation of route-7 |
+| Outline | 1.6:1 west to east, die 38,100 to 39,700 um2 and 1.55 to 1.65:1 | die 247.320 x 157.680 um (38,998 um2), 1.57:1, core 243.000 x 153.360 um, frozen since release 1.1 | same | signoff-17 |
+| Starting utilization | 52% | 52.9%, and 55.4% routed in sign-off's count | same | route-7, signoff-17 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, M8 and M9 only supply | same | signoff-17, floorplan check |
+| SLVT share | at most 35% of cells | 9.1% | same cells | SLVT script of route-7 |
+| Static IR drop per rail at the top's feed points | under 2%, the block's share 1.6% | 1.51% VDD (10.6 mV), 1.46% VSS (10.2 mV) | same grid and power | signoff-17 |
+| Power on the workload, TT | none | 170.6 mW (131.8 mW macros) | same | signoff-17 |
+| Router violations, DRC | none | 0, 0 | 0, 0 | signoff-17 |
+| Instances | about 50,000 planned | 89,484 synthesized, 101,068 placed cells in sign-off's count, 106,537 routed instances with taps | same | signoff-17, route-7 |
+| ECO instances added, resized or moved | at most 1,500 | | 0 | route-7 (ECO stage) |
+| ECO clock tree, insertion delay change | within 5 ps at SS and FF | | -0.04 ps (SS), -0.03 ps (FF), 559 tree cells unchanged | clock comparison of route-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | signoff-17 |
+| Coverage, lines and branches | sign-off's bars | 100%, 99.4% | same | signoff-17 |
 
 ## Further configurations
 
@@ -69,69 +70,75 @@ The changed revisions `jerez_ogf_m1` and `jerez_ogf_eco_m1` carry a
 metal-only change of the APB bridge that fixes design review DR-18. The
 LPDDR5X-8533 grade `jerez_ogf_8533` runs `clk` at 937.5 ps on their RTL,
 laid out on the base's die, pins and feed points. The low-power revision
-`jerez_ogf_lp` is their RTL at 1.0 GHz with 128 clock gates in the window,
+`jerez_ogf_lp` is their RTL at 1.0 GHz with 144 clock gates in the window,
 each enabled by its registers' exact load condition, on the same slot.
 Setup slack is the worst at SS and hold slack the worst at FF, each at the
 configuration's own clock.
 
 | Configuration | Built from | Verdict | Setup slack | Hold slack | IR drop VDD / VSS | Power on the workload, TT | Run |
 |---|---|---|---|---|---|---|---|
-| `jerez_ogf_m1` | the base (route-6) and the change | SIGNOFF PASS (29 passed) | +27.0 ps | +10.0 ps | 1.51% / 1.46% | 169.4 mW | signoff-16 |
-| `jerez_ogf_eco_m1` | the ECO and the change | SIGNOFF PASS (29 passed) | +27.0 ps | +10.0 ps | 1.51% / 1.46% | 169.4 mW | signoff-16 |
-| `jerez_ogf_8533` | its own layout (grade-4) | SIGNOFF PASS (29 passed) | +17.5 ps at 937.5 ps | +8.4 ps | 1.58% / 1.50% | 180.6 mW | signoff-16 |
-| `jerez_ogf_lp` | its own layout (lp-2, threshold recovery) | SIGNOFF PASS (29 passed) | +22.1 ps | +8.0 ps | 1.49% / 1.40% | 155.7 mW (cells 23.88 mW) | signoff-16 |
+| `jerez_ogf_m1` | the base (route-7) and the change | 29 checks pass, `record` fails | +20.4 ps | +8.7 ps | 1.51% / 1.46% | 170.6 mW | signoff-17 |
+| `jerez_ogf_eco_m1` | the ECO and the change | 29 checks pass, `record` fails | +20.4 ps | +8.7 ps | 1.51% / 1.46% | 170.6 mW | signoff-17 |
+| `jerez_ogf_8533` | its own layout (grade-5) | 29 checks pass, `record` fails | +18.1 ps at 937.5 ps | +7.8 ps | 1.55% / 1.50% | 182.2 mW | signoff-17 |
+| `jerez_ogf_lp` | its own layout (lp-3, threshold recovery) | 29 checks pass, `record` fails | +19.6 ps | +8.4 ps | 1.48% / 1.40% | 157.5 mW (cells 25.64 mW) | signoff-17 |
 
 The low-power revision against its own targets:
 
 | Target | Specification | `jerez_ogf_lp` | Run |
 |---|---|---|---|
-| Standard-cell burst power, TT, sustained workload | at most 30.4 mW (base of release 1.3 37.94 mW) | 23.88 mW (base 37.57 mW) | signoff-16 |
-| Idle power, gates between bursts closed | not above the base's cells | 1.286 mW of cells, base 1.388 mW | signoff-16 (idle check) |
-| Average power at 0.8% streaming | beside the base's | 4.695 mW, base 4.905 mW | signoff-16 |
-| Setup slack `func` and `shift`, SS / TT / FF | at least 0 | +22.1 / +235.6 / +347.9 ps and +298.0 / +533.4 / +657.9 ps | signoff-16 |
-| Hold slack, SS / TT / FF, both modes | at least 0 | +20.7 / +14.1 / +8.0 ps | signoff-16 |
-| Static IR drop per rail | under 1.6% | 1.49% VDD, 1.40% VSS | signoff-16 |
-| Starting utilization, SLVT share | at most 53%, at most 35% | 48.3%, 3.8% | lp-2, signoff-16 |
-| Frame, row and measurement latency | 66,579, 1,044 and 20 cycles | the same | signoff-16 (bench) |
-| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 100% and 99.5%; 26 of 30 and 18 of 20 | signoff-16 |
-| Gated units against their ungated form (LP-1) | proved | both proved (128 gates) | signoff-16, gate-1 |
+| Standard-cell burst power, TT, sustained workload | at most 30.4 mW (base of release 1.3 37.94 mW) | 25.64 mW (base 38.79 mW) | signoff-17 |
+| Idle power, gates between bursts closed | not above the base's cells | 1.288 mW of cells, base 1.355 mW | signoff-17 (idle check) |
+| Average power at 0.8% streaming | beside the base's | 4.711 mW, base 4.883 mW | signoff-17 |
+| Setup slack `func` and `shift`, SS / TT / FF | at least 0 | +19.6 / +232.2 / +339.2 ps and +201.1 / +471.6 / +618.6 ps | signoff-17 |
+| Hold slack, SS / TT / FF, both modes | at least 0 | +23.9 / +14.3 / +8.4 ps | signoff-17 |
+| Static IR drop per rail | under 1.6% | 1.48% VDD, 1.40% VSS | signoff-17 |
+| Starting utilization, SLVT share | at most 53%, at most 35% | 49.2%, 4.6% | lp-3, signoff-17 |
+| Frame, row and measurement latency | 66,579, 1,044 and 20 cycles | the same | signoff-17 (bench) |
+| Bench, coverage, mutants | sign-off's bars | 16 of 16 items; 99.6% and 99.2%; 26 of 30 and 18 of 20 | signoff-17 |
+| Gated units against their ungated form (LP-1) | proved | both proved (144 gates) | signoff-17 |
 
 The integration notes describe each configuration, and *Jerez-OGF
 releases* gives the figures of each tagged release.
 
 ## Status
 
-The mended RTL is signed off in every configuration, with one caveat on
-how the run went. `make signoff SIGNOFF_RECORD=--record` from a fresh clone
-of commit 725f4bf into an empty build folder (run signoff-16) rebuilt the
-two revisions and the four further configurations to GDS and ended with
-SIGNOFF PASS on each of the six and every own check passing. Two of its
-sign-off runs, the base's and `jerez_ogf_eco_m1`'s, were killed by the
-kernel for lack of memory and were repeated in the same build with
-`make signoff_base` and `make signoff_eco_m1` while the make was held; the
-record gives the times. The sign-off figures in the tables come from that
-run on that build, and the others from the runs that the tables name.
+The RTL of commit 35860b8 is not yet signed off. It mends two faults of the
+RTL that signoff-16 signed off (commit 725f4bf): an APB transfer that
+followed another without an idle cycle and was set up while `rst_n` was
+low could be served after the release at the reset's values (commit
+90abd3c), and the self-row window dropped the mass of its fallbacks, which
+now go to another column's sum of the same row, with a thirteenth tail
+entry that makes the window exact from row 13 on (commit 35860b8). Every
+configuration was laid out again from it with unchanged scripts, at 4
+threads (route-7, grade-5 and lp-3), and the sign-off command ran on each
+of the six in that build (signoff-17). Every check passes there but
+`record`, which compares with `runs/signoff.csv`, still signoff-16's: the
+RTL moved the synthesized cell count, the cell area, the timed endpoints
+and the wire length beyond their tolerances. The clean `make signoff
+SIGNOFF_RECORD=--record` from a fresh clone, which rebuilds at 8 threads
+and renews that file, has not been run on this RTL; it is the next step.
+On route-7's build, 41 of the 42 own checks of `make signoff` pass by
+their own targets; the 42nd, `make handoff`, was not run there, though its
+views were written (signoff-17).
 
-The RTL is frozen at commit 725f4bf, which mends three faults of
-the RTL of releases 1.0 to 1.4 (commit edfd638): APB transfers that meet a
-reset of the `clk` domain, a share lost to the drain, and self-row shares
-added to another column's sum. Every configuration was laid out again from
-it on the released outline (runs route-6, grade-4 and lp-2). The changed
-revisions, the grade and the low-power revision carry the patch
-`eco/apb_held_access.patch` on top of it, and the low-power revision also
-`low_power/clock_gating.patch`; make applies them to copies in `build/`.
-Each tagged release (`v1.0` to `v1.4`) still builds from its own commit,
-with the faults that *Jerez-OGF releases* describes.
+The RTL is frozen at commit 35860b8. The changed revisions, the grade and
+the low-power revision carry the patch `eco/apb_held_access.patch` on top
+of it, and the low-power revision also `low_power/clock_gating.patch`;
+make applies them to copies in `build/`. Each tagged release (`v1.0` to
+`v1.4`) still builds from its own commit, with the faults that *Jerez-OGF
+releases* describes.
 
 These items stay open, each a row of `tb/pending` with its figure and
 cause: `dr13_column_clip` (the lane is first order in the displacement, so
-the column probe fails at rows 10 and 20, and the self-row window drops
-shares closer in than row 14), `reset_layout_clk_unknown` (a
-four-state run outside the interface's power-up rule), the bench
-weaknesses `counter_saturation`, `commit_same_cycle`,
-`bench_period_rounding`, `pair_exact_period` and `reset_transfer_unseen`, five weaknesses of the
-DR-18 cases (`apb_*`), and seven surviving mutants, each analysed in its
-row.
+the column probe fails at rows 10 and 20, and the self-row window falls
+back closer in than row 13, below the bound that releases 1.0 to 1.4
+stated at rows 0, 1, 3, 5 and 10 to 12, which the frozen outline can't
+hold), `reset_layout_clk_unknown` (a four-state run outside the
+interface's power-up rule), the bench weaknesses `counter_saturation`,
+`commit_same_cycle`, `bench_period_rounding`, `pair_exact_period`,
+`reset_transfer_unseen` and `reset_transfer_back_to_back`, six weaknesses
+of the APB cases (`apb_*`), and seven surviving mutants, each analysed in
+its row.
 
 ## Using the repository
 
