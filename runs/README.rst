@@ -269,6 +269,9 @@ signoff-16  route-6,     SIGNOFF PASS on all six; every own check     725f4bf
 signoff-17  route-7,     record fails on all six, every other check   35860b8
             grade-5,     passes; 41 of 42 own checks pass, handoff
             lp-3         not run; not a clean make signoff
+signoff-18  as           SIGNOFF PASS on all six; every own check     35860b8
+            signoff-17   passes (clean make signoff, same DEF as
+                         route-7, grade-5 and lp-3)
 =========== ============ ============================================ ==========
 
 Records
@@ -318,6 +321,9 @@ Records
 - ``bench-4.rst``: the bench's tests of the second mends, failing on the RTL
   of commit 725f4bf and passing after.
 - ``signoff-17.rst``: the sign-off runs and own checks of route-7's build.
+- ``signoff-18.rst``: the clean ``make signoff`` of commit 35860b8's RTL:
+  six SIGNOFF PASS and every own check passing, on layouts equal to those
+  of route-7, grade-5 and lp-3.
 - ``signoff-15.rst``: the clean ``make signoff`` of release 1.4 (commit
   6994d1d): six SIGNOFF PASS and every own check passing in 11,667 s, with
   every figure and layout equal to signoff-12's and signoff-14's.
