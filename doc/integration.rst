@@ -130,10 +130,10 @@ and leaves 0.4% (2.8 mV at 0.70 V) for your path from the bumps to the feed
 points. The share was set before the layout of release 1.1 was built, and
 the project's IR check holds the placed design to it. The block's sign-off
 figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.46% (10.2 mV) on VSS, with a single via stack
-2 um square at each point (run signoff-17). Both revisions draw the same
+2 um square at each point (run signoff-18). Both revisions draw the same
 power on the same grid, and the ECO's sign-off reads the same drop.
 
-The block draws 170.6 mW on the workload at TT (signoff-17), 131.8 mW of it
+The block draws 170.6 mW on the workload at TT (signoff-18), 131.8 mW of it
 in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
@@ -265,13 +265,10 @@ Figure (route-7, functional mode)    Base            ECO
 ``grid_out_*`` hold slack, FF (ps)   +42.3           +42.3
 Instances added, resized or moved                    0 (limit 1,500)
 Largest insertion delay change (ps)                  0.04 at SS
-Sign-off (signoff-17)                28 pass, record 29 pass, record
-                                     fails           fails
+Sign-off (signoff-18)                SIGNOFF PASS    SIGNOFF PASS
 ==================================== =============== ===============
 
-The port slacks are those of the hand-off views. Sign-off's record check
-fails until a clean ``make signoff`` renews the recorded figures, since
-those are still the layouts' of commit 725f4bf.
+The port slacks are those of the hand-off views.
 
 Both revisions have the same netlist, cells, grid and power, so the drop,
 the power and every figure of sections *Power feed* and *Clocks and resets*
@@ -370,12 +367,12 @@ M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen
                                                               changes)
 Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
 Power on the workload, TT,     170.6 mW (131.8 mW macros,     182.2 mW (140.4 mW macros,
-sign-off                       signoff-17)                    signoff-17)
+sign-off                       signoff-18)                    signoff-18)
 Power on the workload, TT, IR  168.1 mW (route-7's tree)      179.3 mW (grade-5's tree)
 check
-IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-17)     1.55% / 1.50% (signoff-17)
+IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-18)     1.55% / 1.50% (signoff-18)
 IR drop, VDD / VSS, IR check   1.50% / 1.43%                  1.54% / 1.46%
-Setup / hold slack, SS / FF    +20.4 / +8.7 ps (signoff-17)   +18.1 / +7.8 ps (signoff-17)
+Setup / hold slack, SS / FF    +20.4 / +8.7 ps (signoff-18)   +18.1 / +7.8 ps (signoff-18)
 ============================== ============================== ==============================
 
 The power figures are sign-off's and the project's IR check, each on its
@@ -388,7 +385,7 @@ and its ratings.
 
 The LEF outline, the pins and their order, and the M8 and M9 mesh with its
 feed points are the base's: sign-off's frozen check of the grade
-(signoff-17) reads 0 changes in each of ports, outline, pins, pin_order,
+(signoff-18) reads 0 changes in each of ports, outline, pins, pin_order,
 layer/M8, layer/V8 and layer/M9 against the base's final DEF, and the
 hand-off's pin comparison reads "0 pins differ". ``make handoff`` writes the
 grade's views into ``build/handoff/grade_8533/`` beside the others, in one
@@ -419,7 +416,7 @@ Whole block in burst, TT        170.6 mW                     157.5 mW
 Standard cells between frames   1.355 mW                     1.288 mW
 Whole block between frames      3.547 mW                     3.479 mW
 Average, 0.8% streaming         4.883 mW (cells 1.655 mW)    4.711 mW (cells 1.483 mW)
-IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-17)   1.48% / 1.40% (signoff-17)
+IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-18)   1.48% / 1.40% (signoff-18)
 Setup / hold slack, SS / FF     +20.4 / +8.7 ps              +19.6 / +8.4 ps
 ``clk`` insertion delay, SS     343.9 to 360.3 ps            354.9 to 382.8 ps
 (register skew)                 (16.4 ps)                    (27.8 ps)
@@ -431,7 +428,7 @@ SLVT share                      9.1%                         4.6%
 .. figure:: images/lp_layout.png
    :width: 100%
 
-   The low-power revision's routed layout of run lp-3 (signoff-17)
+   The low-power revision's routed layout of run lp-3 (signoff-18)
    (``make lp_images``, scaled down to 900 pixels).
 
 Burst power is sign-off's on the sustained workload, idle power the
@@ -439,7 +436,7 @@ project's own run of the same timer after the frame, once the gates
 between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
 ``clk`` and ``pclk`` running and the bench's closing APB reads), and the
 average weights burst by 0.80%, six sensors at 20 frames a second of
-66,579 cycles (signoff-17 and its idle check). The macros are taken at their
+66,579 cycles (signoff-18 and its idle check). The macros are taken at their
 Liberty power plus the specification's rating, so every figure is an
 estimate. Burst power sets the peak current, the IR drop and the energy of
 a frame (10.5 uJ against 11.4 uJ); idle power sets most of the average.

@@ -405,7 +405,6 @@ Status
 
 All twelve runs pass on the RTL of this checkout and on the changed
 revisions' patched RTL, in a build made as *Running the testbench* describes.
-The mutant check of the sign-off runs of route-7's build (signoff-17) gives
-the figures of the README, and its survivors are those of the section
-above. A clean ``make signoff`` has not yet run on this RTL.
+The mutant check of the clean ``make signoff`` (signoff-18) gives the
+figures of the README, and its survivors are those of the section above.
 ``tb/pending`` lists them and the weaknesses above as the project's own rows.
