@@ -17,6 +17,7 @@
     "rtl/ogf_bank_loop.sv",
     "rtl/ogf_window_crossbar.sv",
     "rtl/ogf_window_self.sv",
+    "rtl/ogf_window_self_set.sv",
     "rtl/ogf_window_tail.sv",
     "rtl/ogf_window_drain.sv",
     "rtl/ogf_window_clear.sv",

@@ -240,16 +240,38 @@ def run_self_row(result, chosen):
                                  kept.target_column[chosen], kept.values[chosen])
 
 
-def fallback_rows(result):
-    """Return the rows whose self-row window falls back."""
+def fallbacks_by_row(result):
+    """Return the aliases and merges of every row whose self-row window falls back."""
     kept = result.window.kept
     self_row = self_row_shares(result)
-    rows = []
+    rows = {}
     for row in np.unique(kept.source_row[self_row]):
         chosen = self_row[kept.source_row[self_row] == row]
-        if run_self_row(result, chosen).fallback_count:
-            rows.append(int(row))
+        window = run_self_row(result, chosen)
+        if window.fallback_count:
+            rows[int(row)] = (window.alias_count, window.merge_count)
     return rows
+
+
+def fallback_rows(result):
+    """Return the rows whose self-row window falls back."""
+    return sorted(fallbacks_by_row(result))
+
+
+FALLBACK_PATHS = ("an alias in an even row", "an alias in an odd row",
+                  "a merge in pair 0", "a merge in pairs 1 to 7")
+
+
+def fallback_paths(*results):
+    """Return the fallback paths that some row of the frames takes."""
+    paths = set()
+    for result in results:
+        for row, (aliases, merges) in fallbacks_by_row(result).items():
+            if aliases:
+                paths.add(FALLBACK_PATHS[row % 2])
+            if merges:
+                paths.add(FALLBACK_PATHS[2 if row % 8 == 0 else 3])
+    return [path for path in FALLBACK_PATHS if path in paths]
 
 
 def self_row_balance(result):
@@ -266,11 +288,11 @@ def self_row_balance(result):
     return [int(value) for value in passed_on - taken]
 
 
-def fullest_tail(result):
-    """Return the largest number of tail entries that one row takes."""
+def full_tails(result):
+    """Return the rows that take every entry of their pair's tail store."""
     window = run_self_row(result, self_row_shares(result))
     rows = [row for row, _, _ in window.tail]
-    return max((rows.count(row) for row in set(rows)), default=0)
+    return sorted(row for row in set(rows) if rows.count(row) == model.tail_entries(row))
 
 
 def row_list(rows):
@@ -938,14 +960,14 @@ def case_crossing(rng, table, weight_bits):
     figures.update(second)
     frames.append(("frame1", config, scene.grid, scene.meas, result))
 
-    # Frame 2: the car moves a quarter bin across the beam while turning,
-    # past fully occupied rows 2 to 9, which leave more sums pending at the
+    # Frame 2: the car moves a third of a bin across the beam while turning,
+    # past fully occupied rows 0 to 9, which leave more sums pending at the
     # end of a row than the tail store holds, in every pair
-    config = model.FrameConfig(ego_x=-178, ego_y=256, yaw=2800, layout=0, alpha=0x40,
+    config = model.FrameConfig(ego_x=-128, ego_y=320, yaw=2800, layout=0, alpha=0x40,
                                beta=0x20, gamma=0x80, det_min=0x80, sensor=3)
     scene = Scene(rng, table, config)
-    shape = (8, COLUMNS)
-    scene.grid[2:10] = model.pack_grid(rng.integers(100, 257, shape), 0, 0, 0,
+    shape = (10, COLUMNS)
+    scene.grid[0:10] = model.pack_grid(rng.integers(100, 257, shape), 0, 0, 0,
                                        rng.integers(-32, 32, shape))
     result = model.process_frame(table, config, scene.grid, scene.meas, weight_bits)
     scene.measure_some(result, share=0.3, spread=0.001)
@@ -953,13 +975,17 @@ def case_crossing(rng, table, weight_bits):
     pairs = {row % 8 for row in frames[1][4].window.merge_rows + result.window.merge_rows}
     dropped = fallbacks_dropped(table, config, scene.grid, scene.meas, weight_bits)
     balance = self_row_balance(result)
+    paths = fallback_paths(frames[1][4], result)
     third = {"sums added into the last tail entry, frame 2": result.window.merge_count,
              "bins that differ with fallbacks dropped, frame 2": int(
                  (dropped.output != result.output).sum()),
-             "pairs whose tail store overflows, frames 1 and 2": len(pairs)}
+             "pairs whose tail store overflows, frames 1 and 2": len(pairs),
+             "fallback paths of frames 1 and 2": ", ".join(paths)}
     print("  tail frame")
-    require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()]
+    require_all(third, [(value > 0, f"no case of {name}") for name, value in third.items()
+                        if name != "fallback paths of frames 1 and 2"]
                 + [(len(pairs) == 8, "not every pair's tail store overflows"),
+                   (len(paths) == len(FALLBACK_PATHS), "frames 1 and 2 miss a fallback path"),
                    (balance == [0, 0], f"the self-row window changes the mass by {balance}")])
     figures.update(third)
     frames.append(("frame2", config, scene.grid, scene.meas, result))
@@ -1139,29 +1165,37 @@ def case_drain(rng, table, weight_bits):
     return frames, figures
 
 
+def full_grid():
+    grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
+    return grid, np.zeros((ROWS, COLUMNS), dtype=np.int64)
+
+
 def case_close(rng, table, weight_bits):
     # A fully occupied static grid under rigid ego motion at close range,
-    # where the self-row window fills its tail store and then falls back
-    motions = ((36, 68, 0), (53, 214, 0), (53, 504, 0), (-2486, 1322, 704))
-    expected = ((0, [], 0), (23, [0], 0), (64, [0, 1, 2], 0), (71, list(range(11)), 9))
-    grid = np.full((ROWS, COLUMNS), int(model.pack_grid(256, 0, 0, 0, 0)), dtype=np.int64)
-    meas = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    # where the self-row window fills its tail stores and then falls back
+    motions = ((36, 264, 0), (53, 214, 0), (53, 504, 0), (-2486, 1322, 704))
+    expected = ((0, [], 0, [0]), (0, [], 0, []), (23, [0, 1], 0, [0, 1, 2]),
+                (29, list(range(7)), 9, list(range(1, 8))))
+    grid, meas = full_grid()
     mass_in = int(fields_of(grid)["mo"].sum())
     frames = []
     figures = {}
-    for number, ((ego_x, ego_y, yaw), (count, rows, saturations)) in enumerate(
+    for number, ((ego_x, ego_y, yaw), (count, rows, saturations, full)) in enumerate(
             zip(motions, expected)):
         config = model.FrameConfig(ego_x=ego_x, ego_y=ego_y, yaw=yaw, layout=0, sensor=number)
         result = model.process_frame(table, config, grid, meas, weight_bits)
         window = result.window
         dropped = fallbacks_dropped(table, config, grid, meas, weight_bits)
         differ = int((dropped.output != result.output).sum())
-        falling = fallback_rows(result)
+        falling = fallbacks_by_row(result)
         balance = self_row_balance(result)
         frame = {
             f"frame {number} fallbacks": result.fallback_count,
-            f"frame {number} rows that fall back": row_list(falling) or "none",
-            f"frame {number} tail entries of the fullest row": fullest_tail(result),
+            f"frame {number} aliases and merges by row": ", ".join(
+                f"{row} {aliases}/{merges}" for row, (aliases, merges) in falling.items())
+            or "none",
+            f"frame {number} rows that fill their tail store": row_list(full_tails(result))
+            or "none",
             f"frame {number} saturating additions": result.saturation_count,
             f"frame {number} occupied mass in the window (1/256)": int(window.wo.sum()),
             f"frame {number} occupied mass that leaves the grid (1/256)": window.lost_occupied,
@@ -1177,15 +1211,81 @@ def case_close(rng, table, weight_bits):
         if weight_bits == 8:
             checks += [(result.fallback_count == count,
                         f"frame {number} fallbacks are not {count}"),
-                       (falling == rows,
+                       (list(falling) == rows,
                         f"frame {number} rows that fall back are not {row_list(rows) or 'none'}"),
                        (result.saturation_count == saturations,
                         f"frame {number} saturating additions are not {saturations}"),
-                       (fullest_tail(result) == model.TAIL_ENTRIES,
-                        f"frame {number} fills no row's tail store")]
+                       (full_tails(result) == full,
+                        f"frame {number} rows that fill their tail store are not "
+                        f"{row_list(full) or 'none'}")]
+        # Check three bins of row 0 of the exact frame 1
+        if number == 1:
+            out = fields_of(result.output)["mo"][0, [72, 90, 125]].tolist()
+            frame["frame 1 mo of (0, 72), (0, 90) and (0, 125)"] = ", ".join(map(str, out))
+            if weight_bits == 8:
+                checks.append((out == [204, 185, 195],
+                               "frame 1 mo of (0, 72), (0, 90) and (0, 125) is not 204, 185, 195"))
         require_all(frame, checks)
         figures.update(frame)
         frames.append((f"frame{number}", config, grid, meas, result))
+
+    # Check that frames 2 and 3 take every fallback path between them
+    paths = fallback_paths(frames[2][4], frames[3][4])
+    figures["fallback paths of frames 2 and 3"] = ", ".join(paths)
+    require(len(paths) == len(FALLBACK_PATHS), "frames 2 and 3 miss a fallback path")
+    return frames, figures
+
+
+def case_bound(rng, table, weight_bits):
+    # The same grid at speeds just inside the bound of the self-row window,
+    # which must then be exact at the rows that the bound covers
+    motions = ((205, 0, 0), (183, 164, 704), (251, 435, 704), (284, 703, 704),
+               (-1345, 1169, 704), (0, 251, 704))
+    grid, meas = full_grid()
+    frames = []
+    figures = {}
+    for number, (ego_x, ego_y, yaw) in enumerate(motions):
+        config = model.FrameConfig(ego_x=ego_x, ego_y=ego_y, yaw=yaw, layout=0, sensor=number)
+        result = model.process_frame(table, config, grid, meas, weight_bits)
+        speed = np.hypot(ego_x, ego_y) / 1024
+        inside = [row for row in range(ROWS) if model.window_exact(row, speed)]
+        falling = fallbacks_by_row(result)
+
+        # Run the window of releases 1.0 to 1.4, which falls back inside the bound
+        with patched("self_slots", lambda row: 16), patched("tail_entries", lambda row: 13):
+            former = model.process_frame(table, config, grid, meas, weight_bits)
+            former_rows = [row for row in fallback_rows(former) if row in inside]
+        frame = {
+            f"frame {number} speed (bins a frame)": f"{speed:.4f}",
+            f"frame {number} rows inside the bound": row_list(inside),
+            f"frame {number} fallbacks": result.fallback_count,
+            f"frame {number} aliases and merges by row": ", ".join(
+                f"{row} {aliases}/{merges}" for row, (aliases, merges) in falling.items())
+            or "none",
+            f"frame {number} rows inside the bound that fall back with 16 slots and 13 entries":
+                row_list(former_rows) or "none",
+            f"frame {number} bins that differ with 16 slots and 13 entries": int(
+                (former.output != result.output).sum()),
+        }
+        checks = [(inside and inside[-1] == ROWS - 1, f"frame {number} is not inside the bound"),
+                  (not set(falling) & set(inside),
+                   f"frame {number} falls back inside the bound, at rows "
+                   f"{row_list(sorted(set(falling) & set(inside)))}"),
+                  (former_rows, f"frame {number} tells no window size apart")]
+
+        # Row 1 of the last frame leaves 17 sums pending, which pair 1 holds
+        # only with its two entries beyond the other pairs' 15
+        if (ego_x, ego_y, yaw) == (0, 251, 704):
+            with patched("tail_entries", lambda row: np.where(np.asarray(row) % 8 == 0, 37, 15)):
+                fifteen = fallback_rows(model.process_frame(table, config, grid, meas, weight_bits))
+            frame[f"frame {number} rows that fill their tail store"] = row_list(full_tails(result)) or "none"
+            frame[f"frame {number} rows that fall back with 15 entries in pair 1"] = row_list(fifteen) or "none"
+            checks += [(1 in full_tails(result), f"frame {number} does not fill pair 1's tail store"),
+                       (1 in fifteen, f"frame {number} does not fall back at row 1 with 15 entries")]
+        require_all(frame, checks)
+        figures.update(frame)
+        frames.append((f"frame{number}", config, grid, meas, result))
+
     return frames, figures
 
 
@@ -1239,7 +1339,8 @@ def case_random(rng, table, weight_bits):
     return [("frame0", config, grid, meas, result)], figures
 
 
-TABLES = {"edges": make_wide_table, "drain": make_drain_table, "close": make_uniform_table}
+TABLES = {"edges": make_wide_table, "drain": make_drain_table, "close": make_uniform_table,
+          "bound": make_uniform_table}
 
 CASES = {
     "workload": (case_workload, 101),
@@ -1251,6 +1352,7 @@ CASES = {
     "random": (case_random, 606),
     "drain": (case_drain, 808),
     "close": (case_close, 909),
+    "bound": (case_bound, 910),
 }
 
 

@@ -18,9 +18,15 @@ MOTION_LIMIT = 7 * 1024
 FIELD_LOW = np.array([0, 0, -1024, -1024, -512], dtype=np.int64)
 FIELD_HIGH = np.array([65535, 65535, 1023, 1023, 511], dtype=np.int64)
 
-# Self-row window: slots by column mod 16, tail entries a pair
-SELF_SLOTS = 16
-TAIL_ENTRIES = 13
+# Self-row window: slots of even and odd rows, tail entries of each pair
+SELF_SLOTS_EVEN = 64
+SELF_SLOTS_ODD = 32
+TAIL_ENTRIES = (37, 17, 15, 15, 15, 15, 15, 15)
+
+# Speeds in bins a frame below which the window is exact under rigid motion,
+# by last row, and the speed up to which the rows beyond are
+EXACT_BELOW = ((2, 0.25), (4, 0.5), (7, 0.75), (9, 1.0), (10, 1.75), (11, 2.25), (12, 2.5))
+EXACT_UP_TO = 7.0
 
 # A fault for the self-test to prove that it can fail. Never set it when the
 # cases are generated.
@@ -253,6 +259,24 @@ def add_word(augend, addend):
     return tuple(total), saturated
 
 
+def self_slots(row):
+    """Return a row's number of self-row slots, which are keyed by column modulo that number."""
+    return np.where(np.asarray(row) % 2 == 0, SELF_SLOTS_EVEN, SELF_SLOTS_ODD)
+
+
+def tail_entries(row):
+    """Return the number of tail entries of a row's pair."""
+    return np.asarray(TAIL_ENTRIES)[np.asarray(row) % 8]
+
+
+def window_exact(row, speed):
+    """Tell whether the specification states the window exact at a row and speed."""
+    for last, below in EXACT_BELOW:
+        if row <= last:
+            return speed < below
+    return speed <= EXACT_UP_TO
+
+
 @dataclass
 class SelfRow:
     """Result of the self-row window for one frame."""
@@ -276,12 +300,13 @@ def self_row_window(source_row, source_column, target_column, values):
     the lowest column of the flush parity that was pending before the
     previous bin's shares and lies below the previous bin's lowest target,
     then adds its shares. A bin without shares takes the last lowest target
-    plus one, as if it moved like its neighbour. A share whose slot (column
-    mod 16) holds another column is added into that slot's sum, which keeps
-    its own column, and counted. At the end of a row the pending sums go to
-    the tail store in column order, and each sum beyond its last entry is
-    added into the last entry and counted. Both additions saturate like any
-    other.
+    plus one, as if it moved like its neighbour. Even rows key their slots
+    by column mod 64 and odd rows by column mod 32. A share whose slot holds
+    another column is added into that slot's sum, which keeps its own
+    column, and counted. At the end of a row the pending sums go to the tail
+    store in column order, 37 entries in pair 0 (row mod 8 = 0), 17 in pair
+    1 and 15 in the others, and each sum beyond the last entry is added into
+    the last entry and counted. Both additions saturate like any other.
     """
     flushes = []
     tail = []
@@ -296,6 +321,8 @@ def self_row_window(source_row, source_column, target_column, values):
             (int(target_column[n]), tuple(int(v) for v in values[n])))
     for row in sorted(rows):
         bins = rows[row]
+        modulus = int(self_slots(row))
+        capacity = int(tail_entries(row))
         slots = {}
         lowest = 0
         fresh = set()
@@ -307,7 +334,7 @@ def self_row_window(source_row, source_column, target_column, values):
                         if index not in fresh and slot[0] & 1 == parity and slot[0] < lowest]
             if eligible:
                 flushed = min(eligible)
-                flushes.append((row, flushed, column, slots.pop(flushed % SELF_SLOTS)[1]))
+                flushes.append((row, flushed, column, slots.pop(flushed % modulus)[1]))
             shares = bins.get(column, [])
             if shares:
                 lowest = min(target for target, _ in shares)
@@ -315,10 +342,10 @@ def self_row_window(source_row, source_column, target_column, values):
                 lowest = min(lowest + 1, COLUMNS - 1)
             fresh = set()
             for target, word in shares:
-                slot = slots.get(target % SELF_SLOTS)
+                slot = slots.get(target % modulus)
                 if slot is None:
-                    slots[target % SELF_SLOTS] = (target, word)
-                    fresh.add(target % SELF_SLOTS)
+                    slots[target % modulus] = (target, word)
+                    fresh.add(target % modulus)
                     continue
                 if slot[0] != target:
                     aliases += 1
@@ -326,10 +353,10 @@ def self_row_window(source_row, source_column, target_column, values):
                         continue
                 total, saturated = add_word(slot[1], word)
                 saturations += saturated
-                slots[target % SELF_SLOTS] = (slot[0], total)
+                slots[target % modulus] = (slot[0], total)
         pending = sorted(slots.values())
         for index, (target, word) in enumerate(pending):
-            if index < TAIL_ENTRIES:
+            if index < capacity:
                 tail.append([row, target, word])
                 continue
             merges += 1

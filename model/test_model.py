@@ -220,21 +220,22 @@ def check_order():
     expect("wo", window.wo.sum(), len(entries) - 1)
 
 
-def aimed_row(moves, masses):
-    """Process row 3 with each bin moved a whole number of columns.
+def aimed_row(moves, masses, row=3):
+    """Process one row with each bin moved a whole number of columns.
 
     Every bin has vt = -128 and the yaw is 1, so the lane's angle th - yaw is
-    exactly -32,768 in row 3 and dc is -8 times the column's cosine.
+    clipped at exactly -32,768 in rows 0 to 3 and dc is -8 times the
+    column's cosine.
     """
     table = plain_table()
     grid, meas = empty_frame()
     for column, move in moves.items():
         table[column] = (-128 * move) & 0xFFFF
         mo, mf = masses(column)
-        grid[3, column] = model.pack_grid(mo, mf, 0, -128, 0)
+        grid[row, column] = model.pack_grid(mo, mf, 0, -128, 0)
     result = model.process_frame(table, model.FrameConfig(yaw=1), grid, meas)
     columns = list(moves)
-    expect("dc", result.dc[3, columns], [1024 * moves[column] for column in columns])
+    expect("dc", result.dc[row, columns], [1024 * moves[column] for column in columns])
     return result
 
 
@@ -253,31 +254,38 @@ def check_fallbacks_kept():
                [window.wo.sum() + window.lost_occupied, window.wf.sum() + window.lost_free],
                total[:2])
 
-    # Bin 21 moves onto column 36, whose slot 4 column 20 holds, and bin 22
-    # adds to column 20 after it
-    result = aimed_row({20: 0, 21: 15, 22: -2}, masses)
-    window = result.window
-    expect("aliases and merges", [window.alias_count, window.merge_count], [1, 0])
-    expect("(3, 20)", window_word(window, 3, 20), word(20) + word(21) + word(22))
-    expect("(3, 36)", window_word(window, 3, 36), [0] * 5)
-    mass_kept(result, (20, 21, 22))
+    # Row 3 keys its slots by column mod 32 and row 2 by column mod 64. Bin
+    # 21 moves onto the column whose slot column 20 holds, and bin 22 adds
+    # to column 20 after it.
+    for row, modulus in ((3, 32), (2, 64)):
+        result = aimed_row({20: 0, 21: modulus - 1, 22: -2}, masses, row)
+        window = result.window
+        expect(f"row {row} aliases and merges", [window.alias_count, window.merge_count], [1, 0])
+        expect(f"({row}, 20)", window_word(window, row, 20), word(20) + word(21) + word(22))
+        expect(f"({row}, {20 + modulus})", window_word(window, row, 20 + modulus), [0] * 5)
+        mass_kept(result, (20, 21, 22))
 
-    # Bins 0 to 13 move onto columns 127 down to 114 and the rest onto
-    # column 0, which leaves 15 sums pending, so the sums of columns 126 and
-    # 127 go into the last entry, column 125
-    moves = {column: 127 - 2 * column if column < 14 else -column for column in range(COLUMNS)}
-    result = aimed_row(moves, masses)
-    window = result.window
-    expect("aliases and merges", [window.alias_count, window.merge_count], [0, 2])
-    expect("fallbacks", result.fallback_count, 2)
-    expect("(3, 0) masses", window_word(window, 3, 0)[:2],
-           sum(word(column) for column in range(14, COLUMNS))[:2])
-    for column in range(3, 14):
-        expect(f"(3, {127 - column})", window_word(window, 3, 127 - column), word(column))
-    expect("(3, 125)", window_word(window, 3, 125), word(0) + word(1) + word(2))
-    expect("(3, 126) and (3, 127)", window_word(window, 3, 126) + window_word(window, 3, 127),
-           [0] * 10)
-    mass_kept(result, range(COLUMNS))
+    # Row 3 (pair 3, 15 entries): bins 0 to 15 move onto columns 127 down to
+    # 112 and the rest onto column 0, which leaves 17 sums pending, so the
+    # sums of columns 126 and 127 go into the last entry, column 125. Row 0
+    # (pair 0, 37 entries) does the same with bins 0 to 37 and 39 sums.
+    for row, entries in ((3, 15), (0, 37)):
+        spread = entries + 1
+        moves = {column: 127 - 2 * column if column < spread else -column
+                 for column in range(COLUMNS)}
+        result = aimed_row(moves, masses, row)
+        window = result.window
+        expect(f"row {row} aliases and merges", [window.alias_count, window.merge_count], [0, 2])
+        expect(f"row {row} fallbacks", result.fallback_count, 2)
+        expect(f"({row}, 0) masses", window_word(window, row, 0)[:2],
+               sum(word(column) for column in range(spread, COLUMNS))[:2])
+        for column in range(3, spread):
+            expect(f"({row}, {127 - column})", window_word(window, row, 127 - column),
+                   word(column))
+        expect(f"({row}, 125)", window_word(window, row, 125), word(0) + word(1) + word(2))
+        expect(f"({row}, 126) and ({row}, 127)",
+               window_word(window, row, 126) + window_word(window, row, 127), [0] * 10)
+        mass_kept(result, range(COLUMNS))
 
 
 def stream_frame(table, config, grid, meas, weight_bits=8):
@@ -309,7 +317,9 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
     fallbacks = 0
     invalid = 0
     for i in range(ROWS):
-        # Self-row window slots by column mod 16, each [column, sum]
+        # Self-row window slots by column mod 64 in even rows and 32 in odd
+        # rows, each [column, sum]
+        modulus = 64 if i % 2 == 0 else 32
         slots = {}
         lowest = 0
         new_slots = set()
@@ -357,7 +367,8 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
                      if index not in new_slots and slot[0] % 2 != j % 2 and slot[0] < lowest]
             if final:
                 k = min(final)
-                window[i, k], saturated = add(window.get((i, k), [0] * 5), slots.pop(k % 16)[1])
+                window[i, k], saturated = add(window.get((i, k), [0] * 5),
+                                              slots.pop(k % modulus)[1])
                 saturations += saturated
             if self_shares:
                 lowest = min(k for k, _ in self_shares)
@@ -367,18 +378,19 @@ def stream_frame(table, config, grid, meas, weight_bits=8):
             # Add the shares, into the column that holds the slot if it is another
             new_slots = set()
             for k, contribution in self_shares:
-                if k % 16 not in slots:
-                    new_slots.add(k % 16)
-                column, total = slots.get(k % 16, (k, [0] * 5))
+                if k % modulus not in slots:
+                    new_slots.add(k % modulus)
+                column, total = slots.get(k % modulus, (k, [0] * 5))
                 fallbacks += column != k
                 total, saturated = add(total, contribution)
                 saturations += saturated
-                slots[k % 16] = (column, total)
+                slots[k % modulus] = (column, total)
 
-        # Keep what is pending for the drain, thirteen entries at most
+        # Keep what is pending for the drain, 37 entries in pair 0 and 15 in
+        # the others at most
         stored = []
         for column, total in sorted(slots.values()):
-            if len(stored) < 13:
+            if len(stored) < (37 if i % 8 == 0 else 15):
                 stored.append([column, total])
                 continue
             stored[-1][1], saturated = add(stored[-1][1], total)
@@ -451,7 +463,8 @@ def check_stream_order():
         grid[row, 60:73] = model.pack_grid(256, 0, (207 - row) * 16, 0, 31)
     grid[::97, ::13] = model.pack_grid(300, 10, 5, 5, 5)
 
-    # Move rows 2 and 3 alike, which leaves more than 13 sums pending at their ends
+    # Move rows 2 and 3 alike, which leaves more sums pending at the end of
+    # row 2 than its 15 tail entries
     grid[2:4] = model.pack_grid(180, 20, 0, 8, 0)
     config = model.FrameConfig(ego_x=-700, ego_y=900, yaw=-60, det_min=0x50)
     result = model.process_frame(plain_table(), config, grid, meas, 7)

@@ -14,9 +14,11 @@ that runs on many rows and motions at once, because the model takes about
 50 ms a motion. The copy is checked against the model on every motion that
 sets a figure and on a random sample, and the script exits 1 if they differ.
 
-Run it from the top of the checkout (about 35 minutes in four processes):
+Run it from the top of the checkout (about 20 minutes in six processes, and
+about 10 with --bound):
 
-    python3 model/window_study.py
+    python3 model/window_study.py --workers 6
+    python3 model/window_study.py --workers 6 --bound
 """
 
 import argparse
@@ -110,15 +112,20 @@ def self_targets(ego_x, ego_y, yaw, rows):
     return targets
 
 
-def count_fallbacks(targets):
+def count_window(targets, modulus, capacity):
     """Count slot and tail fallbacks of every entry with the window's rule.
 
     This follows self_row_window of the reference model step by step, on
     target columns only, since the values do not change where a share goes.
+    modulus and capacity give each entry's slot count and tail entries.
+    Returns the aliases, the merges and the sums pending at the row's end.
     """
     entries = targets.shape[0]
-    slots = np.full((entries, model.SELF_SLOTS), EMPTY, dtype=np.int64)
-    fresh = np.zeros((entries, model.SELF_SLOTS), dtype=bool)
+    modulus = np.broadcast_to(np.asarray(modulus, dtype=np.int64), (entries,))
+    capacity = np.broadcast_to(np.asarray(capacity, dtype=np.int64), (entries,))
+    width = int(modulus.max()) if entries else 1
+    slots = np.full((entries, width), EMPTY, dtype=np.int64)
+    fresh = np.zeros((entries, width), dtype=bool)
     lowest = np.zeros(entries, dtype=np.int64)
     aliases = np.zeros(entries, dtype=np.int64)
     every = np.arange(entries)
@@ -143,14 +150,26 @@ def count_fallbacks(targets):
         for share in range(shares.shape[1]):
             target = shares[:, share]
             active = target != NO_TARGET
-            slot = np.where(active, target % model.SELF_SLOTS, 0)
+            slot = np.where(active, target % modulus, 0)
             held = slots[every, slot]
             start = active & (held == EMPTY)
             aliases += active & (held != EMPTY) & (held != target)
             slots[every[start], slot[start]] = target[start]
             fresh[every[start], slot[start]] = True
 
-    merges = np.maximum((slots != EMPTY).sum(axis=1) - model.TAIL_ENTRIES, 0)
+    pending = (slots != EMPTY).sum(axis=1)
+    return aliases, np.maximum(pending - capacity, 0), pending
+
+
+def entry_rows(targets, rows):
+    """Return the row of every entry of a batch of motions over rows."""
+    return np.tile(np.asarray(rows, dtype=np.int64), targets.shape[0] // len(rows))
+
+
+def count_fallbacks(targets, rows):
+    """Count the fallbacks of every entry with the model's slots and tail entries by row."""
+    row = entry_rows(targets, rows)
+    aliases, merges, _ = count_window(targets, model.self_slots(row), model.tail_entries(row))
     return aliases + merges
 
 
@@ -186,7 +205,7 @@ def count_motions(task):
     for start in range(0, len(ego_x), batch):
         end = start + batch
         targets = self_targets(ego_x[start:end], ego_y[start:end], yaw, rows)
-        counts[start:end] = count_fallbacks(targets).reshape(-1, len(rows))
+        counts[start:end] = count_fallbacks(targets, rows).reshape(-1, len(rows))
     return task, counts
 
 
@@ -202,7 +221,7 @@ def sweep(task):
 def check_model(task):
     """Compare the fast count with the reference model for one motion."""
     yaw, ego_x, ego_y, rows = task
-    fast = count_fallbacks(self_targets([ego_x], [ego_y], yaw, rows))
+    fast = count_fallbacks(self_targets([ego_x], [ego_y], yaw, rows), rows)
     return task, fast, model_fallbacks(ego_x, ego_y, yaw, rows)
 
 
@@ -225,6 +244,171 @@ def yaw_name(yaw):
     return f"{yaw:+d}" if yaw else "0"
 
 
+BOUND_YAWS = (0, 352, -352, 704, -704)
+BOUND_DEEP_ROWS = tuple(range(13, 40)) + (48, 64, 96, 128, 256, 511)
+
+
+def bound_sweep(task):
+    """Count aliases, merges and pending sums for a task's motions over its rows.
+
+    A task gives either speeds and directions, swept on their grid, or the
+    ego motions themselves.
+    """
+    yaw, first, second, rows, entries, grid = task
+    if grid:
+        speed, degree = np.meshgrid(first, second, indexing="ij")
+        ego_x, ego_y = ego_motion(speed.reshape(-1), degree.reshape(-1))
+    else:
+        ego_x, ego_y = first, second
+    shape = (len(ego_x), len(rows))
+    aliases = np.zeros(shape[0] * shape[1], dtype=np.int64)
+    merges = np.zeros_like(aliases)
+    pending = np.zeros_like(aliases)
+    batch = max(1, entries // len(rows))
+    for start in range(0, len(ego_x), batch):
+        end = min(start + batch, len(ego_x))
+        targets = self_targets(ego_x[start:end], ego_y[start:end], yaw, rows)
+        row = entry_rows(targets, rows)
+        part = slice(start * len(rows), end * len(rows))
+        aliases[part], merges[part], pending[part] = count_window(
+            targets, model.self_slots(row), model.tail_entries(row))
+    return (yaw, ego_x, ego_y, rows), aliases.reshape(shape), merges.reshape(shape), \
+        pending.reshape(shape)
+
+
+def window_needed(yaw, ego_x, ego_y, row):
+    """Return the fewest slots (32, 64 or 128) without an alias and the tail entries they need."""
+    targets = self_targets([ego_x], [ego_y], yaw, [row])
+    for modulus in (32, 64, 128):
+        aliases, _, pending = count_window(targets, modulus, COLUMNS)
+        if not aliases[0]:
+            return modulus, int(pending[0])
+    return None, int(pending[0])
+
+
+def integer_motions(speed):
+    """Return every integer ego motion (1/1024 bin) strictly below a speed."""
+    reach = int(math.ceil(speed * 1024))
+    ego_x, ego_y = np.meshgrid(np.arange(-reach, reach + 1), np.arange(-reach, reach + 1))
+    ego_x, ego_y = ego_x.reshape(-1), ego_y.reshape(-1)
+    inside = np.hypot(ego_x, ego_y) < speed * 1024
+    return ego_x[inside], ego_y[inside]
+
+
+def run_bound(arguments):
+    """Sweep every motion inside the specification's bound and count its fallbacks."""
+    began = time.time()
+
+    def elapsed():
+        return f"{(time.time() - began) / 60:5.1f} min"
+
+    # Speeds and directions on a grid, every row of the bound
+    degrees = steps(360 - arguments.direction_step, arguments.direction_step)
+    groups = []
+    first = 0
+    for last, speed in model.EXACT_BELOW:
+        groups.append((np.arange(first, last + 1), steps(speed - 0.01, 0.01)))
+        first = last + 1
+    groups.append((np.array(BOUND_DEEP_ROWS), steps(model.EXACT_UP_TO, 0.05)))
+    tasks = [(yaw, speeds[n:n + 10], degrees, rows, arguments.entries, True)
+             for rows, speeds in groups for n in range(0, len(speeds), 10) for yaw in BOUND_YAWS]
+    motions = sum(len(rows) * len(speeds) for rows, speeds in groups) * len(degrees)
+    print(f"bound: rows 0 to 12 below their bound speeds in steps of 0.01, rows "
+          f"{BOUND_DEEP_ROWS[0]} to 39 and {', '.join(map(str, BOUND_DEEP_ROWS[27:]))} up to "
+          f"{model.EXACT_UP_TO} in steps of 0.05, {len(degrees)} directions, yaws "
+          f"{', '.join(yaw_name(yaw) for yaw in BOUND_YAWS)}: {motions * len(BOUND_YAWS)} "
+          f"rows of motions in {len(tasks)} tasks", flush=True)
+    sweep_tasks = len(tasks)
+
+    # Every integer motion below the bound of the closest rows
+    lattice_rows = 0
+    first = 0
+    for last, speed in model.EXACT_BELOW:
+        if last >= arguments.lattice_rows:
+            break
+        rows = np.arange(first, last + 1)
+        ego_x, ego_y = integer_motions(speed)
+        chunk = max(1, arguments.entries // len(rows))
+        tasks += [(yaw, ego_x[n:n + chunk], ego_y[n:n + chunk], rows, arguments.entries, False)
+                  for n in range(0, len(ego_x), chunk) for yaw in BOUND_YAWS]
+        lattice_rows += len(rows) * len(ego_x) * len(BOUND_YAWS)
+        first = last + 1
+    if first:
+        print(f"lattice: rows 0 to {first - 1}, every integer motion below the bound, same "
+              f"yaws: {lattice_rows} rows of motions in {len(tasks) - sweep_tasks} tasks",
+              flush=True)
+
+    # Count and keep every fallback inside the bound
+    pool = multiprocessing.Pool(arguments.workers)
+    failures = set()
+    most = {}
+    for done, ((yaw, ego_x, ego_y, rows), aliases, merges, pending) in enumerate(
+            pool.imap_unordered(bound_sweep, tasks), 1):
+        for n, row in enumerate(rows):
+            row = int(row)
+            most[row] = max(most.get(row, 0), int(pending[:, n].max()))
+            for m in np.flatnonzero(aliases[:, n] + merges[:, n] > 0):
+                failures.add((row, yaw, int(ego_x[m]), int(ego_y[m]), int(aliases[m, n]),
+                              int(merges[m, n])))
+        if done % max(1, len(tasks) // 20) == 0 or done == len(tasks):
+            print(f"bound: {done} of {len(tasks)} tasks, {len(failures)} fallbacks inside "
+                  f"the bound so far, {elapsed()}", flush=True)
+    failures = sorted(failures, key=lambda f: (f[0], math.hypot(f[2], f[3]), f[1]))
+
+    # Check a sample and the first failures against the reference model
+    generator = np.random.default_rng(3)
+    rows = np.array(list(range(13)) + list(BOUND_DEEP_ROWS))
+    checks = [(yaw, ego_x, ego_y, rows) for _, yaw, ego_x, ego_y, _, _ in
+              failures[:arguments.samples]]
+    for _ in range(arguments.samples):
+        ego_x, ego_y = ego_motion(generator.choice(steps(2.49, 0.01)), generator.choice(degrees))
+        checks.append((int(generator.choice(BOUND_YAWS)), int(ego_x), int(ego_y), rows))
+    print(f"model: {len(checks)} motions counted by the reference model over "
+          f"{len(rows)} rows", flush=True)
+    disagreements = 0
+    for done, ((yaw, ego_x, ego_y, _), fast, reference) in enumerate(
+            pool.imap_unordered(check_model, checks), 1):
+        if not np.array_equal(fast, reference):
+            disagreements += 1
+            print(f"model: ego_x {ego_x} ego_y {ego_y} yaw {yaw}: fast {fast.tolist()} "
+                  f"model {reference.tolist()}", flush=True)
+        if done % max(1, len(checks) // 4) == 0 or done == len(checks):
+            print(f"model: {done} of {len(checks)} motions, {disagreements} disagreements, "
+                  f"{elapsed()}", flush=True)
+    pool.close()
+
+    # Print the most pending sums by row and every row that falls back
+    print()
+    print("Most sums pending at a row's end inside the bound, against the row's tail entries:")
+    print("  " + ", ".join(f"row {row} {most[row]}/{int(model.tail_entries(row))}"
+                           for row in sorted(most)))
+    by_row = {}
+    for failure in failures:
+        by_row.setdefault(failure[0], []).append(failure)
+    for row, found in sorted(by_row.items()):
+        limit = next((f"below {speed}" for last, speed in model.EXACT_BELOW if row <= last),
+                     f"up to {model.EXACT_UP_TO}")
+        yaws = sorted({f[1] for f in found})
+        print(f"row {row}: {len(found)} motions fall back {limit} bins a frame, with yaws "
+              f"{', '.join(map(yaw_name, yaws))}: {sum(f[4] > 0 for f in found)} by aliases and "
+              f"{sum(f[5] > 0 for f in found)} by merges (slots mod {int(model.self_slots(row))}, "
+              f"{int(model.tail_entries(row))} entries)")
+        needed = [window_needed(yaw, ego_x, ego_y, row) for _, yaw, ego_x, ego_y, _, _ in found]
+        print(f"  exact for all of them with slots mod "
+              f"{max(modulus or 256 for modulus, _ in needed)} and "
+              f"{max(entries for _, entries in needed)} tail entries")
+        for (_, yaw, ego_x, ego_y, aliases, merges), (modulus, entries) in list(
+                zip(found, needed))[:arguments.listed]:
+            print(f"  speed {math.hypot(ego_x, ego_y) / 1024:.4f} at "
+                  f"{math.degrees(math.atan2(ego_y, ego_x)) % 360:.1f} degrees, yaw "
+                  f"{yaw_name(yaw)} (ego_x {ego_x}, ego_y {ego_y}): {aliases} aliases, {merges} "
+                  f"merges; exact with slots mod {modulus} and {entries} entries")
+    verdict = "met" if not failures and not disagreements else "NOT met"
+    print(f"bound: {len(failures)} fallbacks inside the bound, {disagreements} disagreements "
+          f"with the reference model; bound {verdict}, {elapsed()}")
+    return 1 if failures or disagreements else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-row window study at close range")
     parser.add_argument("--workers", type=int, default=4)
@@ -238,9 +422,17 @@ def main():
     parser.add_argument("--exact-direction-step", type=float, default=0.25)
     parser.add_argument("--samples", type=int, default=200,
                         help="random motions checked against the reference model")
+    parser.add_argument("--bound", action="store_true",
+                        help="sweep every motion inside the specification's bound instead")
+    parser.add_argument("--listed", type=int, default=10,
+                        help="fallbacks listed for each row in --bound")
+    parser.add_argument("--lattice-rows", type=int, default=5,
+                        help="--bound also tries every integer motion at rows 0 to N-1")
     parser.add_argument("--entries", type=int, default=6000,
                         help="rows and motions counted in one batch")
     arguments = parser.parse_args()
+    if arguments.bound:
+        return run_bound(arguments)
     began = time.time()
 
     def elapsed():

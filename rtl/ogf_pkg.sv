@@ -39,9 +39,12 @@ package ogf_pkg;
   // largest motion per frame in range and across the beam, 1/1024 bin
   localparam int MOTION_LIMIT = 7168;
 
-  // self-row window slots and tail entries of each pair
-  localparam int SELF_SLOTS = 16;
-  localparam int TAIL_ENTRIES = 13;
+  // self-row window: slots keyed by the column's low bits, in even and
+  // odd rows, and the tail entries of each pair
+  localparam int SELF_KEY_BITS_EVEN = 6;
+  localparam int SELF_KEY_BITS_ODD = 5;
+  localparam int TAIL_ENTRIES [8] = '{37, 17, 15, 15, 15, 15, 15, 15};
+  localparam int TAIL_ENTRIES_MOST = 37;
 
   // clear of all bank words after reset and protocol errors
   localparam int CLEAR_CYCLES = 128;

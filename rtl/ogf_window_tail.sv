@@ -19,62 +19,102 @@ module ogf_window_tail
   output logic         fallback
 );
 
-  localparam int LAST = TAIL_ENTRIES - 1;
-  localparam int COUNT_BITS = $clog2(TAIL_ENTRIES + 1);
-  localparam int INDEX_BITS = $clog2(TAIL_ENTRIES);
+  // Pairs 0 and 1 take rows 0, 1, 8 and 9 of each frame, whose column
+  // motion is the largest, so they hold more entries than the others.
+  localparam int COUNT_BITS = $clog2(TAIL_ENTRIES_MOST + 1);
 
-  logic [7:0][TAIL_ENTRIES-1:0]       entry_valid;
-  logic [7:0][TAIL_ENTRIES-1:0][6:0]  entry_col;
-  logic [7:0][TAIL_ENTRIES-1:0][63:0] entry_word;
-  logic [7:0][COUNT_BITS-1:0]         entry_count;
+  logic [7:0]        pair_write;
+  logic [7:0]        pair_full;
+  logic [7:0][63:0]  pair_last_word;
+  logic [7:0][63:0]  pair_read_word;
 
   logic        full;
-  logic [INDEX_BITS-1:0] write_index;
   logic [63:0] merge_sum;
   logic        merge_saturated;
-
-  logic [7:0][TAIL_ENTRIES-1:0] read_select;
   logic [63:0] read_word;
 
   // add a sum beyond the last entry into the last entry
-  assign full = entry_count[write_pair] == COUNT_BITS'(TAIL_ENTRIES);
-  assign write_index = entry_count[write_pair][INDEX_BITS-1:0];
+  assign full = pair_full[write_pair];
 
   ogf_window_add u_merge (
-    .augend(entry_word[write_pair][LAST]),
+    .augend(pair_last_word[write_pair]),
     .addend(write_word),
     .sum(merge_sum),
     .saturated(merge_saturated)
   );
 
-  // store the pending sums of the row that has just streamed, in column order
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
+  for (genvar p = 0; p < 8; p++) begin : g_pair
+    localparam int ENTRIES = TAIL_ENTRIES[p];
+    localparam int LAST = ENTRIES - 1;
+
+    logic [ENTRIES-1:0]       entry_valid;
+    logic [ENTRIES-1:0][6:0]  entry_col;
+    logic [ENTRIES-1:0][63:0] entry_word;
+    logic [COUNT_BITS-1:0]    entry_count;
+    logic [ENTRIES-1:0]       entry_load;
+    logic                     merge_load;
+    logic [ENTRIES-1:0]       read_select;
+
+    assign pair_write[p] = write_pair == 3'(p) && append;
+    assign pair_full[p] = entry_count == COUNT_BITS'(ENTRIES);
+    assign pair_last_word[p] = entry_word[LAST];
+
+    // store the pending sums of the row that has just streamed, in column order
+    always_ff @(posedge clk) begin
       if (rst || kill) begin
-        entry_valid[p] <= '0;
-        entry_count[p] <= '0;
+        entry_valid <= '0;
+        entry_count <= '0;
       end else if (write_pair == 3'(p) && clear) begin
-        entry_valid[p] <= '0;
-        entry_count[p] <= '0;
-      end else if (write_pair == 3'(p) && append && !full) begin
-        for (int e = 0; e < TAIL_ENTRIES; e++) begin
-          if (write_index == INDEX_BITS'(e))
-            entry_valid[p][e] <= 1'b1;
-        end
-        entry_count[p] <= entry_count[p] + COUNT_BITS'(1);
+        entry_valid <= '0;
+        entry_count <= '0;
+      end else if (pair_write[p] && !pair_full[p]) begin
+        entry_valid <= entry_valid | entry_load;
+        entry_count <= entry_count + COUNT_BITS'(1);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      for (int e = 0; e < TAIL_ENTRIES; e++) begin
-        if (write_pair == 3'(p) && append && !full && write_index == INDEX_BITS'(e)) begin
-          entry_col[p][e] <= write_col;
-          entry_word[p][e] <= write_word;
-        end else if (write_pair == 3'(p) && append && full && e == LAST) begin
-          entry_word[p][e] <= merge_sum;
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign entry_load[e] = pair_write[p] && !pair_full[p] && entry_count == COUNT_BITS'(e);
+
+      always_ff @(posedge clk) begin
+        if (entry_load[e])
+          entry_col[e] <= write_col;
+      end
+
+      if (e == LAST) begin : g_last
+        assign merge_load = pair_write[p] && pair_full[p];
+
+        always_ff @(posedge clk) begin
+          if (entry_load[e])
+            entry_word[e] <= write_word;
+          else if (merge_load)
+            entry_word[e] <= merge_sum;
         end
+      end else begin : g_word
+        always_ff @(posedge clk) begin
+          if (entry_load[e])
+            entry_word[e] <= write_word;
+        end
+      end
+    end
+
+    // find the entry of the drained bin one stage ahead (P10)
+    // The valid bits can be taken here, because a pair is cleared only
+    // after its last read.
+    always_ff @(posedge clk) begin
+      if (rst || kill) begin
+        read_select <= '0;
+      end else begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          read_select[e] <= read_valid && read_pair == 3'(p) && entry_valid[e] && entry_col[e] == read_col;
+        end
+      end
+    end
+
+    always_comb begin
+      pair_read_word[p] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pair_read_word[p] = pair_read_word[p] | (read_select[e] ? entry_word[e] : '0);
       end
     end
   end
@@ -89,28 +129,11 @@ module ogf_window_tail
     end
   end
 
-  // find the entry of the drained bin one stage ahead (P10)
-  // The valid bits can be taken here, because a pair is cleared only after its last read.
-  always_ff @(posedge clk) begin
-    if (rst || kill) begin
-      read_select <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        for (int e = 0; e < TAIL_ENTRIES; e++) begin
-          read_select[p][e] <= read_valid && read_pair == 3'(p) && entry_valid[p][e]
-                               && entry_col[p][e] == read_col;
-        end
-      end
-    end
-  end
-
   // select it and retime it beside the bank data (P11)
   always_comb begin
     read_word = '0;
     for (int p = 0; p < 8; p++) begin
-      for (int e = 0; e < TAIL_ENTRIES; e++) begin
-        read_word = read_word | (read_select[p][e] ? entry_word[p][e] : '0);
-      end
+      read_word = read_word | pair_read_word[p];
     end
   end
 

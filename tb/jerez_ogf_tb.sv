@@ -1967,31 +1967,41 @@ module jerez_ogf_tb;
   endtask
 
   // every frame of a case in turn, each with its own committed set, and
-  // the counters after each frame when counts_each_frame is set
+  // the counters after each frame when counts_each_frame is set. A case of
+  // more than SLOTS frames runs in groups of SLOTS, each after its own reset,
+  // so the counters restart with every group.
   task automatic run_case(string name, bit counts_each_frame = 0);
     frame_t f;
+    int     first;
     int     frames;
-    frames = 0;
-    while (frames < SLOTS && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, frames))) begin
-      load_frame(frames, name, $sformatf("%0d", frames), 1);
-      frames++;
-    end
-    prepare(0, frames > 1);
-    for (int n = 0; n < frames; n++) begin
-      if (n > 0) begin
-        stage_set(n);
-        commit();
+    first = 0;
+    do begin
+      frames = 0;
+      while (frames < SLOTS && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, first + frames))) begin
+        load_frame(frames, name, $sformatf("%0d", first + frames), 1);
+        frames++;
       end
-      sync_cmd();
-      f = new_frame(n, cfg_sensor(n), 1100);
-      frame_queue.push_back(f);
-      wait_idle(300);
-      $display("[tb] %0t frame %0d of case %s done", $time, n, name);
-      if (counts_each_frame && n < frames - 1)
-        counters_expect(0, n + 1, 0, n > 0 ? 1 : -1, n > 1 ? 2 : -1, 1, n > 2 ? 3 : -1);
-    end
-    status_expect(0, 0, 0, 1, 0, "after the frames");
-    counters_expect(0, frames, 0, frames > 1 ? 1 : -1, frames > 2 ? 2 : -1, 1, frames > 3 ? 3 : -1);
+      if (first > 0)
+        $display("[tb] case %s: frames %0d to %0d in slots 0 to %0d after a reset", name, first,
+                 first + frames - 1, frames - 1);
+      prepare(0, frames > 1);
+      for (int n = 0; n < frames; n++) begin
+        if (n > 0) begin
+          stage_set(n);
+          commit();
+        end
+        sync_cmd();
+        f = new_frame(n, cfg_sensor(n), 1100);
+        frame_queue.push_back(f);
+        wait_idle(300);
+        $display("[tb] %0t frame %0d of case %s done", $time, first + n, name);
+        if (counts_each_frame && n < frames - 1)
+          counters_expect(0, n + 1, 0, n > 0 ? 1 : -1, n > 1 ? 2 : -1, 1, n > 2 ? 3 : -1);
+      end
+      status_expect(0, 0, 0, 1, 0, "after the frames");
+      counters_expect(0, frames, 0, frames > 1 ? 1 : -1, frames > 2 ? 2 : -1, 1, frames > 3 ? 3 : -1);
+      first += frames;
+    end while (frames == SLOTS && file_exists($sformatf("tests/cases/%s/frame%0d.cfg", name, first)));
   endtask
 
   task automatic run_impulse();
@@ -3388,6 +3398,7 @@ module jerez_ogf_tb;
         run_case("crossing");
         run_case("drain");
         run_case("close", 1);
+        run_case("bound", 1);
       end
       "impulse": run_impulse();
       "cdc": begin
@@ -3398,6 +3409,7 @@ module jerez_ogf_tb;
       "reset_transfer": run_reset_transfer();
       "drain": run_case("drain");
       "close": run_case("close", 1);
+      "bound": run_case("bound", 1);
       default: fail({"unknown test ", test_name});
     endcase
 
