@@ -7,10 +7,11 @@ RTL_DIR ?= rtl
 export FLOW_BUILD
 
 # The outline is frozen with the RTL: every configuration takes the core of
-# 568 rows of 4,500 sites that the floorplan sized for 52% on the netlist of
-# release 1.1, so that each fits the same slot at the top.
-CORE_ROWS ?= 568
-CORE_SITES ?= 4500
+# 640 rows of 5,116 sites that the floorplan sized for 52% on the netlist of
+# the self-row window of 64 and 32 slots, so that each fits the same slot at
+# the top.
+CORE_ROWS ?= 640
+CORE_SITES ?= 5116
 export CORE_ROWS CORE_SITES
 
 RTL = $(wildcard $(RTL_DIR)/*.sv)

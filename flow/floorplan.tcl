@@ -114,14 +114,15 @@ if {[dict size $banks] != 16 || [llength $table] != 1} {
 # grid as the bank, and at the north end of the row it read the block's
 # worst drop (signoff-4).
 #
-# Each macro row stands 24 rows inside its core edge. The top's feed rows
-# lie 50 um apart, centred on the die, and the inset brings them within
-# 5 um of the banks' middles; flush with the edges the banks reached 28 um
-# beyond them and the IR drop rose by a tenth of a point.
+# Each macro row stands 72 rows inside its core edge. The top's feed rows
+# lie 50 um apart, centred on the die, and on this die the inset puts them
+# within 2 um of the banks' middles. The inset is a multiple of 8 rows, so
+# that both macro rows sit on M4 tracks. With 24 rows the feed rows lay
+# 12 to 15 um off the banks' middles and the drop on VDD read 1.80%.
 set bank_width 8.36
 set bank_height 33.6
 set channel 24.0
-set bank_inset 6.48
+set bank_inset 19.44
 set pair_width [expr {2 * $bank_width + $channel}]
 set west_share 0.55
 set field_x [expr {$core_lx + $west_share * ($core_ux - $core_lx - 4 * $pair_width)}]

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 set pair_starts [lsort -real -unique $pair_starts]
 set pair_pitch [expr {([lindex $pair_starts end] - [lindex $pair_starts 0]) / ([llength $pair_starts] - 1)}]
 set m5_pitch [expr {$pair_pitch / round($pair_pitch / 2.7)}]
-set m5_width [expr {[info exists ::env(PDN_CORE_M5_WIDTH)] ? $::env(PDN_CORE_M5_WIDTH) : 0.12}]
+set m5_width [expr {[info exists ::env(PDN_CORE_M5_WIDTH)] ? $::env(PDN_CORE_M5_WIDTH) : 0.216}]
 set m5_spacing 0.072
 set core_x [expr {[$core xMin] / double($dbu)}]
 set m5_offset 0.0
@@ -90,11 +90,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 # The core M6 and M7 pitches can be set (PDN_CORE_M6_PITCH,
-# PDN_CORE_M7_PITCH). The LPDDR5X-8533 grade halves the M6 pitch, since its
-# banks draw a fifteenth more current through the same M8 and M9 mesh, and
-# keeps the M7 pitch, under which the M7 to M8 vias stay the base's.
-set core_m6_pitch [expr {[info exists ::env(PDN_CORE_M6_PITCH)] ? $::env(PDN_CORE_M6_PITCH) : 5.4}]
-set core_m7_pitch [expr {[info exists ::env(PDN_CORE_M7_PITCH)] ? $::env(PDN_CORE_M7_PITCH) : 10.8}]
+# PDN_CORE_M7_PITCH). Every configuration keeps the base's M7 pitch, under
+# which the M7 to M8 vias stay the base's. The M7 straps stand at 5.4 um,
+# twice as dense as on the die of release 1.1, because the feed points lie
+# farther from the banks' clock buffers and the block draws about a
+# twentieth more: at 10.8 um the drop on VDD read 1.60% (run route-8).
+set core_m6_pitch [expr {[info exists ::env(PDN_CORE_M6_PITCH)] ? $::env(PDN_CORE_M6_PITCH) : 2.7}]
+set core_m7_pitch [expr {[info exists ::env(PDN_CORE_M7_PITCH)] ? $::env(PDN_CORE_M7_PITCH) : 5.4}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $core_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
@@ -114,9 +116,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid: strap the M4 supply pins of the banks and the table with wide
 # M5, whose vias down to the pins take seven cuts, and lay dense M7 straps
 # over the macro rows, which draw four fifths of the block's current.
-# Signals cross the banks mostly on M6, which keeps its pitch. The
-# LPDDR5X-8533 grade widens those M6 straps (PDN_MACRO_M6_WIDTH).
-set macro_m6_width [expr {[info exists ::env(PDN_MACRO_M6_WIDTH)] ? $::env(PDN_MACRO_M6_WIDTH) : 0.288}]
+# Signals cross the banks mostly on M6, which keeps its pitch with straps
+# 0.416 um wide (PDN_MACRO_M6_WIDTH).
+set macro_m6_width [expr {[info exists ::env(PDN_MACRO_M6_WIDTH)] ? $::env(PDN_MACRO_M6_WIDTH) : 0.416}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.132 -pitch 1.08 -offset 0.5
@@ -129,8 +131,9 @@ add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
-# Check that every feed inside the core lands on an M9 strap of its rail
-# and on an M8 strap of its rail.
+# Check that every feed whose strap fits inside the core lands on an M9
+# strap of its rail and on an M8 strap of its rail. A strap within half
+# its width of the core edge is not laid.
 proc strap_centres {block net_name layer_name} {
     set centres {}
     foreach wire [[$block findNet $net_name] getSWires] {
@@ -162,8 +165,10 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 foreach net_name {VDD VSS} {
-    set columns [feeds_off_strap [strap_centres $block $net_name M9] $feed_x($net_name) $feed_pitch $core_lx $core_ux $dbu]
-    set rows [feeds_off_strap [strap_centres $block $net_name M8] $feed_y($net_name) $feed_pitch $core_ly $core_uy $dbu]
+    set columns [feeds_off_strap [strap_centres $block $net_name M9] $feed_x($net_name) $feed_pitch \
+        [expr {$core_lx + $m9_width / 2}] [expr {$core_ux - $m9_width / 2}] $dbu]
+    set rows [feeds_off_strap [strap_centres $block $net_name M8] $feed_y($net_name) $feed_pitch \
+        [expr {$core_ly + $m8_width / 2}] [expr {$core_uy - $m8_width / 2}] $dbu]
     if {[llength $columns] || [llength $rows]} {
         error "pdn: $net_name feeds off its straps at x = {$columns} and y = {$rows} um"
     }
@@ -172,8 +177,8 @@ foreach net_name {VDD VSS} {
 }
 
 # List the feed points as the sign-off configuration's power sources. A
-# column in the margin outside the core moves onto the nearest strap of its
-# rail.
+# column in the margin outside the core, or too near its edge for a strap,
+# moves onto the nearest strap of its rail.
 foreach net_name {VDD VSS} {
     set centres [lmap centre [strap_centres $block $net_name M9] {expr {$centre / double($dbu)}}]
     set points {}

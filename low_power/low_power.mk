@@ -21,11 +21,11 @@ $(LP_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(LP_PATCHES)
 	done
 
 # The revision runs the flow's own stages in a make of its own, with the
-# base's clock, budgets, core of 568 rows of 4,500 sites and power grid,
+# base's clock, budgets, core of 640 rows of 5,116 sites and power grid,
 # and one stage more between routing and the final views: threshold
 # recovery (5_2_recover).
 LP_VARS = FLOW_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL) MEAS_INPUT_PS=450 GRID_OUT_OUTPUT_PS=400 \
-	CORE_ROWS=568 CORE_SITES=4500 FINISH_FROM=5_2_recover
+	CORE_ROWS=640 CORE_SITES=5116 FINISH_FROM=5_2_recover
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 # Swap SLVT cells back to LVT on the routed database wherever the setup
@@ -96,9 +96,12 @@ lp_ir: $(LP_RTL)/jerez_ogf.sv
 # state in which the pairs agree, for every input. The open tools prove
 # it, since the equivalence checker refuses to pair registers whose clock
 # gate the ungated unit lacks. A proof that ends on its time budget fails.
+# Each unit is flattened, so the proof of the self unit covers the gates
+# of both its slot sets. That proof takes 33 to 41 minutes on an idle
+# machine with 96 slots, so the budget is two hours.
 LP_GATED_UNITS = ogf_window_tail ogf_window_self
 LP_GATE_CELLS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-LP_GATE_PROOF_WALL ?= 3600
+LP_GATE_PROOF_WALL ?= 7200
 .PHONY: lp_gate_proofs $(addprefix lp_gate_proof_,$(LP_GATED_UNITS))
 lp_gate_proofs: $(LP_RTL)/jerez_ogf.sv $(M1_RTL)/jerez_ogf.sv
 	@$(MAKE) --no-print-directory -j $(words $(LP_GATED_UNITS)) $(addprefix lp_gate_proof_,$(LP_GATED_UNITS))

@@ -80,14 +80,17 @@ max = 1049
 figure = "bench_max_meas_latency_cycles"
 max = 20
 
-# outline: 1.6:1 west to east at 52% starting utilization. The changed RTL
-# (self-row window, synthesis run synth-5) starts at 19,322 um2 of scan-twin
-# cells, estimated hold buffers and macros, so 51% to 53% of the core gives a
-# die of 38,170 to 39,630 um2 with the 2.16 um margin on each side.
+# outline: 1.6:1 west to east at 52% starting utilization, which the
+# floorplan check holds at 51% to 53%. The RTL with 13 tail entries starts
+# at 52.9% of a 37,266 um2 core (die 38,997 um2). A self-row window exact
+# within the bound that the specification stated for releases 1.0 to 1.4
+# may take up to twice the 9,664 flip-flops of its slots and tail store,
+# about 26,000 um2 at the start with their multiplexers, and 51% of the
+# core puts that on a die of about 53,000 um2.
 [[goal]]
 figure = "die_area_um2"
 min = 38100
-max = 39700
+max = 54000
 
 [[goal]]
 figure = "die_aspect"

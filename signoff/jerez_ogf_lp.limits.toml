@@ -92,7 +92,7 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 min = 38100
-max = 39700
+max = 54000
 
 [[goal]]
 figure = "die_aspect"

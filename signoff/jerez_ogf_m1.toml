@@ -122,5 +122,5 @@ reason = "test inputs, held for a whole mode"
 workload = "test=workload"
 from_ns = "frame_start_ns"
 to_ns = "frame_end_ns"
-sources.VDD = [["M9", 11.160, 27.278], ["M9", 11.160, 77.278], ["M9", 11.160, 127.278], ["M9", 61.164, 27.278], ["M9", 61.164, 77.278], ["M9", 61.164, 127.278], ["M9", 111.168, 27.278], ["M9", 111.168, 77.278], ["M9", 111.168, 127.278], ["M9", 161.172, 27.278], ["M9", 161.172, 77.278], ["M9", 161.172, 127.278], ["M9", 211.176, 27.278], ["M9", 211.176, 77.278], ["M9", 211.176, 127.278]]
-sources.VSS = [["M9", 36.162, 30.403], ["M9", 36.162, 80.403], ["M9", 36.162, 130.403], ["M9", 86.166, 30.403], ["M9", 86.166, 80.403], ["M9", 86.166, 130.403], ["M9", 136.170, 30.403], ["M9", 136.170, 80.403], ["M9", 136.170, 130.403], ["M9", 186.174, 30.403], ["M9", 186.174, 80.403], ["M9", 186.174, 130.403], ["M9", 236.178, 30.403], ["M9", 236.178, 80.403], ["M9", 236.178, 130.403]]
+sources.VDD = [["M9", 27.794, 36.998], ["M9", 27.794, 86.998], ["M9", 27.794, 136.998], ["M9", 77.798, 36.998], ["M9", 77.798, 86.998], ["M9", 77.798, 136.998], ["M9", 127.802, 36.998], ["M9", 127.802, 86.998], ["M9", 127.802, 136.998], ["M9", 177.806, 36.998], ["M9", 177.806, 86.998], ["M9", 177.806, 136.998], ["M9", 227.810, 36.998], ["M9", 227.810, 86.998], ["M9", 227.810, 136.998], ["M9", 277.814, 36.998], ["M9", 277.814, 86.998], ["M9", 277.814, 136.998]]
+sources.VSS = [["M9", 8.348, 40.123], ["M9", 8.348, 90.123], ["M9", 8.348, 140.123], ["M9", 52.796, 40.123], ["M9", 52.796, 90.123], ["M9", 52.796, 140.123], ["M9", 102.800, 40.123], ["M9", 102.800, 90.123], ["M9", 102.800, 140.123], ["M9", 152.804, 40.123], ["M9", 152.804, 90.123], ["M9", 152.804, 140.123], ["M9", 202.808, 40.123], ["M9", 202.808, 90.123], ["M9", 202.808, 140.123], ["M9", 252.812, 40.123], ["M9", 252.812, 90.123], ["M9", 252.812, 140.123]]

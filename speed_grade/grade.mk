@@ -22,22 +22,21 @@ $(GRADE_RTL)/jerez_ogf.sv: $(FROZEN_RTL) $(GRADE_PATCHES)
 
 # The grade runs the flow's own stages in a make of its own: clk at
 # 937.5 ps, the base budgets of the measurements and the updated grid, and
-# the base's core of 568 rows of 4,500 sites. Its grid below M7 is
-# stronger, since its banks draw a fifteenth more current through the same
-# M8 and M9 mesh: M6 straps over the macros 0.416 um wide in place of
-# 0.288, core M6 straps at half their pitch and core M5 straps 0.216 um
-# wide in place of 0.12 (run grade-3). The core M7 straps keep the base's
-# pitch, so that the M7 to M8 vias under the held M8 mesh are the base's
-# (signoff-10).
-GRADE_MACRO_M6_WIDTH ?= 0.416
-GRADE_CORE_M5_WIDTH ?= 0.216
-GRADE_CORE_M6_PITCH ?= 2.7
-GRADE_CORE_M7_PITCH ?= 10.8
+# the base's core of 640 rows of 5,116 sites and power grid.
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_RTL) CLK_PERIOD_PS=937.5 MEAS_INPUT_PS=450 \
-	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=568 CORE_SITES=4500 PDN_MACRO_M6_WIDTH=$(GRADE_MACRO_M6_WIDTH) \
-	PDN_CORE_M5_WIDTH=$(GRADE_CORE_M5_WIDTH) PDN_CORE_M6_PITCH=$(GRADE_CORE_M6_PITCH) \
-	PDN_CORE_M7_PITCH=$(GRADE_CORE_M7_PITCH)
+	GRID_OUT_OUTPUT_PS=400 CORE_ROWS=640 CORE_SITES=5116 FINISH_FROM=5_2_swap
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+
+# Swap the cells of the last paths under 3 ps of setup slack at SS on the
+# routed database to SLVT, as the last repair. On the grid of release 1.1
+# it took the table's path into the lane's range sum from -1.7 to +3.2 ps;
+# on the base's present grid the grade routes at +9.2 ps and it swaps
+# nothing (run grade-6).
+SWAP_MARGIN_PS ?= 3
+$(GRADE_BUILD)/5_2_swap.odb: speed_grade/swap.tcl speed_grade/grade.mk $(GRADE_BUILD)/5_1_route.odb $(STAGE_COMMON)
+	FLOW_BUILD=$(GRADE_BUILD) SWAP_MARGIN_PS=$(SWAP_MARGIN_PS) $(PNR) -log $(@:.odb=.log) $< > /dev/null \
+	    || (tail -30 $(@:.odb=.log); exit 1)
+	grep "^swap: [0-9]\|^swap: pass" $(@:.odb=.log)
 
 GRADE_STAGES = synth floorplan scan_swap pdn place_first scan_stitch spare_cells place cts route finish
 .PHONY: $(addprefix grade_,$(GRADE_STAGES)) grade
