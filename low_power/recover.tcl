@@ -26,6 +26,21 @@ proc worst_slack {inst} {
     return $worst
 }
 
+# The slack around a cell: its own paths and its drivers' paths, since an
+# LVT input loads its driver a little more.
+proc nearby_slack {inst} {
+    set worst [worst_slack $inst]
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set slack [get_property $driver slack_max]
+                if {$slack ne "" && $slack < $worst} { set worst $slack }
+            }
+        }
+    }
+    return $worst
+}
+
 # List the SLVT logic cells with room, most room first. Clock tree cells
 # and gates keep their threshold, so that the tree's balance holds.
 set candidates {}
@@ -74,7 +89,24 @@ for {set start 0} {$start < [llength $candidates]} {incr start $batch_size} {
         if {!$back} break
     }
 }
-puts "recover: [llength $swapped] cells moved from SLVT to LVT"
+
+# Take back the swapped cells with the least slack around them, a hundred
+# at a time, while the worst setup slack at SS is below the margin, or
+# below what it was before where that was less. The swaps shift the worst
+# path by a few tenths of a picosecond through cells that the loop above
+# does not see (run lp-4).
+set target [expr {min($margin, $before * 1e12)}]
+set order [lsort -real -index 0 [lmap item $swapped {list [nearby_slack [lindex $item 1]] $item}]]
+set kept 0
+while {[sta::worst_slack_cmd max] * 1e12 < $target - 0.05 && $kept < [llength $order]} {
+    foreach entry [lrange $order $kept [expr {$kept + 99}]] {
+        set item [lindex $entry 1]
+        [lindex $item 1] swapMaster [$db findMaster [lindex $item 3]]
+    }
+    incr kept 100
+}
+set swapped [lmap entry [lrange $order $kept end] {lindex $entry 1}]
+puts "recover: [llength $swapped] cells moved from SLVT to LVT, [expr {min($kept, [llength $order])}] taken back for the worst path"
 
 # Hold the worst setup slack at SS to the margin, or to what it was before
 # where that was less. Slower cells only add to the hold slack.
