@@ -70,7 +70,7 @@ Targets
    * - ``make images_m1``
      - picture of the change's nets and spare cluster
    * - ``make grade``, ``make grade_signoff``, ``make grade_ir`` ... ``make grade_clock_report``, ``make grade_failing``, ``make grade_images``, ``make grade_handoff``
-     - the LPDDR5X-8533 grade: its flow (each stage as ``make grade_STAGE``), its sign-off run with its own checks, each own check alone, failing endpoints by unit, its pictures and its hand-off views alone
+     - the LPDDR5X-8533 grade: its flow (each stage as ``make grade_STAGE``, with a threshold swap of the last failing paths on the routed database before the final views), its sign-off run with its own checks, each own check alone, failing endpoints by unit, its pictures and its hand-off views alone
    * - ``make lp``, ``make lp_signoff``, ``make lp_gate_proofs``, ``make lp_idle``, ``make lp_ir`` ... ``make lp_clock_report``, ``make lp_failing``, ``make lp_images``
      - the low-power revision: its flow (each stage as ``make lp_STAGE``, threshold recovery as ``make lp_recover``), its sign-off run with its own checks, the proofs of its gated units, its idle power against the base's, each own check alone, failing endpoints by unit and its pictures
    * - ``make power_burst``, ``make power_idle``, ``make power_split``, ``make load_rates``

@@ -99,8 +99,8 @@ held for the plan as first written.
    * - DR-13
      - The six-column azimuth clip mispredicts fast crossing motion at close range. A stationary object on boresight with the car moving six range bins across the beam in one frame moves 9.6 columns at row 40 and 19 columns at row 20, and the plan moves it 6.
      - high
-     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). Three windows were judged in the model on a fully occupied grid under rigid motion of 1 to 7 bins a frame in 16 directions with and without yaw (run window-1). A source-tied window widened to +-14 columns is exact from row 40 on at every speed, needs 9,728 flip-flops, and is limited by its span, which must grow as 1/range. Rotating the pairs by column group (pair = (row + column div 16) mod 8) moves the drain's partner off the self row but puts 64,699 contributions a frame in the drain's bank in the drain's cycle, at every row; it was dropped. The target-following window with 16 slots a set and 12 tail entries a pair was built (9,088 flip-flops). Its limit is the tail store, which overflows closer in, and slots 16 columns apart, and each such fallback drops its share or sum and counts it: on a fine sweep (window-2) it is exact from row 14 on at every speed up to 7 bins a frame with yaw 0 or +-0.043 rad a frame, and falls back from 0.05 bins a frame at row 0, 0.93 at row 9 and 2.64 at row 13, at most 184 fallbacks a frame. With 8 tail entries it was exact only from row 17 on. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
-     - Bench ``window`` (``crossing`` case: self-row shares moved up to 59 columns, slot and tail fallbacks counted in ``FALLBACK_COUNT``). The probe ``model/probe_column_clip.py`` still fails at rows 10 and 20 on the lane's geometry (4.98 and 0.81 columns), listed in ``tb/pending`` with the window's residual rows.
+     - The column clip is gone. The lane clips the tangential motion at 7 bins, as it clips range, and the self-row window follows the target column (specification, *Self-row window*). The window has 64 slots keyed by column mod 64 in even rows, 32 keyed by column mod 32 in odd rows, and 37, 17 and 15 tail entries in pair 0, pair 1 and the other pairs, sized by a count of every integer ego motion below the bound that the specification states (run window-4). It is exact inside that bound, from row 13 on at every speed up to 7 bins a frame, and a share or sum that does not fit outside the bound is added to another column of its row and counted. The lane's first-order geometry remains: 36.6 columns at row 10 where the geometry gives 31.6.
+     - Bench ``window`` (``crossing``: self-row shares moved up to 59 columns; ``close`` and ``bound``: rigid motions inside and outside the bound, with ``FALLBACK_COUNT`` checked). The probe ``model/probe_column_clip.py`` still fails at rows 10 and 20 on the lane's geometry (4.98 and 0.81 columns), listed in ``tb/pending``.
    * - DR-14
      - The sub-bin azimuth moment was split like mass, so a target moving exactly half a column gets offset 0 in both target columns instead of +0.5 and -0.5, and the alpha-beta update corrects a velocity that was right.
      - medium
@@ -365,3 +365,56 @@ resets in both revisions. It found six faults, all in the documents.
      - low
      - Specified as the counts of a window without slot or entry limits below the bound that releases 1.0 to 1.4 stated, and the figure as roughly doubling 9,664.
      - Run window-3.
+
+Review of the window sized to the bound
+---------------------------------------
+
+The self-row window of 64 and 32 slots and 37, 17 and 15 tail entries, with
+its new outline, was reviewed once, from the requirements, the plan and the
+specification's window and outline sections, with a model of the window
+written from the text and swept at rows 0 to 20 over 89 yaws, and with the
+RTL and the first layout's logs read for the timing of the move to the
+tail store. It found the move's timing, frame boundaries, a protocol error
+or ``rst_n`` during a move, the slot sizes and the outline's arithmetic
+sound, and six faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-35
+     - With 15 entries in every pair but pair 0, row 1 falls back inside the bound: ``EGO_X`` 0, ``EGO_Y`` 251 (0.2451 bins a frame across the beam) and ``YAW`` +704 leave 17 sums pending at the end of row 1, and two are added into the last entry. The band runs from 0.2445 bins a frame at yaws from +624 up. The sweep of the bound stepped speed in 0.01 and missed it.
+     - high
+     - Pair 1 holds 17 entries. The sweep of the bound also tries every integer motion at rows 0 to 4, and a count of every integer motion below the bound over dense yaws sized every pair (window-4).
+     - Bench ``window``, case ``bound`` frame 5 (fills pair 1's 17 entries, and falls back with 15); ``model/window_study.py --bound``.
+   * - DR-36
+     - On the larger die the top's feed rows, 50 um apart and centred on the die, lay 12 to 15 um off the middles of banks inset 24 rows, against 2 to 5 um on the die of release 1.1, and the first layout's drop on VDD read 1.80% against the block's 1.6% share.
+     - medium
+     - The macro rows stand further inside the core edges, so that the feed rows run through the banks (floorplan, *Macro rows*).
+     - The IR check on the tree's database and sign-off's IR check on each configuration (route-8).
+   * - DR-37
+     - The locked die range of 38,100 to 54,000 um2 no longer measures the starting utilization: the block's cells and macros on a die of 38,100 um2 would start above 64%, and on 54,000 um2 at about 45%.
+     - medium
+     - None in the limits, which the specification gives. The floorplan check holds the start of every configuration on the placed design, 51% to 53% for the base, its revisions and the grade, at most 53% for the low-power revision.
+     - ``make check_floorplan`` in CI on each configuration.
+   * - DR-38
+     - The interface still gave thirteen tail entries, so a bench written from it would expect 24 merges in ``close`` frame 0, where 37 sums are pending and none falls back.
+     - medium
+     - The interface gives the entries by pair and the slot counts.
+     - ``close`` frame 0 and ``bound`` frame 5.
+   * - DR-39
+     - The top is not told of the block's new slot: the die grows by about a quarter, every pin moves, and the feed points rise from 15 to 18 a rail, two columns of which fall too near the core edge for a strap and are moved onto the nearest one. No configuration fits the slot of releases 1.0 to 1.4.
+     - medium
+     - The integration notes give the new die, pins and feed points, and the release history says that this outline is not a drop-in for the released ones.
+     - The hand-off views (LEF, pin order) of route-8.
+   * - DR-40
+     - Statements made false by the change: the shortfall paragraph and the "16 or more columns" alias in the specification, the frozen outline's sizes, the spare cell counts and places in the floorplan and integration notes, the low-power revision's entry and gate counts, and the release history's rows that fall back.
+     - low
+     - Each stated afresh for the result.
+     - The documents of this change.
+

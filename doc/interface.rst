@@ -277,9 +277,9 @@ contributions                                is added before the next row's
                                              the row's end is added at the drain
 A self share against a slot that holds       the share is added to that column's
 another column                               sum and counted in ``FALLBACK_COUNT``
-More than thirteen partial sums pending at   the sums beyond the thirteenth are
-a row's end                                  added into the thirteenth, each
-                                             counted in ``FALLBACK_COUNT``
+More partial sums pending at a row's end     the sums beyond the pair's last
+than the pair's tail entries (37 in pair 0,  entry are added into that entry,
+17 in pair 1, 15 in the others)              each counted in ``FALLBACK_COUNT``
 Commit against a start of frame, same cycle  the frame takes the set committed
                                              before that cycle
 ``TABLE_DATA`` access against a frame        refused with ``apb_pslverr``, no effect

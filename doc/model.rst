@@ -50,12 +50,13 @@ partial sum or into the last tail entry count in the same way.
 
 When the self-row window runs out of room, it keeps the mass on another
 column's sum. A share whose slot holds another column is added into that
-slot's sum, and the slot keeps its own column. When a row ends with more than
-13 sums pending, the first 13 in column order take the 13 tail entries, and
-each sum beyond them is added into the 13th entry. Each such share or sum
-counts once in ``FALLBACK_COUNT``. The input mass therefore equals the
-window's mass plus the mass that left the grid, unless a mass field
-saturates.
+slot's sum, and the slot keeps its own column. Even rows key their slots by
+column mod 64 and odd rows by column mod 32. When a row ends with more sums
+pending than its pair's tail entries (37 in pair 0, 17 in pair 1, 15 in the
+others), the first ones in column order take the entries, and each sum
+beyond them is added into the last entry. Each such share or sum counts once
+in ``FALLBACK_COUNT``. The input mass therefore equals the window's mass
+plus the mass that left the grid, unless a mass field saturates.
 
 Self-test
 ---------

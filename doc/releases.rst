@@ -13,8 +13,12 @@ Faults of releases 1.0 to 1.4
 ------------------------------
 
 The RTL of commit edfd638, and so every release, has the faults below. The
-RTL of commit 35860b8 mends them as far as the frozen outline allows, and
-no release carries the mend yet.
+RTL of commit 35860b8 mends the first two and the window's loss of mass,
+and that of commit c236a15 makes the window exact over the whole range that
+the releases state. No release carries these mends yet, and the RTL of
+commit c236a15 needs a larger die than the releases' (*Jerez-OGF
+integration notes*, section *Outline and pins*), so it does not drop into
+their slot at the top.
 
 - An APB transfer that meets a reset of the ``clk`` domain can be served
   after the release at the reset's values, and one cut by the reset just
@@ -25,12 +29,13 @@ no release carries the mend yet.
   row seven rows below, just before the drain reads it, is lost without a
   count. Only a move of 7 rows back and 125 or more columns left does this.
 - The self-row window is exact over a smaller range than the
-  specification of each release states. It falls back from row 13 inward
-  (at 2.64 bins a frame with the largest yaw), and at row 0 from 0.05 bins
-  a frame, where the releases state 0.25. Its fallbacks keep the mass, on
-  another column's sum of the same row. The mended RTL is exact from row 13
-  on, and closer in it still falls back below the releases' bound at rows
-  0, 1, 3, 5 and 10 to 12 (specification, section *Self-row window*).
+  specification of each release states, and each share or sum that falls
+  back is dropped, with its mass, and counted. It falls back from row 13
+  inward (at 2.64 bins a frame with the largest yaw), and at row 0 from
+  0.05 bins a frame, where the releases state 0.25. The RTL of commit
+  35860b8 keeps the mass on another column's sum of the same row and is
+  exact from row 13 on, and that of commit c236a15 is exact inside the
+  whole bound (specification, section *Self-row window*).
 
 Release 1.4: the low-power revision
 -----------------------------------

@@ -278,10 +278,12 @@ time. Under rigid motion the targets keep their order at any range, so the
 window follows the target column rather than the source column, and the
 column motion itself is not limited.
 
-The window has two sets of 16 slots, one for each row parity, so that a row's
+The window has two sets of slots, one for each row parity, so that a row's
 pending sums can move to the tail store while the next row fills the other
-set. A slot holds a partial sum, a valid bit and the column's upper three
-bits, and column ``k`` uses slot ``k mod 16``. A bin's own-row shares are
+set. Even rows use 64 slots and odd rows 32, because row 0 can leave sums
+pending over 63 columns. A slot holds a partial sum, a valid bit and the
+column's upper bits, and column ``k`` uses slot ``k mod 64`` in an even row
+and ``k mod 32`` in an odd row. A bin's own-row shares are
 those that stay inside the grid and are not all zero. For bin ``j`` of old
 row ``i``, at stage ``P8``:
 
@@ -294,8 +296,8 @@ row ``i``, at stage ``P8``:
 2. The bin then adds its shares for columns ``k`` and ``k + 1`` into their
    slots. A share whose slot is empty, or emptied by this cycle's flush,
    starts a new partial sum. A share whose slot holds another column
-   (16 or more columns apart) is added to that column's sum and counted in
-   ``FALLBACK_COUNT``, so its mass is kept 16 or more columns away.
+   (64 or 32 or more columns apart) is added to that column's sum and
+   counted in ``FALLBACK_COUNT``, so its mass is kept in the same row.
 3. ``L`` becomes the bin's lowest target column. A bin without self shares
    takes the previous ``L`` plus one, as if it moved like its neighbour, so
    that sums that a sparse row leaves behind are flushed. ``L`` starts at 0 at
@@ -309,13 +311,16 @@ the two use banks of opposite parity at the read port and at the write port
 alike.
 
 When the row has ended, its pending sums move to the tail store in column
-order. The store holds 13 entries a pair, each a sum, its column and a valid
-bit. The move clears all of the pair's entries at the fourth edge after the
-edge that loads the row's last bin into ``P8``, one edge after the drain of
-the same pair has taken its last entry, and then writes one sum every other
-cycle, so it ends within 40 cycles. A row with nothing pending leaves its
-pair's entries cleared. A sum beyond the thirteenth is added into the
-thirteenth entry, with saturation, and counted in ``FALLBACK_COUNT``, once
+order. The store holds 37 entries for pair 0, which takes rows 0 and 8, 17
+for pair 1 and 15 for each other pair, each a sum, its column and a valid
+bit. The
+move clears all of the pair's entries at the fourth edge after the edge
+that loads the row's last bin into ``P8``, one edge after the drain of the
+same pair has taken its last entry, and then writes one sum a cycle from
+the second edge after that, so it ends within 70 cycles, before the next
+row of the same parity reaches the set. A row with nothing pending leaves
+its pair's entries cleared. A sum beyond the pair's last entry is added
+into that entry, with saturation, and counted in ``FALLBACK_COUNT``, once
 for each sum. When the row is drained eight row times later, the valid
 entry whose column matches the drained column is added to the word. Both
 fallbacks move mass to another column of the same row but keep it, so mass
@@ -323,51 +328,44 @@ is lost only where it leaves the grid and where a mass field saturates. A
 protocol error and ``rst_n`` empty both slot sets, every tail entry and any
 move in progress, and set ``L`` to 0.
 
-Under rigid ego motion of up to 7 bins a frame in any direction, with a yaw
-of 0 or 0.043 radians a frame (49 degrees a second) either way, the window
-is exact from row 13 on, on a fully occupied grid. Closer in, a fallback
-occurs from the speeds below, the lowest found in any direction
-(``model/window_study.py``, run window-3), and the study saw at most 184
+Under rigid ego motion of up to 7 bins a frame in any direction, with any
+yaw of up to 0.043 radians a frame (49 degrees a second) either way, the
+window is exact on a fully occupied grid from row 13 on, and closer in below
+these speeds: 0.25 bins a frame at rows 0 to 2, 0.5 at rows 3 and 4, 0.75
+at rows 5 to 7, 1.0 at rows 8 and 9, 1.75 at row 10, 2.25 at row 11 and 2.5
+at row 12. Inside that bound a window without slot or entry limits holds at
+most 37 sums at the end of row 0, 17 at row 1, 15 at rows 3 and 5, 14 at
+rows 10 to 12 and 13 at every other row, over at most 63 columns, and no two
+pending columns share a slot (run window-4, every integer ego motion below
+the bound). Pairs 0, 1, 3 and 5 are therefore full at the bound's edge, and
+pairs 2, 4, 6 and 7 keep one or two entries in hand.
+Beyond the bound a fallback occurs from the speeds below, the lowest found
+in any direction with yaws of 0 and 0.043 radians either way
+(``model/window_study.py``, run window-4), and the study saw at most 69
 fallbacks in one frame:
 
 ===== ========== ========== ==========
 Row   No yaw     +0.043 rad -0.043 rad
 ===== ========== ========== ==========
-0     0.087      0.065      0.080
-1     0.259      0.194      0.240
-2     0.431      0.323      0.400
-3     0.603      0.452      0.561
-4     0.774      0.581      0.721
-5     0.946      0.710      0.881
-6     1.170      0.839      1.058
-7     1.468      0.968      1.756
-8     1.759      1.146      2.331
-9     2.063      1.389      none
-10    none       1.626      none
-11    none       1.874      none
-12    none       2.166      none
+0     0.274      0.253      0.296
+1     0.353      0.288      0.417
+2     0.509      0.401      0.616
+3     0.712      0.562      0.862
+4     0.915      0.722      1.148
+5     1.170      0.882      1.542
+6     1.515      1.054      2.312
+7     2.322      1.335      none
 ===== ========== ========== ==========
 
-Speeds are in bins a frame, and none means no fallback up to 7. Above about
-one bin a frame the fallbacks occur only in narrow ranges of direction.
-
-The shortfall is one of capacity. The pair's two banks serve the drain and
-one flush a cycle, so a row whose columns become final faster than one a
-cycle leaves its surplus pending at the row's end. At row 13 with the
-largest yaw that surplus reaches 13 sums. Closer in, the column motion
-across the row is uneven. Below the speeds that releases 1.0 to 1.4 stated
-as exact, a window without slot or entry limits would hold up to 37 sums at
-the end of row 0, over a span of up to 63 columns, and up to 15 at the end
-of rows 1 to 12. Exactness there would take slots keyed by column mod 64 and
-37 tail entries at row 0, and mod-32 slots and 15 entries at rows 1 to 12,
-roughly doubling the 9,664 flip-flops of the slots and the tail store, which
-the frozen outline can't hold.
+Speeds are in bins a frame, and none means no fallback up to 7. From row 8
+on, and from row 7 with a yaw of -0.043 radians, the window is exact at
+every speed up to 7 bins a frame.
 
 These rows and speeds, where mass moves to another column of the row, and
-the lane's geometry above are where the prediction is still wrong. Bins with velocities
-of their own also fall back wherever the targets of neighbouring bins lie 16
-or more columns apart, or spread by more than one column a bin over about 16
-bins. Under ordinary
+the lane's geometry above are where the prediction is still wrong. Bins with
+velocities of their own also fall back wherever the targets of neighbouring
+bins lie 64 or more columns apart in an even row or 32 in an odd row, or
+leave more sums pending at a row's end than its pair holds. Under ordinary
 motion at close range the moment fields can saturate too: a fully occupied
 grid moving 5.1 bins a frame at 138 degrees with the largest yaw gives 61
 saturating additions in one frame of the reference model, each counted in
@@ -597,14 +595,15 @@ value that brings the design nearest 50,000 instances, and the outline is
 recomputed and frozen with the RTL. The floorplan document
 (*Jerez-OGF floorplan*) gives the counts and the outline from the named runs.
 
-The outline was sized from the netlist and is frozen with the RTL. The
+The outline is sized from the netlist and frozen with the RTL. The
 floorplan stage sizes the core for 52% starting utilization at 1.6:1 from
 the standard cells as their scan twins, the estimated macro hold buffers,
-the spare cells and the macros. For the netlist of synth-5 that gave a core
-of 243.000 x 153.360 um (568 rows of 4,500 sites) and a die of 247.320 x
-157.680 um (38,998 um2), which every configuration keeps, and the
-specification's limits hold the die to 38,100 to 39,700 um2 and 1.55 to
-1.65 times as wide as tall. The mended RTL starts at 51.9% in that core.
+the spare cells and the macros. For the netlist of the window sized to the
+bound (synth-8) that gives a core of 276.264 x 172.800 um (640 rows of
+5,116 sites) and a die of 280.584 x 177.120 um (49,697 um2), which every
+configuration keeps. The specification's limits hold the die to 38,100 to
+54,000 um2 and 1.55 to 1.65 times as wide as tall, and the floorplan check
+holds the start to 51% to 53%.
 
 The plan's size of about 50,000 instances was an estimate, and the first
 synthesis corrects it. That synthesis (run synth-1) gave 67,887 cells and
@@ -832,13 +831,14 @@ Low-power revision
 
 ``jerez_ogf_lp`` is the block at 1.0 GHz with the window's two widest
 stores clocked only in the cycles that load them. During a frame every other
-configuration clocks all 19,906 scan flip-flops on every edge, because the
+configuration clocks all 27,348 scan flip-flops on every edge, because the
 window, lane and table gates open for the whole burst, yet on the sustained
 workload each of the tail store's entries loaded in at most 0.07% of a
-frame's cycles and each self slot (67 flip-flops) in 1.3% to 2.5% (run
-power-1, with 12 entries a pair). A static, fully occupied grid loads the
-first three entries of each pair in 0.096% of the cycles. The store now
-has 104 entries, 7,488 flip-flops in all. The revision is the RTL
+frame's cycles and each self slot in 1.3% to 2.5% (run power-1, with 12
+entries a pair and 16 slots a set). A static, fully occupied grid loads the
+first three entries of each pair in 0.096% of the cycles. The store has 144
+entries, 10,368 flip-flops in all, and the two slot sets 96 slots. The
+revision is the RTL
 of ``jerez_ogf_m1`` with the patch ``low_power/clock_gating.patch``, and its
 ports behave in every cycle as those of ``jerez_ogf_m1``. It drops into the
 base's slot at the top: the die, the pins and their order, the M8 and M9
@@ -849,13 +849,14 @@ clocks. Placement, clock tree and routing are its own.
 =============================== ====== ====== ==========================================
 Registers                       Bits   Gates  Gate enable
 =============================== ====== ====== ==========================================
-tail entry e of pair p, column  71     104    ``write_pair`` = p, ``append``, not
-and word (word of e < 13)                     ``full``, ``write_index`` = e
-word of entry 13 of pair p      64     8      the same for e = 13, or
-                                              ``write_pair`` = p, ``append`` and
+tail entry e of pair p, column  71     144    ``write_pair`` = p, ``append``, not
+and word (word of every entry                 ``full``, ``entry_count`` = e
+but the pair's last)
+word of the last entry of       64     8      the same for the last entry, or
+pair p                                        ``write_pair`` = p, ``append`` and
                                               ``full`` (a merge)
-self slot i, word and tag       67     32     ``entry_select[0][i]`` or
-                                              ``entry_select[1][i]``
+self slot i, word and tag       65 or  96     ``slot_load[i]``, the select of the
+                                66            share of the slot's column parity
 =============================== ====== ====== ==========================================
 
 Each gate is the project's clock-gate wrapper, below the window's own gate,
@@ -882,11 +883,13 @@ The placement moves each clock gate that clocks only flip-flops, 128 at
 most, to the median of its registers before legalization, and the tree
 builder balances the leaves below the gates with the others. After
 routing, one more stage swaps SLVT logic cells back to LVT wherever the
-setup slack at SS stays 20 ps or more, because the later clock of the
+setup slack at SS of the cell's paths and of its drivers' paths stays 22 ps
+or more, and the worst slack stays at 20 ps or at its value before the
+stage where that is less, because the later clock of the
 balanced tree makes the repair before routing choose SLVT for about twice
 the base's share of cells, and their leakage would otherwise raise the
 revision's power between frames above the base's.
 
 The macro ratings are energy per access, so they scale with the clock. The
 grade keeps the block's IR share of 1.6% per rail, and its core is the
-base's, 37,266 um2, which holds the starting utilization within 51% to 53%.
+base's, 47,738 um2, which holds the starting utilization within 51% to 53%.

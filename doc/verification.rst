@@ -151,10 +151,11 @@ Run            Drives                                   Checks                  
                targets, and more than 256 invalid grid  and 256; then, after a new reset, every bin of   DR-15,
                bins and 256 invalid measurements; then  the three crossing frames exact,                 DR-19
                the three crossing frames: self-row      ``SATURATION_COUNT`` and ``FALLBACK_COUNT``;     DR-22
-               shares moved up to 59 columns, slots     every bin of the drain and close frames exact,
-               shared by columns 16 apart, the tail     the counters after each close frame,
-               store overflowing in every pair, and     ``FALLBACK_COUNT`` at 0, 23, 87 and 158
-               both mass fields at their limit; then,
+               shares moved up to 59 columns, slots     every bin of the drain, close and bound frames
+               shared by columns 64 or 32 apart, the    exact, the counters after each close frame,
+               tail store overflowing in every pair,    ``FALLBACK_COUNT`` at 0, 0, 23 and 52,
+               and both mass fields at their limit;     then after each bound frame 0
+               then,
                after a new reset, the two drain frames,
                whose shares land on columns 0 to 2 of a
                row in the last cycles before the drain
@@ -162,9 +163,13 @@ Run            Drives                                   Checks                  
                or more columns left, and 7 rows on and
                126 or 127 columns right); then the four
                close frames, a fully occupied static
-               grid under one rigid ego motion each, at
-               which the self-row window falls back in
-               rows 0 to 10
+               grid under one rigid ego motion each,
+               exact in the first two and falling back
+               in rows 0 to 6 in the last two; then the
+               six bound frames, motions just inside
+               the bound within which the self-row
+               window is exact, in two groups after a
+               reset
 ``impulse``    the impulse frame                        every bin exact; each impulse leaves at its own  DR-6
                                                         column exactly 20 cycles after its measurement
 ``cdc``        table entry 0 written and read through   write: ``pslverr`` 0 with the new value, or 1    DR-18

@@ -30,6 +30,9 @@ lp-2        72,266    19,325      16,349.6         lp-2
 synth-7     89,501    19,910      18,009.0         route-7
 grade-5     88,381    19,910      18,031.3         grade-5
 lp-3        73,651    19,910      16,628.7         lp-3
+synth-8     120,777   27,352      22,560.9         route-8
+grade-6     119,993   27,352      22,453.3         grade-6
+lp-4        90,528    27,352      20,017.7         lp-4
 =========== ========= =========== ================ ===========================
 
 Cells include the 17 macros. Areas are those of the Liberty views, in which
@@ -65,6 +68,9 @@ lp-2     placement     +19.3     0           -3.8      13       none  18,505    
 route-7  placement     +18.0     0           -3.9      18       none  20,341      103,135
 grade-5  placement     +18.3     0           -4.4      113      none  20,375      102,209
 lp-3     placement     +21.2     0           -3.2      13       none  18,867      85,828
+route-8  placement     +21.0     0           -3.5      25       none  25,637      138,069
+grade-6  placement     +16.2     0           -4.5      132      none  25,565      137,364
+lp-4     placement     +21.0     0           -8.0      860      none  22,990      105,944
 ======== ============= ========= =========== ========= ======== ===== =========== ==========
 
 The WNS of place-1 is that of a path from ``test_mode`` to ``scan_out[7]``
@@ -77,6 +83,9 @@ placement of route-4; route-5 also flips the north
 row north to south. route-6, grade-4 and lp-2 lay out the mended RTL
 with the scripts of route-5, grade-3 and lp-1, and route-7, grade-5 and
 lp-3 the RTL with 13 tail entries with the same scripts, at 4 threads.
+route-8, grade-6 and lp-4 lay out the window sized to the bound on the core
+sized again for it, with the macro rows 72 rows inside the core edges and
+the stronger grid.
 
 grade-1 to grade-3 are the LPDDR5X-8533 grade, timed at 937.5 ps with the
 base's budgets of 450 ps on ``meas_*`` and 400 ps on ``grid_out_*``.
@@ -143,6 +152,10 @@ route-7  GDS           +16.8     0         +9.1      34       0     20,658      
 grade-5  GDS           +13.0     0         +7.8      238      0     20,731      105,955
 lp-3     routing       +25.2     0         +8.7      24       0     19,615      94,345
 lp-3     recovery      +20.0     0         +8.7      24       0     19,615      94,345
+route-8  GDS           +17.5     0         +10.0     90       0     25,967      141,558
+grade-6  GDS           +9.2      0         +9.1      309      0     26,016      141,827
+lp-4     routing       +19.7     0         +6.4      4,566    0     24,288      121,730
+lp-4     recovery      +19.7     0         +6.4      4,566    0     24,288      121,730
 ======== ============= ========= ========= ========= ======== ===== =========== ==========
 
 Equivalence
@@ -223,6 +236,9 @@ bench-3     mended RTL, base and         12 runs pass on each     RTL before the
 bench-4     RTL of 90abd3c and 35860b8,  ``reset_transfer`` and   RTL of 725f4bf (160 and
             both revisions               ``window`` pass          280 errors, 60 in
                                                                   ``window``)
+bench-5     RTL of c236a15               16 runs pass; ``close``  RTL of 35860b8
+                                         and ``bound`` in         (``FALLBACK_COUNT`` 34
+                                         ``window``               and 24, expected 0)
 =========== ============================ ======================== =====================
 
 Sign-off
@@ -321,6 +337,15 @@ Records
 - ``bench-4.rst``: the bench's tests of the second mends, failing on the RTL
   of commit 725f4bf and passing after.
 - ``signoff-17.rst``: the sign-off runs and own checks of route-7's build.
+- ``window-4.rst``: the self-row window sized to the bound, with the count
+  of pending sums that set its sizes and the study on it.
+- ``bench-5.rst``: the tests of the bound, failing on the RTL of commit
+  35860b8 and passing after.
+- ``route-8.rst``: the window sized to the bound laid out on its own
+  outline, with the macro rows and the grid below M8 set for the IR drop.
+- ``grade-6.rst``: the grade on that outline, and the threshold swap stage.
+- ``lp-4.rst``: the low-power revision on that outline, and the recovery's
+  last step.
 - ``signoff-18.rst``: the clean ``make signoff`` of commit 35860b8's RTL:
   six SIGNOFF PASS and every own check passing, on layouts equal to those
   of route-7, grade-5 and lp-3.
