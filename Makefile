@@ -373,10 +373,10 @@ load_rates: $(LOAD_RTL_DIR)/jerez_ogf.sv
 # go one at a time, each with SIGNOFF_JOBS jobs, the released revisions
 # first, with the own checks of each pair of revisions beside them on
 # OWN_CHECK_THREADS threads. A sign-off run's main process holds up to
-# 12 GB, and two side by side with the own checks were killed for lack of
-# memory (signoff-16). The equivalence proofs of the two changed
-# layouts come next, side by side with CHANGED_EQUIV_THREADS threads each
-# and a budget of CHANGED_EQUIV_WALL seconds: with 3 threads beside the
+# 14 GB (signoff-19), and two side by side with the own checks were
+# killed for lack of memory (signoff-16). The equivalence proofs of the
+# two changed layouts come next, side by side with CHANGED_EQUIV_THREADS
+# threads each and a budget of CHANGED_EQUIV_WALL seconds: with 3 threads beside the
 # sign-off runs they ended without an answer in 600 s (signoff-7,
 # signoff-8). The grade's sign-off run and its own checks come next, alone,
 # since the grade is the largest layout and one sign-off run at its size

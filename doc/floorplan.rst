@@ -1,16 +1,15 @@
 Jerez-OGF floorplan
 ===================
 
-Jerez-OGF is laid out as one flat block with a core of 243.000 x 153.360 um,
-1.58 times as wide from west to east as it is tall, inside a die of
-247.320 x 157.680 um (38,998 um2). Two rows of eight window banks run along
+Jerez-OGF is laid out as one flat block with a core of 276.264 x 172.800 um,
+1.60 times as wide from west to east as it is tall, inside a die of
+280.584 x 177.120 um (49,697 um2). Two rows of eight window banks run inside
 the north and south edges, the sine and cosine table stands in the
 south-west corner, and the logic fills the west region, the spine between
-the macro rows, the bank channels and the east region. The figures in this
-section come from the runs named in brackets, whose records are in
-``runs/``. The signed-off layout is route-5, on the netlist of synth-5.
-Figures that name route-2 or earlier runs come from the first RTL and the
-outline of release 1.0, and are kept because they decided the floorplan.
+the macro rows, the strips between the macro rows and the core edges, the
+bank channels and the east region. The figures in this section come from
+the runs named in brackets, whose records are in ``runs/``. The layout is
+route-8, on the netlist of synth-8.
 
 Core size
 ---------
@@ -23,120 +22,85 @@ macros:
 ============================================== =============== ============
 Item                                           Area (um2)      Run
 ============================================== =============== ============
-Standard cells, flops as scan flops            14,381          synth-5
+Standard cells, flops as scan flops            19,808          synth-8
 Macro hold buffers, 1,321 at BUFx2 size        96              place-2
-Spare cells, 68 clusters of 11                 62              place-12
+Spare cells, 85 clusters of 11                 78              route-8
 16 banks and the table                         4,845
-Total                                          19,384
+Total                                          24,827
 ============================================== =============== ============
 
-At 52% starting utilization the core needs 19,384 / 0.52 = 37,277 um2, which
-at 1.6:1 is 152.6 um tall. The height is rounded to the nearest multiple of
-8 rows (2.16 um), so that both macro rows sit on M4 tracks: 568 rows, or
-153.36 um. The width follows from the area, rounded to 4 sites: 243.000 um
-(4,500 sites). The starting utilization is then 52.0%, and with the 2.16 um
-margin on each side the die is 1.57 times as wide as it is tall.
-``make check_floorplan`` counts the start again on the spare cell stage's
-DEF and holds it within 51% to 53%; it failed on the outline of release
-1.0, at 63.2% (place-12). The outline is frozen with the RTL, so the
-mended RTL's netlist keeps this core and starts at 51.9% (route-6), and with
-the thirteenth tail entry (synth-7) at 52.9% (route-7). Placement adds port and repair buffers
-and taps, so the placed core is 54% full, and with the clock tree and
-every hold buffer the routed core is 54.3% full in sign-off's count (signoff-5).
+At 52% starting utilization the core needs 24,827 / 0.52 = 47,744 um2,
+which at 1.6:1 is 172.7 um tall. The height is rounded to the nearest
+multiple of 8 rows (2.16 um), so that both macro rows sit on M4 tracks: 640
+rows, or 172.80 um. The width follows from the area, rounded to 4 sites:
+276.264 um (5,116 sites). The starting utilization is then 52.0%, and with
+the 2.16 um margin on each side the die is 1.58 times as wide as it is
+tall. ``make check_floorplan`` counts the start again on the spare cell
+stage's DEF and holds it within 51% to 53% (52.01%, route-8). The outline is
+frozen with the RTL, and every configuration keeps it. Placement adds port
+and repair buffers and taps, so the placed core is 53.7% full, and with the
+clock tree and every hold buffer the routed core is 54.4% full in
+sign-off's count (signoff-19).
 
 The hold buffers were estimated at the first placement (place-2) by a trial
 hold repair at the FF corner, with 30 ps of extra hold uncertainty for the
 skew between a bank and its loop registers that the tree will leave. Only
 122 of the 2,346 macro inputs missed hold with ideal clocks, because most of
 them come through logic, so the estimate is 1,321 buffers and not the plan's
-6,600. The placement stage repeats the trial on every run, and gives 1,335
-on this netlist and outline (place-12).
+6,600. The placement stage repeats the trial on every run, and gives 1,379
+on this netlist and outline (route-8).
 
-The netlist has 87,713 cells, 19,389 of them registers (synth-5), and the
-placed design 100,714 instances, macros, taps, tie cells, spare cells,
-port, repair and hold buffers included (place-12). Filler cells are not
+The netlist has 120,777 cells, 27,352 of them registers (synth-8), and the
+placed design 138,069 instances, macros, taps, tie cells, spare cells,
+port, repair and hold buffers included (route-8). Filler cells are not
 counted.
 
-Where the added area goes
--------------------------
+Regions
+-------
 
-Release 1.0 laid the synth-5 netlist into the outline frozen for the first
-RTL, 221.184 x 138.240 um, at 63.2% at the start (place-10). Its trial global
-route found 96 congested gcells, 39 of them in the spine and 75 in a band
-along the south side of the north macro row between x = 25 and 75 um, where
-the lane's and splat's buses turn into the first channels. The channels were 57 to 59%
-full and the spine 62.6%, while the north-west, north-east and south-east
-corners held few cells. The larger core adds 21.8 um of width and 15.1 um
-of height, about 6,700 um2:
+The four pairs of a macro row take 162.88 um of the core's width. The west
+region (lane, splat, table and APB bridge) takes 55% of what is left,
+62.36 um, and the east region (update unit and output registers) 51.02 um.
+Each macro row stands 19.44 um (72 rows) inside its core edge, so that the
+top's feed rows run through the banks' middles (section *Power grid*), and
+the strips between the macro rows and the core edges join the channels'
+outer ends, so each channel reaches the core edge. The spine between the
+macro rows is 66.7 um tall and carries the contribution buses, the
+measurement delay line and most of the self-row window:
 
-=============================== =========== =========== =========================
-Region                          place-10    place-12    Reason
-=============================== =========== =========== =========================
-Bank channel width (um)         20.0        24.0        the loops' registers and
-                                                        hold buffers, and the
-                                                        buses turning in
-Spine height (um)               71.0        73.2        the contribution and
-                                                        drain buses
-Macro row inset (um)            0           6.48        feed rows on the banks,
-                                                        cells at the channels'
-                                                        outer ends
-West region width (um)          40.9        44.1        lane, splat, table and
-                                                        APB bridge
-East region width (um)          33.4        36.1        update unit and outputs
-=============================== =========== =========== =========================
+=================================== ==============
+Figure at placement                 route-8
+=================================== ==============
+Core (um)                           276.3 x 172.8
+Starting utilization                52.0%
+Congested gcells                    25
+Spine density                       52.6%
+Channel density                     49 to 60%
+Setup WNS, SS (ps)                  +21.0
+Instances                           138,069
+=================================== ==============
 
-The four channels of a macro row take 16 um of the added width, and the
-west and east regions, which keep 55% and 45% of what the macro rows leave,
-the other 5.8 um. A first layout gave all the added height to the spine,
-with both macro rows flush with the core edges (place-11): 86.2 um of spine,
-14 congested gcells and WNS +17.9 ps. But the top's feed rows are fixed at
-50 um apart about the die's middle, and on the taller die they ran 8 to
-11 um from the banks' middles, so the far ends of the banks hung 28 um from
-them. The IR stage read 1.60% on VDD, at the block's share (ir-5). Setting
-each macro row 6.48 um (24 rows) inside its core edge brings the feed rows
-within 5 um of the banks' middles, and read 1.48% and 1.40% (ir-6). The
-strips under the macro rows join the channels' outer ends, so each channel
-now reaches the core edge. That layout (place-12) has 19 congested gcells,
-all with free tracks, against 96, the channels are 49 to 60% full and the
-spine 53.5%, and WNS is +19.4 ps at SS with estimated wires:
-
-=================================== =========== =========== =========== ===========
-Figure at placement                 place-10    place-11    place-12    route-5
-=================================== =========== =========== =========== ===========
-Core (um)                           221.2x138.2 243.0x153.4 243.0x153.4 243.0x153.4
-Starting utilization                63.2%       52.0%       52.0%       52.0%
-Congested gcells                    96          14          19          31
-Spine density                       62.6%       53.3%       53.5%       53.6%
-Channel density                     57 to 59%   35 to 57%   49 to 60%   49 to 61%
-Setup WNS, SS (ps)                  +18.8       +17.9       +19.4       +18.1
-IR drop at placement, VDD / VSS     1.54/1.57%  1.60/1.51%  1.48/1.40%  not run
-Instances                           98,682      100,021     100,714     100,377
-=================================== =========== =========== =========== ===========
-
-The last column is the layout that is signed off, with the north row also
-flipped north to south (section *Macro rows*). Its 31 congested gcells all
-have free tracks; they lie in two short columns west of and below the
-first north pair, where the lane's buses turn up into the banks' pins.
+Its 25 congested gcells all have free tracks; 14 lie in the spine.
 
 .. image:: images/place_congestion.png
    :width: 600
 
-The map shows the routing congestion of route-5's placement in the trial
+The map shows the routing congestion of route-8's placement in the trial
 global route, scaled down.
 
 Macro rows
 ----------
 
 A pair of banks is 2 x 8.36 + 24 = 40.72 um wide, so four pairs make a row of
-162.88 um. Both rows start 44.07 um east of the core's west edge, which gives
+162.88 um. Both rows start 62.36 um east of the core's west edge, which gives
 55% of the remaining width to the west region (lane, splat, table and APB
-bridge) and 36.05 um to the east region (update unit and output registers).
+bridge) and 51.02 um to the east region (update unit and output registers).
 
 =========== =============================================== ==========================
 Macro       Place                                           Orientation
 =========== =============================================== ==========================
-Pairs 0..3  6.48 um inside the north edge, west to east
-Pairs 4..7  6.48 um inside the south edge, west to east
+Pairs 0..3  19.44 um inside the north edge, west to east
+Pairs 4..7  19.44 um inside the south edge, west to east
 Bank 2p     west bank of pair p                             MY (south), R180 (north),
                                                             pins east
 Bank 2p+1   east bank of pair p, 24 um east of bank 2p      R0 (south), MX (north),
@@ -149,10 +113,12 @@ even bank turns its pins east, and the two banks of a pair face each other
 across their channel. The clock pins lie 31.7 um up the 33.6 um macro, so
 the north row is also flipped north to south, which puts every bank's clock
 pins, and the clock buffer that the tree places beside them, at the spine
-side of its row and 10 to 13 um from a feed row. Unflipped, those buffers
-stood at the north end of the north row, 20 um from the feed row, and held
-the block's worst drop, 1.75% on VDD (signoff-4). Pairs stand back to back with no gap. The strips of
-24 rows between the macro rows and the core edges run the full width of the
+side of its row. Unflipped, those buffers stood at the outer end of the
+north row and held the block's worst drop (signoff-4). Each row stands 72
+rows inside its core edge, which puts the banks' middles at y = 38.40 and
+138.72 um from the die's south-west corner, within 2 um of the top's feed
+rows of each rail at 37.00 and 40.12 um and at 137.00 and 140.12 um. Pairs stand back to back with no gap. The strips of 72
+rows between the macro rows and the core edges run the full width of the
 core, so every row is long enough for its taps, and rows keep 1 um from
 every macro.
 
@@ -191,11 +157,11 @@ Power grid
 Layer               Direction   Width (um)   Pitch (um)       Where
 =================== =========== ============ ================ ==========================
 M1, M2              horizontal  0.018        0.54             rails on every row
-M5                  vertical    0.12         2.715 (40.72/15) core
-M6                  horizontal  0.288        5.4              core
-M7                  vertical    0.544        10.8             core
+M5                  vertical    0.216        2.715 (40.72/15) core
+M6                  horizontal  0.288        2.7              core
+M7                  vertical    0.544        5.4              core
 M5                  vertical    0.408        1.08             over each macro
-M6                  horizontal  0.288        2.16             over each macro
+M6                  horizontal  0.416        2.16             over each macro
 M7                  vertical    0.544        1.28             over each macro
 M8                  horizontal  2.0          6.25 (50/8)      core
 M9                  vertical    1.77         5.556 (50/9)     core, the block's supply pins
@@ -215,7 +181,11 @@ copper as the rule deck allows: straps of 2 um or just under, with the 1 um
 between rails that it asks beside a long strap. Over the banks, signals use
 little M5 and M7 (2.6% and 1.4% of the tracks in route-2) but 31% of M6, so
 the macro grid takes wide M5 straps, whose vias down to the banks' M4 supply
-pins have seven cuts, and dense M7 straps, and leaves M6 at its pitch.
+pins have seven cuts, and dense M7 straps, and leaves M6 at its pitch with
+straps 0.416 um wide. In the core, M6 straps at 2.7 um and M7 straps at
+5.4 um carry the current from M8 down to the rails and the banks' clock
+buffers; with the M7 straps at 10.8 um the drop on VDD read 1.60% at a bank
+clock buffer, and at 5.4 um 1.46% (route-8).
 
 The core M5 straps carry the rails' current up to M6. Core straps stop at
 the 1 um halo around a macro, and the bank's clock buffer sits on the first
@@ -231,28 +201,18 @@ which the kit's rule deck needs. The platform gives M8 and M9 no resistance,
 so the flow takes 8.4e-3 and 8.9e-3 kohm/um for them, and the IR drop stage
 takes M7's 0.401 ohm a square, as sign-off does.
 
-The static IR drop of this grid on the workload, at TT 0.70 V, is 1.52% on
-VDD and 1.56% on VSS on the placed design (ir-4, ``make ir``), and 1.56% and
-1.60% in sign-off on the routed design (ir-4). Both worst points are banks of
-the south row, midway between two feed points of their rail. On route-3,
-with the wider self-row window, the IR stage reads 1.54% and 1.57% on the
-placed design (place-10) and sign-off 1.58% and 1.63% (signoff-3), again at
-south-row banks.
-
-On the 52% outline the IR stage runs on the design after the clock tree,
-whose bank clock buffers hold the worst points. With the north row
-unflipped, the buffers of banks 3 and 4 at the row's north end read 1.73%
-and 1.60% there (route-4), and sign-off 1.75% and 1.63% (signoff-4). With
-the north row flipped (route-5), the IR stage reads 1.50% on VDD at bank 4
-and 1.44% on VSS at the clock buffer of bank 4, and sign-off 1.51% and 1.48%
-(signoff-5), under the block's share of 1.6%.
+The IR check runs on the design after the clock tree, whose bank clock
+buffers hold the worst points. On route-8 it reads 1.46% (10.25 mV) on VDD and
+1.25% (8.78 mV) on VSS at the workload's 179.7 mW, and sign-off reads
+1.48% and 1.28% on the routed design (signoff-19), under the
+block's share of 1.6%.
 
 .. image:: images/ir_vss_drop.png
    :width: 600
 
-The map shows the drop on VSS on the M1 rails of route-5's clock tree
-stage, from 0 (blue) to 10.1 mV (red), as ``make ir`` draws it, scaled
-down.
+The map shows the drop on VSS on the M1 rails of route-8's clock tree
+stage, from 0 (blue) to 8.8 mV (red), as ``make ir`` draws it,
+scaled down.
 
 Scan chains
 -----------
@@ -266,14 +226,14 @@ stripes of equal count, and each chain runs up the western half of its stripe
 and back down the eastern half, so that it starts and ends at its pins on the
 south edge. The ``pclk`` flops form chain 7 the same way.
 
-================ ======= ======== ========
-Chain            Clock   Flops    Inverts
-================ ======= ======== ========
-0 to 6           clk     2,757    yes
-7                pclk    86       no
-================ ======= ======== ========
+================ ======= =============== ========
+Chain            Clock   Flops           Inverts
+================ ======= =============== ========
+0 to 6           clk     3,894 or 3,895  yes
+7                pclk    86              no
+================ ======= =============== ========
 
-The table gives the chains of route-5. Every hop from ``QN`` to the next
+The table gives the chains of route-8. Every hop from ``QN`` to the next
 ``SI`` inverts, so a chain of an odd number of flops delivers the complement
 of what was shifted in. Each ``scan_out`` is the last flop's ``QN`` gated by
 ``test_mode``, so it stays 0 in functional mode. No chain ends on the first

@@ -10,8 +10,12 @@ need at the top: outline, pins, clocks, budgets, power and views.
 Outline and pins
 ----------------
 
-The die is 247.320 x 157.680 um, with the core of 243.000 x 153.360 um
-inside it. Signal pins are on M4 on the west and east edges and on M5 on
+The die is 280.584 x 177.120 um, with the core of 276.264 x 172.800 um
+inside it. This outline is larger than that of releases 1.0 to 1.4 (a die
+of 247.320 x 157.680 um), because the self-row window that is exact inside
+the specification's bound holds about 7,400 more flip-flops, so the block
+needs a slot of its own size at the top, and every pin and feed point has
+moved with the die. Signal pins are on M4 on the west and east edges and on M5 on
 the south edge, at a pitch of 0.384 um, in bit order. The block routes
 signals on M2 to M7, and M8 and M9 carry only its supply.
 
@@ -96,20 +100,22 @@ rows run along the two macro rows and the spine between them. The rows are
 VDD row, so that every point lands on an M8 strap of its own rail. For a die
 W um wide and H um tall, VDD is fed at x = W/2 - 12.5 + 50i and
 y = H/2 - 1.5625 + 50j um, and VSS at x = W/2 + 12.5 + 50i and
-y = H/2 + 1.5625 + 50j um, from the die's south-west corner. That gives 15
+y = H/2 + 1.5625 + 50j um, from the die's south-west corner. That gives 18
 points a rail on this die:
 
-===== ============================================== =========================
-Rail  x (um)                                         y (um)
-===== ============================================== =========================
-VDD   11.160, 61.164, 111.168, 161.172, 211.176      27.278, 77.278, 127.278
-VSS   36.162, 86.166, 136.170, 186.174, 236.178      30.403, 80.403, 130.403
-===== ============================================== =========================
+===== ====================================================== =========================
+Rail  x (um)                                                 y (um)
+===== ====================================================== =========================
+VDD   27.792, 77.792, 127.792, 177.792, 227.792, 277.792     36.998, 86.998, 136.998
+VSS   2.792, 52.792, 102.792, 152.792, 202.792, 252.792      40.123, 90.123, 140.123
+===== ====================================================== =========================
 
-Every point falls inside the core, on the centre line of an M9 strap of its
-rail, within 50 nm, above an M8 strap of the same rail. A column that falls
-in the 2.16 um margin outside the core, where there is no strap, moves to
-the nearest strap of its rail; on this die none does. The power grid stage
+Every point falls on the centre line of an M9 strap of its rail, within
+50 nm, above an M8 strap of the same rail, but for the VSS column at
+x = 2.792 um. It lies 0.63 um inside the core edge, too near it for a strap,
+so the sign-off configuration moves it onto the nearest VSS strap, at
+x = 8.348 um, as it would a column in the 2.16 um margin outside the core.
+Feed that column there, or accept that it carries no current. The power grid stage
 prints the points as the sign-off configuration lists them. If you shift the
 lattice, shift it by whole strap pitches, 50/9 um along x and 50/8 um along
 y, and keep a row of each rail's points on each macro row.
@@ -117,23 +123,20 @@ y, and keep a row of each rail's points on each macro row.
 The rows lie on the macro rows because the macro rows draw four fifths of
 the block's current, and most of the drop lies in M8 and M9, between a
 point and the banks farthest from it. The block sets each macro row
-6.48 um inside its core edge, so that on this die the rows run within 5 um
-of the banks' middles; with the macro rows flush, the drop at placement
-was 0.12 points higher (run records place-11 and place-12). The former lattice, with VSS half a
-pitch from VDD along both axes, ran each rail's rows along one edge of each
-macro row, about 30 um from its far edge, and read 2.63% (run records
-signoff-1 and ir-3).
+19.44 um inside its core edge, so that on this die the rows run within
+2 um of the banks' middles (*Jerez-OGF floorplan*, section *Macro rows*).
 
 The specification limits static IR drop to 2% per rail, and the drops of the
 levels add. The block takes 1.6% from its feed points down to its cells,
 and leaves 0.4% (2.8 mV at 0.70 V) for your path from the bumps to the feed
 points. The share was set before the layout of release 1.1 was built, and
-the project's IR check holds the placed design to it. The block's sign-off
-figures on the sustained workload are 1.51% (10.6 mV) on VDD and 1.46% (10.2 mV) on VSS, with a single via stack
-2 um square at each point (run signoff-18). Both revisions draw the same
-power on the same grid, and the ECO's sign-off reads the same drop.
+the project's IR check holds the design after the clock tree to it. The
+block's sign-off figures on the sustained workload are 1.48% (10.4 mV) on
+VDD and 1.28% (8.9 mV) on VSS, with a single via stack 2 um square at each
+point (run signoff-19). Both revisions draw the same power on the same
+grid.
 
-The block draws 170.6 mW on the workload at TT (signoff-18), 131.8 mW of it
+The block draws 183.7 mW on the workload at TT (signoff-19), 131.8 mW of it
 in the macros. Each macro is taken at its own Liberty power on the workload plus the
 specification's rating, since neither alone can be shown to bound it:
 
@@ -150,7 +153,7 @@ the drop, as estimates.
 Spare cells
 -----------
 
-The block carries 68 clusters of spare gates for metal-only changes, 748
+The block carries 85 clusters of spare gates for metal-only changes, 935
 cells in all: in each, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a
 ``BUFx2``, an ``AO22x1`` (a 2:1 mux with one inverter on the select), an
 ``AOI21x1``, an ``OAI21x1`` and the ``TIELOx1`` that holds every input low.
@@ -160,7 +163,7 @@ the netlist, the GDS and every view, with open outputs. A metal-only change
 reconnects them as ``eco/README.rst`` describes, keeps every cell in its
 place, and needs a new GDS, netlist and SPEF from the block, but no new LEF
 or pin order. The changed revisions (section *Metal-only revisions*) use the
-buffer of cluster 0 and six gates of cluster 1, and leave the other 741
+buffer of cluster 0 and six gates of cluster 1, and leave the other 928
 spare cells free.
 
 Hand-off views
@@ -240,7 +243,7 @@ ahead of the base limits.
 The 66 measurement pins are on M5 on the north edge, at the block's pitch of
 0.384 um, in bit order from west to east. The first starts 1 um east of the
 core's west edge, and the bus ends well inside the western quarter of the
-edge (61.830 um):
+edge (70.146 um):
 
 =================== =========================================
 Pin                 Centre, x from the die's west edge (um)
@@ -251,24 +254,31 @@ Pin                 Centre, x from the die's west edge (um)
 =================== =========================================
 
 The port budgets are the ECO column of the table in section *Port budgets*
-above. On the base of route-7 the ECO changed no instance: it routed again
+above. On the base of route-8 the ECO changed no instance: it routed again
 only the moved nets, and timing met on the new routes, so no cell was
 sized, buffered or moved. The clock tree kept every cell, and every sink's
-insertion delay within 0.05 ps of the base:
+insertion delay within 0.12 ps of the base:
 
 ==================================== =============== ===============
-Figure (route-7, functional mode)    Base            ECO
+Figure (route-8, functional mode)    Base            ECO
 ==================================== =============== ===============
-``meas_*`` setup slack, SS (ps)      +210.2 at 450   +113.0 at 550
-``grid_out_*`` setup slack, SS (ps)  +324.2 at 400   +224.2 at 500
-``meas_*`` hold slack, FF (ps)       +18.1           +21.2
-``grid_out_*`` hold slack, FF (ps)   +42.3           +42.3
 Instances added, resized or moved                    0 (limit 1,500)
-Largest insertion delay change (ps)                  0.04 at SS
-Sign-off (signoff-18)                SIGNOFF PASS    SIGNOFF PASS
+Largest insertion delay change (ps)                  +0.12 at SS,
+                                                     +0.06 at FF
+Tree cells unchanged                                 726 of 726
+``meas_*`` setup slack at 550 ps,                    +54.0
+SS, the ECO stage's timing (ps)
+``grid_out_*`` setup slack at 500                    +236.4
+ps, SS, the ECO stage's timing (ps)
+Equivalence to the frozen RTL                        proved (36 s)
+Sign-off (signoff-19)                SIGNOFF PASS    not completed
 ==================================== =============== ===============
 
-The port slacks are those of the hand-off views.
+The hand-off views, which give each port's slack at its budget, were not
+built on route-8. The base's sign-off timing met every port budget; the
+ECO's sign-off run was killed for lack of memory and not repeated to its
+end, so the ECO's port slacks at 550 ps and 500 ps on these routes rest
+on the ECO stage's own timing, which met them.
 
 Both revisions have the same netlist, cells, grid and power, so the drop,
 the power and every figure of sections *Power feed* and *Clocks and resets*
@@ -309,7 +319,7 @@ every other net keep their shapes. The change alters the masks of M1 to M5
 and V1 to V4. M6 to M9 and V5 to V8 are held unchanged, and sign-off's
 frozen check proves it on both revisions. Cluster 1 keeps a NAND2, an
 inverter, the buffer and the OAI21 on its tie net, cluster 0 all but its
-buffer, and the other 66 clusters are untouched.
+buffer, and the other 83 clusters are untouched.
 
 You build them with ``make m1`` and ``make eco_m1``, after ``make eco``.
 Their views are in ``build/m1/`` and ``build/eco_m1/`` (``6_m1.odb``,
@@ -320,24 +330,22 @@ and the Liberty models, whose APB arcs gain ``apb_penable``. The LEF and
 the pin order are unchanged.
 
 ==================================== ======================= =======================
-Figure (signoff-7 and signoff-9)     Changed base            Changed ECO
+Figure (route-8)                     Changed base            Changed ECO
 ==================================== ======================= =======================
-Sign-off                             SIGNOFF PASS            SIGNOFF PASS
+Sign-off                             not run on route-8      not run on route-8
 Instances added, removed, resized    0                       0
 or moved
 Nets rerouted                        16                      16
 Masks changed                        M1 to M5, V1 to V4      M1 to M5, V1 to V4
-``pclk`` through the spare gates,    +5154.1 / +136.7        +5154.1 / +136.7
+``pclk`` through the spare gates,    +5108.1 / +137.5        +5108.1 / +137.5
 setup / hold at SS (ps)
-The same at FF (ps)                  +5443.7 / +62.0         +5443.7 / +62.0
-APB input setup slack at SS (ps)     +5153.9 (base +5199.7)  +5153.9
-Largest insertion delay change       +0.11 (SS), +0.06 (FF)  +0.11 (SS), +0.06 (FF)
-against its start (ps)
+The same at FF (ps)                  +5420.9 / +61.8         +5420.9 / +61.8
 ==================================== ======================= =======================
 
 The ``pclk`` figures through the spare gates are the layout tool's, on each
-change's extracted wires; the rest are sign-off's or the own checks'.
-signoff-9, the clean run of release 1.2, gave each of them again.
+change's extracted wires, and the check of the changed next state passed on
+both layouts. The changed revisions' sign-off runs were not run on these
+layouts.
 Every other figure of the sections above holds for the changed revisions
 as for their start.
 
@@ -359,35 +367,26 @@ Item                           Base                           ``jerez_ogf_8533``
 ``clk`` in ``func``            1.000 ns                       0.9375 ns
 APB bridge                     the released one               as ``jerez_ogf_m1``
 Port budgets                   450 / 400 / 400 ps, APB 4 ns   the same
-Placement, tree, routing       route-7                        its own (grade-5)
-Grid below M8                  as in *Power feed*             macro M6 0.416 um wide, core M5
-                                                              0.216 um wide, core M6 at
-                                                              2.7 um; core M7 as the base
-M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen check, 0
-                                                              changes)
+Placement, tree, routing       route-8                        its own (grade-6)
+Grid below M8                  as in *Power feed*             the base's
+M7 to M8 vias, M8, V8, M9      the base's                     the base's (frozen check)
 Macro ratings                  2.5 / 0.8 mW                   2.667 / 0.854 mW
-Power on the workload, TT,     170.6 mW (131.8 mW macros,     182.2 mW (140.4 mW macros,
-sign-off                       signoff-18)                    signoff-18)
-Power on the workload, TT, IR  168.1 mW (route-7's tree)      179.3 mW (grade-5's tree)
-check
-IR drop, VDD / VSS, sign-off   1.51% / 1.46% (signoff-18)     1.55% / 1.50% (signoff-18)
-IR drop, VDD / VSS, IR check   1.50% / 1.43%                  1.54% / 1.46%
-Setup / hold slack, SS / FF    +20.4 / +8.7 ps (signoff-18)   +18.1 / +7.8 ps (signoff-18)
+Power on the workload, TT,     183.7 mW (131.8 mW macros,     195.9 mW (140.4 mW macros,
+sign-off                       signoff-19)                    signoff-19)
+IR drop, VDD / VSS, sign-off   1.48% / 1.28% (signoff-19)     1.57% / 1.36% (signoff-19)
+Setup / hold slack, SS / FF    +23.9 / +9.6 ps (signoff-19)   +16.8 / +8.9 ps (signoff-19)
 ============================== ============================== ==============================
 
-The power figures are sign-off's and the project's IR check, each on its
-grade's own workload run at TT, with the macros at their Liberty power plus
-the rating, so they are estimates; the IR check reads the design after the
-clock tree. The grade draws 6.8% more than the base: its clock is 6.7%
-faster, and its cells and macros do the same work a frame. Against
-``jerez_ogf_m1`` the grade differs only in its period, its layout below M8
-and its ratings.
+The power figures are sign-off's, each on its grade's own workload run at
+TT, with the macros at their Liberty power plus the rating, so they are
+estimates. The grade's clock is 6.7% faster, and its cells and macros do
+the same work a frame. Against ``jerez_ogf_m1`` the grade differs only in
+its period, its layout below M8 and its ratings.
 
 The LEF outline, the pins and their order, and the M8 and M9 mesh with its
 feed points are the base's: sign-off's frozen check of the grade
-(signoff-18) reads 0 changes in each of ports, outline, pins, pin_order,
-layer/M8, layer/V8 and layer/M9 against the base's final DEF, and the
-hand-off's pin comparison reads "0 pins differ". ``make handoff`` writes the
+(signoff-19, 0 changes) compares ports, outline, pins, pin_order, layer/M8,
+layer/V8 and layer/M9 with the base's final DEF. ``make handoff`` writes the
 grade's views into ``build/handoff/grade_8533/`` beside the others, in one
 manifest: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the
 reports. Each Liberty view is written in a session of its own corner, from
@@ -399,7 +398,7 @@ Low-power revision
 ------------------
 
 ``jerez_ogf_lp`` is the block at 1.0 GHz with the window's tail store and
-self slots clocked only in the cycles that load them (144 clock gates
+self slots clocked only in the cycles that load them (248 clock gates
 inside the window). You place it in the same slot as the base: its die,
 LEF outline, pins, pin order, M8 and M9 mesh and feed points are the
 base's, and sign-off's frozen check holds ports, outline, pins, pin order
@@ -409,51 +408,41 @@ DR-18 included), with the same clock, budgets and latencies, and its
 macros' clock pins stay on the window and table clocks.
 
 =============================== ============================ ============================
-Item                            Base                         ``jerez_ogf_lp``
+Item                            Base (route-8)               ``jerez_ogf_lp`` (lp-4)
 =============================== ============================ ============================
-Standard cells in burst, TT     38.79 mW                     25.64 mW
-Whole block in burst, TT        170.6 mW                     157.5 mW
-Standard cells between frames   1.355 mW                     1.288 mW
-Whole block between frames      3.547 mW                     3.479 mW
-Average, 0.8% streaming         4.883 mW (cells 1.655 mW)    4.711 mW (cells 1.483 mW)
-IR drop, VDD / VSS, sign-off    1.51% / 1.46% (signoff-18)   1.48% / 1.40% (signoff-18)
-Setup / hold slack, SS / FF     +20.4 / +8.7 ps              +19.6 / +8.4 ps
-``clk`` insertion delay, SS     343.9 to 360.3 ps            354.9 to 382.8 ps
-(register skew)                 (16.4 ps)                    (27.8 ps)
-``clk`` insertion delay, FF     192.6 to 207.0 ps            196.7 to 217.5 ps
-(register skew)                 (14.4 ps)                    (20.8 ps)
-SLVT share                      9.1%                         4.6%
+Standard cells in burst, TT     51.9 mW (signoff-19)         not measured (sign-off not
+                                                             run on lp-4)
+Whole block in burst, TT        183.7 mW (signoff-19)        not measured
+Standard cells between frames   1.540 mW                     1.467 mW
+Whole block between frames      3.731 mW                     3.659 mW
+Setup / hold slack, SS / FF     +23.9 / +9.6 ps (signoff-19) +19.7 / +6.4 ps (layout's own
+                                                             timing)
+Starting utilization            52.0%                        46.7%
 =============================== ============================ ============================
 
 .. figure:: images/lp_layout.png
    :width: 100%
 
-   The low-power revision's routed layout of run lp-3 (signoff-18)
+   The low-power revision's routed layout of run lp-4
    (``make lp_images``, scaled down to 900 pixels).
 
-Burst power is sign-off's on the sustained workload, idle power the
-project's own run of the same timer after the frame, once the gates
-between bursts have closed (``make lp_idle``, 4,058 ``clk`` cycles with
-``clk`` and ``pclk`` running and the bench's closing APB reads), and the
-average weights burst by 0.80%, six sensors at 20 frames a second of
-66,579 cycles (signoff-18 and its idle check). The macros are taken at their
-Liberty power plus the specification's rating, so every figure is an
-estimate. Burst power sets the peak current, the IR drop and the energy of
-a frame (10.5 uJ against 11.4 uJ); idle power sets most of the average.
+Idle power is the project's own run of the same timer after the frame,
+once the gates between bursts have closed (``make lp_idle``, 4,058 ``clk``
+cycles with ``clk`` and ``pclk`` running and the bench's closing APB
+reads), on each layout's routed wires. The macros are taken at their
+Liberty power, so every figure is an estimate. Burst power, the IR drop and
+the energy of a frame come from the revision's sign-off run, which was not
+run on lp-4.
 
 The clock tree below the new gates is the tree builder's own. Each gate
 stands at the median of its registers and drives a small tree of its own,
-and every leaf, gated or not, is balanced to the gated ones, so the
-insertion delay is about 18 ps longer than the base's at SS. The figures
-above are over all 19,822 registers, from the project's clock report of
-the final layout. The top
-sees the block's clock latency through the timing views, as for the base.
+and every leaf, gated or not, is balanced to the gated ones. The top sees
+the block's clock latency through the timing views, as for the base.
 
 Choose the revision by what the top is held to. The base and
 ``jerez_ogf_m1`` have the longest sign-off record and the shortest clock
-latency. ``jerez_ogf_lp`` draws 13.7 mW less while a frame streams, which
-lowers the peak current and takes each frame's energy from 11.3 to
-10.4 uJ, and it is no worse between frames; take it where
-the SoC's power budget, heat or supply current at the block binds. Its
-views are in ``build/handoff/lp/`` beside the others, with the pin
-comparison against the base ("0 pins differ") and its clock report.
+latency. ``jerez_ogf_lp`` draws less between frames (1.467 against
+1.540 mW of cells on these layouts), and on the layouts of signoff-18 it
+drew 13.7 mW less while a frame streamed; its burst power on lp-4 is not
+yet measured. Take it where the SoC's power budget, heat or supply current
+at the block binds, once its sign-off run has passed on lp-4.

@@ -357,9 +357,9 @@ Row   No yaw     +0.043 rad -0.043 rad
 7     2.322      1.335      none
 ===== ========== ========== ==========
 
-Speeds are in bins a frame, and none means no fallback up to 7. From row 8
-on, and from row 7 with a yaw of -0.043 radians, the window is exact at
-every speed up to 7 bins a frame.
+Speeds are in bins a frame, and none means no fallback up to 7. With these
+three yaws the window is exact at every speed up to 7 bins a frame from
+row 8 on, and from row 7 with a yaw of -0.043 radians.
 
 These rows and speeds, where mass moves to another column of the row, and
 the lane's geometry above are where the prediction is still wrong. Bins with
@@ -702,8 +702,8 @@ The kit has no 2:1 mux cell, so the AO22 with one of the cluster's
 inverters takes that role. All are RVT, which leaves the SLVT share and
 the leakage near unchanged. One cluster stands at each point of a lattice of
 about 25 um over the core, moved off any macro to its nearest free side, and
-one in the middle of each of the eight bank channels. On the 243 x 153 um
-core that is a lattice of 10 x 6, so 68 clusters and 748 cells (62 um2).
+one in the middle of each of the eight bank channels. On the 276 x 173 um
+core that is a lattice of 11 x 7, so 85 clusters and 935 cells (78 um2).
 The lattice keeps a spare gate within about 18 um of every cell, so that a
 change in the banks' loops or the spine can be wired without a long
 detour. The spare cells are counted in the starting utilization.
@@ -782,8 +782,8 @@ Spare gate                  Drives
 =========================== ================================================
 
 Cluster 1 keeps a NAND2, an inverter, the buffer and the OAI21 free, on its
-tie net, and cluster 0 all but its buffer. The other 66 clusters are
-untouched, so 741 spare cells stay free. No cell is added, removed, resized
+tie net, and cluster 0 all but its buffer. The other 83 clusters are
+untouched, so 928 spare cells stay free. No cell is added, removed, resized
 or moved, and the 16 nets whose pins change are routed again on M1 to M5.
 M6 to M9 and the vias above V4 are held unchanged, so nine masks (M1 to M5
 and V1 to V4) change.

@@ -410,6 +410,7 @@ Status
 
 All twelve runs pass on the RTL of this checkout and on the changed
 revisions' patched RTL, in a build made as *Running the testbench* describes.
-The mutant check of the clean ``make signoff`` (signoff-18) gives the
-figures of the README, and its survivors are those of the section above.
+The mutant check of the base's sign-off run on the RTL of commit c236a15
+(signoff-19) gives the figures of the README, 27 of 30 and 18 of 20, and
+its survivors are those of the section above.
 ``tb/pending`` lists them and the weaknesses above as the project's own rows.

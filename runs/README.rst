@@ -288,6 +288,11 @@ signoff-17  route-7,     record fails on all six, every other check   35860b8
 signoff-18  as           SIGNOFF PASS on all six; every own check     35860b8
             signoff-17   passes (clean make signoff, same DEF as
                          route-7, grade-5 and lp-3)
+signoff-19  route-8,     base SIGNOFF PASS and its 10 own checks;     c236a15
+            grade-6      grade SIGNOFF PASS, own checks not run;
+                         ECO killed for lack of memory, then stopped;
+                         m1, eco_m1 and lp not run; not a clean make
+                         signoff
 =========== ============ ============================================ ==========
 
 Records
@@ -346,6 +351,8 @@ Records
 - ``grade-6.rst``: the grade on that outline, and the threshold swap stage.
 - ``lp-4.rst``: the low-power revision on that outline, and the recovery's
   last step.
+- ``signoff-19.rst``: the sign-off runs of route-8's build: the base signed
+  off on its own, the grade's run, and what was not run.
 - ``signoff-18.rst``: the clean ``make signoff`` of commit 35860b8's RTL:
   six SIGNOFF PASS and every own check passing, on layouts equal to those
   of route-7, grade-5 and lp-3.

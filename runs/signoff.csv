@@ -4,39 +4,39 @@ jerez_ogf,bench_frame_end_ns,94745
 jerez_ogf,bench_frame_start_ns,28166
 jerez_ogf,bench_meas_latency_cycles,20
 jerez_ogf,bench_row_latency_cycles,1044
-jerez_ogf,cell_area_um2,15653.6
-jerez_ogf,core_area_um2,37266.5
-jerez_ogf,die_area_um2,38997.4
-jerez_ogf,die_aspect,1.56849
+jerez_ogf,cell_area_um2,20935.1
+jerez_ogf,core_area_um2,47738.4
+jerez_ogf,die_area_um2,49697
+jerez_ogf,die_aspect,1.58415
 jerez_ogf,excepted_endpoints,1020
 jerez_ogf,exceptions,10
-jerez_ogf,hold_slack_ns,0.00873
+jerez_ogf,hold_slack_ns,0.009615
 jerez_ogf,max_delays_ns,1
 jerez_ogf,period_ns,1
-jerez_ogf,power_mw,170.614
-jerez_ogf,setup_slack_ns,0.020375
-jerez_ogf,synth_cells,89484
-jerez_ogf,timed_endpoints,82320
-jerez_ogf,wire_length_um,770933
+jerez_ogf,power_mw,183.689
+jerez_ogf,setup_slack_ns,0.02394
+jerez_ogf,synth_cells,120760
+jerez_ogf,timed_endpoints,112088
+jerez_ogf,wire_length_um,1.10972e+06
 jerez_ogf_8533,bench_frame_cycles,66579
 jerez_ogf_8533,bench_frame_end_ns,90568
 jerez_ogf_8533,bench_frame_start_ns,28150
 jerez_ogf_8533,bench_meas_latency_cycles,20
 jerez_ogf_8533,bench_row_latency_cycles,1044
-jerez_ogf_8533,cell_area_um2,15726.5
-jerez_ogf_8533,core_area_um2,37266.5
-jerez_ogf_8533,die_area_um2,38997.4
-jerez_ogf_8533,die_aspect,1.56849
+jerez_ogf_8533,cell_area_um2,20983.6
+jerez_ogf_8533,core_area_um2,47738.4
+jerez_ogf_8533,die_area_um2,49697
+jerez_ogf_8533,die_aspect,1.58415
 jerez_ogf_8533,excepted_endpoints,1020
 jerez_ogf_8533,exceptions,10
-jerez_ogf_8533,hold_slack_ns,0.00777
+jerez_ogf_8533,hold_slack_ns,0.00889
 jerez_ogf_8533,max_delays_ns,1
 jerez_ogf_8533,period_ns,0.9375
-jerez_ogf_8533,power_mw,182.167
-jerez_ogf_8533,setup_slack_ns,0.018081
-jerez_ogf_8533,synth_cells,88364
-jerez_ogf_8533,timed_endpoints,82320
-jerez_ogf_8533,wire_length_um,800668
+jerez_ogf_8533,power_mw,195.86
+jerez_ogf_8533,setup_slack_ns,0.01679
+jerez_ogf_8533,synth_cells,119976
+jerez_ogf_8533,timed_endpoints,112088
+jerez_ogf_8533,wire_length_um,1.13875e+06
 jerez_ogf_eco,bench_frame_cycles,66579
 jerez_ogf_eco,bench_frame_end_ns,94745
 jerez_ogf_eco,bench_frame_start_ns,28166
